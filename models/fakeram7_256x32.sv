@@ -1,0 +1,28 @@
+// ---------------------------------------------------------------------------
+// fakeram7_256x32.sv
+// Simulation model of the fakeram7_256x32 macro
+// ---------------------------------------------------------------------------
+module fakeram7_256x32 (
+  input  logic              clk,
+  input  logic              ce_in,
+  input  logic              we_in,
+  input  logic [7:0]        addr_in,
+  input  logic [31:0]       wd_in,
+  output logic [31:0]       rd_out
+);
+
+  logic [31:0] memory [256];
+
+  // read returns the old word on a write; no enable, no defined output
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

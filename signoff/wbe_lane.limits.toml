@@ -1,0 +1,32 @@
+# Lympstone-WBE, lane partition (wbe_lane, four instances): the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 110000                    # ceiling: twice the estimate of 55,000 cells for one lane
+
+[limits]
+ir_drop_pct = 1.0                 # the partition's share of the 3% static drop per rail; the top has 2.0
+
+[routing]
+top_layer = "M6"                  # partitions route on M1 to M6
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.7407                # core clock, 1.35 GHz at SS, 0.63 V, 100 C
+uncertainty_ns = [0.008, 0.022]   # hold, setup
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                  # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.030]
+
+# Driver and load at the partition's ports; the port budgets follow from the top's budgeting.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[power]
+macro_mw.fakeram_256x128 = 4.0    # each 256x128 ring bank, for analysis
