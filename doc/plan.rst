@@ -1,0 +1,208 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst
+.. Architecture, clocking, floorplan and budgets
+.. ---------------------------------------------------------------------------
+
+============================
+Lympstone-WBE implementation
+============================
+
+1. Design
+=========
+
+Lympstone-WBE is the dirty-page write-back engine of a far-memory NIC. The
+NIC carries two engines, one for each 400G port. Each engine takes pages
+evicted from the NIC's local page cache with their clean shadow copies,
+builds a compact frame of the changed words of each page, keeps the frame in
+a ring until the remote memory node acknowledges it, and answers refault
+queries from the host for pages whose frames are still in the engine. The
+ports, formats and ordering rules are in the interface specification
+("Lympstone-WBE interface specification"). This document gives the
+structure, clocking, floorplan and budgets that implement it.
+
+The engine is built in ASAP7 at a core clock of 1.35 GHz at the slow corner
+(SS, 0.63 V, 100 C). It has three levels: the top ``wbe_top``, the lane
+partition ``wbe_lane``, hardened once and placed four times, and the tracker
+partition ``wbe_tracker``.
+
+2. Levels and memories
+======================
+
+The levels and their macros are listed below.
+
+=================  =====================  =========  =================================================
+Level              Instances              Macros     Macro use
+=================  =====================  =========  =================================================
+``wbe_top``        1                      9          ``fakeregfile_64x64``: 8 for the egress FIFO,
+                                                     1 for the acknowledgment FIFO
+``wbe_lane``       4 (``u_lane0`` to 3)   4 each     ``fakeram_256x128``: the ring, one bank each
+``wbe_tracker``    1 (``u_tracker``)      3          2 ``fakeram7_64x28`` frame records,
+                                                     1 ``fakeram7_256x32`` segment scoreboard
+=================  =====================  =========  =================================================
+
+Every memory is reached through a wrapper in ``rtl/lib``. The kit's
+simulation models of ``fakeram7_64x28``, ``fakeram7_256x32`` and
+``fakeregfile_64x64`` are missing or have other ports than the macros' LEF
+and Liberty views, so the project's own models in ``models/`` are used in
+simulation; their pins were checked against each macro's LEF and Liberty.
+
+3. Clocks and modes
+===================
+
+The clocks are listed below. The two clocks are asynchronous.
+
+=============  =========  ==================  ===================================
+Clock          Period     Setup uncertainty   Sinks
+=============  =========  ==================  ===================================
+``clk_core``   740 ps     22 ps               lanes, tracker, most of the top
+``clk_tx``     1,000 ps   30 ps               egress FIFO read side, transport
+                                              output, acknowledgment FIFO write side
+=============  =========  ==================  ===================================
+
+Hold uncertainty is 8 ps on both. Timing is checked with 5% derates, early
+and late, on cells and nets. The modes are functional (``func``) and scan
+shift (``shift``, both clocks at 10 ns, ``scan_en`` and ``test_mode`` high).
+
+All crossings between the clocks are in the top: Gray-coded pointers and
+reset handshakes through two-stage synchronizers, and data read from the
+two-clock register files after the pointers show it written. Each crossing
+path is bounded by ``set_max_delay`` of one core period with the clock
+latencies ignored, and has its hold check removed.
+
+4. Resets
+=========
+
+Each reset pin goes to a synchronizer in its own domain: two stages, then an
+early reset and, one cycle later, the main reset. Ready registers at the
+ports take the early reset, so that no port accepts a transfer at an edge at
+which the logic behind it is in reset. The lane and tracker register the
+core resets once more at their boundary. ``test_mode`` holds every
+synchronized reset inactive. ASAP7 scan flip-flops have no asynchronous
+reset, so every register with a reset uses a synchronous one.
+
+Each two-clock FIFO is reset as one unit. When either reset is asserted, the
+FIFO's two sides are reset in turn through synchronizers, and neither side
+transfers data until both resets are released. The minimum reset length of
+64 cycles of each clock (interface 8.1) covers the synchronizers (2 cycles),
+the early and main reset stages (2), the partition reset register (1), the
+crossing of each reset into the other domain and its return (under 8 cycles
+of the slower clock), and the clearing of every pipeline.
+
+5. Data flow
+============
+
+5.1 Ingress and binding
+-----------------------
+
+Both streams enter two-entry skid buffers at their pins. The pairing logic
+takes the two heads, checks them by the rules of interface 3.2, and at a
+page's first pair binds its TID to a free tag and a free lane. Ring rows are
+counted at the top for each lane: a binding takes 66 rows, the lane's frame
+end report returns 66 minus the frame's rows, an abort report returns 66, and
+the tracker's release returns the frame's rows. The 1,024-bit spine of page
+and shadow beats runs from the binding logic west to east under the lane row,
+as a chain of register stages about 200 um apart, and each lane takes its
+beats from the nearest stage. Ingress FIFO credits absorb the spine's
+latency.
+
+5.2 Lane
+--------
+
+A lane takes ``LANE_BITS`` of page and of shadow in each cycle from its
+four-entry ingress FIFO. It compares them word by word, compacts the changed
+words, and packs them into 64-byte rows at a running offset. Whole rows are
+written into the ring, four ``fakeram_256x128`` banks of 16 bytes of each
+row, 256 rows in all. At a page's end the packer writes the last row and the
+two header rows that it reserved at the frame's start. Bitmap and masks are
+double-buffered, so pages run back to back. The ring reader takes send
+commands from the tracker and streams the segment's rows to the egress chain.
+The ring has one port: a waiting packer row wins it, at most one cycle in
+four at 128 bits, and the reader takes the other cycles.
+
+5.3 Tracker
+-----------
+
+The tracker holds the 64 frame tags, their states, pin counts and send
+counts, the page CAM with its 64 x 64 order matrix, the frame records in two
+``fakeram7_64x28``, and the segment scoreboard in one ``fakeram7_256x32``. Its
+scheduler sends new segments and due retransmissions, its scanner visits the
+256 scoreboard entries in turn for timeouts, and it releases each lane's
+frames in binding order.
+
+5.4 Egress and acknowledgments
+------------------------------
+
+The merge chain passes each lane in turn in the north band, one hop of a
+register and a 2:1 select for each lane, and never interleaves segments. The
+framer at the east end puts a header beat before each segment and writes the
+packet into the egress FIFO, 64 entries of 512 bits in eight
+``fakeregfile_64x64``, which the transport output reads on ``clk_tx``.
+Acknowledgments and configuration writes arrive on ``clk_tx`` and cross in one
+more ``fakeregfile_64x64`` to the decoder.
+
+6. Refault pipeline
+===================
+
+The refault answer must be sampled at most 7 edges after the query is
+accepted. The stages are listed below, counted from the acceptance edge *k*.
+
+==========  ============================================================
+Edge        Stage
+==========  ============================================================
+*k*         query in the pin register at the north edge
+*k* + 1     tracker boundary register
+*k* + 2     CAM compare of 64 entries, match vector registered
+*k* + 3     newest match, state mask, pin, record address into the macro
+*k* + 4     record read data and answer in the tracker's output register
+*k* + 5     answer register at the pins
+*k* + 6     answer sampled by the host
+==========  ============================================================
+
+This leaves one cycle spare against the bound. No stage may be added on this
+path.
+
+7. Rates
+========
+
+At ``LANE_BITS`` of 128 a lane takes a 512-bit beat pair in 4 cycles, so a
+page in 256 cycles, and four lanes take one page every 64 cycles (47.4 ns). A
+page with half its lines fully changed makes a frame of 2 + 32 rows, sent as
+two segments with a header beat each: 36 beats, or 36 ns at one beat per
+``clk_tx`` cycle. A fully changed page makes 66 rows and 70 beats, so pages
+of that kind are limited by the egress to one every 94.5 cycles.
+
+A lane's ring holds 256 rows. With 66 rows reserved for the page being
+filled and 34-row frames, five complete frames fit, and a lane completes one
+frame every 256 cycles (189.6 ns), so a frame may wait up to 948 ns from its
+completion to its release. With an acknowledgment round trip of 500 ns, the
+segment transmissions (36 ns) and the wait behind other lanes' segments,
+frames are released in time and the page rate holds. This is the round trip
+that the testbench uses.
+
+8. Power
+========
+
+The static IR-drop limit of 3% for each rail is shared out as 2.0% for the
+top, from the bumps to the partitions' supply pins, and 1.0% inside each
+partition. Macro power for analysis is 4 mW for each ``fakeram_256x128``,
+1.5 mW for each ``fakeregfile_64x64`` and for the ``fakeram7_256x32``, and
+0.8 mW for each ``fakeram7_64x28``, so 16 mW in each lane, 3.1 mW in the
+tracker and 13.5 mW in the top.
+
+Each partition's grid has M1 rails, M5 straps north to south, M6 straps east
+to west that carry its supply pins, and M5 straps over each macro's M4 supply
+pins. The top's grid has M1 rails and M5 and M6 straps for its own cells and
+macros, M7 straps, and a mesh on M8 and M9, with vias down to each
+partition's M6 pins.
+
+9. Scan and clock gating
+========================
+
+Every register is a scan register except the first stages of the crossing
+synchronizers and the first two stages of the reset synchronizers. The
+chains are balanced within each partition and each clock domain of the top:
+two in each lane, two in the tracker, two for the top's ``clk_core``
+registers and one for its ``clk_tx`` registers, thirteen in all, each on its
+own top port. Every register bank of eight bits or more that loads under a
+common enable has an integrated clock gate, whose test enable is
+``scan_en``.
