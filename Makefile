@@ -1,0 +1,149 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Builds every level of the write-back engine by stage
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+REV     ?= a
+BUILD   := build/flow
+export FLOW_HOME
+
+LEVELS  := lane tracker top
+STAGES  := synth floorplan place views
+
+# ===========================================================================
+# Levels
+# ===========================================================================
+lane_top        := wbe_lane
+tracker_top     := wbe_tracker
+top_top         := wbe_top
+
+lane_macros     := fakeram_256x128
+tracker_macros  := fakeram7_64x28 fakeram7_256x32
+top_macros      := fakeregfile_64x64
+top_blackboxes  := wbe_lane wbe_tracker
+
+# Sources: the level's design file where it exists, else every source file.
+design_json     = $(firstword $(wildcard designs/$(1).json))
+json_files      = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+all_rtl         := rtl/wbe_pkg.sv $(filter-out rtl/wbe_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/lib/*.sv rtl/*/*.sv)))
+RTL_FILES       ?=
+level_files     = $(or $(RTL_FILES),$(if $(call design_json,$(1)),$(wildcard $(call json_files,$(call design_json,$(1)))),$(all_rtl)))
+
+# Constraints: the project's, read in both modes; a stand-in until they exist.
+level_sdc       = $(or $(wildcard constraints/$(1).sdc),$(BUILD)/sdc/$(if $(filter wbe_top,$(1)),top,partition).sdc)
+
+# ===========================================================================
+# Kit
+# ===========================================================================
+PLATFORM        := $(FLOW_HOME)/platforms/asap7
+LIB_DIR         := $(PLATFORM)/lib/NLDM
+SYNTH_VT        := LVT
+synth_cell_libs := $(foreach vt,$(SYNTH_VT),\
+                     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+synth_dont_use  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+
+# ===========================================================================
+# Content keys
+# ===========================================================================
+# A stage reruns only when the content of its inputs or its settings change:
+# its key file is rewritten only then, and the stage's outputs follow it.
+define write_key
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+FORCE:
+.PHONY: FORCE all place clean-flow $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture,$(l)-$(s)))
+
+flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_THREADS=$(TOOL_THREADS) FLOW_TOP=$($(1)_top) \
+           FLOW_SDC=$(call level_sdc,$($(1)_top)) FLOW_BUILD=$(BUILD) SIGNOFF_MODE=func
+
+# ===========================================================================
+# Stages of one level
+# ===========================================================================
+define level_rules
+$(1)_synth_dir := $(BUILD)/$(1)/synth
+$(1)_rev_dir   := $(BUILD)/$(1)/rev_$(REV)
+$(1)_netlist   := $$($(1)_synth_dir)/$($(1)_top).v
+
+$(1)-synth: $$($(1)_netlist)
+$(1)-floorplan: $$($(1)_rev_dir)/floorplan.odb
+$(1)-place: $$($(1)_rev_dir)/place.odb
+$(1)-views: $$($(1)_rev_dir)/views.done
+$(1)-picture: runs/$(1)_rev_$(REV)_place.png
+
+# synthesis
+$$($(1)_synth_dir)/key: FORCE
+	$$(call write_key,$$(call level_files,$($(1)_top)) $$(call level_sdc,$($(1)_top)) tools/synth.tcl Makefile tools/tools.mk,$($(1)_top) $(SYNTH_VT) $$(synth_dont_use) $($(1)_blackboxes) $(TOOL_THREADS))
+
+$$($(1)_netlist): $$($(1)_synth_dir)/key
+	@echo "synthesis: $(1)"
+	@rm -rf $$($(1)_synth_dir)/stages
+	SYNTH_TOP=$($(1)_top) SYNTH_OUT=$$($(1)_synth_dir) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_SDC=$$(call level_sdc,$($(1)_top)) SIGNOFF_MODE=func \
+	SYNTH_CELL_LIBS="$$(synth_cell_libs)" \
+	SYNTH_MACRO_LIBS="$$(foreach m,$($(1)_macros),$(LIB_DIR)/$$(m).lib)" \
+	SYNTH_TECH_LEF=$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_LEFS="$(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $$(foreach m,$($(1)_macros),$(PLATFORM)/lef/$$(m).lef)" \
+	SYNTH_DONT_USE="$$(synth_dont_use)" SYNTH_BLACKBOXES="$($(1)_blackboxes)" SYNTH_PARAMETERS="" \
+	SYNTH_FILES="$$(call level_files,$($(1)_top))" \
+	$$(call run_synthesis,$$($(1)_synth_dir)/synth.log) || { tail -20 $$($(1)_synth_dir)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $$($(1)_synth_dir)/synth.log || true
+
+# floorplan: outline, tracks, pins, macros, taps, power grid, scan swap
+$$($(1)_rev_dir)/floorplan.key: $$($(1)_netlist) $(if $(filter top,$(1)),lane-views tracker-views) FORCE
+	$$(call write_key,$$($(1)_netlist) $$(call level_sdc,$($(1)_top)) $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(if $(filter top,$(1)),$(BUILD)/lane/rev_$(REV)/views.key $(BUILD)/tracker/rev_$(REV)/views.key),floorplan $(REV))
+
+$$($(1)_rev_dir)/floorplan.odb: $$($(1)_rev_dir)/floorplan.key
+	@echo "floorplan: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_netlist) FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=floorplan \
+	$$(call run_layout,flow/floorplan.tcl,$$($(1)_rev_dir)/floorplan.log) || { tail -20 $$($(1)_rev_dir)/floorplan.log; exit 1; }
+
+# placement: global placement, scan stitch, timing-driven placement, repair
+$$($(1)_rev_dir)/place.key: $$($(1)_rev_dir)/floorplan.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/floorplan.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/place.tcl flow/read.tcl flow/scan_stitch.tcl flow/reports.tcl,place $(REV))
+
+$$($(1)_rev_dir)/place.odb: $$($(1)_rev_dir)/place.key
+	@echo "placement: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/floorplan.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=place \
+	$$(call run_layout,flow/place.tcl,$$($(1)_rev_dir)/place.log) || { tail -20 $$($(1)_rev_dir)/place.log; exit 1; }
+
+# abstracts for the level above: LEF, and Liberty one corner a session
+$$($(1)_rev_dir)/views.key: $$($(1)_rev_dir)/place.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/views.tcl flow/read.tcl,views $(REV))
+
+$$($(1)_rev_dir)/views.done: $$($(1)_rev_dir)/views.key
+	@echo "views: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/place.odb FLOW_OUT=$$($(1)_rev_dir)/views FLOW_CORNER=SS FLOW_STAGE=views \
+	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_SS.log) || { tail -20 $$($(1)_rev_dir)/views_SS.log; exit 1; }
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/place.odb FLOW_OUT=$$($(1)_rev_dir)/views FLOW_CORNER=FF FLOW_STAGE=views \
+	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_FF.log) || { tail -20 $$($(1)_rev_dir)/views_FF.log; exit 1; }
+	@touch $$@
+
+# picture of the placed level
+runs/$(1)_rev_$(REV)_place.png: $$($(1)_rev_dir)/place.odb
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/place.def FLOW_OUT=$$@ FLOW_VIEWS=$(BUILD) \
+	$$(call run_picture,flow/picture.tcl,$$($(1)_rev_dir)/picture.log) || { tail -20 $$($(1)_rev_dir)/picture.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ===========================================================================
+# Whole flow
+# ===========================================================================
+place: lane-place tracker-place top-place
+all: place
+
+check-floorplan: place
+	$(call flow_env,lane) $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log) \
+	  || { cat $(BUILD)/check_floorplan.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD)/lane $(BUILD)/tracker $(BUILD)/top

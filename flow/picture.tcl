@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# picture.tcl
+# Layout picture of a placed level
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+if {$level eq "top"} {
+  foreach {kind module} {lane wbe_lane tracker wbe_tracker} {
+    read_lef $::env(FLOW_VIEWS)/$kind/rev_$rev/views/$module.lef
+  }
+}
+read_def $::env(FLOW_IN)
+
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $::env(FLOW_OUT)

@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# pins.tcl
+# Places rows of pins on an outline edge, on track
+# ---------------------------------------------------------------------------
+
+# Pin pairs per slot: on the south and north edges one pin on each of two
+# vertical layers, on the west and east edges one on each of two horizontal
+# layers. Offsets are the kit's track offsets within a slot that is a whole
+# number of both pitches.
+set pin_slots [dict create \
+  M3M5 {slot 0.144 layers {M5 M3} offsets {0.012 0.081} widths {0.024 0.018}} \
+  M5M7 {slot 0.192 layers {M5 M7} offsets {0.012 0.080} widths {0.024 0.032}} \
+  M4M6 {slot 0.192 layers {M4 M6} offsets {0.012 0.080} widths {0.024 0.032}}]
+set pin_length 0.288
+
+# ports of a bus, lowest bit first
+proc bus_ports {pattern} {
+  set ports [get_ports $pattern]
+  set keyed {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    set bit 0
+    regexp {\[([0-9]+)\]$} $name -> bit
+    lappend keyed [list $bit $name]
+  }
+  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+}
+
+# names of scalar ports, in the order given
+proc port_names {names} {
+  return [lmap port [get_ports $names] {get_full_name $port}]
+}
+
+# interleaves several lists bit by bit
+proc interleave {args} {
+  set result {}
+  set length [tcl::mathfunc::max {*}[lmap list $args {llength $list}]]
+  for {set i 0} {$i < $length} {incr i} {
+    foreach list $args {
+      if {$i < [llength $list]} {
+        lappend result [lindex $list $i]
+      }
+    }
+  }
+  return $result
+}
+
+# Places names along an edge from position start (x on south and north, y on
+# west and east), in slots of the given kind, and returns the next free slot.
+proc place_pin_row {names edge start kind} {
+  global pin_slots pin_length
+  set die   [[ord::get_db_block] getDieArea]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set x0 [expr {[$die xMin] / double($scale)}]
+  set y0 [expr {[$die yMin] / double($scale)}]
+  set x1 [expr {[$die xMax] / double($scale)}]
+  set y1 [expr {[$die yMax] / double($scale)}]
+  set spec    [dict get $pin_slots $kind]
+  set slot    [dict get $spec slot]
+  set layers  [dict get $spec layers]
+  set offsets [dict get $spec offsets]
+  set widths  [dict get $spec widths]
+
+  # slots count from the frame's origin, so that tracks line up at every level
+  set position [expr {ceil($start / $slot - 1e-9) * $slot}]
+  set index 0
+  foreach name $names {
+    set k      [expr {$index % 2}]
+    set along  [expr {$position + [lindex $offsets $k]}]
+    set layer  [lindex $layers $k]
+    set width  [lindex $widths $k]
+    switch $edge {
+      south { set location [list $along [expr {$y0 + $pin_length / 2}]]; set size [list $width $pin_length] }
+      north { set location [list $along [expr {$y1 - $pin_length / 2}]]; set size [list $width $pin_length] }
+      west  { set location [list [expr {$x0 + $pin_length / 2}] $along]; set size [list $pin_length $width] }
+      east  { set location [list [expr {$x1 - $pin_length / 2}] $along]; set size [list $pin_length $width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    incr index
+    if {$k == 1} {
+      set position [expr {$position + $slot}]
+    }
+  }
+  if {$index % 2 == 1} {
+    set position [expr {$position + $slot}]
+  }
+  return $position
+}
+
+# width that a row of n pins takes
+proc pin_row_length {count kind} {
+  global pin_slots
+  return [expr {ceil($count / 2.0) * [dict get $pin_slots $kind slot]}]
+}

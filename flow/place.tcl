@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------------------
+# place.tcl
+# Placement stage: scan stitch, timing-driven placement, repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/read.tcl
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+
+# ===========================================================================
+# First placement and scan chains
+# ===========================================================================
+# Chains are stitched by location, so a first placement without timing
+# gives the order; the second placement then sees the chain wires.
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+# ===========================================================================
+# Timing-driven placement and repair
+# ===========================================================================
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ===========================================================================
+# Reports and results
+# ===========================================================================
+estimate_parasitics -placement
+set out $::env(FLOW_OUT)
+source $flow_dir/reports.tcl
+write_db  $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v

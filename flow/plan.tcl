@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# plan.tcl
+# Outline, partition and band sizes of both revisions
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Revision A (um), sized from the first synthesis
+# ===========================================================================
+# Grid steps: partition origins sit on a multiple of every track pitch and
+# of the row height, so that their tracks line up with the top's.
+set grid_x          1.728
+set grid_y          4.320
+
+set lane_width      103.680
+set tracker_width   48.384
+set partition_a     254.880
+set channel         6.912
+set west_width      19.008
+set east_width      58.752
+set south_a         56.160
+set north_a         47.520
+set band_gap        1.080
+
+set die_width [expr {$west_width + 4 * $lane_width + $tracker_width + 5 * $channel + $east_width}]
+set die_a     [expr {$south_a + $band_gap + $partition_a + $band_gap + $north_a}]
+
+# monitor keep-out: fixed die position in the north band's west part
+set monitor_size    30.0
+set monitor_x       69.120
+set monitor_y       [expr {$die_a - $north_a + 8.640}]
+
+# ===========================================================================
+# Revision B: the south strip
+# ===========================================================================
+set strip           [expr {ceil(0.08 * $die_a / $row_height - 1e-9) * $row_height}]
+set scale           [expr {($die_a - $strip) / $die_a}]
+
+proc rows_of {value} {
+  return [expr {round($value / $::row_height) * $::row_height}]
+}
+
+if {$rev eq "a"} {
+  set die_y0          0.0
+  set partition_height $partition_a
+  set south_height    $south_a
+  set north_height    $north_a
+} else {
+  set die_y0          $strip
+  set partition_height [rows_of [expr {$partition_a * $scale}]]
+  set north_height    [rows_of [expr {$north_a * $scale}]]
+  set south_height    [expr {$die_a - $strip - 2 * $band_gap - $partition_height - $north_height}]
+}
+set die_y1 $die_a
+
+# lane row: partitions from west to east, origins on the grid
+set row_y0 [expr {$die_y1 - $north_height - $band_gap - $partition_height}]
+set row_y0 [expr {floor($row_y0 / $grid_y + 1e-9) * $grid_y}]
+set partition_slots {
+  u_lane0   lane
+  u_lane1   lane
+  u_tracker tracker
+  u_lane2   lane
+  u_lane3   lane
+}
+set partition_x [dict create]
+set x [expr {$west_width + $channel}]
+foreach {name kind} $partition_slots {
+  dict set partition_x $name $x
+  set x [expr {$x + ($kind eq "lane" ? $lane_width : $tracker_width) + $channel}]
+}
+set east_x0 [expr {$x - $channel + $channel}]

@@ -1,0 +1,161 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl
+# Stitches scan chains by location after global placement
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# clock port behind a flop's clock pin, through gates and buffers
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm ""
+    foreach pin {CLK A} {
+      set found [$inst findITerm $pin]
+      if {$found ne "NULL"} {
+        set iterm $found
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders one chain's flops in vertical strips, up the first and down the
+# next, so that a chain starts and ends near the south edge.
+proc strip_order {flops strip_width} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set strip [expr {int($x / $strip_width)}]
+    set key   [expr {$strip % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $strip $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# ===========================================================================
+# Flops by clock domain
+# ===========================================================================
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {$port eq ""} {
+    error "scan flop [$inst getName] has no clock port"
+  }
+  dict lappend domains $port $inst
+}
+
+# ===========================================================================
+# Chains
+# ===========================================================================
+set strip_width [um 8.0]
+foreach {port chain_bits} [dict get $scan_chains $level] {
+  if {![dict exists $domains $port]} {
+    error "no scan flops on clock port $port"
+  }
+  set flops [dict get $domains $port]
+  dict unset domains $port
+
+  # equal shares, west to east
+  set by_x {}
+  foreach inst $flops {
+    lappend by_x [list [lindex [location $inst] 0] $inst]
+  }
+  set by_x   [lsort -integer -index 0 $by_x]
+  set chains [llength $chain_bits]
+  set total  [llength $by_x]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set members {}
+    foreach entry [lrange $by_x $first $last] {
+      lappend members [lindex $entry 1]
+    }
+    set members [strip_order $members $strip_width]
+    set bit     [lindex $chain_bits $chain]
+
+    set in_term  [$block findBTerm "scan_in\[$bit\]"]
+    set out_term [$block findBTerm "scan_out\[$bit\]"]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+      error "scan port $bit missing"
+    }
+
+    # scan_in to the first flop, each QN to the next SI
+    set previous [$in_term getNet]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set qn [$inst findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        $qn connect [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      }
+      set previous [$qn getNet]
+    }
+
+    # the source's tie-off of scan_out gives way to the last flop
+    set old_net [$out_term getNet]
+    $out_term disconnect
+    $out_term connect $previous
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      set readers 0
+      set drivers {}
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        } else {
+          incr readers
+        }
+      }
+      if {$readers == 0} {
+        foreach inst $drivers {
+          if {[regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+          }
+        }
+        odb::dbNet_destroy $old_net
+      }
+    }
+    lappend report [format "chain %-3s %-10s %6d flops" $bit $port [llength $members]]
+  }
+}
+
+if {[dict size $domains] > 0} {
+  error "scan flops on clocks without chains: [dict keys $domains]"
+}
+puts "scan stitch:"
+foreach line $report {
+  puts "  $line"
+}
