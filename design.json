@@ -1,0 +1,27 @@
+{
+  "top": "wbe_top",
+  "files": ["rtl/wbe_pkg.sv", "rtl/lib/*.sv", "rtl/wbe_lane*.sv", "rtl/wbe_tracker*.sv", "rtl/wbe_top*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.74, "target_ns": 0.74},
+    {"port": "clk_tx",   "period_ns": 1.0,  "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_tx_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "wbe_tb",
+    "files": ["tb/wbe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["wbe_lane", "wbe_tracker", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_64x28", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/wbe_top.sdc"]},
+  "goal": {"figure": "page_bit_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

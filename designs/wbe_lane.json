@@ -1,0 +1,29 @@
+{
+  "top": "wbe_lane",
+  "files": ["rtl/wbe_pkg.sv", "rtl/lib/wbe_clock_gate.sv", "rtl/lib/wbe_ram_256x128.sv", "rtl/wbe_lane*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.74, "target_ns": 0.74}
+  ],
+  "reset": {"port": "reset", "active": "high", "sync": true},
+  "more_resets": [
+    {"port": "reset_early", "active": "high", "sync": true}
+  ],
+  "bench": {
+    "top": "wbe_tb",
+    "files": ["rtl/lib/wbe_ram_256x32.sv", "rtl/lib/wbe_ram_64x28.sv", "rtl/lib/wbe_regfile_64x64.sv",
+              "rtl/lib/wbe_reset_sync.sv", "rtl/lib/wbe_sync.sv", "rtl/wbe_tracker*.sv", "rtl/wbe_top*.sv",
+              "tb/wbe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_lane0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/wbe_lane.sdc"]},
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

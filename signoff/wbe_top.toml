@@ -1,0 +1,84 @@
+# ---------------------------------------------------------------------------
+# wbe_top.toml
+# Sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include = "signoff/wbe_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+# Layout revision: a (full outline) or b (south strip removed), -D rev=b.
+# Each revision of the top is built on the same revision of the partitions.
+[vars]
+rev = "a"
+
+# ===========================================================================
+# Layout files, this level and the hardened partitions
+# ===========================================================================
+[files]
+synth = "build/wbe_top/synth.v"
+def   = "build/wbe_top/$rev/final.def"
+gds   = "build/wbe_top/$rev/final.gds"
+
+[[macro]]
+name = "wbe_lane"
+lef  = "build/wbe_lane/$rev/wbe_lane.lef"
+gds  = "build/wbe_lane/$rev/final.gds"
+lib  = { slow = "build/wbe_lane/$rev/wbe_lane_SS.lib", typical = "build/wbe_lane/$rev/wbe_lane_TT.lib", fast = "build/wbe_lane/$rev/wbe_lane_FF.lib" }
+
+[[macro]]
+name = "wbe_tracker"
+lef  = "build/wbe_tracker/$rev/wbe_tracker.lef"
+gds  = "build/wbe_tracker/$rev/final.gds"
+lib  = { slow = "build/wbe_tracker/$rev/wbe_tracker_SS.lib", typical = "build/wbe_tracker/$rev/wbe_tracker_TT.lib", fast = "build/wbe_tracker/$rev/wbe_tracker_FF.lib" }
+
+# memories of the top and, for simulation, of the partitions
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# ===========================================================================
+# Modes
+# ===========================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/wbe_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wbe_top.sdc"]
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched in the layout, after synthesis"
+
+# ===========================================================================
+# Crossings
+# ===========================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_tx_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n"]
+modes  = ["shift"]
+reason = "test_mode holds every synchronized reset inactive through scan shift"
