@@ -10,9 +10,9 @@ design  = "designs/wbe_lane.json"
 rev = "a"
 
 [files]
-synth = "build/wbe_lane/synth.v"
-def   = "build/wbe_lane/$rev/final.def"
-gds   = "build/wbe_lane/$rev/final.gds"
+synth = "build/flow/lane/synth/wbe_lane.v"
+def   = "build/flow/lane/rev_$rev/final.def"
+gds   = "build/flow/lane/rev_$rev/final.gds"
 
 # ===========================================================================
 # Modes
@@ -24,6 +24,29 @@ sdc  = ["constraints/wbe_lane.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wbe_lane.sdc"]
+
+# ===========================================================================
+# Port budgets
+# ===========================================================================
+# Shares of the period that leave the top its wire between partitions; the
+# derivation is in the constraints.
+[[timing.port]]
+name       = ["reset", "reset_early", "in_*", "fe_*", "sc_*", "eg_*"]
+modes      = ["func"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # ===========================================================================
 # Macros

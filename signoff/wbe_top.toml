@@ -15,21 +15,21 @@ rev = "a"
 # Layout files, this level and the hardened partitions
 # ===========================================================================
 [files]
-synth = "build/wbe_top/synth.v"
-def   = "build/wbe_top/$rev/final.def"
-gds   = "build/wbe_top/$rev/final.gds"
+synth = "build/flow/top/synth/wbe_top.v"
+def   = "build/flow/top/rev_$rev/final.def"
+gds   = "build/flow/top/rev_$rev/final.gds"
 
 [[macro]]
 name = "wbe_lane"
-lef  = "build/wbe_lane/$rev/wbe_lane.lef"
-gds  = "build/wbe_lane/$rev/final.gds"
-lib  = { slow = "build/wbe_lane/$rev/wbe_lane_SS.lib", typical = "build/wbe_lane/$rev/wbe_lane_TT.lib", fast = "build/wbe_lane/$rev/wbe_lane_FF.lib" }
+lef  = "build/flow/lane/rev_$rev/views/wbe_lane.lef"
+gds  = "build/flow/lane/rev_$rev/final.gds"
+lib  = { slow = "build/flow/lane/rev_$rev/views/wbe_lane_SS.lib", typical = "build/flow/lane/rev_$rev/views/wbe_lane_TT.lib", fast = "build/flow/lane/rev_$rev/views/wbe_lane_FF.lib" }
 
 [[macro]]
 name = "wbe_tracker"
-lef  = "build/wbe_tracker/$rev/wbe_tracker.lef"
-gds  = "build/wbe_tracker/$rev/final.gds"
-lib  = { slow = "build/wbe_tracker/$rev/wbe_tracker_SS.lib", typical = "build/wbe_tracker/$rev/wbe_tracker_TT.lib", fast = "build/wbe_tracker/$rev/wbe_tracker_FF.lib" }
+lef  = "build/flow/tracker/rev_$rev/views/wbe_tracker.lef"
+gds  = "build/flow/tracker/rev_$rev/final.gds"
+lib  = { slow = "build/flow/tracker/rev_$rev/views/wbe_tracker_SS.lib", typical = "build/flow/tracker/rev_$rev/views/wbe_tracker_TT.lib", fast = "build/flow/tracker/rev_$rev/views/wbe_tracker_FF.lib" }
 
 # memories of the top and, for simulation, of the partitions
 [[macro]]

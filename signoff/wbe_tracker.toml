@@ -10,9 +10,9 @@ design  = "designs/wbe_tracker.json"
 rev = "a"
 
 [files]
-synth = "build/wbe_tracker/synth.v"
-def   = "build/wbe_tracker/$rev/final.def"
-gds   = "build/wbe_tracker/$rev/final.gds"
+synth = "build/flow/tracker/synth/wbe_tracker.v"
+def   = "build/flow/tracker/rev_$rev/final.def"
+gds   = "build/flow/tracker/rev_$rev/final.gds"
 
 # ===========================================================================
 # Modes
@@ -24,6 +24,29 @@ sdc  = ["constraints/wbe_tracker.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wbe_tracker.sdc"]
+
+# ===========================================================================
+# Port budgets
+# ===========================================================================
+# Shares of the period that leave the top its wire between partitions; the
+# derivation is in the constraints.
+[[timing.port]]
+name       = ["reset", "reset_early", "tag_*", "bind_*", "fe_*", "sc_*", "sd_*", "ack_*", "rel_*", "cfg_*", "rq_*", "ra_*", "ru_*", "pin_total", "count_*"]
+modes      = ["func"]
+input_pct  = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # ===========================================================================
 # Macros
