@@ -28,8 +28,8 @@ top_blackboxes  := wbe_lane wbe_tracker
 design_json     = $(firstword $(wildcard designs/$(1).json))
 json_files      = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 all_rtl         := rtl/wbe_pkg.sv $(filter-out rtl/wbe_pkg.sv,$(sort $(wildcard rtl/*.sv rtl/lib/*.sv rtl/*/*.sv)))
-RTL_FILES       ?=
-level_files     = $(or $(RTL_FILES),$(if $(call design_json,$(1)),$(wildcard $(call json_files,$(call design_json,$(1)))),$(all_rtl)))
+# RTL_FILES_<top> replaces the source list of one level
+level_files     = $(or $(RTL_FILES_$(1)),$(if $(call design_json,$(1)),$(wildcard $(call json_files,$(call design_json,$(1)))),$(all_rtl)))
 
 # Constraints: the project's, read in both modes; a stand-in until they exist.
 level_sdc       = $(or $(wildcard constraints/$(1).sdc),$(BUILD)/sdc/$(if $(filter wbe_top,$(1)),top,partition).sdc)
@@ -60,7 +60,7 @@ define write_key
 endef
 
 FORCE:
-.PHONY: FORCE all place clean-flow $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture,$(l)-$(s)))
+.PHONY: FORCE all place clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture,$(l)-$(s)))
 
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_THREADS=$(TOOL_THREADS) FLOW_TOP=$($(1)_top) \
            FLOW_SDC=$(call level_sdc,$($(1)_top)) FLOW_BUILD=$(BUILD) SIGNOFF_MODE=func
@@ -141,9 +141,24 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 place: lane-place tracker-place top-place
 all: place
 
-check-floorplan: place
-	$(call flow_env,lane) $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log) \
-	  || { cat $(BUILD)/check_floorplan.log; exit 1; }
+# floorplan and scan targets of every placed level
+check_level = $(call flow_env,$(1)) FLOW_IN=$(BUILD)/$(1)/rev_$(REV)/place.odb FLOW_STAGE=check CHECK_DAMAGE=$(2) \
+              $(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/$(1)/rev_$(REV)/check_floorplan.log)
+
+check-floorplan: $(foreach l,$(LEVELS),$(BUILD)/$(l)/rev_$(REV)/place.odb)
+	@status=0; \
+	$(foreach l,$(LEVELS),$(call check_level,$(l),) || status=1; grep -E "^(PASS|FAIL|check_)" $(BUILD)/$(l)/rev_$(REV)/check_floorplan.log;) \
+	exit $$status
+
+# the same check on a spoiled lane database must fail
+check-floorplan-fails: $(BUILD)/lane/rev_$(REV)/place.odb
+	@if $(call check_level,lane,tests/cases/floorplan_damage.tcl); then \
+	  echo "check_floorplan passed a spoiled database"; exit 1; \
+	elif grep -E "^FAIL" $(BUILD)/lane/rev_$(REV)/check_floorplan.log; then \
+	  echo "check_floorplan failed on the spoiled database, as it must"; \
+	else \
+	  echo "check_floorplan stopped without a verdict"; exit 1; \
+	fi
 
 clean-flow:
 	rm -rf $(BUILD)/lane $(BUILD)/tracker $(BUILD)/top

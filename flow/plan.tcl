@@ -6,10 +6,10 @@
 # ===========================================================================
 # Revision A (um), sized from the first synthesis
 # ===========================================================================
-# Grid steps: partition origins sit on a multiple of every track pitch and
-# of the row height, so that their tracks line up with the top's.
+# Partition origins sit on a multiple of every track pitch and of the row
+# height (grid_x, grid_y), so that their tracks line up with the top's.
 set grid_x          1.728
-set grid_y          4.320
+set grid_y          8.640
 
 set lane_width      103.680
 set tracker_width   48.384
@@ -21,13 +21,14 @@ set south_a         56.160
 set north_a         47.520
 set band_gap        1.080
 
-set die_width [expr {$west_width + 4 * $lane_width + $tracker_width + 5 * $channel + $east_width}]
+set die_width [expr {$west_width + 4 * $lane_width + $tracker_width + 6 * $channel + $east_width}]
 set die_a     [expr {$south_a + $band_gap + $partition_a + $band_gap + $north_a}]
+set row_a     [expr {$south_a + $band_gap}]
 
-# monitor keep-out: fixed die position in the north band's west part
-set monitor_size    30.0
+# monitor keep-out: a fixed die position in the north band's west part
+set monitor_size    30.000
 set monitor_x       69.120
-set monitor_y       [expr {$die_a - $north_a + 8.640}]
+set monitor_y       [expr {$die_a - 38.880}]
 
 # ===========================================================================
 # Revision B: the south strip
@@ -40,21 +41,24 @@ proc rows_of {value} {
 }
 
 if {$rev eq "a"} {
-  set die_y0          0.0
+  set die_y0           0.0
   set partition_height $partition_a
-  set south_height    $south_a
-  set north_height    $north_a
+  set north_height     $north_a
 } else {
-  set die_y0          $strip
+  set die_y0           $strip
   set partition_height [rows_of [expr {$partition_a * $scale}]]
-  set north_height    [rows_of [expr {$north_a * $scale}]]
-  set south_height    [expr {$die_a - $strip - 2 * $band_gap - $partition_height - $north_height}]
+  set north_height     [rows_of [expr {$north_a * $scale}]]
 }
 set die_y1 $die_a
 
-# lane row: partitions from west to east, origins on the grid
+# The lane row hangs from the north band; its origin is rounded down to the
+# grid, and the south band takes what is left above the strip.
 set row_y0 [expr {$die_y1 - $north_height - $band_gap - $partition_height}]
 set row_y0 [expr {floor($row_y0 / $grid_y + 1e-9) * $grid_y}]
+set row_y1 [expr {$row_y0 + $partition_height}]
+set south_height [expr {$row_y0 - $band_gap - $die_y0}]
+
+# partitions from west to east
 set partition_slots {
   u_lane0   lane
   u_lane1   lane
@@ -68,4 +72,4 @@ foreach {name kind} $partition_slots {
   dict set partition_x $name $x
   set x [expr {$x + ($kind eq "lane" ? $lane_width : $tracker_width) + $channel}]
 }
-set east_x0 [expr {$x - $channel + $channel}]
+set east_x0 $x

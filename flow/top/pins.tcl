@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# pins.tcl
+# Top pins: eviction west, shadow south, refault north, transport east
+# ---------------------------------------------------------------------------
+
+# West, north and east pins are placed from revision A's figures alone, so
+# they keep their die coordinates in revision B. South pins keep their x and
+# follow the south edge.
+
+# ===========================================================================
+# West edge: eviction stream, core clock, reset and test
+# ===========================================================================
+set eviction [concat \
+  [bus_ports {evict_tdata[*]}] [port_names {evict_tvalid evict_tlast}] \
+  [bus_ports {evict_tid[*]}] [bus_ports {evict_tuser[*]}] [port_names {evict_tready}]]
+set core_test [concat \
+  [port_names {clk_core rst_core_n scan_en test_mode}] \
+  [lrange [bus_ports {scan_in[*]}] 0 11] [lrange [bus_ports {scan_out[*]}] 0 11]]
+set west_start [expr {$row_a + ($partition_a - [pin_row_length [llength $eviction] M4M6]) / 2}]
+set next [place_pin_row $eviction west $west_start M4M6]
+place_pin_row $core_test west [expr {$next + 2.0}] M4M6
+
+# ===========================================================================
+# South edge: shadow stream, under the south band's west half
+# ===========================================================================
+set shadow [concat \
+  [bus_ports {shadow_tdata[*]}] [port_names {shadow_tvalid shadow_tlast}] \
+  [bus_ports {shadow_tid[*]}] [port_names {shadow_tready}]]
+set south_start [expr {$die_width / 4 - [pin_row_length [llength $shadow] M5M7] / 2}]
+place_pin_row $shadow south $south_start M5M7
+
+# ===========================================================================
+# North edge: refault port, over the tracker
+# ===========================================================================
+set refault [concat \
+  [port_names {refault_q_valid}] [bus_ports {refault_q_page[*]}] [port_names {refault_q_ready}] \
+  [port_names {refault_r_valid refault_r_hit}] [bus_ports {refault_r_lane[*]}] [bus_ports {refault_r_row[*]}] \
+  [bus_ports {refault_r_rows[*]}] [bus_ports {refault_r_tag[*]}] \
+  [port_names {refault_u_valid}] [bus_ports {refault_u_tag[*]}] [port_names {refault_u_ready}]]
+set tracker_centre [expr {[dict get $partition_x u_tracker] + $tracker_width / 2}]
+set north_start [expr {$tracker_centre - [pin_row_length [llength $refault] M5M7] / 2}]
+place_pin_row $refault north $north_start M5M7
+
+# ===========================================================================
+# East edge: transport egress, acknowledgments, transport clock
+# ===========================================================================
+# Beside the register-file stacks at the north-east.
+set transport [concat \
+  [bus_ports {tx_tdata[*]}] [port_names {tx_tvalid tx_tlast tx_tready}] \
+  [bus_ports {ack_tdata[*]}] [port_names {ack_tvalid ack_tlast ack_tready}] \
+  [port_names {clk_tx rst_tx_n}] [lrange [bus_ports {scan_in[*]}] 12 12] [lrange [bus_ports {scan_out[*]}] 12 12]]
+set east_centre [expr {$die_a - $north_a - 60.0}]
+set east_start  [expr {$east_centre - [pin_row_length [llength $transport] M4M6] / 2}]
+place_pin_row $transport east $east_start M4M6
+
+# every port has a place, and none on the west or east edge lies in the strip
+set placed [concat $eviction $core_test $shadow $refault $transport]
+foreach port [get_ports *] {
+  if {[lsearch -exact $placed [get_full_name $port]] < 0} {
+    error "top pin without a place: [get_full_name $port]"
+  }
+}
+if {$west_start < $strip + 5.0 || $east_start < $strip + 5.0} {
+  error "top: west or east pins reach into the strip"
+}
