@@ -1,0 +1,543 @@
+// ---------------------------------------------------------------------------
+// wbe_top_ingress.sv
+// Stream skid buffers, pairing, lane binding and credits
+// ---------------------------------------------------------------------------
+module wbe_top_ingress
+  import wbe_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 reset_early,
+  input  logic                 scan_en,
+
+  // eviction stream pins
+  input  logic [511:0]         evict_tdata,
+  input  logic                 evict_tvalid,
+  input  logic                 evict_tlast,
+  input  logic [1:0]           evict_tid,
+  input  logic [29:0]          evict_tuser,
+  output logic                 evict_tready,
+
+  // shadow stream pins
+  input  logic [511:0]         shadow_tdata,
+  input  logic                 shadow_tvalid,
+  input  logic                 shadow_tlast,
+  input  logic [1:0]           shadow_tid,
+  output logic                 shadow_tready,
+
+  // beat pairs and abort tokens to the first spine stage
+  output logic [LANES-1:0]     spine_valid,
+  output logic                 spine_first,
+  output logic                 spine_last,
+  output logic                 spine_abort,
+  output logic [5:0]           spine_tag,
+  output logic [7:0]           spine_seq,
+  output logic [29:0]          spine_page_number,
+  output logic [511:0]         spine_page,
+  output logic [511:0]         spine_shadow,
+
+  // lane ingress FIFO credits
+  input  logic [LANES-1:0]     in_credit,
+
+  // frame end reports of the lanes
+  input  logic [LANES-1:0]     fe_valid,
+  input  logic [LANES-1:0]     fe_abort,
+  input  logic [LANES*7-1:0]   fe_rows,
+
+  // ring space released by the tracker
+  input  logic                 rel_valid,
+  input  logic [1:0]           rel_lane,
+  input  logic [6:0]           rel_rows,
+
+  // free tags from the tracker
+  input  logic                 tag_valid,
+  input  logic [5:0]           tag_id,
+  input  logic [7:0]           tag_seq,
+  output logic                 tag_credit,
+
+  // binding to the tracker
+  output logic                 bind_valid,
+  output logic [5:0]           bind_tag,
+  output logic [1:0]           bind_lane,
+  output logic [29:0]          bind_page_number,
+
+  // pairing error counter
+  output logic [15:0]          count_pairing
+);
+
+  localparam int          TIDS        = 4;
+  localparam int          FIFO_DEPTH  = 4;
+  localparam logic [8:0]  RING_START  = 9'(RING_ROWS);
+  localparam logic [8:0]  FRAME_LIMIT = 9'(FRAME_ROWS_MAX);
+  localparam logic [8:0]  TWO_FRAMES  = 9'(2 * FRAME_ROWS_MAX);
+
+  // ===========================================================================
+  // Skid buffers
+  // ===========================================================================
+  logic         evict_head_valid;
+  logic [511:0] evict_head_data;
+  logic         evict_head_last;
+  logic [1:0]   evict_head_tid;
+  logic         evict_pop;
+  logic [1:0]   evict_entry_load;
+  logic         evict_read_pointer;
+
+  logic         shadow_head_valid;
+  logic [511:0] shadow_head_data;
+  logic         shadow_head_last;
+  logic [1:0]   shadow_head_tid;
+  logic         shadow_pop;
+
+  wbe_top_skid u_evict_skid (
+    .clk          (clk),
+    .reset        (reset),
+    .reset_early  (reset_early),
+    .scan_en      (scan_en),
+    .tdata        (evict_tdata),
+    .tvalid       (evict_tvalid),
+    .tlast        (evict_tlast),
+    .tid          (evict_tid),
+    .tready       (evict_tready),
+    .head_valid   (evict_head_valid),
+    .head_data    (evict_head_data),
+    .head_last    (evict_head_last),
+    .head_tid     (evict_head_tid),
+    .head_pop     (evict_pop),
+    .entry_load   (evict_entry_load),
+    .read_pointer (evict_read_pointer)
+  );
+
+  wbe_top_skid u_shadow_skid (
+    .clk          (clk),
+    .reset        (reset),
+    .reset_early  (reset_early),
+    .scan_en      (scan_en),
+    .tdata        (shadow_tdata),
+    .tvalid       (shadow_tvalid),
+    .tlast        (shadow_tlast),
+    .tid          (shadow_tid),
+    .tready       (shadow_tready),
+    .head_valid   (shadow_head_valid),
+    .head_data    (shadow_head_data),
+    .head_last    (shadow_head_last),
+    .head_tid     (shadow_head_tid),
+    .head_pop     (shadow_pop),
+    .entry_load   (),
+    .read_pointer ()
+  );
+
+  // page numbers beside the eviction entries
+  logic [1:0]  page_number_clk;
+  logic [29:0] page_number_entry [2];
+  logic [29:0] evict_head_page_number;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_page_number
+    wbe_clock_gate u_page_number_gate (
+      .clk         (clk),
+      .enable      (evict_entry_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (page_number_clk[entry])
+    );
+
+    logic [29:0] stored;
+
+    always_ff @(posedge page_number_clk[entry]) begin
+      stored <= evict_tuser;
+    end
+
+    assign page_number_entry[entry] = stored;
+  end
+
+  assign evict_head_page_number = page_number_entry[evict_read_pointer];
+
+  // ===========================================================================
+  // Returns from the partitions, registered on arrival
+  // ===========================================================================
+  logic [LANES-1:0] in_credit_q;
+  logic [LANES-1:0] fe_valid_q;
+  logic [LANES-1:0] fe_abort_q;
+  logic [6:0]       fe_rows_q [LANES];
+  logic             rel_valid_q;
+  logic [1:0]       rel_lane_q;
+  logic [6:0]       rel_rows_q;
+  logic             tag_valid_q;
+  logic [5:0]       tag_id_q;
+  logic [7:0]       tag_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_credit_q <= '0;
+      fe_valid_q  <= '0;
+      rel_valid_q <= 1'b0;
+      tag_valid_q <= 1'b0;
+    end else begin
+      in_credit_q <= in_credit;
+      fe_valid_q  <= fe_valid;
+      rel_valid_q <= rel_valid;
+      tag_valid_q <= tag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fe_abort_q <= fe_abort;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fe_rows_q[lane] <= fe_rows[7*lane +: 7];
+    end
+    rel_lane_q <= rel_lane;
+    rel_rows_q <= rel_rows;
+    tag_id_q   <= tag_id;
+    tag_seq_q  <= tag_seq;
+  end
+
+  // rows returned to each lane, summed one cycle later
+  logic [7:0] frame_end_rows [LANES];
+  logic [6:0] released_rows  [LANES];
+  logic [7:0] ring_return    [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      frame_end_rows[lane] = 8'd0;
+      if (fe_valid_q[lane]) begin
+        frame_end_rows[lane] = fe_abort_q[lane] ? 8'(FRAME_ROWS_MAX) : 8'(FRAME_ROWS_MAX) - {1'b0, fe_rows_q[lane]};
+      end
+      released_rows[lane] = (rel_valid_q && rel_lane_q == 2'(lane)) ? rel_rows_q : 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reset) begin
+        ring_return[lane] <= 8'd0;
+      end else begin
+        ring_return[lane] <= frame_end_rows[lane] + {1'b0, released_rows[lane]};
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Tag queue
+  // ===========================================================================
+  logic [3:0] tag_entry_clk;
+  logic [5:0] tag_entry_id  [4];
+  logic [7:0] tag_entry_seq [4];
+  logic [1:0] tag_write_pointer;
+  logic [1:0] tag_read_pointer;
+  logic [2:0] tag_count;
+  logic       tag_available;
+  logic [2:0] tag_count_kept;
+  logic [2:0] tag_count_taken;
+  logic [5:0] tag_head_id;
+  logic [7:0] tag_head_seq;
+  logic       bind_go;
+
+  assign tag_available   = (tag_count != 3'd0);
+  assign tag_count_kept  = tag_count + 3'(tag_valid_q);
+  assign tag_count_taken = tag_valid_q ? tag_count : tag_count - 3'd1;
+  assign tag_head_id     = tag_entry_id[tag_read_pointer];
+  assign tag_head_seq    = tag_entry_seq[tag_read_pointer];
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_tag_entry
+    wbe_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_valid_q && tag_write_pointer == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_entry_clk[entry])
+    );
+
+    logic [5:0] stored_id;
+    logic [7:0] stored_seq;
+
+    always_ff @(posedge tag_entry_clk[entry]) begin
+      stored_id  <= tag_id_q;
+      stored_seq <= tag_seq_q;
+    end
+
+    assign tag_entry_id[entry]  = stored_id;
+    assign tag_entry_seq[entry] = stored_seq;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_write_pointer <= 2'd0;
+      tag_read_pointer  <= 2'd0;
+      tag_count         <= 3'd0;
+    end else begin
+      if (tag_valid_q) begin
+        tag_write_pointer <= tag_write_pointer + 2'd1;
+      end
+      if (bind_go) begin
+        tag_read_pointer <= tag_read_pointer + 2'd1;
+      end
+      tag_count <= bind_go ? tag_count_taken : tag_count_kept;
+    end
+  end
+
+  // ===========================================================================
+  // Pairing
+  // ===========================================================================
+  logic [TIDS-1:0] discard_evict;
+  logic [TIDS-1:0] discard_shadow;
+  logic [TIDS-1:0] page_open;
+  logic [TIDS-1:0] last_beat;
+  logic [5:0]      beat_count [TIDS];
+  logic [1:0]      lane_of    [TIDS];
+
+  logic            evict_drop;
+  logic            shadow_drop;
+  logic            pair_present;
+  logic [1:0]      pair_tid;
+  logic            pair_error;
+  logic [TIDS-1:0] aborted;
+  logic [LANES-1:0] abort_lanes;
+  logic [LANES-1:0] fifo_ready;
+  logic            abort_ready;
+  logic            error_go;
+
+  // Discarded heads leave one stream alone; a pair needs both heads kept.
+  assign evict_drop   = evict_head_valid & discard_evict[evict_head_tid];
+  assign shadow_drop  = shadow_head_valid & discard_shadow[shadow_head_tid];
+  assign pair_present = evict_head_valid & shadow_head_valid
+                      & ~discard_evict[evict_head_tid] & ~discard_shadow[shadow_head_tid];
+
+  assign pair_tid   = evict_head_tid;
+  assign pair_error = (evict_head_tid != shadow_head_tid)
+                    | (evict_head_last != shadow_head_last)
+                    | (evict_head_last != last_beat[pair_tid]);
+
+  // aborted pages and their abort tokens
+  always_comb begin
+    abort_lanes = '0;
+    for (int tid = 0; tid < TIDS; tid++) begin
+      aborted[tid] = (evict_head_tid == 2'(tid)) | (shadow_head_tid == 2'(tid));
+      if (aborted[tid] && page_open[tid]) begin
+        abort_lanes[lane_of[tid]] = 1'b1;
+      end
+    end
+  end
+
+  assign abort_ready = &(fifo_ready | ~abort_lanes);
+  assign error_go    = pair_present & pair_error & abort_ready;
+
+  // ===========================================================================
+  // Binding
+  // ===========================================================================
+  logic [LANES-1:0] lane_busy;
+  logic [LANES-1:0] ring_room;
+  logic [LANES-1:0] eligible;
+  logic [1:0]       chosen_lane;
+  logic             first_pair;
+  logic [1:0]       pair_lane;
+  logic             pair_ready;
+  logic             pair_go;
+
+  assign eligible = ~lane_busy & ring_room;
+
+  // lowest-numbered eligible lane
+  always_comb begin
+    chosen_lane = 2'd0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (eligible[lane]) begin
+        chosen_lane = 2'(lane);
+      end
+    end
+  end
+
+  assign first_pair = ~page_open[pair_tid];
+  assign pair_lane  = first_pair ? chosen_lane : lane_of[pair_tid];
+  assign pair_ready = fifo_ready[pair_lane] & (~first_pair | (tag_available & (|eligible)));
+  assign pair_go    = pair_present & ~pair_error & pair_ready;
+  assign bind_go    = pair_go & first_pair;
+
+  assign evict_pop  = evict_drop | error_go | pair_go;
+  assign shadow_pop = shadow_drop | error_go | pair_go;
+
+  // ===========================================================================
+  // Page state of each TID
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int tid = 0; tid < TIDS; tid++) begin
+        beat_count[tid] <= 6'd0;
+        lane_of[tid]    <= 2'd0;
+      end
+      page_open      <= '0;
+      last_beat      <= '0;
+      discard_evict  <= '0;
+      discard_shadow <= '0;
+    end else begin
+      for (int tid = 0; tid < TIDS; tid++) begin
+        if (error_go && aborted[tid]) begin
+          beat_count[tid]     <= 6'd0;
+          page_open[tid]      <= 1'b0;
+          last_beat[tid]      <= 1'b0;
+          discard_evict[tid]  <= ~(evict_head_tid == 2'(tid) && evict_head_last);
+          discard_shadow[tid] <= ~(shadow_head_tid == 2'(tid) && shadow_head_last);
+        end else begin
+          if (pair_go && pair_tid == 2'(tid)) begin
+            if (evict_head_last) begin
+              beat_count[tid] <= 6'd0;
+              page_open[tid]  <= 1'b0;
+              last_beat[tid]  <= 1'b0;
+            end else begin
+              beat_count[tid] <= beat_count[tid] + 6'd1;
+              page_open[tid]  <= 1'b1;
+              last_beat[tid]  <= (beat_count[tid] == 6'(PAGE_BEATS - 2));
+            end
+          end
+          if (bind_go && pair_tid == 2'(tid)) begin
+            lane_of[tid] <= chosen_lane;
+          end
+          if (evict_drop && evict_head_tid == 2'(tid) && evict_head_last) begin
+            discard_evict[tid] <= 1'b0;
+          end
+          if (shadow_drop && shadow_head_tid == 2'(tid) && shadow_head_last) begin
+            discard_shadow[tid] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Lane state and credits
+  // ===========================================================================
+  logic [2:0] fifo_credit [LANES];
+  logic [8:0] ring_credit [LANES];
+  logic [8:0] ring_base   [LANES];
+
+  logic [2:0] fifo_credit_kept [LANES];
+  logic [2:0] fifo_credit_sent [LANES];
+
+  // both outcomes of this cycle's decision, ahead of it
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_base[lane]        = ring_credit[lane] + {1'b0, ring_return[lane]};
+      fifo_credit_kept[lane] = fifo_credit[lane] + 3'(in_credit_q[lane]);
+      fifo_credit_sent[lane] = in_credit_q[lane] ? fifo_credit[lane] : fifo_credit[lane] - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_busy  <= '0;
+      ring_room  <= '1;
+      fifo_ready <= '1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        fifo_credit[lane] <= 3'(FIFO_DEPTH);
+        ring_credit[lane] <= RING_START;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        // page in progress
+        if (bind_go && chosen_lane == 2'(lane)) begin
+          lane_busy[lane] <= 1'b1;
+        end
+        if ((pair_go && evict_head_last && pair_lane == 2'(lane)) || (error_go && abort_lanes[lane])) begin
+          lane_busy[lane] <= 1'b0;
+        end
+
+        // ingress FIFO entries
+        if (spine_valid[lane]) begin
+          fifo_credit[lane] <= fifo_credit_sent[lane];
+        end else begin
+          fifo_credit[lane] <= fifo_credit_kept[lane];
+        end
+        fifo_ready[lane] <= in_credit_q[lane] | (spine_valid[lane] ? (fifo_credit[lane] > 3'd1) : (fifo_credit[lane] != 3'd0));
+
+        // ring rows: a binding reserves a whole frame
+        if (bind_go && chosen_lane == 2'(lane)) begin
+          ring_credit[lane] <= ring_base[lane] - FRAME_LIMIT;
+          ring_room[lane]   <= (ring_base[lane] >= TWO_FRAMES);
+        end else begin
+          ring_credit[lane] <= ring_base[lane];
+          ring_room[lane]   <= (ring_base[lane] >= FRAME_LIMIT);
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Spine outputs
+  // ===========================================================================
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      spine_valid[lane] = (error_go & abort_lanes[lane]) | (pair_go & (pair_lane == 2'(lane)));
+    end
+  end
+
+  assign spine_first       = first_pair & ~pair_error;
+  assign spine_last        = evict_head_last & ~pair_error;
+  assign spine_abort       = pair_error;
+  assign spine_tag         = tag_head_id;
+  assign spine_seq         = tag_head_seq;
+  assign spine_page_number = evict_head_page_number;
+  assign spine_page        = evict_head_data;
+  assign spine_shadow      = shadow_head_data;
+
+  // ===========================================================================
+  // Binding report, tag credit and pairing counter
+  // ===========================================================================
+  logic bind_clk;
+
+  wbe_clock_gate u_bind_gate (
+    .clk         (clk),
+    .enable      (bind_go),
+    .test_enable (scan_en),
+    .gated_clk   (bind_clk)
+  );
+
+  always_ff @(posedge bind_clk) begin
+    bind_tag         <= tag_head_id;
+    bind_lane        <= chosen_lane;
+    bind_page_number <= evict_head_page_number;
+  end
+
+  // the counter follows the error by one cycle
+  logic error_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bind_valid    <= 1'b0;
+      tag_credit    <= 1'b0;
+      error_q       <= 1'b0;
+      count_pairing <= 16'd0;
+    end else begin
+      bind_valid <= bind_go;
+      tag_credit <= bind_go;
+      error_q    <= error_go;
+      if (error_q) begin
+        count_pairing <= count_pairing + 16'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
+    logic [TIDS-1:0] holders;
+
+    always_comb begin
+      for (int tid = 0; tid < TIDS; tid++) begin
+        holders[tid] = page_open[tid] && lane_of[tid] == 2'(lane);
+      end
+    end
+
+    fifo_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      fifo_credit[lane] <= 3'(FIFO_DEPTH));
+    fifo_credit_spent : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      spine_valid[lane] |-> fifo_credit[lane] != 3'd0);
+    ring_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      ring_credit[lane] <= RING_START);
+    ring_credit_spent : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      (bind_go && chosen_lane == 2'(lane)) |-> ring_base[lane] >= FRAME_LIMIT);
+    one_tid_per_lane : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      $onehot0(holders) && (lane_busy[lane] == (|holders)));
+  end
+
+  tag_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    tag_valid_q |-> (tag_count != 3'd4 || bind_go));
+  tag_queue_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    tag_count <= 3'd4);
+
+endmodule

@@ -1,0 +1,141 @@
+// ---------------------------------------------------------------------------
+// wbe_top_spine.sv
+// Ingress spine from the binding logic to the lanes
+// ---------------------------------------------------------------------------
+module wbe_top_spine
+  import wbe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  // from the binding logic
+  input  logic [LANES-1:0] valid,
+  input  logic             first,
+  input  logic             last,
+  input  logic             abort,
+  input  logic [5:0]       tag,
+  input  logic [7:0]       seq,
+  input  logic [29:0]      page_number,
+  input  logic [511:0]     page,
+  input  logic [511:0]     shadow,
+
+  // one valid for each lane
+  output logic [LANES-1:0] lane_valid,
+
+  // lanes 0 and 1
+  output logic             west_first,
+  output logic             west_last,
+  output logic             west_abort,
+  output logic [5:0]       west_tag,
+  output logic [7:0]       west_seq,
+  output logic [29:0]      west_page_number,
+  output logic [511:0]     west_page,
+  output logic [511:0]     west_shadow,
+
+  // lanes 2 and 3
+  output logic             east_first,
+  output logic             east_last,
+  output logic             east_abort,
+  output logic [5:0]       east_tag,
+  output logic [7:0]       east_seq,
+  output logic [29:0]      east_page_number,
+  output logic [511:0]     east_page,
+  output logic [511:0]     east_shadow
+);
+
+  // Stages, west to east along the south band: at the binding logic, between
+  // lanes 0 and 1, under the tracker column, between lanes 2 and 3. Lanes 0
+  // and 1 take their pairs two cycles after binding, lanes 2 and 3 four.
+  localparam int STAGES = 4;
+
+  logic [LANES-1:0] stage_valid_in  [STAGES];
+  logic [LANES-1:0] stage_valid     [STAGES];
+  logic             stage_first     [STAGES];
+  logic             stage_last      [STAGES];
+  logic             stage_abort     [STAGES];
+  logic [5:0]       stage_tag       [STAGES];
+  logic [7:0]       stage_seq       [STAGES];
+  logic [29:0]      stage_page_number [STAGES];
+  logic [511:0]     stage_page      [STAGES];
+  logic [511:0]     stage_shadow    [STAGES];
+
+  // Stages past lanes 0 and 1 carry only the valids of lanes 2 and 3, so
+  // their fields load only for those lanes.
+  assign stage_valid_in[0] = valid;
+  assign stage_valid_in[1] = stage_valid[0];
+  assign stage_valid_in[2] = {stage_valid[1][3:2], 2'b00};
+  assign stage_valid_in[3] = {stage_valid[2][3:2], 2'b00};
+
+  wbe_top_spine_stage u_stage0 (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .valid_in        (stage_valid_in[0]),
+    .first_in        (first),
+    .last_in         (last),
+    .abort_in        (abort),
+    .tag_in          (tag),
+    .seq_in          (seq),
+    .page_number_in  (page_number),
+    .page_in         (page),
+    .shadow_in       (shadow),
+    .valid_out       (stage_valid[0]),
+    .first_out       (stage_first[0]),
+    .last_out        (stage_last[0]),
+    .abort_out       (stage_abort[0]),
+    .tag_out         (stage_tag[0]),
+    .seq_out         (stage_seq[0]),
+    .page_number_out (stage_page_number[0]),
+    .page_out        (stage_page[0]),
+    .shadow_out      (stage_shadow[0])
+  );
+
+  for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
+    wbe_top_spine_stage u_stage (
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .valid_in        (stage_valid_in[stage]),
+      .first_in        (stage_first[stage-1]),
+      .last_in         (stage_last[stage-1]),
+      .abort_in        (stage_abort[stage-1]),
+      .tag_in          (stage_tag[stage-1]),
+      .seq_in          (stage_seq[stage-1]),
+      .page_number_in  (stage_page_number[stage-1]),
+      .page_in         (stage_page[stage-1]),
+      .shadow_in       (stage_shadow[stage-1]),
+      .valid_out       (stage_valid[stage]),
+      .first_out       (stage_first[stage]),
+      .last_out        (stage_last[stage]),
+      .abort_out       (stage_abort[stage]),
+      .tag_out         (stage_tag[stage]),
+      .seq_out         (stage_seq[stage]),
+      .page_number_out (stage_page_number[stage]),
+      .page_out        (stage_page[stage]),
+      .shadow_out      (stage_shadow[stage])
+    );
+  end
+
+  // lane feeds
+  assign lane_valid = {stage_valid[3][3:2], stage_valid[1][1:0]};
+
+  assign west_first       = stage_first[1];
+  assign west_last        = stage_last[1];
+  assign west_abort       = stage_abort[1];
+  assign west_tag         = stage_tag[1];
+  assign west_seq         = stage_seq[1];
+  assign west_page_number = stage_page_number[1];
+  assign west_page        = stage_page[1];
+  assign west_shadow      = stage_shadow[1];
+
+  assign east_first       = stage_first[3];
+  assign east_last        = stage_last[3];
+  assign east_abort       = stage_abort[3];
+  assign east_tag         = stage_tag[3];
+  assign east_seq         = stage_seq[3];
+  assign east_page_number = stage_page_number[3];
+  assign east_page        = stage_page[3];
+  assign east_shadow      = stage_shadow[3];
+
+endmodule
