@@ -1,0 +1,83 @@
+// ---------------------------------------------------------------------------
+// wbe_top_fifo_write_pointer.sv
+// Write pointer and space of a two-clock FIFO
+// ---------------------------------------------------------------------------
+module wbe_top_fifo_write_pointer (
+  input  logic       clk,
+  input  logic       hold,
+  input  logic       clear,
+  input  logic       write,
+  input  logic [6:0] read_gray_async,
+  output logic [5:0] write_address,
+  output logic [6:0] write_gray,
+  output logic       space
+);
+
+  // ==========================================================================
+  // Write pointer
+  // ==========================================================================
+  // The pointer is cleared only by the reset sequence, never by the domain
+  // reset, so that the other side never sees it jump while it runs.
+  logic [6:0] write_binary;
+  logic [6:0] write_binary_next;
+
+  assign write_binary_next = write_binary + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write) begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // ==========================================================================
+  // Read pointer of the other side
+  // ==========================================================================
+  logic [6:0] read_gray_seen;
+  logic [6:0] read_binary_seen;
+
+  wbe_sync #(
+    .WIDTH (7)
+  ) u_read_sync (
+    .clk      (clk),
+    .reset    (hold),
+    .async_in (read_gray_async),
+    .sync_out (read_gray_seen)
+  );
+
+  // Gray to binary
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      read_binary_seen <= '0;
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        read_binary_seen[i] <= ^(read_gray_seen >> i);
+      end
+    end
+  end
+
+  // full when the pointers differ by 64
+  assign space = ~((write_binary[6] ^ read_binary_seen[6])
+                   & (write_binary[5:0] == read_binary_seen[5:0]));
+
+  assign write_address = write_binary[5:0];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  logic [6:0] fill;
+
+  assign fill = write_binary - read_binary_seen;
+
+  no_overflow : assert property (@(posedge clk) write |-> (space && !hold));
+
+  consistent_pointers : assert property (@(posedge clk) disable iff (hold !== 1'b0)
+    fill <= 7'd64);
+
+  cleared_on_release : assert property (@(posedge clk)
+    $fell(hold) |-> (write_binary == '0 && read_binary_seen == '0));
+
+endmodule
