@@ -79,16 +79,23 @@ set_load 10 [all_outputs]
 # band crossings, about 450 um, or about 230 ps at 50 ps per 100 um of
 # buffered wire at the slow corner. External delays of 65% of the period
 # (481 ps) leave each partition 237 ps inside and the top 244 ps of wire.
-# The resets enter a boundary register like any other input. The scan
-# ports get half the period on each side (370 ps).
+# The resets enter a boundary register like any other input.
+# The egress ready is the exception: it steers the reader's valid, count and
+# clock gate registers through a few gates. Its merge chain hop stands in the
+# north band right above the lane, about 50 um of wire away, so the egress
+# interface takes half the period on each side (370 ps), as do the scan ports.
 if {$mode eq "func"} {
   set data_input      481
   set data_output     481
+  set egress_input    370
+  set egress_output   370
   set scan_input      370
   set scan_output     370
 } else {
   set data_input      2000
   set data_output     2000
+  set egress_input    2000
+  set egress_output   2000
   set scan_input      2000
   set scan_output     2000
 }
@@ -121,8 +128,8 @@ constrain_inputs  $clock_side $data_input  [get_ports {sc_valid sc_row[*] sc_row
 constrain_outputs $clock_side $data_output [get_ports sc_credit]
 
 # egress rows to the merge chain, north edge
-constrain_outputs $clock_side $data_output [get_ports {eg_valid eg_first eg_last eg_info[*] eg_data[*]}]
-constrain_inputs  $clock_side $data_input  [get_ports eg_ready]
+constrain_outputs $clock_side $egress_output [get_ports {eg_valid eg_first eg_last eg_info[*] eg_data[*]}]
+constrain_inputs  $clock_side $egress_input  [get_ports eg_ready]
 
 # scan chains
 constrain_inputs  $clock_side $scan_input  [get_ports {scan_in[*]}]
