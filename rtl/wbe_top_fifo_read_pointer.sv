@@ -48,13 +48,9 @@ module wbe_top_fifo_read_pointer (
   );
 
   // Gray to binary
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      write_binary_seen <= '0;
-    end else begin
-      for (int i = 0; i < 7; i++) begin
-        write_binary_seen[i] <= ^(write_gray_seen >> i);
-      end
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      write_binary_seen[i] = ^(write_gray_seen >> i);
     end
   end
 
@@ -74,6 +70,6 @@ module wbe_top_fifo_read_pointer (
     fill <= 7'd64);
 
   cleared_on_release : assert property (@(posedge clk)
-    $fell(hold) |-> (read_binary == '0 && write_binary_seen == '0));
+    $fell(hold) |-> (read_binary == '0 && write_gray_seen == '0));
 
 endmodule

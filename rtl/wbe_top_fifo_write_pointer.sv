@@ -19,19 +19,23 @@ module wbe_top_fifo_write_pointer (
   // The pointer is cleared only by the reset sequence, never by the domain
   // reset, so that the other side never sees it jump while it runs.
   logic [6:0] write_binary;
-  logic [6:0] write_binary_next;
+  logic [6:0] write_binary_after;
 
-  assign write_binary_next = write_binary + 7'd1;
-
-  always_ff @(posedge clk) begin
+  always_comb begin
+    write_binary_after = write_binary;
     if (clear) begin
-      write_binary <= '0;
-      write_gray   <= '0;
+      write_binary_after = '0;
     end else if (write) begin
-      write_binary <= write_binary_next;
-      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+      write_binary_after = write_binary + 7'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    write_binary <= write_binary_after;
+    write_gray   <= write_binary_after ^ (write_binary_after >> 1);
+  end
+
+  assign write_address = write_binary[5:0];
 
   // ==========================================================================
   // Read pointer of the other side
@@ -49,21 +53,23 @@ module wbe_top_fifo_write_pointer (
   );
 
   // Gray to binary
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      read_binary_seen <= '0;
-    end else begin
-      for (int i = 0; i < 7; i++) begin
-        read_binary_seen[i] <= ^(read_gray_seen >> i);
-      end
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      read_binary_seen[i] = ^(read_gray_seen >> i);
     end
   end
 
-  // full when the pointers differ by 64
-  assign space = ~((write_binary[6] ^ read_binary_seen[6])
-                   & (write_binary[5:0] == read_binary_seen[5:0]));
-
-  assign write_address = write_binary[5:0];
+  // Space is registered from the pointers of the next cycle, so that the
+  // writer's decision does not wait for the compare; full at a difference
+  // of 64.
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      space <= 1'b0;
+    end else begin
+      space <= ~((write_binary_after[6] ^ read_binary_seen[6])
+                 & (write_binary_after[5:0] == read_binary_seen[5:0]));
+    end
+  end
 
   // ==========================================================================
   // Assertions
@@ -72,12 +78,12 @@ module wbe_top_fifo_write_pointer (
 
   assign fill = write_binary - read_binary_seen;
 
-  no_overflow : assert property (@(posedge clk) write |-> (space && !hold));
+  no_overflow : assert property (@(posedge clk) write |-> (space && !hold && fill < 7'd64));
 
   consistent_pointers : assert property (@(posedge clk) disable iff (hold !== 1'b0)
     fill <= 7'd64);
 
   cleared_on_release : assert property (@(posedge clk)
-    $fell(hold) |-> (write_binary == '0 && read_binary_seen == '0));
+    $fell(hold) |-> (write_binary == '0 && read_gray_seen == '0));
 
 endmodule
