@@ -64,38 +64,35 @@ module wbe_top_fifo_reset (
     .sync_out (tx_request_seen)
   );
 
+  // A core reset starts a sequence from RUN and restarts one from DROP; in
+  // FREEZE and CLEAR the sequence goes on, so the pointers are cleared while
+  // the reset lasts. An unknown phase at power-up goes to FREEZE.
   always_comb begin
-    phase_next = phase;
     case (phase)
       RUN: begin
-        if (tx_request_seen) begin
-          phase_next = FREEZE;
-        end
+        phase_next = (core_reset_early || tx_request_seen) ? FREEZE : RUN;
       end
       FREEZE: begin
-        if (acknowledge_seen) begin
-          phase_next = CLEAR;
-        end
+        phase_next = acknowledge_seen ? CLEAR : FREEZE;
       end
       CLEAR: begin
-        if (!core_reset && !tx_request_seen) begin
-          phase_next = DROP;
-        end
+        phase_next = (core_reset_early || core_reset || tx_request_seen) ? CLEAR : DROP;
       end
       DROP: begin
-        if (!acknowledge_seen) begin
-          phase_next = RUN;
+        if (core_reset_early) begin
+          phase_next = FREEZE;
+        end else begin
+          phase_next = acknowledge_seen ? DROP : RUN;
         end
+      end
+      default: begin
+        phase_next = FREEZE;
       end
     endcase
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset_early) begin
-      phase <= FREEZE;
-    end else begin
-      phase <= phase_next;
-    end
+    phase <= phase_next;
   end
 
   assign request    = phase[0];
