@@ -1,0 +1,107 @@
+// ---------------------------------------------------------------------------
+// wbe_tracker_pool.sv
+// Free tag pool and tag queue credits
+// ---------------------------------------------------------------------------
+module wbe_tracker_pool
+  import wbe_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  reset_early,
+
+  // tag returned by a removal
+  input  logic                  return_valid,
+  input  logic [5:0]            return_tag,
+
+  input  logic [TAGS-1:0][7:0]  frame_seq,
+
+  // tag queue of the binding logic
+  input  logic                  credit_return,
+  output logic                  tag_valid,
+  output logic [5:0]            tag_id,
+  output logic [7:0]            tag_seq,
+
+  output logic [TAGS-1:0]       available
+);
+
+  // ==========================================================================
+  // Return delay
+  // ==========================================================================
+  // A returned tag enters the pool three cycles after its removal, so a
+  // refault compared on the old frame never resolves on a new one.
+  logic [2:0]      delay_valid;
+  logic [2:0][5:0] delay_tag;
+  logic [TAGS-1:0] returned;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[1:0], return_valid};
+    end
+    delay_tag <= {delay_tag[1:0], return_tag};
+  end
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      returned[t] = delay_valid[2] & (delay_tag[2] == 6'(t));
+    end
+  end
+
+  // ==========================================================================
+  // Pool and pick
+  // ==========================================================================
+  logic [2:0]      credit;
+  logic [TAGS-1:0] pick;
+  logic [5:0]      pick_tag;
+  logic            pick_valid;
+  logic            offer_valid;
+  logic [5:0]      offer_tag;
+
+  assign pick       = available & ~(available - 64'd1);
+  assign pick_valid = (|available) & (credit != 3'd0);
+
+  always_comb begin
+    pick_tag = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      pick_tag = pick_tag | ({6{pick[t]}} & 6'(t));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      available   <= '1;
+      credit      <= 3'd4;
+      offer_valid <= 1'b0;
+    end else begin
+      available   <= (available & ~(pick & {TAGS{pick_valid}})) | returned;
+      credit      <= credit + 3'(credit_return) - 3'(pick_valid);
+      offer_valid <= pick_valid;
+    end
+    offer_tag <= pick_tag;
+  end
+
+  // ==========================================================================
+  // Tag outputs
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (reset_early) begin
+      tag_valid <= 1'b0;
+      tag_id    <= '0;
+      tag_seq   <= '0;
+    end else begin
+      tag_valid <= offer_valid;
+      tag_id    <= offer_valid ? offer_tag : 6'd0;
+      tag_seq   <= offer_valid ? frame_seq[offer_tag] : 8'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (reset) return_valid |-> !available[return_tag])
+    else $error("return of a tag that is in the pool");
+  assert property (@(posedge clk) disable iff (reset) credit <= 3'd4)
+    else $error("tag queue credit overflow");
+
+endmodule
