@@ -206,6 +206,7 @@ module wbe_lane
   // Packer
   // ==========================================================================
   logic         row_write;
+  logic         row_busy;
   logic [7:0]   row_address;
   logic [511:0] row_data;
   logic [7:0]   open_first_row;
@@ -229,6 +230,7 @@ module wbe_lane
     .packed_seq         (packed_seq),
     .packed_page_number (packed_page_number),
     .row_write          (row_write),
+    .row_busy           (row_busy),
     .row_address        (row_address),
     .row_data           (row_data),
     .fe_valid           (fe_valid),
@@ -251,6 +253,7 @@ module wbe_lane
   wbe_lane_ring u_ring (
     .clk          (clk),
     .row_write    (row_write),
+    .row_busy     (row_busy),
     .row_address  (row_address),
     .row_data     (row_data),
     .read_request (read_request),

@@ -49,9 +49,9 @@ module wbe_lane_ingress (
   // ==========================================================================
   // Boundary registers
   // ==========================================================================
-  // The valid register takes the early reset, so that a pair that the top
-  // sends in its first cycle out of reset is kept; the FIFO behind it leaves
-  // reset one edge later, in time for the write.
+  // The valid register takes the early reset, which after the lane's own
+  // reset stage is in step with the top's logic that sends the pairs; the
+  // FIFO behind it leaves reset one edge later, before a pair can reach it.
   logic         arrival_valid;
   logic         arrival_first;
   logic         arrival_last;
@@ -116,8 +116,13 @@ module wbe_lane_ingress (
   // ==========================================================================
   // FIFO pointers
   // ==========================================================================
+  // The pop depends on the head's abort flag, so it only selects among
+  // counts formed beforehand. The wide data multiplexer has a one-hot copy
+  // of the read pointer of its own, so that neither a decoder nor the flags'
+  // select waits behind that multiplexer's buffer tree.
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
+  logic [3:0] head_select;
   logic [2:0] count;
   logic       pop;
 
@@ -127,6 +132,7 @@ module wbe_lane_ingress (
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      head_select   <= 4'b0001;
       count         <= '0;
       in_credit     <= 1'b0;
     end else begin
@@ -135,8 +141,13 @@ module wbe_lane_ingress (
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
+        head_select  <= {head_select[2:0], head_select[3]};
       end
-      count     <= count + {2'b0, arrival_valid} - {2'b0, pop};
+      case ({arrival_valid, pop})
+        2'b10:   count <= count + 3'd1;
+        2'b01:   count <= count - 3'd1;
+        default: count <= count;
+      endcase
       in_credit <= pop;
     end
   end
@@ -168,18 +179,24 @@ module wbe_lane_ingress (
   // ==========================================================================
   // Head entry
   // ==========================================================================
-  entry_t head;
+  entry_t head_data;
 
-  assign head             = entries[read_pointer];
+  always_comb begin
+    head_data = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head_data |= entries[index] & {$bits(entry_t){head_select[index]}};
+    end
+  end
+
   assign head_valid       = count != 3'd0;
-  assign head_page        = head.page;
-  assign head_changed     = head.changed;
-  assign head_first       = head.first;
-  assign head_last        = head.last;
-  assign head_abort       = head.abort_token;
-  assign head_tag         = head.tag;
-  assign head_seq         = head.seq;
-  assign head_page_number = head.page_number;
+  assign head_page        = head_data.page;
+  assign head_changed     = head_data.changed;
+  assign head_first       = entries[read_pointer].first;
+  assign head_last        = entries[read_pointer].last;
+  assign head_abort       = entries[read_pointer].abort_token;
+  assign head_tag         = head_data.tag;
+  assign head_seq         = head_data.seq;
+  assign head_page_number = head_data.page_number;
 
   // ==========================================================================
   // Assertions
@@ -187,6 +204,9 @@ module wbe_lane_ingress (
   // credits keep the pairs in flight within the FIFO's four entries
   a_no_overflow : assert property (@(posedge clk) disable iff (reset)
     arrival_valid |-> count < 3'(DEPTH));
+
+  a_select_one_hot : assert property (@(posedge clk) disable iff (reset)
+    $onehot(head_select) && head_select[read_pointer]);
 
   a_count_bound : assert property (@(posedge clk) disable iff (reset)
     count <= 3'(DEPTH));

@@ -26,6 +26,7 @@ module wbe_lane_packer
 
   // row write to the ring
   output logic                    row_write,
+  output logic                    row_busy,
   output logic [7:0]              row_address,
   output logic [511:0]            row_data,
 
@@ -95,7 +96,52 @@ module wbe_lane_packer
   assign page_abort = packed_valid && packed_abort;
   assign line_end   = packed_valid && packed_line_end;
   assign row_emit   = row_full || (page_end && row_tail);
-  assign end_row    = row_pointer + 8'(row_full) + 8'(row_tail);
+
+  // The row pointer's sums are formed beside the fill adder and only
+  // selected by its result.
+  logic [7:0] row_pointer_plus [5];
+
+  always_comb begin
+    for (int step = 0; step < 5; step++) begin
+      row_pointer_plus[step] = row_pointer + 8'(step);
+    end
+  end
+
+  always_comb begin
+    case ({row_full, row_tail})
+      2'b00:   end_row = row_pointer_plus[0];
+      2'b11:   end_row = row_pointer_plus[2];
+      default: end_row = row_pointer_plus[1];
+    endcase
+  end
+
+  // ==========================================================================
+  // Decoded offset
+  // ==========================================================================
+  // The offset steers 512 bits of row multiplexers, so it is also kept
+  // decoded in registers: place_next is one-hot at the offset and
+  // place_filled marks the places below it.
+  logic [7:0] place_next;
+  logic [7:0] place_filled;
+  logic [2:0] offset_next;
+
+  always_comb begin
+    if (page_abort || page_end) begin
+      offset_next = '0;
+    end else begin
+      offset_next = fill[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_next   <= 8'b0000_0001;
+      place_filled <= 8'b0000_0000;
+    end else if (packed_valid) begin
+      place_next   <= 8'b0000_0001 << offset_next;
+      place_filled <= ~(8'hff << offset_next);
+    end
+  end
 
   // ==========================================================================
   // Row rotation
@@ -112,20 +158,18 @@ module wbe_lane_packer
     for (int place = 0; place < 8; place++) begin
       slot_next[place] = packed_words[63:0];
       slot_load[place] = 1'b0;
-      if (3'(place) < offset) begin
+      if (place_filled[place]) begin
         emitted_row[64*place +: 64] = slots[place];
       end else begin
         emitted_row[64*place +: 64] = '0;
       end
       for (int word = 0; word < WORDS; word++) begin
-        if (COUNT_BITS'(word) < take_count) begin
-          if (3'(offset + 3'(word)) == 3'(place)) begin
-            slot_next[place] = packed_words[64*word +: 64];
-            slot_load[place] = 1'b1;
-          end
-          if (4'(offset) + 4'(word) == 4'(place)) begin
-            emitted_row[64*place +: 64] = packed_words[64*word +: 64];
-          end
+        if (COUNT_BITS'(word) < take_count && place_next[(place - word + 8) % 8]) begin
+          slot_next[place] = packed_words[64*word +: 64];
+          slot_load[place] = 1'b1;
+        end
+        if (place >= word && COUNT_BITS'(word) < packed_count && place_next[(place - word + 8) % 8]) begin
+          emitted_row[64*place +: 64] = packed_words[64*word +: 64];
         end
       end
     end
@@ -216,13 +260,17 @@ module wbe_lane_packer
         line        <= '0;
       end else if (page_end) begin
         write_pointer <= end_row;
-        row_pointer   <= end_row + 8'd2;
+        case ({row_full, row_tail})
+          2'b00:   row_pointer <= row_pointer_plus[2];
+          2'b11:   row_pointer <= row_pointer_plus[4];
+          default: row_pointer <= row_pointer_plus[3];
+        endcase
         word_count    <= '0;
         line          <= '0;
       end else if (packed_valid) begin
         word_count <= word_count + 10'(take_count);
         if (row_full) begin
-          row_pointer <= row_pointer + 8'd1;
+          row_pointer <= row_pointer_plus[1];
         end
         if (line_end) begin
           line <= line + 6'd1;
@@ -285,8 +333,11 @@ module wbe_lane_packer
   // Row write register
   // ==========================================================================
   // One row a cycle at most, and the ring takes every row in the cycle after
-  // it is formed, so this register is the whole write queue.
+  // it is formed, so this register is the whole write queue. The write flag
+  // has a copy that only the reader's grant logic loads, apart from the
+  // macro pins and the address multiplexer.
   logic         event_write;
+  logic         event_write_copy;
   logic [7:0]   event_address;
   logic [511:0] event_row;
   logic         event_report;
@@ -304,8 +355,11 @@ module wbe_lane_packer
   assign next_report = page_abort || closing == CLOSE_HEADER;
   assign frame_rows  = write_pointer - frame_start;
 
+  // The closing state, a register, steers the wide multiplexer; the data
+  // row is taken whenever no closing row is due, and row_emit only marks it
+  // valid, so the adder's result never reaches the row's select.
   always_comb begin
-    if (row_emit) begin
+    if (closing == CLOSE_IDLE) begin
       next_address = row_pointer;
       next_row     = emitted_row;
     end else if (closing == CLOSE_OVERFLOW) begin
@@ -322,11 +376,13 @@ module wbe_lane_packer
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      event_write  <= 1'b0;
-      event_report <= 1'b0;
-      event_abort  <= 1'b0;
+      event_write      <= 1'b0;
+      event_write_copy <= 1'b0;
+      event_report     <= 1'b0;
+      event_abort      <= 1'b0;
     end else begin
-      event_write  <= next_write;
+      event_write      <= next_write;
+      event_write_copy <= next_write;
       event_report <= next_report;
       event_abort  <= page_abort;
     end
@@ -335,9 +391,16 @@ module wbe_lane_packer
   logic event_row_clk;
   logic event_report_clk;
 
+  // The gate opens on every slice that can complete a row, a superset of
+  // the writes that keeps the adder out of the enable's path.
+  logic event_row_load;
+
+  assign event_row_load = closing != CLOSE_IDLE ||
+                          (packed_valid && (packed_page_end || offset >= 3'(8 - WORDS)));
+
   wbe_clock_gate u_event_row_gate (
     .clk         (clk),
-    .enable      (next_write),
+    .enable      (event_row_load),
     .test_enable (scan_en),
     .gated_clk   (event_row_clk)
   );
@@ -361,6 +424,7 @@ module wbe_lane_packer
   end
 
   assign row_write   = event_write;
+  assign row_busy    = event_write_copy;
   assign row_address = event_address;
   assign row_data    = event_row;
 
@@ -406,6 +470,15 @@ module wbe_lane_packer
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  a_place_decoded : assert property (@(posedge clk) disable iff (reset)
+    place_next == 8'b0000_0001 << offset && place_filled == ~(8'hff << offset));
+
+  a_write_copy : assert property (@(posedge clk) disable iff (reset)
+    event_write == event_write_copy);
+
+  a_row_loaded : assert property (@(posedge clk) disable iff (reset)
+    next_write |-> event_row_load);
+
   a_one_row_per_cycle : assert property (@(posedge clk) disable iff (reset)
     !(row_emit && closing != CLOSE_IDLE));
 

@@ -57,6 +57,7 @@ module wbe_lane_reader
   // ==========================================================================
   // Boundary registers
   // ==========================================================================
+  // the valid register takes the early reset, as in the ingress
   logic     arrival_valid;
   command_t arrival;
   logic     arrival_clk;
@@ -107,7 +108,11 @@ module wbe_lane_reader
       if (take) begin
         command_read <= !command_read;
       end
-      command_count <= command_count + {1'b0, arrival_valid} - {1'b0, take};
+      case ({arrival_valid, take})
+        2'b10:   command_count <= command_count + 2'd1;
+        2'b01:   command_count <= command_count - 2'd1;
+        default: command_count <= command_count;
+      endcase
       sc_credit     <= take;
     end
   end
@@ -137,6 +142,7 @@ module wbe_lane_reader
   logic                 current_valid;
   logic [7:0]           current_row;
   logic [4:0]           current_left;
+  logic                 current_last;
   logic                 current_first;
   logic [INFO_BITS-1:0] current_info;
   logic [2:0]           outstanding;
@@ -145,7 +151,7 @@ module wbe_lane_reader
 
   assign read_request = current_valid && outstanding < 3'(OUTSTANDING_MAX);
   assign read_address = current_row;
-  assign segment_done = read_grant && current_left == 5'd1;
+  assign segment_done = read_grant && current_last;
   assign take         = command_count != 2'd0 && (!current_valid || segment_done);
   assign taken        = eg_valid && eg_ready;
 
@@ -153,19 +159,26 @@ module wbe_lane_reader
     if (reset) begin
       current_valid <= 1'b0;
       current_left  <= '0;
+      current_last  <= 1'b0;
       current_first <= 1'b0;
       outstanding   <= '0;
     end else begin
       if (take) begin
         current_valid <= 1'b1;
         current_left  <= command_head.rows;
+        current_last  <= command_head.rows == 5'd1;
         current_first <= 1'b1;
       end else if (read_grant) begin
         current_valid <= !segment_done;
         current_left  <= current_left - 5'd1;
+        current_last  <= current_left == 5'd2;
         current_first <= 1'b0;
       end
-      outstanding <= outstanding + {2'b0, read_grant} - {2'b0, taken};
+      case ({read_grant, taken})
+        2'b10:   outstanding <= outstanding + 3'd1;
+        2'b01:   outstanding <= outstanding - 3'd1;
+        default: outstanding <= outstanding;
+      endcase
     end
   end
 
@@ -221,7 +234,7 @@ module wbe_lane_reader
 
   always_ff @(posedge flight_clk) begin
     flight_first <= current_first;
-    flight_last  <= current_left == 5'd1;
+    flight_last  <= current_last;
     flight_info  <= current_info;
   end
 
@@ -241,7 +254,13 @@ module wbe_lane_reader
 
   assign load        = !eg_valid || eg_ready;
   assign pop         = load && output_count != 2'd0;
-  assign output_head = outputs[output_read];
+  always_comb begin
+    case (output_read)
+      2'd0:    output_head = outputs[0];
+      2'd1:    output_head = outputs[1];
+      default: output_head = outputs[2];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,7 +274,11 @@ module wbe_lane_reader
       if (pop) begin
         output_read <= (output_read == 2'(OUTPUT_ENTRIES - 1)) ? 2'd0 : output_read + 2'd1;
       end
-      output_count <= output_count + {1'b0, flight_valid} - {1'b0, pop};
+      case ({flight_valid, pop})
+        2'b10:   output_count <= output_count + 2'd1;
+        2'b01:   output_count <= output_count - 2'd1;
+        default: output_count <= output_count;
+      endcase
     end
   end
 
@@ -323,6 +346,9 @@ module wbe_lane_reader
 
   a_outstanding_bound : assert property (@(posedge clk) disable iff (reset)
     outstanding <= 3'(OUTSTANDING_MAX));
+
+  a_last_row : assert property (@(posedge clk) disable iff (reset)
+    current_valid |-> current_last == (current_left == 5'd1));
 
   a_segment_rows : assert property (@(posedge clk) disable iff (reset)
     take |-> command_head.rows >= 5'd1 && command_head.rows <= 5'(SEGMENT_ROWS_MAX));

@@ -7,6 +7,7 @@ module wbe_lane_ring (
 
   // row write from the packer
   input  logic         row_write,
+  input  logic         row_busy,
   input  logic [7:0]   row_address,
   input  logic [511:0] row_data,
 
@@ -21,11 +22,12 @@ module wbe_lane_ring (
   // Port arbiter
   // ==========================================================================
   // A waiting row write always takes the port; the reader retries its read
-  // in the next cycle. Every input here comes from a register.
+  // in the next cycle. Every input here comes from a register; row_busy is
+  // row_write's copy for the grant.
   logic       bank_enable;
   logic [7:0] bank_address;
 
-  assign read_grant   = read_request && !row_write;
+  assign read_grant   = read_request && !row_busy;
   assign bank_enable  = row_write || read_request;
   assign bank_address = row_write ? row_address : read_address;
 

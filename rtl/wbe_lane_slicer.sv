@@ -42,7 +42,10 @@ module wbe_lane_slicer #(
   // ==========================================================================
   // Slice position in the head beat
   // ==========================================================================
+  // The binary position steers the control flags; a one-hot copy steers
+  // the wide word multiplexer.
   logic [POSITION_BITS-1:0] position;
+  logic [SLICES-1:0]        position_select;
   logic                     beat_end;
 
   assign beat_end = position == POSITION_BITS'(SLICES - 1);
@@ -50,13 +53,16 @@ module wbe_lane_slicer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      position    <= '0;
-      slice_valid <= 1'b0;
+      position        <= '0;
+      position_select <= SLICES'(1);
+      slice_valid     <= 1'b0;
     end else begin
       if (head_pop) begin
-        position <= '0;
+        position        <= '0;
+        position_select <= SLICES'(1);
       end else if (head_valid) begin
-        position <= position + POSITION_BITS'(1);
+        position        <= position + POSITION_BITS'(1);
+        position_select <= {position_select[SLICES-2:0], 1'b0};
       end
       slice_valid <= head_valid;
     end
@@ -74,9 +80,21 @@ module wbe_lane_slicer #(
     .gated_clk   (slice_clk)
   );
 
+  logic [LANE_BITS-1:0] words;
+  logic [WORDS-1:0]     changed;
+
+  always_comb begin
+    words   = '0;
+    changed = '0;
+    for (int index = 0; index < SLICES; index++) begin
+      words   |= head_page[LANE_BITS*index +: LANE_BITS] & {LANE_BITS{position_select[index]}};
+      changed |= head_changed[WORDS*index +: WORDS] & {WORDS{position_select[index]}};
+    end
+  end
+
   always_ff @(posedge slice_clk) begin
-    slice_words       <= head_page[LANE_BITS*position +: LANE_BITS];
-    slice_changed     <= head_changed[WORDS*position +: WORDS];
+    slice_words       <= words;
+    slice_changed     <= changed;
     slice_line_mask   <= head_changed;
     slice_line_end    <= beat_end && !head_abort;
     slice_page_end    <= beat_end && !head_abort && head_last;
@@ -86,5 +104,11 @@ module wbe_lane_slicer #(
     slice_seq         <= head_seq;
     slice_page_number <= head_page_number;
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  a_select_one_hot : assert property (@(posedge clk) disable iff (reset)
+    $onehot(position_select) && position_select[position]);
 
 endmodule
