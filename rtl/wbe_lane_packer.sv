@@ -198,8 +198,8 @@ module wbe_lane_packer
   // Line masks
   // ==========================================================================
   // Each line's mask is written at its last slice, so the masks of a page
-  // stay whole for four cycles after its end while the next page's first
-  // line passes; the mask row and the bitmap are read in that time.
+  // stay whole while the next page's first line passes (four cycles at 128
+  // bits); the mask row and the bitmap are read in that time.
   for (genvar index = 0; index < 64; index++) begin : g_mask
     logic mask_clk;
 
