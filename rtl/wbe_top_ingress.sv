@@ -77,7 +77,7 @@ module wbe_top_ingress
   logic         evict_head_valid;
   logic [511:0] evict_head_data;
   logic         evict_head_last;
-  logic [1:0]   evict_head_tid;
+  logic [3:0]   evict_head_select;
   logic         evict_pop;
   logic [1:0]   evict_entry_load;
   logic         evict_read_pointer;
@@ -85,45 +85,45 @@ module wbe_top_ingress
   logic         shadow_head_valid;
   logic [511:0] shadow_head_data;
   logic         shadow_head_last;
-  logic [1:0]   shadow_head_tid;
+  logic [3:0]   shadow_head_select;
   logic         shadow_pop;
 
   wbe_top_skid u_evict_skid (
-    .clk          (clk),
-    .reset        (reset),
-    .reset_early  (reset_early),
-    .scan_en      (scan_en),
-    .tdata        (evict_tdata),
-    .tvalid       (evict_tvalid),
-    .tlast        (evict_tlast),
-    .tid          (evict_tid),
-    .tready       (evict_tready),
-    .head_valid   (evict_head_valid),
-    .head_data    (evict_head_data),
-    .head_last    (evict_head_last),
-    .head_tid     (evict_head_tid),
-    .head_pop     (evict_pop),
-    .entry_load   (evict_entry_load),
-    .read_pointer (evict_read_pointer)
+    .clk             (clk),
+    .reset           (reset),
+    .reset_early     (reset_early),
+    .scan_en         (scan_en),
+    .tdata           (evict_tdata),
+    .tvalid          (evict_tvalid),
+    .tlast           (evict_tlast),
+    .tid             (evict_tid),
+    .tready          (evict_tready),
+    .head_valid      (evict_head_valid),
+    .head_data       (evict_head_data),
+    .head_last       (evict_head_last),
+    .head_tid_select (evict_head_select),
+    .head_pop        (evict_pop),
+    .entry_load      (evict_entry_load),
+    .read_pointer    (evict_read_pointer)
   );
 
   wbe_top_skid u_shadow_skid (
-    .clk          (clk),
-    .reset        (reset),
-    .reset_early  (reset_early),
-    .scan_en      (scan_en),
-    .tdata        (shadow_tdata),
-    .tvalid       (shadow_tvalid),
-    .tlast        (shadow_tlast),
-    .tid          (shadow_tid),
-    .tready       (shadow_tready),
-    .head_valid   (shadow_head_valid),
-    .head_data    (shadow_head_data),
-    .head_last    (shadow_head_last),
-    .head_tid     (shadow_head_tid),
-    .head_pop     (shadow_pop),
-    .entry_load   (),
-    .read_pointer ()
+    .clk             (clk),
+    .reset           (reset),
+    .reset_early     (reset_early),
+    .scan_en         (scan_en),
+    .tdata           (shadow_tdata),
+    .tvalid          (shadow_tvalid),
+    .tlast           (shadow_tlast),
+    .tid             (shadow_tid),
+    .tready          (shadow_tready),
+    .head_valid      (shadow_head_valid),
+    .head_data       (shadow_head_data),
+    .head_last       (shadow_head_last),
+    .head_tid_select (shadow_head_select),
+    .head_pop        (shadow_pop),
+    .entry_load      (),
+    .read_pointer    ()
   );
 
   // page numbers beside the eviction entries
@@ -285,32 +285,36 @@ module wbe_top_ingress
   logic            evict_drop;
   logic            shadow_drop;
   logic            pair_present;
-  logic [1:0]      pair_tid;
   logic            pair_error;
+  logic [1:0]      pair_lane_bound;
   logic [TIDS-1:0] aborted;
   logic [LANES-1:0] abort_lanes;
   logic [LANES-1:0] fifo_ready;
   logic            abort_ready;
   logic            error_go;
 
+  // The heads' TIDs come decoded, so each lookup below is an AND-OR.
   // Discarded heads leave one stream alone; a pair needs both heads kept.
-  assign evict_drop   = evict_head_valid & discard_evict[evict_head_tid];
-  assign shadow_drop  = shadow_head_valid & discard_shadow[shadow_head_tid];
+  assign evict_drop   = evict_head_valid & (|(discard_evict & evict_head_select));
+  assign shadow_drop  = shadow_head_valid & (|(discard_shadow & shadow_head_select));
   assign pair_present = evict_head_valid & shadow_head_valid
-                      & ~discard_evict[evict_head_tid] & ~discard_shadow[shadow_head_tid];
+                      & ~(|(discard_evict & evict_head_select)) & ~(|(discard_shadow & shadow_head_select));
 
-  assign pair_tid   = evict_head_tid;
-  assign pair_error = (evict_head_tid != shadow_head_tid)
+  assign pair_error = (evict_head_select != shadow_head_select)
                     | (evict_head_last != shadow_head_last)
-                    | (evict_head_last != last_beat[pair_tid]);
+                    | (evict_head_last != (|(last_beat & evict_head_select)));
 
   // aborted pages and their abort tokens
   always_comb begin
-    abort_lanes = '0;
+    abort_lanes     = '0;
+    pair_lane_bound = 2'd0;
+    aborted         = evict_head_select | shadow_head_select;
     for (int tid = 0; tid < TIDS; tid++) begin
-      aborted[tid] = (evict_head_tid == 2'(tid)) | (shadow_head_tid == 2'(tid));
       if (aborted[tid] && page_open[tid]) begin
         abort_lanes[lane_of[tid]] = 1'b1;
+      end
+      if (evict_head_select[tid]) begin
+        pair_lane_bound = lane_of[tid];
       end
     end
   end
@@ -342,8 +346,8 @@ module wbe_top_ingress
     end
   end
 
-  assign first_pair = ~page_open[pair_tid];
-  assign pair_lane  = first_pair ? chosen_lane : lane_of[pair_tid];
+  assign first_pair = ~(|(page_open & evict_head_select));
+  assign pair_lane  = first_pair ? chosen_lane : pair_lane_bound;
   assign pair_ready = fifo_ready[pair_lane] & (~first_pair | (tag_available & (|eligible)));
   assign pair_go    = pair_present & ~pair_error & pair_ready;
   assign bind_go    = pair_go & first_pair;
@@ -370,10 +374,10 @@ module wbe_top_ingress
           beat_count[tid]     <= 6'd0;
           page_open[tid]      <= 1'b0;
           last_beat[tid]      <= 1'b0;
-          discard_evict[tid]  <= ~(evict_head_tid == 2'(tid) && evict_head_last);
-          discard_shadow[tid] <= ~(shadow_head_tid == 2'(tid) && shadow_head_last);
+          discard_evict[tid]  <= ~(evict_head_select[tid] && evict_head_last);
+          discard_shadow[tid] <= ~(shadow_head_select[tid] && shadow_head_last);
         end else begin
-          if (pair_go && pair_tid == 2'(tid)) begin
+          if (pair_go && evict_head_select[tid]) begin
             if (evict_head_last) begin
               beat_count[tid] <= 6'd0;
               page_open[tid]  <= 1'b0;
@@ -384,13 +388,13 @@ module wbe_top_ingress
               last_beat[tid]  <= (beat_count[tid] == 6'(PAGE_BEATS - 2));
             end
           end
-          if (bind_go && pair_tid == 2'(tid)) begin
+          if (bind_go && evict_head_select[tid]) begin
             lane_of[tid] <= chosen_lane;
           end
-          if (evict_drop && evict_head_tid == 2'(tid) && evict_head_last) begin
+          if (evict_drop && evict_head_select[tid] && evict_head_last) begin
             discard_evict[tid] <= 1'b0;
           end
-          if (shadow_drop && shadow_head_tid == 2'(tid) && shadow_head_last) begin
+          if (shadow_drop && shadow_head_select[tid] && shadow_head_last) begin
             discard_shadow[tid] <= 1'b0;
           end
         end

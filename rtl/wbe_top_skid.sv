@@ -19,7 +19,7 @@ module wbe_top_skid (
   output logic         head_valid,
   output logic [511:0] head_data,
   output logic         head_last,
-  output logic [1:0]   head_tid,
+  output logic [3:0]   head_tid_select,
   input  logic         head_pop,
 
   // entry loads and read pointer, for fields stored beside this buffer
@@ -109,18 +109,21 @@ module wbe_top_skid (
   assign head_entry = read_pointer ? entry1 : entry0;
   assign head_data  = head_entry[511:0];
 
-  // The head's TID and tlast are kept in registers of their own, so that the
-  // pairing logic reads them without the entry select.
+  // The head's tlast and its TID, decoded, are kept in registers of their
+  // own, so that the pairing logic reads them without the entry select.
   logic       head_valid_q;
   logic       head_last_q;
   logic [1:0] head_tid_q;
+  logic [3:0] head_select_q;
   logic [2:0] other_fields;
   logic [2:0] after_pop;
   logic [2:0] without_pop;
+  logic [2:0] head_next;
 
   assign other_fields = read_pointer ? entry0[514:512] : entry1[514:512];
   assign after_pop    = (count == 2'd2) ? other_fields : {tlast, tid};
   assign without_pop  = head_valid_q ? {head_last_q, head_tid_q} : {tlast, tid};
+  assign head_next    = head_pop ? after_pop : without_pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -133,12 +136,14 @@ module wbe_top_skid (
   end
 
   always_ff @(posedge clk) begin
-    {head_last_q, head_tid_q} <= head_pop ? after_pop : without_pop;
+    head_last_q   <= head_next[2];
+    head_tid_q    <= head_next[1:0];
+    head_select_q <= 4'b0001 << head_next[1:0];
   end
 
-  assign head_valid = head_valid_q;
-  assign head_last  = head_last_q;
-  assign head_tid   = head_tid_q;
+  assign head_valid      = head_valid_q;
+  assign head_last       = head_last_q;
+  assign head_tid_select = head_select_q;
 
   // ===========================================================================
   // Assertions
@@ -146,7 +151,8 @@ module wbe_top_skid (
   no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> count != 2'd2);
   pop_of_head : assert property (@(posedge clk) disable iff (reset !== 1'b0) head_pop |-> head_valid);
   head_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (head_valid_q == (count != 2'd0)) && (!head_valid_q || {head_last_q, head_tid_q} == head_entry[514:512]));
+    (head_valid_q == (count != 2'd0))
+    && (!head_valid_q || ({head_last_q, head_tid_q} == head_entry[514:512] && head_select_q == (4'b0001 << head_tid_q))));
   no_push_in_reset : assert property (@(posedge clk) reset |-> !push);
 
 endmodule
