@@ -150,11 +150,38 @@ set_false_path -hold -from [get_ports {rst_core_n rst_tx_n}]
 # Crossings between clk_core and clk_tx
 # ===========================================================================
 # Gray pointers, the FIFO resets and the control flags cross into two-stage
-# synchronizers, whose first stages are the registers named meta. The skew
-# between the bits of a Gray pointer must stay under the source period, so
-# each such path is bounded to 600 ps of data path, clock latency aside, in
-# place of a timed setup check between unrelated clocks; hold between the
-# two clocks has no meaning there.
-set first_stages [get_pins *.meta*/D]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks {clk_core clk_tx}] -to $first_stages
-set_false_path -hold -from [get_clocks {clk_core clk_tx}] -to $first_stages
+# synchronizers, whose first stages are the registers named meta. The last
+# flags of the FIFOs, held in flip-flops beside the register files, are read
+# on the other clock into read_last. Each domain's own paths into these
+# registers (resets, read address) are timed as usual.
+proc crossing_ends {clock pattern} {
+  set found {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[string match $pattern [get_full_name $pin]]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+set core_first_stages [crossing_ends clk_core {*.meta*/D}]
+set tx_first_stages   [crossing_ends clk_tx   {*.meta*/D}]
+set core_flag_reads   [crossing_ends clk_core {*.read_last*/D}]
+set tx_flag_reads     [crossing_ends clk_tx   {*.read_last*/D}]
+
+# The skew between the bits of a Gray pointer must stay under the source
+# period, so each path from the other clock into a first stage is bounded to
+# 600 ps of data path, clock latency aside, in place of a setup check between
+# unrelated clocks. Hold between the two clocks has no meaning there.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_tx]   -to $core_first_stages
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to $tx_first_stages
+set_false_path -hold -from [get_clocks clk_tx]   -to $core_first_stages
+set_false_path -hold -from [get_clocks clk_core] -to $tx_first_stages
+
+# A last flag is written one write cycle before the Gray pointer that shows
+# its entry, and that pointer takes two read edges through its synchronizer,
+# so a flag path within one core period has settled before it is read. It is
+# bounded so, clock latency aside, and has no hold check.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_tx]   -to $core_flag_reads
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to $tx_flag_reads
+set_false_path -hold -from [get_clocks clk_tx]   -to $core_flag_reads
+set_false_path -hold -from [get_clocks clk_core] -to $tx_flag_reads

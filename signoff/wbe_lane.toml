@@ -7,12 +7,13 @@ design  = "designs/wbe_lane.json"
 
 # Layout revision: a (full outline) or b (south strip removed), -D rev=b.
 [vars]
-rev = "a"
+rev    = "a"
+layout = "build/flow/lane/rev_$rev"
 
 [files]
 synth = "build/flow/lane/synth/wbe_lane.v"
-def   = "build/flow/lane/rev_$rev/final.def"
-gds   = "build/flow/lane/rev_$rev/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ===========================================================================
 # Modes

@@ -8,28 +8,35 @@ patience = 3
 
 # Layout revision: a (full outline) or b (south strip removed), -D rev=b.
 # Each revision of the top is built on the same revision of the partitions.
+# An early run before the partitions have views takes -D lane_views=none
+# -D tracker_views=none, which leaves their ports without arcs.
 [vars]
-rev = "a"
+rev            = "a"
+layout         = "build/flow/top/rev_$rev"
+lane_layout    = "build/flow/lane/rev_$rev"
+lane_views     = "$lane_layout/views"
+tracker_layout = "build/flow/tracker/rev_$rev"
+tracker_views  = "$tracker_layout/views"
 
 # ===========================================================================
 # Layout files, this level and the hardened partitions
 # ===========================================================================
 [files]
 synth = "build/flow/top/synth/wbe_top.v"
-def   = "build/flow/top/rev_$rev/final.def"
-gds   = "build/flow/top/rev_$rev/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 [[macro]]
 name = "wbe_lane"
-lef  = "build/flow/lane/rev_$rev/views/wbe_lane.lef"
-gds  = "build/flow/lane/rev_$rev/final.gds"
-lib  = { slow = "build/flow/lane/rev_$rev/views/wbe_lane_SS.lib", typical = "build/flow/lane/rev_$rev/views/wbe_lane_TT.lib", fast = "build/flow/lane/rev_$rev/views/wbe_lane_FF.lib" }
+lef  = "$lane_views/wbe_lane.lef"
+gds  = "$lane_layout/final.gds"
+lib  = { slow = "$lane_views/wbe_lane_SS.lib", typical = "$lane_views/wbe_lane_TT.lib", fast = "$lane_views/wbe_lane_FF.lib" }
 
 [[macro]]
 name = "wbe_tracker"
-lef  = "build/flow/tracker/rev_$rev/views/wbe_tracker.lef"
-gds  = "build/flow/tracker/rev_$rev/final.gds"
-lib  = { slow = "build/flow/tracker/rev_$rev/views/wbe_tracker_SS.lib", typical = "build/flow/tracker/rev_$rev/views/wbe_tracker_TT.lib", fast = "build/flow/tracker/rev_$rev/views/wbe_tracker_FF.lib" }
+lef  = "$tracker_views/wbe_tracker.lef"
+gds  = "$tracker_layout/final.gds"
+lib  = { slow = "$tracker_views/wbe_tracker_SS.lib", typical = "$tracker_views/wbe_tracker_TT.lib", fast = "$tracker_views/wbe_tracker_FF.lib" }
 
 # memories of the top and, for simulation, of the partitions
 [[macro]]

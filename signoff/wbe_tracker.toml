@@ -7,12 +7,13 @@ design  = "designs/wbe_tracker.json"
 
 # Layout revision: a (full outline) or b (south strip removed), -D rev=b.
 [vars]
-rev = "a"
+rev    = "a"
+layout = "build/flow/tracker/rev_$rev"
 
 [files]
 synth = "build/flow/tracker/synth/wbe_tracker.v"
-def   = "build/flow/tracker/rev_$rev/final.def"
-gds   = "build/flow/tracker/rev_$rev/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ===========================================================================
 # Modes
