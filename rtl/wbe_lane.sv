@@ -294,7 +294,7 @@ module wbe_lane
     LANE_BITS == 64 || LANE_BITS == 128);
 
   // no read of a row of a frame that is still being written
-  a_read_of_open_frame : assert property (@(posedge clk) disable iff (reset_local)
+  a_read_of_open_frame : assert property (@(posedge clk) disable iff (reset_local !== 1'b0)
     read_grant |-> 8'(read_address - open_first_row) > 8'(open_last_row - open_first_row));
 
 endmodule

@@ -202,13 +202,13 @@ module wbe_lane_ingress (
   // Assertions
   // ==========================================================================
   // credits keep the pairs in flight within the FIFO's four entries
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     arrival_valid |-> count < 3'(DEPTH));
 
-  a_select_one_hot : assert property (@(posedge clk) disable iff (reset)
+  a_select_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot(head_select) && head_select[read_pointer]);
 
-  a_count_bound : assert property (@(posedge clk) disable iff (reset)
+  a_count_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     count <= 3'(DEPTH));
 
 endmodule

@@ -108,7 +108,7 @@ module wbe_lane_slicer #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_select_one_hot : assert property (@(posedge clk) disable iff (reset)
+  a_select_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     $onehot(position_select) && position_select[position]);
 
 endmodule
