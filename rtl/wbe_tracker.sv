@@ -165,17 +165,22 @@ module wbe_tracker
   end
 
   // A binding is compared one cycle after the input register, so that the
-  // removal slot can keep clear of it.
-  logic        bind_stage_valid;
+  // removal slot can keep clear of it; its tag is decoded on the way.
+  logic            bind_stage_valid;
+  logic [TAGS-1:0] bind_stage_select;
   logic [5:0]  bind_stage_tag;
   logic [1:0]  bind_stage_lane;
   logic [29:0] bind_stage_page;
 
   always_ff @(posedge clk) begin
     if (reset_local) begin
-      bind_stage_valid <= 1'b0;
+      bind_stage_valid  <= 1'b0;
+      bind_stage_select <= '0;
     end else begin
       bind_stage_valid <= bind_valid_q;
+      for (int t = 0; t < TAGS; t++) begin
+        bind_stage_select[t] <= bind_valid_q & (bind_tag_q == 6'(t));
+      end
     end
     bind_stage_tag  <= bind_tag_q;
     bind_stage_lane <= bind_lane_q;
@@ -246,8 +251,10 @@ module wbe_tracker
     .match           (match),
     .newest          (newest),
     .bind_valid      (bind_stage_valid),
+    .bind_select     (bind_stage_select),
     .bind_tag        (bind_stage_tag),
     .bind_page       (bind_stage_page),
+    .bind_next_page  (bind_page_number_q),
     .remove_valid    (remove_valid),
     .remove_tag      (remove_tag),
     .supersede_valid (acked_valid),
@@ -264,6 +271,7 @@ module wbe_tracker
     .reset_early        (reset_early_local),
     .scan_en            (scan_en),
     .bind_valid         (bind_stage_valid),
+    .bind_select        (bind_stage_select),
     .bind_tag           (bind_stage_tag),
     .bind_lane          (bind_stage_lane),
     .bind_upcoming      (bind_valid_q),
@@ -276,7 +284,6 @@ module wbe_tracker
     .abort_request      (abort_request),
     .abort_tag          (abort_tag),
     .abort_accept       (abort_accept),
-    .match_valid        (match_valid),
     .match              (match),
     .pin_select         (pin_select),
     .answer_pin         (answer_pin),

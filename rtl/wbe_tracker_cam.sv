@@ -18,8 +18,10 @@ module wbe_tracker_cam
 
   // binding
   input  logic                  bind_valid,
+  input  logic [TAGS-1:0]       bind_select,
   input  logic [5:0]            bind_tag,
   input  logic [29:0]           bind_page,
+  input  logic [29:0]           bind_next_page,
 
   // removal and superseding
   input  logic                  remove_valid,
@@ -47,7 +49,6 @@ module wbe_tracker_cam
   logic [TAGS-1:0][5:0]  pred;
   logic [TAGS-1:0]       link;
 
-  logic [TAGS-1:0]       bind_select;
   logic [TAGS-1:0]       remove_select;
   logic [TAGS-1:0]       bind_match;
   logic [5:0]            bind_pred;
@@ -57,7 +58,6 @@ module wbe_tracker_cam
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      bind_select[i]   = bind_valid & (bind_tag == 6'(i));
       remove_select[i] = remove_valid & (remove_tag == 6'(i));
     end
   end
@@ -87,10 +87,23 @@ module wbe_tracker_cam
   // ==========================================================================
   // The second compare of a binding finds the tail of the page among the
   // enabled entries: the newest older frame that the new one must wait for.
+  // The page equality is taken a cycle early, from the input register; the
+  // entry written in that cycle is compared with the binding being written.
+  logic [TAGS-1:0] bind_equal;
+  logic            bind_forward;
+
+  assign bind_forward = bind_page == bind_next_page;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      bind_equal[i] <= bind_select[i] ? bind_forward : (page[i] == bind_next_page);
+    end
+  end
+
   always_comb begin
     bind_pred = '0;
     for (int i = 0; i < TAGS; i++) begin
-      bind_match[i] = valid[i] & enabled[i] & tail[i] & (page[i] == bind_page);
+      bind_match[i] = valid[i] & enabled[i] & tail[i] & bind_equal[i];
       bind_pred     = bind_pred | ({6{bind_match[i]}} & 6'(i));
     end
   end
@@ -115,18 +128,17 @@ module wbe_tracker_cam
 
   // Frames that waited for a removed frame wait for its predecessor instead.
   // This runs one cycle after the removal; removals are at least two cycles
-  // apart, so the removed frame's own link is already current.
+  // apart, so the removed frame's own link is still current then.
   always_ff @(posedge clk) begin
     if (reset) begin
       relink_valid <= 1'b0;
     end else begin
       relink_valid <= remove_valid;
     end
-    relink_tag <= remove_tag;
+    relink_tag  <= remove_tag;
+    relink_pred <= pred[remove_tag];
+    relink_link <= link[remove_tag];
   end
-
-  assign relink_pred = pred[relink_tag];
-  assign relink_link = link[relink_tag];
 
   // an acknowledged frame disables the older frame of its page
   assign supersede_hit    = supersede_valid & link[supersede_tag];
@@ -198,11 +210,7 @@ module wbe_tracker_cam
 
     always_ff @(posedge order_clk[i / 8]) begin
       for (int j = i + 1; j < TAGS; j++) begin
-        if (bind_tag == 6'(j)) begin
-          bits[j] <= 1'b1;
-        end else if (bind_tag == 6'(i)) begin
-          bits[j] <= 1'b0;
-        end
+        bits[j] <= bind_select[j] | (bits[j] & ~bind_select[i]);
       end
     end
   end
@@ -225,12 +233,12 @@ module wbe_tracker_cam
   always_ff @(posedge clk) begin
     if (reset) begin
       match_valid <= 1'b0;
+      match       <= '0;
     end else begin
       match_valid <= query_valid;
-    end
-
-    for (int i = 0; i < TAGS; i++) begin
-      match[i] <= valid[i] & enabled[i] & (page[i] == query_page);
+      for (int i = 0; i < TAGS; i++) begin
+        match[i] <= query_valid & valid[i] & enabled[i] & (page[i] == query_page);
+      end
     end
   end
 
@@ -238,7 +246,7 @@ module wbe_tracker_cam
   // a match with no younger match.
   logic [TAGS-1:0] candidate;
 
-  assign candidate = match & valid & {TAGS{match_valid}};
+  assign candidate = match & valid;
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
@@ -255,6 +263,8 @@ module wbe_tracker_cam
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  assert property (@(posedge clk) disable iff (reset) bind_select == (bind_valid ? (64'd1 << bind_tag) : 64'd0))
+    else $error("binding select does not match the binding tag");
   assert property (@(posedge clk) disable iff (reset) bind_valid |-> !valid[bind_tag])
     else $error("binding of a tag that holds a CAM entry");
   assert property (@(posedge clk) disable iff (reset) $onehot0(bind_match))

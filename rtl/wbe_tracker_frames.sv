@@ -12,6 +12,7 @@ module wbe_tracker_frames
 
   // binding, in its compare cycle, and one cycle ahead
   input  logic                   bind_valid,
+  input  logic [TAGS-1:0]        bind_select,
   input  logic [5:0]             bind_tag,
   input  logic [1:0]             bind_lane,
   input  logic                   bind_upcoming,
@@ -31,8 +32,8 @@ module wbe_tracker_frames
   input  logic [5:0]             abort_tag,
   output logic                   abort_accept,
 
-  // refault: compare vector, pins of the resolve stage, releases
-  input  logic                   match_valid,
+  // refault: compare vector (zero without a query), pins of the resolve
+  // stage, releases
   input  logic [TAGS-1:0]        match,
   input  logic [TAGS-1:0]        pin_select,
   input  logic                   answer_pin,
@@ -73,7 +74,6 @@ module wbe_tracker_frames
   logic [TAGS-1:0][1:0] state;
   logic [TAGS-1:0][5:0] pin;
 
-  logic [TAGS-1:0] bind_select;
   logic [TAGS-1:0] complete_select;
   logic [TAGS-1:0] acked_select;
   logic [TAGS-1:0] remove_select;
@@ -81,7 +81,6 @@ module wbe_tracker_frames
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      bind_select[i]     = bind_valid & (bind_tag == 6'(i));
       complete_select[i] = complete_valid & (complete_tag == 6'(i));
       acked_select[i]    = acked_valid & (acked_tag == 6'(i));
       remove_select[i]   = remove_valid & (remove_tag == 6'(i));
@@ -234,17 +233,12 @@ module wbe_tracker_frames
   logic [TAGS-1:0][5:0]  next;
   logic [TAGS-1:0][5:0]  previous;
 
+  // the list position of the removed frame, registered when its slot is claimed
   logic [1:0] remove_lane;
   logic       remove_head;
   logic       remove_last;
   logic [5:0] remove_previous;
   logic [5:0] remove_next;
-
-  assign remove_lane     = frame_lane[remove_tag];
-  assign remove_head     = head[remove_lane] == remove_tag;
-  assign remove_last     = last[remove_lane] == remove_tag;
-  assign remove_previous = previous[remove_tag];
-  assign remove_next     = next[remove_tag];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,36 +274,43 @@ module wbe_tracker_frames
   // Removal slot
   // ==========================================================================
   // A removal takes a slot that is claimed one cycle ahead: never in the
-  // cycle of a binding compare, and never in two consecutive cycles.
-  // Aborts take the slot first; otherwise the head of one lane that is
-  // acknowledged, unpinned and idle is offered for release.
-  logic [TAGS-1:0]  releasable;
-  logic [LANES-1:0] lane_ready;
-  logic [1:0]       lane_turn;
-  logic             slot_free;
-  logic             release_pick;
-  logic [1:0]       release_lane;
+  // cycle of a binding compare, and never in two consecutive cycles, so the
+  // list position taken at the claim still holds in the slot. Aborts take
+  // the slot first; otherwise the head of one lane that is acknowledged,
+  // unpinned and idle is offered for release.
+  logic [TAGS-1:0]       releasable;
+  logic [LANES-1:0]      lane_ready;
+  logic [LANES-1:0][5:0] head_next;
+  logic [LANES-1:0]      head_last;
+  logic [1:0]            lane_turn;
+  logic                  slot_free;
+  logic                  release_pick;
+  logic [1:0]            release_lane;
+  logic [1:0]            abort_lane;
 
-  logic             abort_stage_valid;
-  logic [5:0]       abort_stage_tag;
-  logic             release_stage_valid;
-  logic [5:0]       release_stage_tag;
-  logic [1:0]       release_stage_lane;
-  logic             release_cancel;
-  logic             release_fire;
+  logic                  abort_stage_valid;
+  logic [5:0]            abort_stage_tag;
+  logic                  release_stage_valid;
+  logic [5:0]            release_stage_tag;
+  logic [1:0]            release_stage_lane;
+  logic                  release_cancel;
+  logic                  release_fire;
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      releasable[i] = acknowledged[i] & (pin[i] == '0) & ~sending[i] & ~(match_valid & match[i]);
+      releasable[i] = acknowledged[i] & (pin[i] == '0) & ~sending[i] & ~match[i];
     end
     for (int l = 0; l < LANES; l++) begin
       lane_ready[l] = occupied[l] & releasable[head[l]];
+      head_next[l]  = next[head[l]];
+      head_last[l]  = last[l] == head[l];
     end
   end
 
-  assign slot_free    = ~bind_upcoming & ~abort_stage_valid & ~release_stage_valid;
+  assign slot_free    = ~bind_upcoming & ~bind_valid & ~abort_stage_valid & ~release_stage_valid;
   assign abort_accept = slot_free & abort_request;
   assign release_pick = slot_free & ~abort_request & (|lane_ready);
+  assign abort_lane   = frame_lane[abort_tag];
 
   // rotating lane priority
   always_comb begin
@@ -336,10 +337,23 @@ module wbe_tracker_frames
     abort_stage_tag    <= abort_tag;
     release_stage_tag  <= head[release_lane];
     release_stage_lane <= release_lane;
+    if (abort_request) begin
+      remove_lane     <= abort_lane;
+      remove_head     <= head[abort_lane] == abort_tag;
+      remove_last     <= last[abort_lane] == abort_tag;
+      remove_previous <= previous[abort_tag];
+      remove_next     <= next[abort_tag];
+    end else begin
+      remove_lane     <= release_lane;
+      remove_head     <= 1'b1;
+      remove_last     <= head_last[release_lane];
+      remove_previous <= '0;
+      remove_next     <= head_next[release_lane];
+    end
   end
 
   // a frame that the refault in resolve matches may be pinned now: keep it
-  assign release_cancel = match_valid & match[release_stage_tag];
+  assign release_cancel = match[release_stage_tag];
   assign release_fire   = release_stage_valid & ~release_cancel;
 
   assign remove_valid = abort_stage_valid | release_fire;
@@ -375,6 +389,9 @@ module wbe_tracker_frames
                    release_fire |-> (state[remove_tag] == STATE_ACKED && pin[remove_tag] == '0 && !sending[remove_tag]
                                      && !pin_select[remove_tag] && remove_head))
     else $error("release of a frame that is pinned, unacknowledged, sending or not oldest in its lane");
+  assert property (@(posedge clk) disable iff (reset) remove_valid |-> remove_lane == frame_lane[remove_tag]
+                   && remove_head == (head[remove_lane] == remove_tag) && remove_last == (last[remove_lane] == remove_tag))
+    else $error("stale list position at a removal");
   assert property (@(posedge clk) disable iff (reset) remove_valid |=> !remove_valid)
     else $error("removals in consecutive cycles");
   assert property (@(posedge clk) disable iff (reset) (|(pin_select & ~(complete | acknowledged))) == 1'b0)

@@ -51,20 +51,22 @@ module wbe_tracker_pool
   // ==========================================================================
   // Pool and pick
   // ==========================================================================
+  // A pick takes two cycles (find, then encode and take from the pool), so
+  // at most one tag is offered every other cycle.
   logic [2:0]      credit;
-  logic [TAGS-1:0] pick;
-  logic [5:0]      pick_tag;
+  logic [TAGS-1:0] first;
   logic            pick_valid;
-  logic            offer_valid;
-  logic [5:0]      offer_tag;
+  logic [TAGS-1:0] taken;
+  logic            taken_valid;
+  logic [5:0]      taken_tag;
 
-  assign pick       = available & ~(available - 64'd1);
-  assign pick_valid = (|available) & (credit != 3'd0);
+  assign first      = available & ~(available - 64'd1);
+  assign pick_valid = (|available) & (credit != 3'd0) & ~taken_valid;
 
   always_comb begin
-    pick_tag = '0;
+    taken_tag = '0;
     for (int t = 0; t < TAGS; t++) begin
-      pick_tag = pick_tag | ({6{pick[t]}} & 6'(t));
+      taken_tag = taken_tag | ({6{taken[t]}} & 6'(t));
     end
   end
 
@@ -72,13 +74,14 @@ module wbe_tracker_pool
     if (reset) begin
       available   <= '1;
       credit      <= 3'd4;
-      offer_valid <= 1'b0;
+      taken_valid <= 1'b0;
+      taken       <= '0;
     end else begin
-      available   <= (available & ~(pick & {TAGS{pick_valid}})) | returned;
+      available   <= (available & ~taken) | returned;
       credit      <= credit + 3'(credit_return) - 3'(pick_valid);
-      offer_valid <= pick_valid;
+      taken_valid <= pick_valid;
+      taken       <= pick_valid ? first : '0;
     end
-    offer_tag <= pick_tag;
   end
 
   // ==========================================================================
@@ -90,9 +93,9 @@ module wbe_tracker_pool
       tag_id    <= '0;
       tag_seq   <= '0;
     end else begin
-      tag_valid <= offer_valid;
-      tag_id    <= offer_valid ? offer_tag : 6'd0;
-      tag_seq   <= offer_valid ? frame_seq[offer_tag] : 8'd0;
+      tag_valid <= taken_valid;
+      tag_id    <= taken_tag;
+      tag_seq   <= taken_valid ? frame_seq[taken_tag] : 8'd0;
     end
   end
 

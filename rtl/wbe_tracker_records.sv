@@ -91,9 +91,9 @@ module wbe_tracker_records
   // ==========================================================================
   // Drain
   // ==========================================================================
-  // One buffer is served at a time, in rotating lane order. An abort waits
-  // for the removal slot; a record starts a two-cycle write.
-  logic [1:0]  lane_turn;
+  // One buffer is served at a time; the served lane moves on, one lane a
+  // cycle, whenever its buffer is empty or drained. An abort waits for the
+  // removal slot; a record starts a two-cycle write.
   logic [1:0]  serve_lane;
   logic        serve_valid;
   logic        serve_abort;
@@ -106,16 +106,7 @@ module wbe_tracker_records
   logic [1:0]  write_last;
   logic [6:0]  serve_rows;
 
-  always_comb begin
-    serve_lane = '0;
-    for (int k = LANES - 1; k >= 0; k--) begin
-      if (held[2'(lane_turn + 2'(k))]) begin
-        serve_lane = 2'(lane_turn + 2'(k));
-      end
-    end
-  end
-
-  assign serve_valid   = |held;
+  assign serve_valid   = held[serve_lane];
   assign serve_abort   = held_abort[serve_lane];
   assign abort_request = serve_valid & serve_abort;
   assign abort_tag     = held_tag[serve_lane];
@@ -125,19 +116,17 @@ module wbe_tracker_records
 
   always_comb begin
     drain = '0;
-    if ((abort_request && abort_accept) || write_start) begin
-      drain[serve_lane] = 1'b1;
-    end
+    drain[serve_lane] = (abort_request & abort_accept) | write_start;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_turn <= '0;
-      phase_one <= 1'b0;
-      phase_two <= 1'b0;
+      serve_lane <= '0;
+      phase_one  <= 1'b0;
+      phase_two  <= 1'b0;
     end else begin
-      if (|drain) begin
-        lane_turn <= serve_lane + 2'd1;
+      if (!serve_valid || (|drain)) begin
+        serve_lane <= serve_lane + 2'd1;
       end
       phase_one <= write_start;
       phase_two <= phase_one;

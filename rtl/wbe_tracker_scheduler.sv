@@ -79,12 +79,15 @@ module wbe_tracker_scheduler
   // ==========================================================================
   // Pick stage
   // ==========================================================================
-  // Rotating priority over tags: the first eligible tag above the last one
-  // picked, else the first eligible tag. A tag still in the pipeline is not
-  // picked again.
+  // Eligibility is registered and may be a cycle old: the issue stage checks
+  // again. Rotating priority over tags: the first eligible tag above the
+  // last one picked, else the first eligible tag. A tag still in the
+  // pipeline is not picked again.
   logic [TAGS-1:0] eligible;
   logic [TAGS-1:0] above;
+  logic [5:0]      last_pick;
   logic [TAGS-1:0] busy;
+  logic [TAGS-1:0] candidate;
   logic [TAGS-1:0] upper;
   logic [TAGS-1:0] upper_first;
   logic [TAGS-1:0] all_first;
@@ -110,20 +113,36 @@ module wbe_tracker_scheduler
   logic [1:0]      issue_stage_lane;
   logic [7:0]      issue_stage_seq;
   logic [3:0]      issue_stage_retry;
+  logic            send_stage_valid;
+  logic [5:0]      send_stage_tag;
+  logic [TAGS-1:0] send_stage_select;
+  logic [1:0]      send_stage_segment;
+  logic [1:0]      send_stage_lane;
+  logic            send_stage_retry;
 
-  assign busy = read_stage_select | check_stage_select | issue_stage_select;
-
-  always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      eligible[t] = complete[t] & (|pending[t]) & credit_ok[frame_lane[t]] & ~busy[t];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eligible <= '0;
+    end else begin
+      for (int t = 0; t < TAGS; t++) begin
+        eligible[t] <= send_enable & complete[t] & (|pending[t]) & credit_ok[frame_lane[t]];
+      end
     end
   end
 
-  assign upper       = eligible & above;
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      above[t] = 6'(t) > last_pick;
+    end
+  end
+
+  assign busy        = read_stage_select | check_stage_select | issue_stage_select | send_stage_select;
+  assign candidate   = eligible & ~busy;
+  assign upper       = candidate & above;
   assign upper_first = upper & ~(upper - 64'd1);
-  assign all_first   = eligible & ~(eligible - 64'd1);
+  assign all_first   = candidate & ~(candidate - 64'd1);
   assign pick        = (|upper) ? upper_first : all_first;
-  assign pick_valid  = send_enable & read_allowed & (|eligible);
+  assign pick_valid  = read_allowed & (|candidate);
 
   always_comb begin
     pick_tag = '0;
@@ -134,16 +153,17 @@ module wbe_tracker_scheduler
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      above            <= '0;
-      read_stage_valid <= 1'b0;
+      last_pick         <= 6'd63;
+      read_stage_valid  <= 1'b0;
+      read_stage_select <= '0;
     end else begin
-      read_stage_valid <= pick_valid;
+      read_stage_valid  <= pick_valid;
+      read_stage_select <= pick_valid ? pick : '0;
       if (pick_valid) begin
-        above <= ~((pick << 1) - 64'd1);
+        last_pick <= pick_tag;
       end
     end
-    read_stage_tag    <= pick_tag;
-    read_stage_select <= pick_valid ? pick : '0;
+    read_stage_tag <= pick_tag;
   end
 
   // ==========================================================================
@@ -232,15 +252,18 @@ module wbe_tracker_scheduler
   assign rows_left    = issue_stage_rows - segment_offset[6:0];
   assign segment_rows = (rows_left > 7'd17) ? 5'd17 : rows_left[4:0];
 
-  assign issue_valid   = issue_stage_valid & send_enable & pending[issue_stage_tag][issue_stage_segment]
-                       & credit_ok[issue_stage_lane];
-  assign issue_tag     = issue_stage_tag;
-  assign issue_segment = issue_stage_segment;
+  // the command sent last cycle still holds its credit here
+  logic [LANES-1:0] credit_left;
+  logic             issue_ok;
 
   always_comb begin
-    credit_take = '0;
-    credit_take[issue_stage_lane] = issue_valid;
+    for (int l = 0; l < LANES; l++) begin
+      credit_left[l] = (credit[l] > 2'(send_stage_valid && send_stage_lane == 2'(l)));
+    end
   end
+
+  assign issue_ok = issue_stage_valid & send_enable & pending[issue_stage_tag][issue_stage_segment]
+                  & credit_left[issue_stage_lane];
 
   always_comb begin
     info.retry        = issue_stage_retry;
@@ -258,11 +281,41 @@ module wbe_tracker_scheduler
       sc_rows  <= '0;
       sc_info  <= '0;
     end else begin
-      sc_valid <= credit_take;
-      sc_row   <= issue_valid ? issue_stage_start + segment_offset : 8'd0;
-      sc_rows  <= issue_valid ? segment_rows : 5'd0;
-      sc_info  <= issue_valid ? info : '0;
+      for (int l = 0; l < LANES; l++) begin
+        sc_valid[l] <= issue_ok & (issue_stage_lane == 2'(l));
+      end
+      sc_row  <= issue_ok ? issue_stage_start + segment_offset : 8'd0;
+      sc_rows <= issue_ok ? segment_rows : 5'd0;
+      sc_info <= issue_ok ? info : '0;
     end
+  end
+
+  // ==========================================================================
+  // Send stage
+  // ==========================================================================
+  // Segment state, credits and the retransmission count follow the command
+  // by one cycle, from registered copies.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_stage_valid  <= 1'b0;
+      send_stage_select <= '0;
+    end else begin
+      send_stage_valid  <= issue_ok;
+      send_stage_select <= issue_ok ? issue_stage_select : '0;
+    end
+    send_stage_tag     <= issue_stage_tag;
+    send_stage_segment <= issue_stage_segment;
+    send_stage_lane    <= issue_stage_lane;
+    send_stage_retry   <= issue_stage_retry != 4'd0;
+  end
+
+  assign issue_valid   = send_stage_valid;
+  assign issue_tag     = send_stage_tag;
+  assign issue_segment = send_stage_segment;
+
+  always_comb begin
+    credit_take = '0;
+    credit_take[send_stage_lane] = send_stage_valid;
   end
 
   // a send of a segment with earlier sends is a retransmission
@@ -270,18 +323,22 @@ module wbe_tracker_scheduler
     if (reset) begin
       count_retransmits <= '0;
     end else begin
-      count_retransmits <= count_retransmits + 16'(issue_valid && issue_stage_retry != 4'd0);
+      count_retransmits <= count_retransmits + 16'(send_stage_valid & send_stage_retry);
     end
   end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) issue_valid |-> complete[issue_stage_tag])
+  assert property (@(posedge clk) disable iff (reset) issue_ok |-> complete[issue_stage_tag])
     else $error("send command for a frame that is not complete");
   assert property (@(posedge clk) disable iff (reset)
-                   issue_valid && check_stage_valid |-> check_stage_tag != issue_stage_tag)
+                   ((read_stage_select & (check_stage_select | issue_stage_select | send_stage_select))
+                    | (check_stage_select & (issue_stage_select | send_stage_select))
+                    | (issue_stage_select & send_stage_select)) == '0)
     else $error("one frame twice in the scheduler");
+  assert property (@(posedge clk) disable iff (reset) credit_take == '0 || credit[send_stage_lane] != 2'd0)
+    else $error("lane command credit underflow");
   assert property (@(posedge clk) disable iff (reset) $onehot0(sc_valid))
     else $error("send commands to two lanes at once");
 

@@ -71,8 +71,8 @@ module wbe_tracker_segments
   logic       apply_valid;
   logic [5:0] apply_tag;
   logic [1:0] apply_segment;
-  logic       requeue;
-  logic [7:0] requeue_index;
+  logic       due_valid;
+  logic [7:0] due_index;
 
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
@@ -82,7 +82,7 @@ module wbe_tracker_segments
         issue_select[t][s]   = issue_valid & (issue_tag == 6'(t)) & (issue_segment == 2'(s));
         sd_select[t][s]      = sd_valid & (sd_tag == 6'(t)) & (sd_segment == 2'(s));
         ack_select[t][s]     = apply_valid & (apply_tag == 6'(t)) & (apply_segment == 2'(s));
-        requeue_select[t][s] = requeue & (requeue_index == 8'(t * SEGMENTS + s));
+        requeue_select[t][s] = due_valid & (due_index == 8'(t * SEGMENTS + s)) & sent[t][s];
       end
     end
   end
@@ -163,14 +163,22 @@ module wbe_tracker_segments
     apply_segment <= ack_segment;
   end
 
-  // the frame is acknowledged by the acknowledgment that completes it
+  // the frame is acknowledged by the acknowledgment that completes it,
+  // reported one cycle later
   logic [3:0] acked_before;
   logic [3:0] acked_after;
 
   assign acked_before = acked[apply_tag];
   assign acked_after  = acked_before | (4'd1 << apply_segment);
-  assign acked_valid  = apply_valid & (&acked_after) & ~(&acked_before);
-  assign acked_tag    = apply_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acked_valid <= 1'b0;
+    end else begin
+      acked_valid <= apply_valid & (&acked_after) & ~(&acked_before);
+    end
+    acked_tag <= apply_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -248,14 +256,22 @@ module wbe_tracker_segments
     age_time    <= board_data[16:0];
   end
 
-  assign age     = now - age_time;
-  assign requeue = age_valid & sent[age_index[7:2]][age_index[1:0]] & (age >= {1'b0, timeout});
-  assign requeue_index = age_index;
+  // a due segment is queued again one cycle later if it is still sent
+  assign age = now - age_time;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      due_valid <= 1'b0;
+    end else begin
+      due_valid <= age_valid & (age >= {1'b0, timeout});
+    end
+    due_index <= age_index;
+  end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) issue_valid |-> pending[issue_tag][issue_segment])
+  assert property (@(posedge clk) disable iff (reset) issue_valid |-> pending[issue_tag][issue_segment] || acked[issue_tag][issue_segment])
     else $error("send command for a segment that is not pending");
   assert property (@(posedge clk) disable iff (reset) sd_valid |-> outstanding[sd_tag][sd_segment])
     else $error("segment passed without a send command");
