@@ -442,9 +442,9 @@ module wbe_tracker
   // Assertions
   // ==========================================================================
   for (genvar t = 0; t < TAGS; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset_local) !filling[t] && !complete[t] && !acknowledged[t] |-> !entry_valid[t])
+    assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !filling[t] && !complete[t] && !acknowledged[t] |-> !entry_valid[t])
       else $error("free tag with a CAM entry");
-    assert property (@(posedge clk) disable iff (reset_local) available[t] |-> !filling[t] && !complete[t] && !acknowledged[t])
+    assert property (@(posedge clk) disable iff (reset_local !== 1'b0) available[t] |-> !filling[t] && !complete[t] && !acknowledged[t])
       else $error("tag in the pool while in use");
   end
 

@@ -263,17 +263,17 @@ module wbe_tracker_cam
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) bind_select == (bind_valid ? (64'd1 << bind_tag) : 64'd0))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) bind_select == (bind_valid ? (64'd1 << bind_tag) : 64'd0))
     else $error("binding select does not match the binding tag");
-  assert property (@(posedge clk) disable iff (reset) bind_valid |-> !valid[bind_tag])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) bind_valid |-> !valid[bind_tag])
     else $error("binding of a tag that holds a CAM entry");
-  assert property (@(posedge clk) disable iff (reset) $onehot0(bind_match))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(bind_match))
     else $error("two enabled tails of one page");
-  assert property (@(posedge clk) disable iff (reset) !(bind_valid && remove_valid))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bind_valid && remove_valid))
     else $error("binding and removal in one cycle");
-  assert property (@(posedge clk) disable iff (reset) remove_valid |-> valid[remove_tag])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) remove_valid |-> valid[remove_tag])
     else $error("removal of a tag without a CAM entry");
-  assert property (@(posedge clk) disable iff (reset) $onehot0(newest))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(newest))
     else $error("more than one newest match");
 
 endmodule

@@ -102,9 +102,9 @@ module wbe_tracker_pool
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) return_valid |-> !available[return_tag])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) return_valid |-> !available[return_tag])
     else $error("return of a tag that is in the pool");
-  assert property (@(posedge clk) disable iff (reset) credit <= 3'd4)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) credit <= 3'd4)
     else $error("tag queue credit overflow");
 
 endmodule

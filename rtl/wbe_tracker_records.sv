@@ -214,9 +214,9 @@ module wbe_tracker_records
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) (fe_valid & held & ~drain) == '0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (fe_valid & held & ~drain) == '0)
     else $error("frame end buffer overflow");
-  assert property (@(posedge clk) disable iff (reset) !(schedule_read && (phase_one || (phase_two && refault_read))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(schedule_read && (phase_one || (phase_two && refault_read))))
     else $error("scheduler read of the spare copy while it is taken");
 
 endmodule

@@ -110,9 +110,9 @@ module wbe_tracker_refault
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) answer_pin |-> answer_hit)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) answer_pin |-> answer_hit)
     else $error("pin without a hit");
-  assert property (@(posedge clk) disable iff (reset) ra_valid && ra_rows != '0 |-> ra_rows >= 7'd2 && ra_rows <= 7'd66)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ra_valid && ra_rows != '0 |-> ra_rows >= 7'd2 && ra_rows <= 7'd66)
     else $error("answer with a row count out of range");
 
 endmodule

@@ -271,14 +271,14 @@ module wbe_tracker_segments
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset) issue_valid |-> pending[issue_tag][issue_segment] || acked[issue_tag][issue_segment])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_valid |-> pending[issue_tag][issue_segment] || acked[issue_tag][issue_segment])
     else $error("send command for a segment that is not pending");
-  assert property (@(posedge clk) disable iff (reset) sd_valid |-> outstanding[sd_tag][sd_segment])
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) sd_valid |-> outstanding[sd_tag][sd_segment])
     else $error("segment passed without a send command");
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    issue_valid |-> !outstanding[issue_tag][issue_segment] && !sent[issue_tag][issue_segment])
     else $error("segment queued twice");
-  assert property (@(posedge clk) disable iff (reset) ~|(pending & outstanding))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(pending & outstanding))
     else $error("segment pending and outstanding at once");
 
 endmodule
