@@ -89,3 +89,19 @@ scheme = "other"
 from   = ["rst_core_n", "rst_tx_n"]
 modes  = ["shift"]
 reason = "test_mode holds every synchronized reset inactive through scan shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.u_egress_write_pointer.write_gray", "u_egress.u_egress_read_pointer.read_gray",
+          "u_egress.u_ack_write_pointer.write_gray", "u_egress.u_ack_read_pointer.read_gray"]
+reason = "Gray-coded FIFO pointers, each into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.u_fifo_reset.phase", "u_egress.u_fifo_reset.acknowledge", "u_egress.u_fifo_reset.tx_request"]
+reason = "four-phase reset handshake between the FIFO sides: request, acknowledge and the transport reset request are levels"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.u_egress_last.flags", "u_egress.u_ack_last.flags"]
+reason = "last flags of the FIFO entries, read only at an address that the synchronized write pointer shows written"
