@@ -3,9 +3,9 @@
 .. Early constraint runs of the three levels
 .. ---------------------------------------------------------------------------
 
-===============================
+==================================
 Early constraint runs, RTL d912fe7
-===============================
+==================================
 
 Each level's constraints were judged in both modes and at the three corners
 by the sign-off command's early run (lock, sdc, constrained, exceptions), on
