@@ -61,8 +61,9 @@ proc place_pin_row {names edge start kind} {
   set offsets [dict get $spec offsets]
   set widths  [dict get $spec widths]
 
-  # slots count from the frame's origin, so that tracks line up at every level
-  set position [expr {ceil($start / $slot - 1e-9) * $slot}]
+  # slots count from the top's origin, so that tracks line up at every level
+  set shift    [expr {$edge in {west east} ? $::frame_y : 0.0}]
+  set position [expr {ceil(($start + $shift) / $slot - 1e-9) * $slot - $shift}]
   set index 0
   foreach name $names {
     set k      [expr {$index % 2}]

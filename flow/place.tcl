@@ -10,8 +10,10 @@ set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $cl
 # ===========================================================================
 # First placement and scan chains
 # ===========================================================================
-# Chains are stitched by location, so a first placement without timing
-# gives the order; the second placement then sees the chain wires.
+# Synthesis buffers go before placement, which builds its own. Chains are
+# stitched by location, so a first placement without timing gives the
+# order; the second placement then sees the chain wires.
+remove_buffers
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
 

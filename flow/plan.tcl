@@ -6,29 +6,30 @@
 # ===========================================================================
 # Revision A (um), sized from the first synthesis
 # ===========================================================================
-# Partition origins sit on a multiple of every track pitch and of the row
-# height (grid_x, grid_y), so that their tracks line up with the top's.
+# Partition origins sit on rows, and in x on a multiple of every vertical
+# track pitch (grid_x), so that their tracks line up with the top's.
 set grid_x          1.728
-set grid_y          8.640
+set grid_y          0.270
 
-set lane_width      103.680
-set tracker_width   48.384
-set partition_a     254.880
+set lane_width      77.760
+set tracker_width   76.032
+set partition_a     221.130
 set channel         6.912
-set west_width      19.008
-set east_width      58.752
-set south_a         56.160
-set north_a         47.520
+set west_width      20.736
+set east_width      51.840
+set south_a         42.120
+set north_a         45.360
 set band_gap        1.080
 
 set die_width [expr {$west_width + 4 * $lane_width + $tracker_width + 6 * $channel + $east_width}]
 set die_a     [expr {$south_a + $band_gap + $partition_a + $band_gap + $north_a}]
 set row_a     [expr {$south_a + $band_gap}]
 
-# monitor keep-out: a fixed die position in the north band's west part
+# monitor keep-out: a fixed die position in the north band's west part,
+# west of the lane pins, so that the merge chain need not pass it
 set monitor_size    30.000
-set monitor_x       69.120
-set monitor_y       [expr {$die_a - 38.880}]
+set monitor_x       8.640
+set monitor_y       [expr {$die_a - 4.320 - $monitor_size}]
 
 # ===========================================================================
 # Revision B: the south strip
@@ -51,10 +52,10 @@ if {$rev eq "a"} {
 }
 set die_y1 $die_a
 
-# The lane row hangs from the north band; its origin is rounded down to the
-# grid, and the south band takes what is left above the strip.
+# The lane row hangs from the north band, and the south band takes what is
+# left above the strip.
 set row_y0 [expr {$die_y1 - $north_height - $band_gap - $partition_height}]
-set row_y0 [expr {floor($row_y0 / $grid_y + 1e-9) * $grid_y}]
+set row_y0 [expr {round($row_y0 / $grid_y) * $grid_y}]
 set row_y1 [expr {$row_y0 + $partition_height}]
 set south_height [expr {$row_y0 - $band_gap - $die_y0}]
 
@@ -73,3 +74,7 @@ foreach {name kind} $partition_slots {
   set x [expr {$x + ($kind eq "lane" ? $lane_width : $tracker_width) + $channel}]
 }
 set east_x0 $x
+
+# A partition's own origin lies at (its x, row_y0) in the top's frame; its
+# tracks and pin slots count from the top's origin.
+set frame_y [expr {$level eq "top" ? 0.0 : $row_y0}]

@@ -47,14 +47,15 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders one chain's flops in vertical strips, up the first and down the
-# next, so that a chain starts and ends near the south edge.
-proc strip_order {flops strip_width} {
+# Orders one chain's flops in vertical strips, away from the edge that holds
+# the chain's ports in the first strip and back in the next, so that the
+# chain starts and ends near its ports.
+proc strip_order {flops strip_width from_north} {
   set keyed {}
   foreach inst $flops {
     lassign [location $inst] x y
     set strip [expr {int($x / $strip_width)}]
-    set key   [expr {$strip % 2 == 0 ? $y : -$y}]
+    set key   [expr {($strip % 2 == 0) != $from_north ? $y : -$y}]
     lappend keyed [list $strip $key $inst]
   }
   set ordered {}
@@ -105,14 +106,16 @@ foreach {port chain_bits} [dict get $scan_chains $level] {
     foreach entry [lrange $by_x $first $last] {
       lappend members [lindex $entry 1]
     }
-    set members [strip_order $members $strip_width]
-    set bit     [lindex $chain_bits $chain]
-
+    set bit      [lindex $chain_bits $chain]
     set in_term  [$block findBTerm "scan_in\[$bit\]"]
     set out_term [$block findBTerm "scan_out\[$bit\]"]
     if {$in_term eq "NULL" || $out_term eq "NULL"} {
       error "scan port $bit missing"
     }
+    set die        [$block getDieArea]
+    set port_y     [[[lindex [$in_term getBPins] 0] getBBox] yMin]
+    set from_north [expr {$port_y > ([$die yMin] + [$die yMax]) / 2}]
+    set members    [strip_order $members $strip_width $from_north]
 
     # scan_in to the first flop, each QN to the next SI
     set previous [$in_term getNet]

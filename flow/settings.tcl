@@ -75,8 +75,9 @@ set scan_swap_map  [dict create \
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L]
 
-# Synchronizer first stages stay plain flops, out of every chain.
-set scan_exclude   {(^|\.)(meta|settled)(\[[0-9]+\])?\$}
+# Synchronizer first stages stay plain flops, out of every chain. The
+# database escapes the brackets of bit names.
+set scan_exclude   {(^|\.)(meta|settled)(\\?\[[0-9]+\\?\])?\$}
 
 # chains of each level, by clock port
 set scan_chains [dict create \

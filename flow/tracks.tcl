@@ -3,9 +3,10 @@
 # Routing tracks with origins fixed in the revision A frame
 # ---------------------------------------------------------------------------
 
-# The kit's pitches and offsets, counted from the frame's origin (0, 0).
-# Revision B's die starts at the strip, so its offsets are taken modulo the
-# pitch from there, and every track stays where revision A had it.
+# The kit's pitches and offsets, counted from the top's origin (0, 0) in the
+# revision A frame. Revision B's die starts at the strip, and a partition's
+# origin lies at row_y0 in the top, so offsets are taken modulo the pitch
+# from there, and every track stays where the top has it.
 set track_table {
   M1 0.009 0.036 0.009 0.036
   M3 0.009 0.036 0.009 0.036
@@ -20,7 +21,7 @@ set track_table {
 set die   [[ord::get_db_block] getDieArea]
 set scale [[ord::get_db_block] getDbUnitsPerMicron]
 set die_x [expr {[$die xMin] / double($scale)}]
-set die_y [expr {[$die yMin] / double($scale)}]
+set die_y [expr {[$die yMin] / double($scale) + $frame_y}]
 
 proc frame_offset {offset pitch origin} {
   set shifted [expr {fmod($offset - $origin, $pitch)}]

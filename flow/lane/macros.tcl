@@ -6,39 +6,39 @@
 set width  $lane_width
 set height $partition_height
 set margin 1.080
+set block  [ord::get_db_block]
+set scale  [expr {double([$block getDbUnitsPerMicron])}]
 
-# ===========================================================================
-# Ring macros
-# ===========================================================================
-# Four banks in one row in the lane's northern part, in two pairs whose pin
-# edges face each other across a channel that holds the packer's and the
-# reader's bank logic. The kit puts every pin on the macro's west edge, so
-# the west bank of each pair is mirrored. The banks stand 8.64 um below the
-# north edge, where the egress registers sit.
-set banks [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst getName] : [continue]}
 }]]
 if {[llength $banks] != 4} {
   error "lane: expected 4 ring macros, found [llength $banks]"
 }
 set master      [[ord::get_db] findMaster fakeram_256x128]
-set bank_width  [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set bank_height [expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set bank_width  [expr {[$master getWidth] / $scale}]
+set bank_height [expr {[$master getHeight] / $scale}]
 
-set back_gap    2.592
-set edge_gap    [expr {($width - 2 * $margin - 4 * $bank_width - $back_gap) / 2.0}]
-set pair_gap    [expr {min(20.0, $edge_gap - 2.0)}]
-set side_gap    [expr {$edge_gap - $pair_gap}]
-set bank_y      [expr {floor(($height - $margin - 8.640 - $bank_height) / $grid_y) * $grid_y}]
-set x0          [expr {$margin + $side_gap}]
-set bank_x [list \
-  $x0 \
-  [expr {$x0 + $bank_width + $pair_gap}] \
-  [expr {$x0 + 2 * $bank_width + $pair_gap + $back_gap}] \
-  [expr {$x0 + 3 * $bank_width + 2 * $pair_gap + $back_gap}]]
-set bank_orient {MY R0 MY R0}
+# Macro pins on M4 land on the top's M4 tracks when the macro's y in the
+# top's frame is a multiple of 2.16 um (rows and M4 pitch).
+proc on_macro_grid {y} {
+  set step 2.160
+  return [expr {floor(($y + $::frame_y) / $step + 1e-9) * $step - $::frame_y}]
+}
 
-foreach name $banks x $bank_x orient $bank_orient {
-  set x [expr {round($x / 0.432) * 0.432}]
-  place_macro -macro_name $name -location [list $x $bank_y] -orientation $orient
+# The four banks stand in two pairs, one above the other, in the lane's
+# northern part, flush with the west and east core edges. The kit puts every
+# pin on a macro's west edge, so the west bank of each pair is mirrored and
+# both pin edges face the channel between them, where the packer's row
+# writes and the reader's row reads run. The ingress FIFO, compare and
+# compactor take the rows south of the banks; the egress registers take the
+# 8.64 um under the north edge.
+set north_y [on_macro_grid [expr {$height - $margin - 8.640 - $bank_height}]]
+set south_y [on_macro_grid [expr {$north_y - $bank_height - 2.160}]]
+set west_x  $margin
+set east_x  [expr {floor(($width - $margin - $bank_width) / $site_width + 1e-9) * $site_width}]
+
+foreach name $banks x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+        orient {MY R0 MY R0} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }

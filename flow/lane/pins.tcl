@@ -12,7 +12,6 @@ set data [interleave [bus_ports {in_page[*]}] [bus_ports {in_shadow[*]}]]
 set half [expr {[llength $data] / 2}]
 set control [concat \
   [port_names {clk reset reset_early scan_en test_mode}] \
-  [bus_ports {scan_in[*]}] [bus_ports {scan_out[*]}] \
   [port_names {in_valid in_first in_last in_abort in_credit}] \
   [bus_ports {in_tag[*]}] [bus_ports {in_seq[*]}] [bus_ports {in_page_number[*]}]]
 set south [concat [lrange $data 0 [expr {$half - 1}]] $control [lrange $data $half end]]
@@ -20,11 +19,12 @@ set start [expr {($lane_width - [pin_row_length [llength $south] M3M5]) / 2}]
 place_pin_row $south south $start M3M5
 
 # ===========================================================================
-# North edge: egress rows, send commands and frame-end reports
+# North edge: egress rows, send commands, frame-end reports and scan
 # ===========================================================================
 set egress  [bus_ports {eg_data[*]}]
 set half    [expr {[llength $egress] / 2}]
 set control [concat \
+  [bus_ports {scan_in[*]}] [bus_ports {scan_out[*]}] \
   [port_names {eg_valid eg_ready eg_first eg_last}] [bus_ports {eg_info[*]}] \
   [port_names {sc_valid sc_credit}] [bus_ports {sc_row[*]}] [bus_ports {sc_rows[*]}] [bus_ports {sc_info[*]}] \
   [port_names {fe_valid fe_abort}] [bus_ports {fe_tag[*]}] [bus_ports {fe_start_row[*]}] [bus_ports {fe_rows[*]}]]

@@ -58,7 +58,8 @@ foreach {name kind} $partition_slots {
   place_macro -macro_name $name -location [list [dict get $partition_x $name] $row_y0] -orientation R0
 }
 
-# Channels between partitions carry the top's wires only.
+# Channels between partitions carry the top's wires and their repeaters:
+# a soft blockage keeps global placement out and lets repair buffer there.
 set edges {}
 foreach {name kind} $partition_slots {
   set inst [$block findInst $name]
@@ -68,8 +69,7 @@ foreach {name kind} $partition_slots {
 set edges [concat $west_width [lsort -real $edges] $east_x0]
 foreach {x0 x1} $edges {
   if {$x1 > $x0} {
-    odb::dbBlockage_create $block {*}[box $x0 $row_y0 $x1 $row_y1]
-    cut_rows_in_box $x0 $row_y0 $x1 $row_y1
+    [odb::dbBlockage_create $block {*}[box $x0 $row_y0 $x1 $row_y1]] setSoft
   }
 }
 

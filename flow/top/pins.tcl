@@ -13,9 +13,12 @@
 set eviction [concat \
   [bus_ports {evict_tdata[*]}] [port_names {evict_tvalid evict_tlast}] \
   [bus_ports {evict_tid[*]}] [bus_ports {evict_tuser[*]}] [port_names {evict_tready}]]
-set core_test [concat \
-  [port_names {clk_core rst_core_n scan_en test_mode}] \
-  [lrange [bus_ports {scan_in[*]}] 0 11] [lrange [bus_ports {scan_out[*]}] 0 11]]
+set scan_in_bits  [bus_ports {scan_in[*]}]
+set scan_out_bits [bus_ports {scan_out[*]}]
+proc chain_pins {first last} {
+  return [interleave [lrange $::scan_in_bits $first $last] [lrange $::scan_out_bits $first $last]]
+}
+set core_test [concat [port_names {clk_core rst_core_n scan_en test_mode}] [chain_pins 10 10]]
 set west_start [expr {$row_a + ($partition_a - [pin_row_length [llength $eviction] M4M6]) / 2}]
 set next [place_pin_row $eviction west $west_start M4M6]
 place_pin_row $core_test west [expr {$next + 2.0}] M4M6
@@ -41,6 +44,20 @@ set tracker_centre [expr {[dict get $partition_x u_tracker] + $tracker_width / 2
 set north_start [expr {$tracker_centre - [pin_row_length [llength $refault] M5M7] / 2}]
 place_pin_row $refault north $north_start M5M7
 
+# Each partition's chains leave at its north edge, so their top ports stand
+# on the north edge above it: a partition's chain end has most of the port
+# budget inside the partition.
+set partition_chains {u_lane0 {0 1} u_lane1 {2 3} u_tracker {8 9} u_lane2 {4 5} u_lane3 {6 7}}
+set partition_scan {}
+foreach {name bits} $partition_chains {
+  set kind  [dict get $partition_slots $name]
+  set width [expr {$kind eq "lane" ? $lane_width : $tracker_width}]
+  set pins  [chain_pins [lindex $bits 0] [lindex $bits end]]
+  set start [expr {[dict get $partition_x $name] + ($kind eq "lane" ? 4.0 : $width - 8.0)}]
+  place_pin_row $pins north $start M5M7
+  lappend partition_scan {*}$pins
+}
+
 # ===========================================================================
 # East edge: transport egress, acknowledgments, transport clock
 # ===========================================================================
@@ -48,13 +65,13 @@ place_pin_row $refault north $north_start M5M7
 set transport [concat \
   [bus_ports {tx_tdata[*]}] [port_names {tx_tvalid tx_tlast tx_tready}] \
   [bus_ports {ack_tdata[*]}] [port_names {ack_tvalid ack_tlast ack_tready}] \
-  [port_names {clk_tx rst_tx_n}] [lrange [bus_ports {scan_in[*]}] 12 12] [lrange [bus_ports {scan_out[*]}] 12 12]]
+  [port_names {clk_tx rst_tx_n}] [chain_pins 11 12]]
 set east_centre [expr {$die_a - $north_a - 60.0}]
 set east_start  [expr {$east_centre - [pin_row_length [llength $transport] M4M6] / 2}]
 place_pin_row $transport east $east_start M4M6
 
 # every port has a place, and none on the west or east edge lies in the strip
-set placed [concat $eviction $core_test $shadow $refault $transport]
+set placed [concat $eviction $core_test $shadow $refault $partition_scan $transport]
 foreach port [get_ports *] {
   if {[lsearch -exact $placed [get_full_name $port]] < 0} {
     error "top pin without a place: [get_full_name $port]"

@@ -30,7 +30,7 @@ place_pin_row $west west [expr {$top_y - [pin_row_length [llength $west] M4M6]}]
 place_pin_row $east east [expr {$top_y - [pin_row_length [llength $east] M4M6]}] M4M6
 
 # ===========================================================================
-# North edge: refault port, shared send fields, acknowledgments
+# North edge: refault port, shared send fields, acknowledgments, scan
 # ===========================================================================
 set refault [concat \
   [port_names {rq_valid}] [bus_ports {rq_page_number[*]}] \
@@ -43,7 +43,7 @@ set others [concat \
   [port_names {ack_valid}] [bus_ports {ack_tag[*]}] [bus_ports {ack_segment[*]}] [bus_ports {ack_seq[*]}] \
   [bus_ports {cfg_timeout[*]}] [port_names {cfg_send_enable}] \
   [bus_ports {count_stale_acks[*]}] [bus_ports {count_bad_releases[*]}] [bus_ports {count_retransmits[*]}]]
-set north [concat $refault $others]
+set north [concat $refault $others [bus_ports {scan_in[*]}] [bus_ports {scan_out[*]}]]
 set start [expr {($tracker_width - [pin_row_length [llength $north] M3M5]) / 2}]
 place_pin_row $north north $start M3M5
 
@@ -51,7 +51,7 @@ place_pin_row $north north $start M3M5
 # South edge: binding, tags, release, clock, reset and test
 # ===========================================================================
 set south [concat \
-  [port_names {clk reset reset_early scan_en test_mode}] [bus_ports {scan_in[*]}] [bus_ports {scan_out[*]}] \
+  [port_names {clk reset reset_early scan_en test_mode}] \
   [port_names {tag_valid tag_credit}] [bus_ports {tag_id[*]}] [bus_ports {tag_seq[*]}] \
   [port_names {bind_valid}] [bus_ports {bind_tag[*]}] [bus_ports {bind_lane[*]}] [bus_ports {bind_page_number[*]}] \
   [port_names {rel_valid}] [bus_ports {rel_lane[*]}] [bus_ports {rel_rows[*]}]]
