@@ -60,7 +60,7 @@ define write_key
 endef
 
 FORCE:
-.PHONY: FORCE all place clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture,$(l)-$(s)))
+.PHONY: FORCE all place sizing clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture,$(l)-$(s)))
 
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_THREADS=$(TOOL_THREADS) FLOW_TOP=$($(1)_top) \
            FLOW_SDC=$(call level_sdc,$($(1)_top)) FLOW_BUILD=$(BUILD) SIGNOFF_MODE=func
@@ -81,7 +81,7 @@ $(1)-picture: runs/$(1)_rev_$(REV)_place.png
 
 # synthesis
 $$($(1)_synth_dir)/key: FORCE
-	$$(call write_key,$$(call level_files,$($(1)_top)) $$(call level_sdc,$($(1)_top)) tools/synth.tcl Makefile tools/tools.mk,$($(1)_top) $(SYNTH_VT) $$(synth_dont_use) $($(1)_blackboxes) $(TOOL_THREADS))
+	$$(call write_key,$$(call level_files,$($(1)_top)) $$(call level_sdc,$($(1)_top)) tools/synth.tcl,$($(1)_top) $(SYNTH_VT) $$(synth_dont_use) $($(1)_blackboxes) $(TOOL_THREADS))
 
 $$($(1)_netlist): $$($(1)_synth_dir)/key
 	@echo "synthesis: $(1)"
@@ -138,6 +138,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # ===========================================================================
 # Whole flow
 # ===========================================================================
+# partition cores and outline from the three synthesized netlists
+sizing: $(lane_netlist) $(tracker_netlist) $(top_netlist)
+	FLOW_LEVEL=lane FLOW_REV=a FLOW_THREADS=$(TOOL_THREADS) \
+	SIZING_NETLISTS="lane $(lane_netlist) tracker $(tracker_netlist) top $(top_netlist)" \
+	$(call run_layout,flow/sizing.tcl,$(BUILD)/sizing.log) || { tail -20 $(BUILD)/sizing.log; exit 1; }
+	@grep -E "^(lane|tracker|top) " $(BUILD)/sizing.log
+
 place: lane-place tracker-place top-place
 all: place
 
