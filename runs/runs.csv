@@ -1,0 +1,7 @@
+run,level,revision,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,utilization_pct,slvt_pct,record
+synth-1,wbe_lane,-,synthesis,-14,,,,,3115.7,15923,,0.0,runs/synthesis.rst
+synth-1,wbe_tracker,-,synthesis,-21,,,,,7045.5,50768,,0.0,runs/synthesis.rst
+synth-1,wbe_top,-,synthesis,2,,,,,5635.4,34453,,0.0,runs/synthesis.rst
+place-1,wbe_lane,a,placement,75.0,0.0,-8.0,,,3919.5,18379,58.00,0.98,runs/placement_rev_a.rst
+place-1,wbe_tracker,a,placement,-4.7,-10.6,-7.1,,,8309.8,56417,55.07,7.19,runs/placement_rev_a.rst
+place-1,wbe_top,a,placement,-218.9,-27667.4,-6.2,,,8455.6,53983,,4.74,runs/placement_rev_a.rst
