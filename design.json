@@ -12,13 +12,13 @@
   ],
   "bench": {
     "top": "wbe_tb",
-    "files": ["tb/wbe_tb.sv"],
+    "files": ["tb/wbe_model_pkg.sv", "tb/wbe_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/wbe_model_pkg.sv",
   "macros": ["wbe_lane", "wbe_tracker", "fakeregfile_64x64", "fakeram_256x128", "fakeram7_64x28", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/wbe_top.sdc"]},

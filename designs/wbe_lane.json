@@ -13,14 +13,14 @@
     "top": "wbe_tb",
     "files": ["rtl/lib/wbe_ram_256x32.sv", "rtl/lib/wbe_ram_64x28.sv", "rtl/lib/wbe_regfile_64x64.sv",
               "rtl/lib/wbe_reset_sync.sv", "rtl/lib/wbe_sync.sv", "rtl/wbe_tracker*.sv", "rtl/wbe_top*.sv",
-              "tb/wbe_tb.sv"],
+              "tb/wbe_model_pkg.sv", "tb/wbe_tb.sv"],
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/wbe_model_pkg.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/wbe_lane.sdc"]},

@@ -13,14 +13,14 @@
   "bench": {
     "top": "wbe_tb",
     "files": ["rtl/lib/wbe_ram_256x128.sv", "rtl/lib/wbe_regfile_64x64.sv", "rtl/lib/wbe_reset_sync.sv",
-              "rtl/lib/wbe_sync.sv", "rtl/wbe_lane*.sv", "rtl/wbe_top*.sv", "tb/wbe_tb.sv"],
+              "rtl/lib/wbe_sync.sv", "rtl/wbe_lane*.sv", "rtl/wbe_top*.sv", "tb/wbe_model_pkg.sv", "tb/wbe_tb.sv"],
     "inc": [],
     "data": [],
     "instance": "dut.u_tracker",
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "tb/wbe_model_pkg.sv",
   "macros": ["fakeram7_64x28", "fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/wbe_tracker.sdc"]},
