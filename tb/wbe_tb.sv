@@ -1,0 +1,1832 @@
+// ---------------------------------------------------------------------------
+// wbe_tb.sv
+// Self-checking top-level testbench of the engine
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module wbe_tb;
+  import wbe_model_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+  string    test_name;
+  int       seed;
+  real      period_ns;
+  real      watchdog_us;
+  int       page_count;
+  bit       trace;
+
+  // page contents
+  localparam int CHANGE_HALF   = 0;   // half the lines, each fully changed
+  localparam int CHANGE_FULL   = 1;   // every word
+  localparam int CHANGE_RANDOM = 2;
+  localparam int CHANGE_NONE   = 3;
+  localparam int CHANGE_SPARSE = 4;   // a few single words
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic clk_core   = 1'b0;
+  logic clk_tx     = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_tx_n   = 1'b0;
+
+  initial begin
+    real period;
+    real high;
+    real low;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7407;
+    period = $floor(period_ns * 1000.0 + 0.5) / 1000.0;
+    high   = $floor(period * 500.0) / 1000.0;
+    low    = period - high;
+    forever begin
+      #(low)  clk_core = 1'b1;
+      #(high) clk_core = 1'b0;
+    end
+  end
+
+  // 1,000 ps with every eighth low phase 3 ps longer, so the phase against
+  // the core clock sweeps the whole core period every two microseconds
+  initial begin
+    int n;
+    n = 0;
+    #0.217;
+    forever begin
+      clk_tx = 1'b1;
+      #0.5;
+      clk_tx = 1'b0;
+      n++;
+      if (n % 8 == 0) #0.503;
+      else #0.5;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+  logic [511:0] evict_tdata   = '0;
+  logic         evict_tvalid  = 1'b0;
+  logic         evict_tlast   = 1'b0;
+  logic [1:0]   evict_tid     = '0;
+  logic [29:0]  evict_tuser   = '0;
+  logic         evict_tready;
+  logic [511:0] shadow_tdata  = '0;
+  logic         shadow_tvalid = 1'b0;
+  logic         shadow_tlast  = 1'b0;
+  logic [1:0]   shadow_tid    = '0;
+  logic         shadow_tready;
+  logic         refault_q_valid = 1'b0;
+  logic [29:0]  refault_q_page  = '0;
+  logic         refault_q_ready;
+  logic         refault_r_valid;
+  logic         refault_r_hit;
+  logic [1:0]   refault_r_lane;
+  logic [7:0]   refault_r_row;
+  logic [6:0]   refault_r_rows;
+  logic [5:0]   refault_r_tag;
+  logic         refault_u_valid = 1'b0;
+  logic [5:0]   refault_u_tag   = '0;
+  logic         refault_u_ready;
+  logic [511:0] tx_tdata;
+  logic         tx_tvalid;
+  logic         tx_tlast;
+  logic         tx_tready = 1'b0;
+  logic [63:0]  ack_tdata  = '0;
+  logic         ack_tvalid = 1'b0;
+  logic         ack_tlast  = 1'b0;
+  logic         ack_tready;
+  logic [12:0]  scan_out;
+
+  wbe_top dut (
+    .clk_core        (clk_core),
+    .clk_tx          (clk_tx),
+    .rst_core_n      (rst_core_n),
+    .rst_tx_n        (rst_tx_n),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (13'd0),
+    .scan_out        (scan_out),
+    .evict_tdata     (evict_tdata),
+    .evict_tvalid    (evict_tvalid),
+    .evict_tlast     (evict_tlast),
+    .evict_tid       (evict_tid),
+    .evict_tuser     (evict_tuser),
+    .evict_tready    (evict_tready),
+    .shadow_tdata    (shadow_tdata),
+    .shadow_tvalid   (shadow_tvalid),
+    .shadow_tlast    (shadow_tlast),
+    .shadow_tid      (shadow_tid),
+    .shadow_tready   (shadow_tready),
+    .refault_q_valid (refault_q_valid),
+    .refault_q_page  (refault_q_page),
+    .refault_q_ready (refault_q_ready),
+    .refault_r_valid (refault_r_valid),
+    .refault_r_hit   (refault_r_hit),
+    .refault_r_lane  (refault_r_lane),
+    .refault_r_row   (refault_r_row),
+    .refault_r_rows  (refault_r_rows),
+    .refault_r_tag   (refault_r_tag),
+    .refault_u_valid (refault_u_valid),
+    .refault_u_tag   (refault_u_tag),
+    .refault_u_ready (refault_u_ready),
+    .tx_tdata        (tx_tdata),
+    .tx_tvalid       (tx_tvalid),
+    .tx_tlast        (tx_tlast),
+    .tx_tready       (tx_tready),
+    .ack_tdata       (ack_tdata),
+    .ack_tvalid      (ack_tvalid),
+    .ack_tlast       (ack_tlast),
+    .ack_tready      (ack_tready)
+  );
+
+  // ==========================================================================
+  // Model and bookkeeping
+  // ==========================================================================
+  wbe_model model;
+  longint   cycle;           // core edges since time 0
+  longint   tx_cycle;        // transport edges since time 0
+  int       next_page_id;
+  int       next_page_number;
+  wbe_page  pages [$];
+  bit       finished;
+
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns, cycle %0d] %s", $realtime, cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Page generation and stream schedules
+  // ==========================================================================
+  wbe_beat  evict_list  [$];
+  wbe_beat  shadow_list [$];
+
+  function automatic wbe_page make_page(int tid, int change, int number = -1);
+    wbe_page   p;
+    bit [7:0]  changed [64];
+    int        order [64];
+    p        = new();
+    p.id     = next_page_id++;
+    p.tid    = tid;
+    p.lines  = 64;
+    if (number < 0) begin
+      next_page_number = next_page_number + 1 + $urandom_range(7);
+      p.number = 30'(next_page_number) ^ 30'h2a5_0000;
+    end else begin
+      p.number = 30'(number);
+    end
+    foreach (changed[i]) changed[i] = '0;
+    case (change)
+      CHANGE_HALF: begin
+        foreach (order[i]) order[i] = i;
+        order.shuffle();
+        for (int i = 0; i < 32; i++) changed[order[i]] = 8'hff;
+      end
+      CHANGE_FULL: foreach (changed[i]) changed[i] = 8'hff;
+      CHANGE_RANDOM: foreach (changed[i]) if ($urandom_range(1)) changed[i] = 8'($urandom_range(255));
+      CHANGE_SPARSE: for (int k = 0; k < 1 + $urandom_range(9); k++) changed[$urandom_range(63)][$urandom_range(7)] = 1'b1;
+      default: ;
+    endcase
+    p.fill(changed);
+    pages.push_back(p);
+    return p;
+  endfunction
+
+  function automatic wbe_beat page_beat(wbe_page p, int line, bit shadow);
+    wbe_beat b;
+    b             = new();
+    b.tid         = p.tid;
+    b.line        = line;
+    b.last        = (line == p.lines - 1);
+    b.page_number = p.number;
+    b.page_id     = p.id;
+    b.data        = shadow ? p.shadow_line[line] : p.evict_line[line];
+    return b;
+  endfunction
+
+  // pages of several TIDs, interleaved beat by beat
+  function automatic void schedule(wbe_page list [$]);
+    wbe_page queues [4][$];
+    int      position [4];
+    bit      more;
+    foreach (list[i]) queues[list[i].tid].push_back(list[i]);
+    foreach (position[t]) position[t] = 0;
+    do begin
+      more = 0;
+      for (int t = 0; t < 4; t++) begin
+        if (queues[t].size() == 0) continue;
+        more = 1;
+        evict_list.push_back(page_beat(queues[t][0], position[t], 0));
+        shadow_list.push_back(page_beat(queues[t][0], position[t], 1));
+        position[t]++;
+        if (position[t] == queues[t][0].lines) begin
+          void'(queues[t].pop_front());
+          position[t] = 0;
+        end
+      end
+    end while (more);
+  endfunction
+
+  function automatic void schedule_one(wbe_page p);
+    wbe_page list [$];
+    list.push_back(p);
+    schedule(list);
+  endfunction
+
+  // n pages in each TID
+  function automatic void schedule_load(int per_tid, int change);
+    wbe_page list [$];
+    for (int k = 0; k < per_tid; k++) for (int t = 0; t < 4; t++) list.push_back(make_page(t, change));
+    schedule(list);
+  endfunction
+
+  // ==========================================================================
+  // Ingress drivers
+  // ==========================================================================
+  wbe_beat  evict_offer;
+  wbe_beat  shadow_offer;
+  int       gap_pct;
+  longint   evict_beats;
+  longint   shadow_beats;
+  longint   evict_beat_cycle [$];   // acceptance cycles for the rate figure
+  bit       record_rate;
+
+  // ==========================================================================
+  // Refault host
+  // ==========================================================================
+  typedef struct {
+    int        id;
+    bit [29:0] page;
+    longint    accepted;
+  } query_t;
+
+  typedef struct {
+    bit        valid;
+    bit        hit;
+    int        lane;
+    int        row;
+    int        rows;
+    int        tag;
+    longint    accepted;
+    longint    answered;
+  } answer_t;
+
+  query_t   query_requests [$];
+  query_t   query_offer;
+  bit       query_offered;
+  query_t   query_pending [$];
+  answer_t  answers [int];
+  int       next_query_id;
+  int       release_requests [$];
+  int       release_offer;
+  bit       release_offered;
+  int       refault_latency_max;
+  int       auto_release_delay;     // release every pin this long after its answer, or never (<0)
+  int       background_query_period;
+  int       auto_release_tags [$];
+  longint   auto_release_due [$];
+
+  function automatic int refault_async(bit [29:0] page);
+    query_t q;
+    q.id       = next_query_id++;
+    q.page     = page;
+    q.accepted = 0;
+    query_requests.push_back(q);
+    return q.id;
+  endfunction
+
+  task automatic refault(input bit [29:0] page, output answer_t a);
+    int id;
+    id = refault_async(page);
+    while (!(answers.exists(id))) @(posedge clk_core);
+    a = answers[id];
+  endtask
+
+  function automatic void release_async(int tag);
+    release_requests.push_back(tag);
+  endfunction
+
+  // ==========================================================================
+  // Transport sink and remote node
+  // ==========================================================================
+  typedef struct {
+    bit [63:0] beat;
+    bit        last;
+    realtime   due;
+  } ack_item_t;
+
+  int        tready_pct;            // chance of tx_tready in each clk_tx cycle
+  realtime   tready_low_until;
+  longint    tready_low_cycles;
+  real       rtt_ns;
+  int        drop_first_copy_pct;   // chance that the remote drops the ack of a first copy
+  int        drop_pct;              // chance for any copy
+  bit        hold_acks;
+  ack_item_t held_acks [$];
+  ack_item_t config_queue [$];
+  ack_item_t ack_queue [$];
+  ack_item_t ack_offer;
+  bit        ack_offered;
+  bit        ack_malformed_state;
+  int        segments_received;
+  int        status_seen;
+  row_t      last_status;
+  longint    packets_seen;
+
+  // packet under way on the egress
+  bit        in_packet;
+  row_t      packet_header;
+  row_t      packet_rows [$];
+  longint    packet_first_seen;
+  bit        packet_cut_allowed;     // a core reset came while it was under way
+  longint    last_tx_valid_hold_cycle;
+  bit        tx_hold_pending;
+  row_t      tx_hold_data;
+  bit        tx_hold_last;
+
+  // remote node policies by bench page
+  typedef struct {
+    int        segment;
+    bit [63:0] beat;
+  } held_ack_t;
+
+  held_ack_t page_held [int][$];
+  bit        hold_page [int];
+  real       late_ack  [int];
+  bit        drop_page [int];
+
+  // remote node: send a configuration write
+  function automatic void config_write(int address, bit [31:0] value);
+    ack_item_t item;
+    item.beat = config_beat(address, value);
+    item.last = 1'b1;
+    item.due  = 0;
+    config_queue.push_back(item);
+  endfunction
+
+  function automatic void raw_beat(bit [63:0] beat, bit last);
+    ack_item_t item;
+    item.beat = beat;
+    item.last = last;
+    item.due  = 0;
+    config_queue.push_back(item);
+  endfunction
+
+  function automatic void queue_ack(bit [63:0] beat, real delay_ns);
+    ack_item_t item;
+    int        k;
+    item.beat = beat;
+    item.last = 1'b1;
+    item.due  = $realtime + delay_ns;
+    if (hold_acks) begin
+      held_acks.push_back(item);
+      return;
+    end
+    k = ack_queue.size();
+    while (k > 0 && ack_queue[k - 1].due > item.due) k--;
+    ack_queue.insert(k, item);
+  endfunction
+
+  function automatic void release_held_acks();
+    hold_acks = 0;
+    foreach (held_acks[i]) begin
+      held_acks[i].due = $realtime;
+      ack_queue.push_back(held_acks[i]);
+    end
+    held_acks = {};
+  endfunction
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+  longint core_fall_cycle    = 1;    // first core edge with the pin low
+  longint core_release_cycle = -1;   // first core edge with the pin high again
+  longint core_fall_tx_cycle = 1;
+  longint core_release_tx    = -1;
+  longint tx_fall_tx_cycle   = 1;
+  longint tx_release_tx      = -1;
+  longint tx_fall_core_cycle = 1;
+  longint tx_release_core    = -1;
+  bit     core_pin_seen_low  = 1'b1;
+  bit     tx_pin_seen_low    = 1'b1;
+  bit     core_ready_up [4];          // evict, shadow, query, release
+  bit     ack_ready_up;
+  bit     controls_checked;
+
+  // acceptance counts while the logic may be in reset
+  function automatic bit core_window();
+    return !rst_core_n || (cycle - core_fall_cycle < 4 && core_release_cycle < core_fall_cycle);
+  endfunction
+
+  // ==========================================================================
+  // Core agent
+  // ==========================================================================
+  always @(posedge clk_core) begin
+    bit ignore;
+    cycle = cycle + 1;
+
+    // reset pin edges as this clock sees them
+    if (!rst_core_n && !core_pin_seen_low) begin
+      core_pin_seen_low = 1'b1;
+      core_fall_cycle   = cycle;
+    end
+    if (rst_core_n && core_pin_seen_low) begin
+      core_pin_seen_low  = 1'b0;
+      core_release_cycle = cycle;
+      foreach (core_ready_up[i]) core_ready_up[i] = 1'b0;
+    end
+    if (!rst_tx_n && tx_release_core >= tx_fall_core_cycle) tx_fall_core_cycle = cycle;
+    if (rst_tx_n && tx_release_core < tx_fall_core_cycle) tx_release_core = cycle;
+
+    // in-reset transfers are lost with the logic; after 4 edges none may occur
+    ignore = !rst_core_n || core_release_cycle < core_fall_cycle;
+    check_core_readies();
+
+    // --- eviction stream ---------------------------------------------------
+    if (evict_tvalid && evict_tready) begin
+      if (!ignore) begin
+        model.push_evict(evict_offer, cycle);
+        evict_beats++;
+        if (record_rate) evict_beat_cycle.push_back(cycle);
+      end
+      evict_offer = null;
+    end
+    if (shadow_tvalid && shadow_tready) begin
+      if (!ignore) begin
+        model.push_shadow(shadow_offer, cycle);
+        shadow_beats++;
+      end
+      shadow_offer = null;
+    end
+
+    // --- refault answers -----------------------------------------------------
+    if (refault_r_valid === 1'b1) begin
+      if (query_pending.size() == 0) begin
+        if (!ignore && cycle - core_release_cycle > 0) fail("refault answer with no query outstanding");
+      end else begin
+        query_t  q;
+        answer_t a;
+        q          = query_pending.pop_front();
+        a.valid    = 1;
+        a.hit      = refault_r_hit;
+        a.lane     = refault_r_lane;
+        a.row      = refault_r_row;
+        a.rows     = refault_r_rows;
+        a.tag      = refault_r_tag;
+        a.accepted = q.accepted;
+        a.answered = cycle;
+        if (cycle - q.accepted > refault_latency_max) refault_latency_max = int'(cycle - q.accepted);
+        if (cycle - q.accepted > REFAULT_BOUND) begin
+          fail($sformatf("refault answer %0d edges after acceptance at %0d", cycle - q.accepted, q.accepted));
+        end
+        if (!ignore) begin
+          model.answer(q.page, q.accepted, cycle, a.hit, a.lane, a.row, a.rows, a.tag);
+          if (a.hit && a.rows != 0 && auto_release_delay >= 0) begin
+            auto_release_tags.push_back(a.tag);
+            auto_release_due.push_back(cycle + auto_release_delay);
+          end
+        end
+        answers[q.id] = a;
+      end
+    end
+    if (query_pending.size() > 0 && cycle - query_pending[0].accepted > REFAULT_BOUND && rst_core_n) begin
+      query_t q;
+      q = query_pending.pop_front();
+      fail($sformatf("refault query for page %h accepted at %0d has no answer", q.page, q.accepted));
+      answers[q.id] = '{default: 0};
+    end
+
+    // --- refault queries and releases ----------------------------------------
+    if (refault_q_valid && refault_q_ready) begin
+      if (!ignore) begin
+        if (model.pins_total() + query_pending.size() >= 64) begin
+          fail($sformatf("query accepted with %0d pins and %0d queries outstanding", model.pins_total(), query_pending.size()));
+        end
+        query_offer.accepted = cycle;
+        query_pending.push_back(query_offer);
+      end else begin
+        answers[query_offer.id] = '{default: 0};
+      end
+      query_offered = 0;
+    end
+    if (refault_u_valid && refault_u_ready) begin
+      if (!ignore) model.release_pin(release_offer, cycle);
+      release_offered = 0;
+    end
+    while (auto_release_due.size() > 0 && auto_release_due[0] <= cycle) begin
+      release_requests.push_back(auto_release_tags.pop_front());
+      void'(auto_release_due.pop_front());
+    end
+
+    // after a core reset no answer is owed
+    if (!rst_core_n && cycle - core_fall_cycle >= 4) begin
+      foreach (query_pending[i]) answers[query_pending[i].id] = '{default: 0};
+      query_pending = {};
+    end
+
+    // --- next offers -----------------------------------------------------------
+    drive_core();
+
+    // --- background queries -----------------------------------------------------
+    if (background_query_period > 0 && cycle % background_query_period == 0 && pages.size() > 8) begin
+      void'(refault_async(pages[pages.size() - 1 - $urandom_range(7)].number));
+    end
+
+    // --- retransmissions that are owed -----------------------------------------
+    if (cycle % 32 == 0) check_retransmissions();
+  end
+
+  // ready outputs at a core reset, specification section 8.1
+  function automatic void check_core_readies();
+    logic  value [4];
+    string names [4];
+    value[0] = evict_tready;
+    value[1] = shadow_tready;
+    value[2] = refault_q_ready;
+    value[3] = refault_u_ready;
+    names    = '{"evict_tready", "shadow_tready", "refault_q_ready", "refault_u_ready"};
+    for (int i = 0; i < 4; i++) begin
+      if (!rst_core_n && cycle - core_fall_cycle >= 4 && value[i] !== 1'b0) begin
+        fail($sformatf("%s is %b %0d core edges after rst_core_n fell", names[i], value[i], cycle - core_fall_cycle));
+      end
+      if (rst_core_n && core_release_cycle >= core_fall_cycle) begin
+        if (value[i] === 1'b1) core_ready_up[i] = 1'b1;
+        if (!core_ready_up[i] && cycle - core_release_cycle == 12 && i != 2) begin
+          fail($sformatf("%s still low 12 core edges after rst_core_n rose", names[i]));
+        end
+        if (!core_ready_up[i] && cycle - core_release_cycle == 12 && i == 2 && model.pins_total() < 60) begin
+          fail($sformatf("%s still low 12 core edges after rst_core_n rose", names[i]));
+        end
+      end
+    end
+
+    // the release port stays up during a transport reset, section 7.4
+    if (rst_core_n && !rst_tx_n && cycle - core_release_cycle > 12 && core_release_cycle >= 0 && refault_u_ready !== 1'b1) begin
+      fail("refault_u_ready low during a transport reset");
+    end
+
+    // no control output unknown once out of reset
+    if (rst_core_n && rst_tx_n && cycle - core_release_cycle > 12 && core_release_cycle >= 0) begin
+      if ($isunknown({evict_tready, shadow_tready, refault_q_ready, refault_u_ready, refault_r_valid})) begin
+        fail("a core-side control output is unknown after reset");
+      end
+    end
+  endfunction
+
+  function automatic void drive_core();
+    bit hold;
+    hold = !rst_core_n || core_release_cycle < core_fall_cycle;
+
+    // a reset drops every offer; offers start again 5 edges after the pin fell
+    if (!rst_core_n && cycle - core_fall_cycle < 5) begin
+      if (evict_offer != null) evict_offer = null;
+      if (shadow_offer != null) shadow_offer = null;
+      query_offered   = 0;
+      release_offered = 0;
+    end else begin
+      if (evict_offer == null && evict_list.size() > 0 && $urandom_range(99) >= gap_pct) evict_offer = evict_list.pop_front();
+      if (shadow_offer == null && shadow_list.size() > 0 && $urandom_range(99) >= gap_pct) shadow_offer = shadow_list.pop_front();
+      if (!query_offered && query_requests.size() > 0) begin
+        query_offer   = query_requests.pop_front();
+        query_offered = 1;
+      end
+      if (!release_offered && release_requests.size() > 0) begin
+        release_offer   = release_requests.pop_front();
+        release_offered = 1;
+      end
+    end
+
+    evict_tvalid  <= (evict_offer != null);
+    if (evict_offer != null) begin
+      evict_tdata <= evict_offer.data;
+      evict_tlast <= evict_offer.last;
+      evict_tid   <= 2'(evict_offer.tid);
+      evict_tuser <= evict_offer.page_number;
+    end
+    shadow_tvalid <= (shadow_offer != null);
+    if (shadow_offer != null) begin
+      shadow_tdata <= shadow_offer.data;
+      shadow_tlast <= shadow_offer.last;
+      shadow_tid   <= 2'(shadow_offer.tid);
+    end
+    refault_q_valid <= query_offered;
+    refault_q_page  <= query_offer.page;
+    refault_u_valid <= release_offered;
+    refault_u_tag   <= 6'(release_offer);
+  endfunction
+
+  // a segment whose copy the remote did not acknowledge goes again in time
+  function automatic void check_retransmissions();
+    longint limit;
+    limit = longint'(model.timeout) * 16 + SCAN_CYCLES + 600;
+    foreach (model.frames[i]) begin
+      wbe_frame f;
+      f = model.frames[i];
+      for (int s = 0; s < f.segments; s++) begin
+        if (f.acked_at[s] != NEVER && !f.ack_uncertain[s]) f.pending_since[s] = NEVER;
+        if (f.pending_since[s] != NEVER && cycle > f.pending_since[s] + limit + 2 * tready_low_cycles) begin
+          fail($sformatf("%s segment %0d not sent again within %0d cycles of an unacknowledged copy", f.name(), s, limit));
+          f.pending_since[s] = NEVER;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Transport agent
+  // ==========================================================================
+  longint tx_valid_low_since;
+
+  always @(posedge clk_tx) begin
+    bit ack_ignore;
+    tx_cycle = tx_cycle + 1;
+
+    if (!rst_core_n && core_release_tx >= core_fall_tx_cycle) core_fall_tx_cycle = tx_cycle;
+    if (rst_core_n && core_release_tx < core_fall_tx_cycle) core_release_tx = tx_cycle;
+    if (!rst_tx_n && !tx_pin_seen_low) begin
+      tx_pin_seen_low  = 1'b1;
+      tx_fall_tx_cycle = tx_cycle;
+      transport_reset_seen();
+    end
+    if (rst_tx_n && tx_pin_seen_low) begin
+      tx_pin_seen_low = 1'b0;
+      tx_release_tx   = tx_cycle;
+      ack_ready_up    = 1'b0;
+      // a packet cut by the reset is gone with the receiver
+      in_packet = 0;
+      packet_rows = {};
+    end
+    if (rst_core_n && core_release_tx == tx_cycle) ack_ready_up = 1'b0;
+
+    check_tx_outputs();
+
+    // --- egress --------------------------------------------------------------
+    if (tx_tvalid === 1'b1 && tx_tready) begin
+      egress_beat(tx_tdata, tx_tlast);
+      tx_hold_pending = 0;
+    end else if (tx_tvalid === 1'b1) begin
+      tx_hold_pending = 1;
+      tx_hold_data    = tx_tdata;
+      tx_hold_last    = tx_tlast;
+    end else begin
+      tx_hold_pending = 0;
+    end
+
+    // --- acknowledgment port -----------------------------------------------------
+    ack_ignore = (!rst_core_n && tx_cycle - core_fall_tx_cycle < 4) || (!rst_tx_n && tx_cycle - tx_fall_tx_cycle < 4);
+    if (ack_tvalid && ack_tready === 1'b1) begin
+      if (trace) note($sformatf("ack port beat %h last %0d%s", ack_offer.beat, ack_offer.last, ack_ignore ? " (in reset)" : ""));
+      // taken as a transport reset falls: the engine may keep it or lose it
+      if (!ack_ignore) begin
+        model.ack_or_config(ack_offer.beat, ack_offer.last, ack_malformed_state, cycle);
+      end else if (rst_core_n) begin
+        model.ack_or_config(ack_offer.beat, ack_offer.last, ack_malformed_state, cycle);
+        model.acks_uncertain(cycle);
+      end
+      ack_offered = 0;
+    end
+
+    drive_tx();
+  end
+
+  longint last_tx_reset_cycle = -1;
+
+  function automatic void transport_reset_seen();
+    last_tx_reset_cycle = cycle;
+    model.transport_reset(cycle);
+  endfunction
+
+  // The specification gives tx_tvalid no bound after a transport reset pin
+  // falls; the bench allows twice the ready outputs' four edges.
+  localparam int TVALID_RESET_EDGES = 8;
+
+  // outputs of the transport domain at resets, sections 5.1, 8.1 to 8.4
+  function automatic void check_tx_outputs();
+    bit  held_by_core;
+    bit  held_by_tx;
+    held_by_core = !rst_core_n && tx_cycle - core_fall_tx_cycle >= 4;
+    held_by_tx   = !rst_tx_n && tx_cycle - tx_fall_tx_cycle >= 4;
+    if ((held_by_core || held_by_tx) && ack_tready !== 1'b0) begin
+      fail($sformatf("ack_tready is %b %0d clk_tx edges after %s fell", ack_tready,
+                     held_by_core ? tx_cycle - core_fall_tx_cycle : tx_cycle - tx_fall_tx_cycle,
+                     held_by_core ? "rst_core_n" : "rst_tx_n"));
+    end
+    if (!rst_tx_n && tx_cycle - tx_fall_tx_cycle >= TVALID_RESET_EDGES && tx_tvalid !== 1'b0) begin
+      fail($sformatf("tx_tvalid is %b %0d clk_tx edges after rst_tx_n fell", tx_tvalid, tx_cycle - tx_fall_tx_cycle));
+    end
+
+    // ack_tready rises within 12 edges of the last release
+    if (rst_core_n && rst_tx_n) begin
+      longint released;
+      released = (core_release_tx > tx_release_tx) ? core_release_tx : tx_release_tx;
+      if (ack_tready === 1'b1) ack_ready_up = 1'b1;
+      if (!ack_ready_up && released >= 0 && tx_cycle - released == 12) fail("ack_tready still low 12 clk_tx edges after the resets rose");
+      if (released >= 0 && tx_cycle - released > 12 && $isunknown({tx_tvalid, ack_tready})) begin
+        fail("a transport control output is unknown after reset");
+      end
+    end
+
+    // an offered beat stays until taken, except through a transport reset
+    if (tx_hold_pending && rst_tx_n && tx_cycle - tx_release_tx > 1) begin
+      if (tx_tvalid !== 1'b1 || tx_tdata !== tx_hold_data || tx_tlast !== tx_hold_last) begin
+        fail("tx beat changed or withdrawn before it was taken");
+      end
+    end
+  endfunction
+
+  function automatic void drive_tx();
+    bit ready;
+
+    // transport sink readiness
+    ready = ($urandom_range(99) < tready_pct) && ($realtime >= tready_low_until);
+    if (!ready) tready_low_cycles++;
+    tx_tready <= ready;
+
+    // a reset drops the offer; the network keeps an acknowledgment
+    if ((!rst_core_n && tx_cycle - core_fall_tx_cycle < 5) || (!rst_tx_n && tx_cycle - tx_fall_tx_cycle < 5)) begin
+      if (ack_offered && ack_offer.beat[3:0] == KIND_ACK && ack_offer.last) ack_queue.push_front(ack_offer);
+      ack_offered = 0;
+    end else if (!ack_offered) begin
+      if (config_queue.size() > 0) begin
+        ack_offer   = config_queue.pop_front();
+        ack_offered = 1;
+      end else if (ack_queue.size() > 0 && ack_queue[0].due <= $realtime) begin
+        ack_offer   = ack_queue.pop_front();
+        ack_offered = 1;
+      end
+    end
+    ack_tvalid <= ack_offered;
+    ack_tdata  <= ack_offer.beat;
+    ack_tlast  <= ack_offer.last;
+  endfunction
+
+  // ==========================================================================
+  // Egress packets, sections 5.2 and 8.2
+  // ==========================================================================
+  function automatic bit abort_marker(row_t beat);
+    return beat[3:0] == KIND_ABORT && beat[511:4] == '0;
+  endfunction
+
+  function automatic void egress_beat(row_t beat, bit last);
+    bit cut_allowed;
+    cut_allowed = core_cut_window();
+    if (!in_packet) begin
+      case (beat[3:0])
+        KIND_SEGMENT: begin
+          if (last) begin
+            fail("segment header beat carries tx_tlast");
+            return;
+          end
+          in_packet          = 1;
+          packet_header      = beat;
+          packet_rows        = {};
+          packet_first_seen  = cycle;
+          packet_cut_allowed = cut_allowed;
+        end
+        KIND_STATUS:  status_packet(beat, last);
+        KIND_ABORT:   fail("abort marker outside a packet");
+        default:      fail($sformatf("egress beat of kind %0d outside a packet", beat[3:0]));
+      endcase
+      return;
+    end
+
+    packet_cut_allowed = packet_cut_allowed || cut_allowed;
+    if (last && abort_marker(beat) && packet_cut_allowed) begin
+      note("abort marker ends a packet cut by a core reset");
+      in_packet = 0;
+      return;
+    end
+    if (last && abort_marker(beat)) fail("abort marker without a core reset");
+    packet_rows.push_back(beat);
+    if (packet_rows.size() > SEGMENT_ROWS) begin
+      fail($sformatf("segment packet longer than %0d rows", SEGMENT_ROWS));
+      in_packet = 0;
+      return;
+    end
+    if (last) begin
+      in_packet = 0;
+      segment_complete();
+    end
+  endfunction
+
+  // from a core reset's fall until its release, old frames may still leave
+  function automatic bit core_cut_window();
+    return !rst_core_n || core_release_tx < core_fall_tx_cycle || tx_cycle - core_release_tx < 8;
+  endfunction
+
+  function automatic void segment_complete();
+    wbe_frame f;
+    header_t  h;
+    real      delay;
+    bit       drop;
+    h = decode_header(packet_header);
+    f = model.segment_packet(packet_header, packet_rows, packet_first_seen, cycle, core_cut_window() || packet_cut_allowed);
+    packets_seen++;
+    if (f == null) return;
+    model.count_send(f, h, model.exact_retry);
+    segments_received++;
+    f.remote_has[h.segment]    = 1;
+    f.last_copy_end[h.segment] = cycle;
+    f.pending_since[h.segment] = NEVER;
+
+    // remote node's acknowledgment
+    delay = rtt_ns;
+    drop  = 0;
+    if (f.copies[h.segment] == 1 && $urandom_range(99) < drop_first_copy_pct) drop = 1;
+    if ($urandom_range(99) < drop_pct) drop = 1;
+    if (drop_page.exists(f.page_id) && f.copies[h.segment] == 1) drop = 1;
+    if (late_ack.exists(f.page_id) && f.copies[h.segment] == 1) delay = late_ack[f.page_id];
+    if (f.lost) drop = 0;
+    if (hold_page.exists(f.page_id) && !f.lost) begin
+      held_ack_t item;
+      item.segment = h.segment;
+      item.beat    = ack_beat(h.session, h.tag, h.segment, h.seq);
+      page_held[f.page_id].push_back(item);
+      return;
+    end
+    if (trace) note($sformatf("packet %s segment %0d retry %0d first seen %0d%s", f.name(), h.segment, h.retry,
+                              packet_first_seen, drop ? ", ack dropped" : ""));
+    if (drop) begin
+      if (!f.lost && f.acked_at[h.segment] == NEVER) f.pending_since[h.segment] = cycle;
+      return;
+    end
+    queue_ack(ack_beat(h.session, h.tag, h.segment, h.seq), delay);
+  endfunction
+
+  function automatic void status_packet(row_t beat, bit last);
+    if (!last) fail("status packet without tx_tlast");
+    // the registers as they were at some time since the request
+    if (!model.identity_seen(beat[11:4], beat[27:12])) begin
+      fail($sformatf("status packet engine %h node %h, registers %h %h", beat[11:4], beat[27:12], model.engine, model.node));
+    end
+    model.identity_history = {};
+    model.identity_history.push_back({model.engine, model.node});
+    if (beat[63:28] != '0 || beat[511:144] != '0) fail("status packet has bits set outside its fields");
+    last_status = beat;
+    status_seen++;
+  endfunction
+
+  // ==========================================================================
+  // Test steps
+  // ==========================================================================
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic nanoseconds(real n);
+    #(n);
+  endtask
+
+  // configuration after a core reset: session last, since it opens the egress
+  bit [7:0]  session_number = 8'h20;
+  bit [15:0] first_timeout  = 16'd256;
+
+  task automatic configure(bit [15:0] timeout_units = 16'd256, bit session = 1);
+    first_timeout = timeout_units;
+    config_write(REG_TIMEOUT, timeout_units);
+    config_write(REG_NODE, 32'h0000_b00c);
+    config_write(REG_ENGINE, 32'h0000_005a);
+    if (session) begin
+      session_number = session_number + 8'd17;
+      config_write(REG_SESSION, session_number);
+    end
+    while (!(config_queue.size() == 0 && !ack_offered)) @(posedge clk_core);
+    nanoseconds(4);
+  endtask
+
+  // both resets from time 0, released together
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_tx_n   = 1'b0;
+    nanoseconds(70);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_tx_n   = 1'b1;
+    cycles(16);
+  endtask
+
+  // Transfers offered during a reset, for the first edge at which each ready
+  // is high again: the configuration with a new session, a page, a query and
+  // a release with no pin after a core reset, a status request after a
+  // transport reset.
+  function automatic void first_accesses(bit core, bit transport);
+    if (core) begin
+      session_number = session_number + 8'd17;
+      config_write(REG_TIMEOUT, first_timeout);
+      config_write(REG_NODE, 32'h0000_b00c);
+      config_write(REG_ENGINE, 32'h0000_005a);
+      config_write(REG_SESSION, session_number);
+      schedule_one(make_page(1, CHANGE_HALF));
+      void'(refault_async(pages[$].number));
+      release_async($urandom_range(63));
+    end
+    if (transport) config_write(REG_STATUS, 0);
+  endfunction
+
+  // a reset pin falls; the bench drops what the logic will lose
+  longint reset_core_start;
+  longint reset_tx_start;
+
+  function automatic void assert_reset(bit core, bit transport);
+    if (core) begin
+      rst_core_n        = 1'b0;
+      reset_core_start  = cycle;
+      model.core_reset(cycle);
+      evict_list        = {};
+      shadow_list       = {};
+      query_requests    = {};
+      release_requests  = {};
+      auto_release_tags = {};
+      auto_release_due  = {};
+      page_held.delete();
+      hold_page.delete();
+      late_ack.delete();
+      drop_page.delete();
+    end
+    if (transport) begin
+      rst_tx_n       = 1'b0;
+      reset_tx_start = tx_cycle;
+    end
+  endfunction
+
+  // each pin low for its minimum length: 64 edges of each clock
+  task automatic finish_reset(bit core, bit transport);
+    if (core) while (!(cycle >= reset_core_start + 8)) @(posedge clk_core);
+    else while (!(tx_cycle >= reset_tx_start + 8)) @(posedge clk_core);
+    first_accesses(core, transport);
+    if (core) begin
+      while (!(cycle >= reset_core_start + 64 && tx_cycle >= reset_core_tx_start() + 64)) @(posedge clk_core);
+      #0.01;
+      rst_core_n = 1'b1;
+    end
+    if (transport) begin
+      while (!(tx_cycle >= reset_tx_start + 64 && cycle >= reset_tx_core_start() + 64)) @(posedge clk_core);
+      #0.01;
+      rst_tx_n = 1'b1;
+    end
+  endtask
+
+  function automatic longint reset_core_tx_start();
+    return core_fall_tx_cycle;
+  endfunction
+
+  function automatic longint reset_tx_core_start();
+    return tx_fall_core_cycle;
+  endfunction
+
+  task automatic pulse_reset(bit core, bit transport, real offset_ns = 0.0);
+    #(offset_ns);
+    assert_reset(core, transport);
+    @(posedge clk_core);
+    @(posedge clk_tx);
+    finish_reset(core, transport);
+  endtask
+
+  // wait until the ingress lists are empty and every frame is acknowledged
+  task automatic drain(real limit_us = 60.0);
+    realtime start;
+    bit      done;
+    start = $realtime;
+    forever begin
+      done = (evict_list.size() == 0 && shadow_list.size() == 0 && evict_offer == null && shadow_offer == null);
+      foreach (model.frames[i]) begin
+        wbe_frame f;
+        f = model.frames[i];
+        if (!f.aborted && (!f.ended || f.acked_early() == NEVER)) done = 0;
+      end
+      if (ack_queue.size() != 0 || held_acks.size() != 0 || query_pending.size() != 0 || query_requests.size() != 0) done = 0;
+      if (auto_release_tags.size() != 0 || release_requests.size() != 0 || release_offered) done = 0;
+
+      // an acknowledgment lost in a transport reset shows only as a later send
+      if (last_tx_reset_cycle >= 0 && cycle < last_tx_reset_cycle + longint'(model.timeout) * 16 + SCAN_CYCLES + 1500) done = 0;
+      if (done) break;
+      if ($realtime - start > limit_us * 1000.0) begin
+        foreach (model.frames[i]) begin
+          wbe_frame f;
+          f = model.frames[i];
+          if (!f.aborted && (!f.ended || f.acked_early() == NEVER)) begin
+            fail($sformatf("%s not complete: ended %0d, copies %0d/%0d/%0d/%0d, acked %0d/%0d/%0d/%0d", f.name(), f.ended,
+                           f.copies[0], f.copies[1], f.copies[2], f.copies[3],
+                           f.acked_at[0] != NEVER, f.acked_at[1] != NEVER, f.acked_at[2] != NEVER, f.acked_at[3] != NEVER));
+          end
+        end
+        if (evict_list.size() != 0 || shadow_list.size() != 0) fail($sformatf("ingress did not take %0d beats", evict_list.size()));
+        fail($sformatf("the engine did not drain within %0.0f us", limit_us));
+        break;
+      end
+      cycles(32);
+    end
+    cycles(EFFECT_BOUND + 50);
+  endtask
+
+  // release every pin the model knows of
+  task automatic release_all_pins();
+    foreach (model.frames[i]) begin
+      for (int k = 0; k < model.frames[i].pins; k++) release_async(model.frames[i].tag);
+    end
+    while (!(release_requests.size() == 0 && !release_offered)) @(posedge clk_core);
+    cycles(4);
+  endtask
+
+  // a status packet's counters against the model's ranges
+  task automatic check_status();
+    int    count_before;
+    string names [5];
+    names  = '{"pairing", "stale ack", "bad release", "malformed", "retransmit"};
+    count_before = status_seen;
+    model.count_retransmits();
+    config_write(REG_STATUS, 0);
+    for (int k = 0; k < 2000 && status_seen == count_before; k++) cycles(16);
+    if (status_seen == count_before) begin
+      fail("no status packet for a status request");
+      return;
+    end
+    for (int c = 0; c < 5; c++) begin
+      int value;
+      value = last_status[64 + 16 * c +: 16];
+      if (value < model.count_min[c] || value > model.count_max[c]) begin
+        fail($sformatf("status counter %s is %0d, expected %0d to %0d", names[c], value, model.count_min[c], model.count_max[c]));
+      end else begin
+        note($sformatf("status counter %s %0d (expected %0d to %0d)", names[c], value, model.count_min[c], model.count_max[c]));
+      end
+    end
+  endtask
+
+  // after a drain every page has left the engine
+  task automatic check_all_released(int sample = 1000);
+    int n;
+    model.quiesce(cycle);
+    n = 0;
+    foreach (model.by_page[page]) begin
+      answer_t a;
+      if (n++ >= sample) break;
+      refault(page, a);
+    end
+  endtask
+
+  // wait for the next frame of a page to be seen complete in a packet
+  task automatic wait_sent(wbe_page p, real limit_us = 20.0);
+    realtime start;
+    start = $realtime;
+    forever begin
+      foreach (model.frames[i]) begin
+        if (model.frames[i].page_id == p.id && model.frames[i].end_late != NEVER) return;
+      end
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("page %h was not sent", p.number));
+        return;
+      end
+      cycles(8);
+    end
+  endtask
+
+  function automatic wbe_frame frame_of(wbe_page p);
+    wbe_frame f;
+    f = null;
+    foreach (model.frames[i]) if (model.frames[i].page_id == p.id) f = model.frames[i];
+    return f;
+  endfunction
+
+  task automatic wait_first_beats(wbe_page p);
+    while (frame_of(p) == null) @(posedge clk_core);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  // ==========================================================================
+  // Remote node policies by page
+  // ==========================================================================
+  function automatic void release_page_acks(wbe_page p, int segment = -1);
+    held_ack_t keep [$];
+    held_ack_t list [$];
+    if (!page_held.exists(p.id)) return;
+    list = page_held[p.id];
+    foreach (list[i]) begin
+      if (segment < 0 || list[i].segment == segment) queue_ack(list[i].beat, 0.0);
+      else keep.push_back(list[i]);
+    end
+    page_held[p.id] = keep;
+    if (segment < 0) hold_page.delete(p.id);
+  endfunction
+
+  // ==========================================================================
+  // workload: page rate and the activity for power
+  // ==========================================================================
+  task automatic test_workload();
+    wbe_page  single;
+    int       per_tid;
+    int       first;
+    int       last;
+    real      page_cycles;
+    real      interval;
+    longint   start_cycle;
+    int       start_beats;
+
+    configure();
+
+    // one page alone: a lane takes 128 bits a cycle, so a beat every 4 cycles
+    single = make_page(0, CHANGE_HALF);
+    record_rate = 1;
+    schedule_one(single);
+    drain();
+    interval = real'(evict_beat_cycle[63] - evict_beat_cycle[15]) / 48.0;
+    note($sformatf("a lane alone takes a beat every %0.2f cycles", interval));
+    if (interval > 4.1) fail($sformatf("one lane takes a page beat every %0.2f cycles, above 4 for 128 bits", interval));
+    evict_beat_cycle = {};
+
+    // sustained load, four TIDs interleaved
+    per_tid = (page_count > 0) ? page_count / 4 : 48;
+    schedule_load(per_tid, CHANGE_HALF);
+    background_query_period = 97;
+    while (!(evict_list.size() == 0)) @(posedge clk_core);
+    background_query_period = 0;
+    drain();
+    record_rate = 0;
+
+    first = 64 * 16;
+    last  = evict_beat_cycle.size() - 1 - 64 * 4;
+    if (last <= first + 64 * 8) begin
+      fail("too few pages for the rate figure");
+    end else begin
+      page_cycles = real'(evict_beat_cycle[last] - evict_beat_cycle[first]) * 64.0 / real'(last - first);
+      $display("FIGURE page_cycles %0.2f", page_cycles);
+    end
+    $display("FIGURE lane_bits 128");
+
+    model.count_retransmits();
+    if (model.count_min[CNT_RETRANSMIT] != 0) fail("segments were sent again under the workload");
+    check_status();
+    check_all_released(24);
+  endtask
+
+  // ==========================================================================
+  // refault: fill, pins, releases, the last acknowledgment, two frames
+  // ==========================================================================
+  task automatic test_refault();
+    wbe_page  p;
+    wbe_page  q;
+    wbe_page  x;
+    wbe_frame f;
+    wbe_frame g;
+    answer_t  a;
+    answer_t  b;
+    answer_t  c;
+    int       ids [$];
+    int       held_tag;
+    int       held_tags [$];
+    int       sweep_hits;
+    int       sweep_miss;
+
+    configure();
+
+    // --- queries before, during and after a page's fill (DR-1) ----------------
+    p = make_page(0, CHANGE_HALF);
+    auto_release_delay = 12;
+    repeat (4) begin
+      void'(refault_async(p.number));
+      cycles(2);
+    end
+    schedule_one(p);
+    wait_first_beats(p);
+    while (frame_of(p).end_late == NEVER) begin
+      void'(refault_async(p.number));
+      cycles(3);
+    end
+    repeat (24) begin
+      void'(refault_async(p.number));
+      cycles(5);
+    end
+    drain();
+    refault(p.number, a);
+    if (a.hit) fail("page still found after its frame was acknowledged and released");
+
+    // --- two pins, staggered releases around the last acknowledgment (DR-2) ----
+    auto_release_delay = -1;
+    p = make_page(1, CHANGE_HALF);
+    hold_page[p.id] = 1;
+    schedule_one(p);
+    wait_sent(p);
+    f = frame_of(p);
+    while (!f.all_remote()) cycles(8);
+    refault(p.number, a);
+    refault(p.number, b);
+    if (!(a.hit && a.rows != 0 && b.hit && b.rows != 0)) fail("a complete frame did not answer with rows");
+    release_async(a.tag);
+    cycles(20);
+    release_page_acks(p);
+    while (f.acked_early() == NEVER) cycles(4);
+    cycles(EFFECT_BOUND);
+    refault(p.number, c);
+    if (!(c.hit && c.rows != 0)) fail("a frame with one pin left was released after its last acknowledgment");
+    release_async(b.tag);
+    cycles(9);
+    release_async(c.tag);
+    cycles(EFFECT_BOUND + 40);
+    refault(p.number, a);
+    if (a.hit) fail("a frame whose last pin was released still answers");
+
+    // --- a release with no pin ---------------------------------------------------
+    release_async(f.tag);
+    release_async((f.tag + 17) % 64);
+    cycles(8);
+
+    // --- pin and release of one tag in the same cycle -----------------------------
+    p = make_page(2, CHANGE_HALF);
+    hold_page[p.id] = 1;
+    schedule_one(p);
+    wait_sent(p);
+    f = frame_of(p);
+    while (!f.all_remote()) cycles(8);
+    refault(p.number, a);
+    for (int d = -5; d <= 5; d++) begin
+      ids = {};
+      if (d >= 0) begin
+        ids.push_back(refault_async(p.number));
+        cycles(d);
+        release_async(a.tag);
+      end else begin
+        release_async(a.tag);
+        cycles(-d);
+        ids.push_back(refault_async(p.number));
+      end
+      while (!(answers.exists(ids[0]))) @(posedge clk_core);
+      cycles(10);
+      if (f.pins != 1) fail($sformatf("pin count %0d after a pin and a release %0d cycles apart", f.pins, d));
+    end
+
+    // --- 63 pins hold off queries (DR-2) --------------------------------------------
+    for (int k = 1; k < 63; k++) void'(refault_async(p.number));
+    while (!(query_requests.size() == 0 && !query_offered && query_pending.size() == 0)) @(posedge clk_core);
+    cycles(4);
+    if (f.pins != 63) fail($sformatf("%0d pins after 63 hits", f.pins));
+    if (refault_q_ready !== 1'b0) fail("refault_q_ready high with 63 pins outstanding");
+    ids = {};
+    ids.push_back(refault_async(p.number));
+    cycles(30);
+    if (answers.exists(ids[0])) fail("a query was accepted with 63 pins outstanding");
+    release_async(a.tag);
+    while (!(answers.exists(ids[0]))) @(posedge clk_core);
+    for (int k = 0; k < 63; k++) release_async(a.tag);
+    release_page_acks(p);
+    drain();
+    refault(p.number, a);
+    if (a.hit) fail("page still found after all 63 pins were released");
+
+    // --- a query in the cycle of the frame's last acknowledgment -----------------
+    held_tags  = {};
+    sweep_hits = 0;
+    sweep_miss = 0;
+    for (int d = -10; d <= 20; d++) begin
+      wbe_page background [$];
+      wbe_page list [$];
+      p = make_page((d + 20) % 4, CHANGE_HALF);
+      hold_page[p.id] = 1;
+      list.push_back(p);
+      for (int t = 1; t < 4; t++) begin
+        x = make_page((d + 20 + t) % 4, (t == 1) ? CHANGE_FULL : CHANGE_HALF);
+        background.push_back(x);
+        list.push_back(x);
+      end
+      schedule(list);
+      wait_sent(p);
+      f = frame_of(p);
+      while (!f.all_remote()) cycles(4);
+      release_page_acks(p, 0);
+      while (f.acked_at[0] == NEVER) cycles(1);
+
+      // other frames come and go while the last round's frame is pinned
+      foreach (background[i]) begin
+        wait_sent(background[i]);
+        refault(background[i].number, c);
+        if (c.hit && c.rows != 0) release_async(c.tag);
+      end
+      foreach (held_tags[i]) release_async(held_tags[i]);
+      held_tags = {};
+      cycles(EFFECT_BOUND);
+
+      // query d cycles after the last acknowledgment is offered
+      ids = {};
+      if (d >= 0) begin
+        @(posedge clk_core);
+        release_page_acks(p, 1);
+        cycles(d);
+        ids.push_back(refault_async(p.number));
+      end else begin
+        @(posedge clk_core);
+        ids.push_back(refault_async(p.number));
+        cycles(-d);
+        release_page_acks(p, 1);
+      end
+      while (!(answers.exists(ids[0]))) @(posedge clk_core);
+      a = answers[ids[0]];
+      note($sformatf("query %0d cycles after the last ack: hit %0d rows %0d (ack accepted at %0d, query at %0d)",
+                     d, a.hit, a.rows, f.acked_at[1], a.accepted));
+      if (a.hit) sweep_hits++;
+      else sweep_miss++;
+
+      // a pinned frame keeps its tag and rows until released
+      if (a.hit && a.rows != 0) begin
+        cycles(EFFECT_BOUND);
+        refault(p.number, b);
+        if (!(b.hit && b.rows == a.rows && b.tag == a.tag && b.row == a.row)) fail("a pinned frame changed or left before its release");
+        held_tags.push_back(a.tag);
+        held_tags.push_back(b.tag);
+      end
+    end
+    foreach (held_tags[i]) release_async(held_tags[i]);
+    if (sweep_hits == 0 || sweep_miss == 0) fail($sformatf("the sweep around the last ack saw %0d hits and %0d misses, not both", sweep_hits, sweep_miss));
+    drain();
+
+    // --- two frames of one page (DR-10, DR-19, R2-2) --------------------------------
+    p = make_page(0, CHANGE_HALF);
+    hold_page[p.id] = 1;
+    schedule_one(p);
+    wait_sent(p);
+    f = frame_of(p);
+    while (!f.all_remote()) cycles(4);
+    refault(p.number, a);
+    held_tag = a.tag;
+
+    // the newer frame binds in another lane while a page of TID 0 fills lane 0
+    x = make_page(2, CHANGE_FULL);
+    q = make_page(3, CHANGE_RANDOM, p.number);
+    begin
+      wbe_page list [$];
+      list.push_back(x);
+      list.push_back(q);
+      schedule(list);
+    end
+    wait_first_beats(q);
+    cycles(BIND_BOUND + 2);
+    refault(x.number, c);
+    refault(q.number, b);
+    g = frame_of(q);
+    if (!(b.hit && b.rows == 0)) fail($sformatf("a filling newer frame answered hit %0d rows %0d", b.hit, b.rows));
+    if (b.hit && b.lane == f.lane) fail($sformatf("the newer frame took lane %0d of the frame in lane 0 while lane 0 had a page in progress", b.lane));
+    while (g.end_early == NEVER) cycles(4);
+    cycles(400);
+    refault(q.number, c);
+    if (c.hit && c.rows != 0) release_async(c.tag);
+    if (c.hit && c.tag == held_tag) fail("a query answered from the older frame of a page");
+
+    // the newer frame is held back until the older one is acknowledged
+    cycles(600);
+    if (g.first_seen != NEVER) fail("the newer frame of a page was sent before the older was acknowledged");
+    release_page_acks(p);
+    wait_sent(q);
+    while (g.acked_early() == NEVER) cycles(4);
+    cycles(EFFECT_BOUND + 40);
+    refault(p.number, a);
+    if (a.hit) fail($sformatf("a query hit tag %0d after the newer frame was freed while the older was pinned", a.tag));
+    release_async(held_tag);
+    drain();
+
+    $display("FIGURE refault_cycles %0d", refault_latency_max);
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
+  // errors: pairing errors and aborts (DR-7, R2-3)
+  // ==========================================================================
+  task automatic test_errors();
+    wbe_page  p;
+    wbe_page  q;
+    wbe_beat  b;
+    answer_t  a;
+    int       lanes [$];
+    bit       seen_lane [4];
+    int       position;
+
+    configure();
+    auto_release_delay = 10;
+
+    for (int kind = 0; kind < 6; kind++) begin
+      p = make_page(0, CHANGE_HALF);
+      case (kind)
+        0, 4: begin
+          // early tlast
+          p.lines = (kind == 0) ? 21 : 40;
+          schedule_one(p);
+        end
+        1: begin
+          // tlast on the eviction beat only, then a closing shadow beat
+          schedule_one(p);
+          shadow_list[$].last = 0;
+          b = shadow_list[$].copy();
+          b.last = 1;
+          shadow_list.push_back(b);
+        end
+        2: begin
+          // tlast on the shadow beat only, at line 30
+          schedule_one(p);
+          for (int i = 0; i < 33; i++) void'(shadow_list.pop_back());
+          shadow_list[$].last = 1;
+        end
+        3, 5: begin
+          // a shadow beat under another TID while that TID has a page in progress
+          wbe_page list [$];
+          q = make_page(1, CHANGE_HALF);
+          list.push_back(p);
+          list.push_back(q);
+          position = shadow_list.size() + 2 * 20;
+          schedule(list);
+          shadow_list[position].tid = 1;
+        end
+      endcase
+      note($sformatf("pairing error of kind %0d on page %h", kind, p.number));
+      wait_first_beats(p);
+      refault(p.number, a);
+      if (a.hit && a.rows == 0 && a.lane != 0) fail($sformatf("the only page on an idle engine was bound to lane %0d", a.lane));
+      while (!(evict_list.size() == 0 && shadow_list.size() == 0)) @(posedge clk_core);
+      cycles(400);
+    end
+
+    // one page alone goes to lane 0 again
+    p = make_page(0, CHANGE_HALF);
+    schedule_one(p);
+    wait_first_beats(p);
+    cycles(BIND_BOUND + 1);
+    refault(p.number, a);
+    if (!(a.hit && a.rows == 0 && a.lane == 0)) fail($sformatf("after the aborts a lone page answered hit %0d rows %0d lane %0d", a.hit, a.rows, a.lane));
+    drain();
+
+    // normal traffic on every lane
+    for (int round = 0; round < 3; round++) begin
+      wbe_page list [$];
+      for (int t = 0; t < 4; t++) list.push_back(make_page(t, CHANGE_HALF));
+      schedule(list);
+      foreach (list[i]) begin
+        wait_first_beats(list[i]);
+      end
+      cycles(BIND_BOUND + 1);
+      foreach (list[i]) begin
+        refault(list[i].number, a);
+        if (a.hit) seen_lane[a.lane] = 1;
+      end
+      drain();
+    end
+    foreach (seen_lane[l]) if (!seen_lane[l]) fail($sformatf("lane %0d took no page after the aborts", l));
+
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
+  // egress: segments ready in every lane at once (DR-3)
+  // ==========================================================================
+  task automatic test_egress();
+    wbe_page list [$];
+    int      kinds [4];
+
+    // frames complete in all four lanes while no session is set
+    configure(16'd256, 0);
+    kinds = '{CHANGE_FULL, CHANGE_HALF, CHANGE_RANDOM, CHANGE_FULL};
+    for (int k = 0; k < 2; k++) for (int t = 0; t < 4; t++) list.push_back(make_page(t, kinds[(t + k) % 4]));
+    list.push_back(make_page(0, CHANGE_NONE));
+    list.push_back(make_page(1, CHANGE_SPARSE));
+    schedule(list);
+    while (!(evict_list.size() == 0 && shadow_list.size() == 0)) @(posedge clk_core);
+    cycles(1500);
+    if (packets_seen != 0) fail("segments left before a session was set");
+    session_number = session_number + 8'd17;
+    config_write(REG_SESSION, session_number);
+    drain();
+
+    // transport stopped while frames complete, then taken at full rate
+    tready_low_until = $realtime + 900.0;
+    schedule_load(2, CHANGE_FULL);
+    drain();
+
+    // random transport readiness with a status request in the middle
+    tready_pct = 40;
+    schedule_load(3, CHANGE_RANDOM);
+    cycles(300);
+    config_write(REG_STATUS, 0);
+    drain();
+    tready_pct = 100;
+
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
+  // ring_full: fully changed pages with acknowledgments held (DR-4)
+  // ==========================================================================
+  task automatic test_ring_full();
+    longint  beats;
+    int      ended;
+    int      sent;
+    answer_t a;
+
+    configure(16'hffff);
+    hold_acks = 1;
+    schedule_load(5, CHANGE_FULL);
+    do begin
+      beats = evict_beats;
+      cycles(1500);
+    end while (evict_beats != beats);
+
+    ended = 0;
+    sent  = 0;
+    foreach (model.frames[i]) begin
+      if (model.frames[i].ended) ended++;
+      if (model.frames[i].ended && model.frames[i].all_remote()) sent++;
+    end
+    note($sformatf("ring full: %0d frames complete, %0d sent, %0d beats taken", ended, sent, evict_beats));
+    if (ended != 12) fail($sformatf("%0d fully changed frames fit in the rings, the specification gives 12 (3 per lane)", ended));
+    if (sent != ended) fail($sformatf("only %0d of %0d complete frames were sent", sent, ended));
+
+    // learn the rows of every held frame; none may overlap
+    auto_release_delay = 5;
+    foreach (model.frames[i]) begin
+      if (model.frames[i].ended) refault(model.frames[i].page_number, a);
+    end
+    cycles(20);
+    release_held_acks();
+    drain();
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
+  // retransmit: timeouts, late and stale acknowledgments (DR-11, DR-17, R2-1)
+  // ==========================================================================
+  task automatic test_retransmit();
+    wbe_page  p;
+    wbe_page  q;
+    wbe_frame f;
+    answer_t  a;
+    real      timeout_ns;
+
+    configure(16'd16);
+    model.precise_release = 0;
+    timeout_ns = 16.0 * 16.0 * period_ns;
+
+    // transport held low past the timeout: segments time out in the FIFO
+    tready_low_until = $realtime + 2500.0;
+    schedule_load(1, CHANGE_HALF);
+    drain();
+    model.count_retransmits();
+    if (model.count_min[CNT_RETRANSMIT] == 0) fail("no segment went again while tx_tready was held past the timeout");
+
+    // dropped acknowledgments
+    drop_first_copy_pct = 50;
+    schedule_load(2, CHANGE_HALF);
+    drain();
+    drop_first_copy_pct = 0;
+
+    // late acknowledgment while a retransmission waits (R2-1)
+    for (int k = 0; k < 12; k++) begin
+      wbe_page list [$];
+      p = make_page(k % 4, CHANGE_HALF);
+      late_ack[p.id] = timeout_ns - 80.0 + 30.0 * k;
+      list.push_back(p);
+      list.push_back(make_page((k + 1) % 4, CHANGE_RANDOM));
+      list.push_back(make_page((k + 2) % 4, CHANGE_SPARSE));
+      schedule(list);
+      cycles(150);
+    end
+    drain();
+
+    // two frames of one page with a retransmission between them (DR-19)
+    p = make_page(0, CHANGE_HALF);
+    drop_page[p.id] = 1;
+    q = make_page(1, CHANGE_FULL, p.number);
+    begin
+      wbe_page list [$];
+      list.push_back(p);
+      list.push_back(q);
+      schedule(list);
+    end
+    drain();
+
+    // stale and malformed beats at a quiet moment
+    p = make_page(2, CHANGE_HALF);
+    hold_page[p.id] = 1;
+    schedule_one(p);
+    wait_sent(p);
+    f = frame_of(p);
+    while (!f.all_remote()) cycles(4);
+    release_page_acks(p, 0);
+    while (f.acked_at[0] == NEVER) cycles(4);
+    cycles(50);
+    queue_ack(ack_beat(session_number, f.tag, 0, f.seq), 0.0);                  // repeat, not counted
+    queue_ack(ack_beat(session_number, f.tag, 1, (f.seq + 1) % 256), 0.0);      // wrong seq
+    queue_ack(ack_beat(session_number + 8'd1, f.tag, 1, f.seq), 0.0);           // wrong session
+    queue_ack(ack_beat(session_number, f.tag, 3, f.seq), 0.0);                  // no such segment
+    cycles(100);
+    begin
+      int free_tag;
+      free_tag = (f.tag + 32) % 64;
+      if (model.by_tag[free_tag] == null || model.by_tag[free_tag].gone_late != NEVER || model.by_tag[free_tag].acked_early() != NEVER) begin
+        queue_ack(ack_beat(session_number, 6'(free_tag), 0, 8'd200), 0.0);      // tag without a frame
+      end
+    end
+    raw_beat(ack_beat(session_number, f.tag, 1, f.seq), 1'b0);                   // malformed: dropped with its packet
+    raw_beat(config_beat(REG_SESSION, 32'h77), 1'b1);
+    raw_beat(64'h0000_0000_0000_0007, 1'b1);                                     // unknown kind
+    raw_beat(config_beat(9, 32'h1), 1'b1);                                       // unassigned address
+    cycles(400);
+    if (f.acked_at[1] != NEVER) fail("the model took an acknowledgment from a malformed packet");
+    release_page_acks(p);
+    drain();
+
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
+  // resets (DR-6, DR-8, R2-5, R2-6; specification section 8)
+  // ==========================================================================
+
+  // traffic on every port around a reset at step i of a sweep
+  task automatic reset_round(int i, bit core, bit transport, int steps);
+    longint  base;
+    real     phase;
+    int      id;
+
+    schedule_load(1, CHANGE_HALF);
+    base = evict_beats;
+    while (!(evict_beats >= base + 40 + 3 * i || evict_list.size() == 0)) @(posedge clk_core);
+
+    // a query, a release and a status request just before the reset
+    if (pages.size() > 0) id = refault_async(pages[$].number);
+    if (i % 3 == 0) config_write(REG_STATUS, 0);
+    cycles(i % 4);
+
+    // the pin falls at a phase that steps through the core period
+    phase = (i * 0.097) - $floor(i * 0.097 / period_ns) * period_ns;
+    note($sformatf("reset %s%s at step %0d, phase %0.3f ns", core ? "core" : "", transport ? " transport" : "", i, phase));
+    pulse_reset(core, transport, phase);
+
+  endtask
+
+  task automatic test_reset_core();
+    configure(16'd40);
+    rtt_ns     = 1500.0;
+    tready_pct = 80;
+    model.precise_release = 0;
+    for (int i = 0; i < 14; i++) begin
+      reset_round(i, 1, 0, 14);
+
+      // new frames after every other reset need two sends
+      drop_first_copy_pct = (i % 2 == 0) ? 100 : 0;
+      schedule_load(1, CHANGE_HALF);
+      cycles(300 + 37 * i);
+    end
+    tready_pct = 100;
+    drain();
+    drop_first_copy_pct = 0;
+    check_status();
+    check_all_released();
+  endtask
+
+  task automatic test_reset_tx();
+    configure(16'd40);
+    model.precise_release = 0;
+    tready_pct = 80;
+    for (int i = 0; i < 14; i++) begin
+      reset_round(i, 0, 1, 14);
+      schedule_load(1, CHANGE_RANDOM);
+      cycles(200 + 29 * i);
+    end
+    tready_pct = 100;
+    drain();
+    check_status();
+    check_all_released();
+  endtask
+
+  task automatic test_reset_both();
+    configure(16'd40);
+    model.precise_release = 0;
+    rtt_ns = 900.0;
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) begin
+        reset_round(i, 1, 1, 8);
+      end else begin
+        // overlapping resets: the transport pin falls later and rises later
+        schedule_load(1, CHANGE_HALF);
+        cycles(60 + 11 * i);
+        assert_reset(1, 0);
+        nanoseconds(3.0 * i);
+        assert_reset(0, 1);
+        @(posedge clk_core);
+        @(posedge clk_tx);
+        finish_reset(1, 0);
+        finish_reset(0, 1);
+      end
+      schedule_load(1, CHANGE_HALF);
+      cycles(250);
+    end
+    drain();
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
+  // random: mixed traffic with errors and refaults
+  // ==========================================================================
+  task automatic test_random();
+    configure(16'(24 + $urandom_range(40)));
+    model.precise_release = 0;
+    gap_pct    = $urandom_range(30);
+    tready_pct = 60 + $urandom_range(40);
+    rtt_ns     = 300.0 + $urandom_range(600);
+    drop_pct   = $urandom_range(6);
+    auto_release_delay = 30;
+    for (int batch = 0; batch < 10; batch++) begin
+      wbe_page list [$];
+      int      n;
+      n = 2 + $urandom_range(6);
+      for (int k = 0; k < n; k++) begin
+        wbe_page p;
+        p = make_page($urandom_range(3), $urandom_range(4), ($urandom_range(9) == 0 && pages.size() > 0) ? pages[$urandom_range(pages.size() - 1)].number : -1);
+        if ($urandom_range(11) == 0) p.lines = 1 + $urandom_range(62);
+        list.push_back(p);
+      end
+      schedule(list);
+      for (int k = 0; k < 12; k++) begin
+        cycles(20 + $urandom_range(60));
+        void'(refault_async(pages[$urandom_range(pages.size() - 1)].number));
+        if ($urandom_range(15) == 0) release_async($urandom_range(63));
+      end
+    end
+    drain();
+    check_status();
+    check_all_released(64);
+  endtask
+
+  // ==========================================================================
+  // Dispatch
+  // ==========================================================================
+  task automatic run_test();
+    power_up();
+    case (test_name)
+      "workload":   test_workload();
+      "refault":    test_refault();
+      "errors":     test_errors();
+      "egress":     test_egress();
+      "ring_full":  test_ring_full();
+      "retransmit": test_retransmit();
+      "reset_core": test_reset_core();
+      "reset_tx":   test_reset_tx();
+      "reset_both": test_reset_both();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  initial begin
+    model = new();
+    model.where = "bench";
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("pages=%d", page_count)) page_count = 0;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    next_page_number   = seed * 4096;
+    tready_pct         = 100;
+    tready_low_until   = 0;
+    rtt_ns             = 500.0;
+    auto_release_delay = 40;
+    model.precise_release = 1;
+    model.exact_retry     = 1;
+    model.core_reset(0);
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+
+    run_test();
+    finish_run();
+  end
+
+  // watchdog in simulated time
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: the run did not end within %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    int frames_sent;
+    if (finished) return;
+    finished = 1;
+    frames_sent = 0;
+    foreach (model.frames[i]) if (model.frames[i].first_seen != NEVER) frames_sent++;
+    $display("summary: %0d pages offered, %0d eviction beats taken, %0d segment packets, %0d queries answered, %0d status packets, %0d frames sent since the last core reset",
+             pages.size(), evict_beats, packets_seen, answers.num(), status_seen, frames_sent);
+    if (model.errors > model.error_limit) $display("... %0d errors in all", model.errors);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endfunction
+
+endmodule
