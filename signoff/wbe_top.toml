@@ -2,7 +2,10 @@
 # wbe_top.toml
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
-include = "signoff/wbe_top.limits.toml"
+# The top is fed at the chip's bumps alone: a checkerboard of VDD and VSS on
+# a 21.6 um grid, 12 um pads, each on its own net's M9 strap. bumps.tcl
+# writes the feed points of each revision.
+include = ["signoff/wbe_top.limits.toml", "signoff/wbe_top.bumps_$rev.toml"]
 design  = "design.json"
 patience = 3
 
