@@ -32,6 +32,16 @@ report says so::
     registers were not judged
     figures: exceptions=12 excepted_endpoints=140 max_delays_ns=1.34
 
+The same runs on the flow's revision A placements of the partitions, from
+the same RTL, also judged the taps, and passed.
+
+===========  ========  =================  =========  ==========  ===========  =========
+Level        Verdict   Timed endpoints    placement  sdc         constrained  exceptions
+===========  ========  =================  =========  ==========  ===========  =========
+wbe_lane     PARTIAL   33,864             2 of 2     20 of 20    19 of 19     3 of 3
+wbe_tracker  PARTIAL   43,344             2 of 2     20 of 20    19 of 19     3 of 3
+===========  ========  =================  =========  ==========  ===========  =========
+
 1. Decisions
 ============
 
