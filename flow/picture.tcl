@@ -16,4 +16,4 @@ if {$level eq "top"} {
 }
 read_def $::env(FLOW_IN)
 
-save_image -width 500 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $::env(FLOW_OUT)
+save_image -width [expr {$level eq "top" ? 800 : 300}] -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $::env(FLOW_OUT)

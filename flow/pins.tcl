@@ -3,14 +3,16 @@
 # Places rows of pins on an outline edge, on track
 # ---------------------------------------------------------------------------
 
-# Pin pairs per slot: on the south and north edges one pin on each of two
-# vertical layers, on the west and east edges one on each of two horizontal
-# layers. Offsets are the kit's track offsets within a slot that is a whole
-# number of both pitches.
+# Pins per slot, as {layer offset width}: a slot is a whole number of each
+# layer's pitch, and each offset is one of the kit's tracks in it. On the
+# partitions' north and south edges the pins take every second M5 and M3
+# track (seven pins in 0.288 um); on the top's edges, where room is ample,
+# one pin on each of two layers a slot.
 set pin_slots [dict create \
-  M3M5 {slot 0.144 layers {M5 M3} offsets {0.012 0.081} widths {0.024 0.018}} \
-  M5M7 {slot 0.192 layers {M5 M7} offsets {0.012 0.080} widths {0.024 0.032}} \
-  M4M6 {slot 0.192 layers {M4 M6} offsets {0.012 0.080} widths {0.024 0.032}}]
+  M3M5 {slot 0.288 pins {{M5 0.012 0.024} {M3 0.045 0.018} {M5 0.108 0.024} {M3 0.117 0.018}
+                         {M3 0.189 0.018} {M5 0.204 0.024} {M3 0.261 0.018}}} \
+  M5M7 {slot 0.192 pins {{M5 0.012 0.024} {M7 0.080 0.032}}} \
+  M4M6 {slot 0.192 pins {{M4 0.012 0.024} {M6 0.080 0.032}}}]
 set pin_length 0.288
 
 # ports of a bus, lowest bit first
@@ -55,21 +57,17 @@ proc place_pin_row {names edge start kind} {
   set y0 [expr {[$die yMin] / double($scale)}]
   set x1 [expr {[$die xMax] / double($scale)}]
   set y1 [expr {[$die yMax] / double($scale)}]
-  set spec    [dict get $pin_slots $kind]
-  set slot    [dict get $spec slot]
-  set layers  [dict get $spec layers]
-  set offsets [dict get $spec offsets]
-  set widths  [dict get $spec widths]
+  set slot    [dict get $pin_slots $kind slot]
+  set entries [dict get $pin_slots $kind pins]
+  set per     [llength $entries]
 
   # slots count from the top's origin, so that tracks line up at every level
   set shift    [expr {$edge in {west east} ? $::frame_y : 0.0}]
   set position [expr {ceil(($start + $shift) / $slot - 1e-9) * $slot - $shift}]
   set index 0
   foreach name $names {
-    set k      [expr {$index % 2}]
-    set along  [expr {$position + [lindex $offsets $k]}]
-    set layer  [lindex $layers $k]
-    set width  [lindex $widths $k]
+    lassign [lindex $entries [expr {$index % $per}]] layer offset width
+    set along [expr {$position + $offset}]
     switch $edge {
       south { set location [list $along [expr {$y0 + $pin_length / 2}]]; set size [list $width $pin_length] }
       north { set location [list $along [expr {$y1 - $pin_length / 2}]]; set size [list $width $pin_length] }
@@ -78,11 +76,11 @@ proc place_pin_row {names edge start kind} {
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr index
-    if {$k == 1} {
+    if {$index % $per == 0} {
       set position [expr {$position + $slot}]
     }
   }
-  if {$index % 2 == 1} {
+  if {$index % $per != 0} {
     set position [expr {$position + $slot}]
   }
   return $position
@@ -91,5 +89,6 @@ proc place_pin_row {names edge start kind} {
 # width that a row of n pins takes
 proc pin_row_length {count kind} {
   global pin_slots
-  return [expr {ceil($count / 2.0) * [dict get $pin_slots $kind slot]}]
+  set per [llength [dict get $pin_slots $kind pins]]
+  return [expr {ceil($count / double($per)) * [dict get $pin_slots $kind slot]}]
 }

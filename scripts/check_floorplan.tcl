@@ -241,7 +241,7 @@ proc scan_sinks {net} {
     set master_name [[$inst getMaster] getName]
     if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend sinks $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master_name]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend sinks {*}[scan_sinks [$out getNet]]
@@ -260,7 +260,7 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} {
           return 1
