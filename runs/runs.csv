@@ -5,3 +5,6 @@ synth-1,wbe_top,-,synthesis,2,,,,,5635.4,34453,,0.0,runs/synthesis.rst
 place-1,wbe_lane,a,placement,75.0,0.0,-8.0,,,3919.5,18379,58.00,0.98,runs/placement_rev_a.rst
 place-1,wbe_tracker,a,placement,-4.7,-10.6,-7.1,,,8309.8,56417,55.07,7.19,runs/placement_rev_a.rst
 place-1,wbe_top,a,placement,-218.9,-27667.4,-6.2,,,8455.6,53983,,4.74,runs/placement_rev_a.rst
+place-2,wbe_lane,a,placement,44.4,0.0,-9.6,,,,18250,57.95,0.35,runs/placement_rev_a.rst
+place-2,wbe_tracker,a,placement,9.5,0.0,-7.1,,,,56492,55.09,7.21,runs/placement_rev_a.rst
+place-2,wbe_top,a,placement,-405.3,-39935.5,-6.1,,,,53758,,5.38,runs/placement_rev_a.rst
