@@ -5,13 +5,16 @@
 
 set block [ord::get_db_block]
 
-# a ring bank turned so that its pins face its neighbour's back
+# a ring bank mirrored in place, so that its pins face the core's edge
 set banks [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeram_256x128" ? [$inst getName] : [continue]}
 }]]
 set bank [$block findInst [lindex $banks 1]]
+set old_x [[$bank getBBox] xMin]
 $bank setPlacementStatus PLACED
-$bank setOrient MY
+$bank setOrient [expr {[$bank getOrient] eq "R0" ? "MY" : "R0"}]
+lassign [$bank getLocation] x y
+$bank setLocation [expr {$x + $old_x - [[$bank getBBox] xMin]}] $y
 $bank setPlacementStatus FIRM
 
 # an ingress pin moved to the north edge
