@@ -169,3 +169,8 @@ check-floorplan-fails: $(BUILD)/lane/rev_$(REV)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/lane $(BUILD)/tracker $(BUILD)/top
+
+# ===========================================================================
+# Checks, sign-off and CI, one include each
+# ===========================================================================
+-include $(sort $(wildcard mk/*.mk))
