@@ -210,7 +210,17 @@ package wbe_model_pkg;
     longint     release_bound = NEVER;   // latest release, from refresh()
 
     function new();
+      lines       = 0;
+      aborted     = 0;
+      ended       = 0;
+      lost        = 0;
+      pins        = 0;
+      ever_pinned = 0;
       for (int s = 0; s < 4; s++) begin
+        copies[s]        = 0;
+        retry_max[s]     = 0;
+        remote_has[s]    = 0;
+        ack_uncertain[s] = 0;
         acked_at[s]      = NEVER;
         last_copy_end[s] = NEVER;
         pending_since[s] = NEVER;
@@ -337,11 +347,15 @@ package wbe_model_pkg;
     bit         precise_release;   // no retransmission can hold a release
     bit         exact_retry;
     int         errors;
-    int         error_limit = 30;
+    int         error_limit = 100;
     string      where;
 
     function new();
+      errors          = 0;
+      precise_release = 0;
+      exact_retry     = 0;
       reset_registers();
+      core_reset(0);
     endfunction
 
     function void error(string text);

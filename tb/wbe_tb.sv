@@ -10,12 +10,12 @@ module wbe_tb;
   // ==========================================================================
   // Run settings
   // ==========================================================================
-  string    test_name;
-  int       seed;
-  real      period_ns;
-  real      watchdog_us;
-  int       page_count;
-  bit       trace;
+  string    test_name = "";
+  int       seed = 0;
+  real      period_ns = 0.0;
+  real      watchdog_us = 0.0;
+  int       page_count = 0;
+  bit       trace = 0;
 
   // page contents
   localparam int CHANGE_HALF   = 0;   // half the lines, each fully changed
@@ -143,13 +143,13 @@ module wbe_tb;
   // ==========================================================================
   // Model and bookkeeping
   // ==========================================================================
-  wbe_model model;
-  longint   cycle;           // core edges since time 0
-  longint   tx_cycle;        // transport edges since time 0
-  int       next_page_id;
-  int       next_page_number;
+  wbe_model model = null;
+  longint   cycle = 0;           // core edges since time 0
+  longint   tx_cycle = 0;        // transport edges since time 0
+  int       next_page_id = 0;
+  int       next_page_number = 0;
   wbe_page  pages [$];
-  bit       finished;
+  bit       finished = 0;
 
   function automatic void fail(string text);
     model.error(text);
@@ -247,13 +247,13 @@ module wbe_tb;
   // ==========================================================================
   // Ingress drivers
   // ==========================================================================
-  wbe_beat  evict_offer;
-  wbe_beat  shadow_offer;
-  int       gap_pct;
-  longint   evict_beats;
-  longint   shadow_beats;
+  wbe_beat  evict_offer = null;
+  wbe_beat  shadow_offer = null;
+  int       gap_pct = 0;
+  longint   evict_beats = 0;
+  longint   shadow_beats = 0;
   longint   evict_beat_cycle [$];   // acceptance cycles for the rate figure
-  bit       record_rate;
+  bit       record_rate = 0;
 
   // ==========================================================================
   // Refault host
@@ -276,17 +276,17 @@ module wbe_tb;
   } answer_t;
 
   query_t   query_requests [$];
-  query_t   query_offer;
-  bit       query_offered;
+  query_t   query_offer = '{default: 0};
+  bit       query_offered = 0;
   query_t   query_pending [$];
   answer_t  answers [int];
-  int       next_query_id;
+  int       next_query_id = 0;
   int       release_requests [$];
-  int       release_offer;
-  bit       release_offered;
-  int       refault_latency_max;
-  int       auto_release_delay;     // release every pin this long after its answer, or never (<0)
-  int       background_query_period;
+  int       release_offer = 0;
+  bit       release_offered = 0;
+  int       refault_latency_max = 0;
+  int       auto_release_delay = 0;     // release every pin this long after its answer, or never (<0)
+  int       background_query_period = 0;
   int       auto_release_tags [$];
   longint   auto_release_due [$];
 
@@ -319,34 +319,36 @@ module wbe_tb;
     realtime   due;
   } ack_item_t;
 
-  int        tready_pct;            // chance of tx_tready in each clk_tx cycle
-  realtime   tready_low_until;
-  longint    tready_low_cycles;
-  real       rtt_ns;
-  int        drop_first_copy_pct;   // chance that the remote drops the ack of a first copy
-  int        drop_pct;              // chance for any copy
-  bit        hold_acks;
+  int        tready_pct = 0;            // chance of tx_tready in each clk_tx cycle
+  realtime   tready_low_until = 0.0;
+  longint    tready_low_cycles = 0;
+  real       rtt_ns = 0.0;
+  int        drop_first_copy_pct = 0;   // chance that the remote drops the ack of a first copy
+  int        drop_pct = 0;              // chance for any copy
+  bit        hold_acks = 0;
   ack_item_t held_acks [$];
   ack_item_t config_queue [$];
   ack_item_t ack_queue [$];
-  ack_item_t ack_offer;
-  bit        ack_offered;
-  bit        ack_malformed_state;
-  int        segments_received;
-  int        status_seen;
-  row_t      last_status;
-  longint    packets_seen;
+  ack_item_t ack_offer = '{default: 0};
+  bit        ack_offered = 0;
+  bit        ack_malformed_state = 0;
+  int        segments_received = 0;
+  int        status_seen = 0;
+  longint    ack_accepts = 0;
+  row_t      last_status = '0;
+  longint    packets_seen = 0;
 
   // packet under way on the egress
-  bit        in_packet;
-  row_t      packet_header;
+  bit        in_packet = 0;
+  row_t      packet_header = '0;
   row_t      packet_rows [$];
-  longint    packet_first_seen;
-  bit        packet_cut_allowed;     // a core reset came while it was under way
-  longint    last_tx_valid_hold_cycle;
-  bit        tx_hold_pending;
-  row_t      tx_hold_data;
-  bit        tx_hold_last;
+  longint    packet_first_seen = 0;
+  bit        packet_cut_allowed = 0;     // a core reset came while it was under way
+  longint    packet_serial = 0;
+  longint    cut_serial = -1;        // packet under way when a core reset fell
+  bit        tx_hold_pending = 0;
+  row_t      tx_hold_data = '0;
+  bit        tx_hold_last = 0;
 
   // remote node policies by bench page
   typedef struct {
@@ -391,6 +393,15 @@ module wbe_tb;
     ack_queue.insert(k, item);
   endfunction
 
+  // old acknowledgments reach the engine after the new frames went out
+  function automatic void release_network_acks();
+    foreach (network_acks[i]) begin
+      network_acks[i].due = $realtime;
+      ack_queue.push_back(network_acks[i]);
+    end
+    network_acks = {};
+  endfunction
+
   function automatic void release_held_acks();
     hold_acks = 0;
     foreach (held_acks[i]) begin
@@ -413,9 +424,8 @@ module wbe_tb;
   longint tx_release_core    = -1;
   bit     core_pin_seen_low  = 1'b1;
   bit     tx_pin_seen_low    = 1'b1;
-  bit     core_ready_up [4];          // evict, shadow, query, release
-  bit     ack_ready_up;
-  bit     controls_checked;
+  bit     core_ready_up [4] = '{default: 0};          // evict, shadow, query, release
+  bit     ack_ready_up = 0;
 
   // acceptance counts while the logic may be in reset
   function automatic bit core_window();
@@ -639,7 +649,6 @@ module wbe_tb;
   // ==========================================================================
   // Transport agent
   // ==========================================================================
-  longint tx_valid_low_since;
 
   always @(posedge clk_tx) begin
     bit ack_ignore;
@@ -662,6 +671,13 @@ module wbe_tb;
     end
     if (rst_core_n && core_release_tx == tx_cycle) ack_ready_up = 1'b0;
 
+    // a packet cut by a core reset ends with an abort marker, section 8.2
+    if (!rst_core_n && core_fall_tx_cycle == tx_cycle) cut_serial = in_packet ? packet_serial : -1;
+    if (rst_core_n && rst_tx_n && cut_serial >= 0 && tx_cycle == core_release_tx + 400) begin
+      if (in_packet && packet_serial == cut_serial) fail("a packet cut by a core reset was not ended by an abort marker");
+      cut_serial = -1;
+    end
+
     check_tx_outputs();
 
     // --- egress --------------------------------------------------------------
@@ -679,6 +695,7 @@ module wbe_tb;
     // --- acknowledgment port -----------------------------------------------------
     ack_ignore = (!rst_core_n && tx_cycle - core_fall_tx_cycle < 4) || (!rst_tx_n && tx_cycle - tx_fall_tx_cycle < 4);
     if (ack_tvalid && ack_tready === 1'b1) begin
+      ack_accepts++;
       if (trace) note($sformatf("ack port beat %h last %0d%s", ack_offer.beat, ack_offer.last, ack_ignore ? " (in reset)" : ""));
       // taken as a transport reset falls: the engine may keep it or lose it
       if (!ack_ignore) begin
@@ -703,6 +720,7 @@ module wbe_tb;
   // The specification gives tx_tvalid no bound after a transport reset pin
   // falls; the bench allows twice the ready outputs' four edges.
   localparam int TVALID_RESET_EDGES = 8;
+  longint ack_ready_reported = -1;   // one report for each reset
 
   // outputs of the transport domain at resets, sections 5.1, 8.1 to 8.4
   function automatic void check_tx_outputs();
@@ -710,7 +728,8 @@ module wbe_tb;
     bit  held_by_tx;
     held_by_core = !rst_core_n && tx_cycle - core_fall_tx_cycle >= 4;
     held_by_tx   = !rst_tx_n && tx_cycle - tx_fall_tx_cycle >= 4;
-    if ((held_by_core || held_by_tx) && ack_tready !== 1'b0) begin
+    if ((held_by_core || held_by_tx) && ack_tready !== 1'b0 && ack_ready_reported != (held_by_core ? core_fall_tx_cycle : tx_fall_tx_cycle)) begin
+      ack_ready_reported = held_by_core ? core_fall_tx_cycle : tx_fall_tx_cycle;
       fail($sformatf("ack_tready is %b %0d clk_tx edges after %s fell", ack_tready,
                      held_by_core ? tx_cycle - core_fall_tx_cycle : tx_cycle - tx_fall_tx_cycle,
                      held_by_core ? "rst_core_n" : "rst_tx_n"));
@@ -782,6 +801,7 @@ module wbe_tb;
             return;
           end
           in_packet          = 1;
+          packet_serial++;
           packet_header      = beat;
           packet_rows        = {};
           packet_first_seen  = cycle;
@@ -928,11 +948,15 @@ module wbe_tb;
   endfunction
 
   // a reset pin falls; the bench drops what the logic will lose
-  longint reset_core_start;
-  longint reset_tx_start;
+  longint reset_core_start = 0;
+  longint reset_tx_start = 0;
+
+  ack_item_t network_acks [$];     // acknowledgments in the network at a core reset
 
   function automatic void assert_reset(bit core, bit transport);
     if (core) begin
+      foreach (ack_queue[i]) network_acks.push_back(ack_queue[i]);
+      ack_queue = {};
       rst_core_n        = 1'b0;
       reset_core_start  = cycle;
       model.core_reset(cycle);
@@ -1033,18 +1057,25 @@ module wbe_tb;
   endtask
 
   // a status packet's counters against the model's ranges
-  task automatic check_status();
-    int    count_before;
-    string names [5];
-    names  = '{"pairing", "stale ack", "bad release", "malformed", "retransmit"};
+  // one status packet; its counters in values
+  task automatic read_status(output int values [5], output bit ok);
+    int count_before;
     count_before = status_seen;
-    model.count_retransmits();
     config_write(REG_STATUS, 0);
     for (int k = 0; k < 2000 && status_seen == count_before; k++) cycles(16);
-    if (status_seen == count_before) begin
-      fail("no status packet for a status request");
-      return;
-    end
+    ok = (status_seen != count_before);
+    if (!ok) fail("no status packet for a status request");
+    for (int c = 0; c < 5; c++) values[c] = last_status[64 + 16 * c +: 16];
+  endtask
+
+  task automatic check_status();
+    string names [5];
+    int    values [5];
+    bit    ok;
+    names  = '{"pairing", "stale ack", "bad release", "malformed", "retransmit"};
+    model.count_retransmits();
+    read_status(values, ok);
+    if (!ok) return;
     for (int c = 0; c < 5; c++) begin
       int value;
       value = last_status[64 + 16 * c +: 16];
@@ -1400,7 +1431,7 @@ module wbe_tb;
     wbe_beat  b;
     answer_t  a;
     int       lanes [$];
-    bit       seen_lane [4];
+    bit       seen_lane [4] = '{default: 0};
     int       position;
 
     configure();
@@ -1563,6 +1594,10 @@ module wbe_tb;
     wbe_frame f;
     answer_t  a;
     real      timeout_ns;
+    int       status_before [5];
+    int       status_after [5];
+    int       stale_sent;
+    bit       ok;
 
     configure(16'd16);
     model.precise_release = 0;
@@ -1616,6 +1651,8 @@ module wbe_tb;
     release_page_acks(p, 0);
     while (f.acked_at[0] == NEVER) cycles(4);
     cycles(50);
+    read_status(status_before, ok);
+    stale_sent = 3;
     queue_ack(ack_beat(session_number, f.tag, 0, f.seq), 0.0);                  // repeat, not counted
     queue_ack(ack_beat(session_number, f.tag, 1, (f.seq + 1) % 256), 0.0);      // wrong seq
     queue_ack(ack_beat(session_number + 8'd1, f.tag, 1, f.seq), 0.0);           // wrong session
@@ -1626,6 +1663,7 @@ module wbe_tb;
       free_tag = (f.tag + 32) % 64;
       if (model.by_tag[free_tag] == null || model.by_tag[free_tag].gone_late != NEVER || model.by_tag[free_tag].acked_early() != NEVER) begin
         queue_ack(ack_beat(session_number, 6'(free_tag), 0, 8'd200), 0.0);      // tag without a frame
+        stale_sent++;
       end
     end
     raw_beat(ack_beat(session_number, f.tag, 1, f.seq), 1'b0);                   // malformed: dropped with its packet
@@ -1633,6 +1671,13 @@ module wbe_tb;
     raw_beat(64'h0000_0000_0000_0007, 1'b1);                                     // unknown kind
     raw_beat(config_beat(9, 32'h1), 1'b1);                                       // unassigned address
     cycles(400);
+    read_status(status_after, ok);
+    if (status_after[CNT_STALE] - status_before[CNT_STALE] != stale_sent) begin
+      fail($sformatf("%0d stale acknowledgments counted for %0d sent", status_after[CNT_STALE] - status_before[CNT_STALE], stale_sent));
+    end
+    if (status_after[CNT_MALFORMED] - status_before[CNT_MALFORMED] != 3) begin
+      fail($sformatf("%0d malformed packets counted for 3 sent", status_after[CNT_MALFORMED] - status_before[CNT_MALFORMED]));
+    end
     if (f.acked_at[1] != NEVER) fail("the model took an acknowledgment from a malformed packet");
     release_page_acks(p);
     drain();
@@ -1667,19 +1712,49 @@ module wbe_tb;
 
   endtask
 
+  // A reset in each clk_tx cycle after a status request enters the
+  // acknowledgment FIFO, while pages and segments cross the other way.
+  task automatic crossing_sweep(bit core, bit transport, int steps);
+    for (int k = 0; k < steps; k++) begin
+      longint accepted;
+      schedule_load(1, CHANGE_RANDOM);
+      cycles(180 + 13 * k);
+      accepted = ack_accepts;
+      config_write(REG_STATUS, 0);
+      while (ack_accepts == accepted) @(posedge clk_tx);
+      repeat (k) @(posedge clk_tx);
+      note($sformatf("reset %s%s %0d clk_tx cycles after a status request was taken", core ? "core" : "", transport ? " transport" : "", k));
+      pulse_reset(core, transport, 0.0);
+      cycles(120);
+    end
+  endtask
+
   task automatic test_reset_core();
     configure(16'd40);
     rtt_ns     = 1500.0;
     tready_pct = 80;
     model.precise_release = 0;
     for (int i = 0; i < 14; i++) begin
+      realtime start;
+      bit      sent;
       reset_round(i, 1, 0, 14);
 
-      // new frames after every other reset need two sends
-      drop_first_copy_pct = (i % 2 == 0) ? 100 : 0;
+      // New frames lose the ack of their first copy. The old acknowledgments
+      // carry the tags and sequence numbers of the new frames, and only the
+      // session tells them apart; they arrive once the new frames went out.
+      drop_first_copy_pct = 100;
       schedule_load(1, CHANGE_HALF);
-      cycles(300 + 37 * i);
+      start = $realtime;
+      do begin
+        cycles(32);
+        sent = (evict_list.size() == 0);
+        foreach (model.frames[k]) if (!model.frames[k].aborted && !model.frames[k].all_remote()) sent = 0;
+      end while (!sent && $realtime - start < 4000.0);
+      release_network_acks();
+      cycles(100 + 37 * i);
     end
+    crossing_sweep(1, 0, 10);
+    schedule_load(1, CHANGE_HALF);
     tready_pct = 100;
     drain();
     drop_first_copy_pct = 0;
@@ -1696,6 +1771,7 @@ module wbe_tb;
       schedule_load(1, CHANGE_RANDOM);
       cycles(200 + 29 * i);
     end
+    crossing_sweep(0, 1, 10);
     tready_pct = 100;
     drain();
     check_status();
@@ -1724,6 +1800,8 @@ module wbe_tb;
       schedule_load(1, CHANGE_HALF);
       cycles(250);
     end
+    crossing_sweep(1, 1, 6);
+    schedule_load(1, CHANGE_HALF);
     drain();
     check_status();
     check_all_released();
@@ -1809,7 +1887,7 @@ module wbe_tb;
 
   // watchdog in simulated time
   initial begin
-    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 400.0;
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 150.0;
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: the run did not end within %0.0f us", watchdog_us));
     finish_run();
@@ -1826,7 +1904,7 @@ module wbe_tb;
     if (model.errors > model.error_limit) $display("... %0d errors in all", model.errors);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", model.errors);
-    $finish;
+    $finish(0);
   endfunction
 
 endmodule
