@@ -327,6 +327,7 @@ module wbe_tb;
   int        drop_pct = 0;              // chance for any copy
   bit        hold_acks = 0;
   ack_item_t held_acks [$];
+  ack_item_t network_acks [$];     // acknowledgments in the network at a core reset
   ack_item_t config_queue [$];
   ack_item_t ack_queue [$];
   ack_item_t ack_offer = '{default: 0};
@@ -395,18 +396,18 @@ module wbe_tb;
 
   // old acknowledgments reach the engine after the new frames went out
   function automatic void release_network_acks();
-    foreach (network_acks[i]) begin
+    for (int i = network_acks.size() - 1; i >= 0; i--) begin
       network_acks[i].due = $realtime;
-      ack_queue.push_back(network_acks[i]);
+      ack_queue.push_front(network_acks[i]);
     end
     network_acks = {};
   endfunction
 
   function automatic void release_held_acks();
     hold_acks = 0;
-    foreach (held_acks[i]) begin
+    for (int i = held_acks.size() - 1; i >= 0; i--) begin
       held_acks[i].due = $realtime;
-      ack_queue.push_back(held_acks[i]);
+      ack_queue.push_front(held_acks[i]);
     end
     held_acks = {};
   endfunction
@@ -950,8 +951,6 @@ module wbe_tb;
   // a reset pin falls; the bench drops what the logic will lose
   longint reset_core_start = 0;
   longint reset_tx_start = 0;
-
-  ack_item_t network_acks [$];     // acknowledgments in the network at a core reset
 
   function automatic void assert_reset(bit core, bit transport);
     if (core) begin
@@ -1734,9 +1733,11 @@ module wbe_tb;
     rtt_ns     = 1500.0;
     tready_pct = 80;
     model.precise_release = 0;
+    crossing_sweep(1, 0, 10);
     for (int i = 0; i < 14; i++) begin
       realtime start;
       bit      sent;
+      bit      owed;
       reset_round(i, 1, 0, 14);
 
       // New frames lose the ack of their first copy. The old acknowledgments
@@ -1751,10 +1752,18 @@ module wbe_tb;
         foreach (model.frames[k]) if (!model.frames[k].aborted && !model.frames[k].all_remote()) sent = 0;
       end while (!sent && $realtime - start < 4000.0);
       release_network_acks();
+
+      // in some rounds, every retransmission that is owed goes before the next reset
+      if (i % 4 == 3) begin
+        start = $realtime;
+        do begin
+          cycles(32);
+          owed = 0;
+          foreach (model.frames[k]) for (int g = 0; g < 4; g++) if (model.frames[k].pending_since[g] != NEVER) owed = 1;
+        end while (owed && $realtime - start < 3000.0);
+      end
       cycles(100 + 37 * i);
     end
-    crossing_sweep(1, 0, 10);
-    schedule_load(1, CHANGE_HALF);
     tready_pct = 100;
     drain();
     drop_first_copy_pct = 0;
