@@ -103,6 +103,16 @@ starting with its current head if the head belongs to that TID, up to and
 including the next beat of that TID with ``tlast``. An aborted page produces
 no frame and no packet. Its tag, CAM entry and ring rows are returned
 (section 7.6). The next beat of that TID after the discard starts a new page.
+A TID that is aborted without a page in progress (the shadow head's TID when
+it differs) has its next page discarded whole in both streams. The pairing
+error counter counts one cycle after the error pair.
+
+The streams are in step again once each has passed the discarded beats. When
+the fault is in ``tlast`` itself (a ``tlast`` on one stream only, or on a beat
+other than the 64th), the beats after the discard may be out of step, and
+further pairs are then errors under the same rules until both streams reach a
+``tlast`` of the same TID together. Only a core reset brings the streams back
+in step at once.
 
 3.3 Binding and backpressure
 ----------------------------
@@ -114,7 +124,11 @@ no such lane is available, the pair waits at the head of both streams, the
 skid buffers fill, and both ``tready`` fall. Pages of other TIDs behind the
 waiting pair wait too.
 
-The tag value is taken from a free list and is not otherwise specified. The
+The lowest-numbered lane is chosen among those with free rows, whether or
+not its ingress FIFO has room, and the pair then waits for that room. A
+pairing error that aborts bound pages waits until each lane concerned has
+room for its abort token. The tag value is taken from a free list and is not
+otherwise specified. The
 frame's sequence number is the number of earlier frames that used the same
 tag since reset, modulo 256.
 
@@ -290,7 +304,12 @@ No segment is sent while the session register is invalid. After a core reset
 it stays invalid until a configuration write supplies a session number, so
 that acknowledgments still in the network from before the reset, which carry
 the old session, are dropped. A status request is answered by one status
-packet, sent between two other packets.
+packet, sent between two other packets. Its counters are taken when the
+request is decoded, so they count every event up to the beat before it. A
+second request waits in the decoder, and holds back the acknowledgment stream,
+until the first packet has been written. Value bits above a register's width
+are ignored. An acknowledgment that arrives while the session register is
+invalid is stale.
 
 6.4 Event counters
 ------------------
@@ -315,10 +334,13 @@ Bits         Counter        Counts
 A segment's send time is the cycle in which its last row passes the egress
 merge chain into the framer. A sent segment that is not acknowledged within
 the timeout register's value times 16 cycles is queued to be sent again.
-The timeout is checked by a scan of all segments that takes 256 cycles, so a
-retransmission starts between the timeout and 300 cycles after it. A segment
-is never queued twice at once. The retry field of its header counts the
-earlier sends.
+The timeout is checked by a scan of all segments that takes 256 cycles plus
+one cycle for each segment reported sent during the scan, so a
+retransmission is queued between the timeout and 600 cycles after it. A
+segment is never queued twice at once. The retry field of its header counts
+the earlier sends, and the retransmit counter counts each send with a retry
+above 0 when it is commanded, so a segment acknowledged after its timeout but
+before it is sent again is not counted.
 
 7. Refault port
 ===============
@@ -451,10 +473,14 @@ covers the two-stage synchronizers of both domains, the partition reset
 registers, the crossing of each reset into the other domain for the two-clock
 FIFOs, and the pipelines of each domain.
 
+After a reset pin is released, it must stay high for at least 64 cycles of
+each clock before it is asserted again.
+
 Each ready output is low at every edge at which the logic behind its port is
-in reset. It falls within 4 cycles of its own clock after the reset pin
-falls, and rises within 12 cycles of its own clock after the last of the
-resets that hold its logic is released. No transfer is accepted at an edge at
+in reset. It falls within 4 cycles of its own clock after its own domain's
+reset pin falls (``ack_tready`` within 8 ``clk_tx`` cycles after
+``rst_core_n`` falls), and rises within 12 cycles of its own clock after the
+last of the resets that hold its logic is released. No transfer is accepted at an edge at
 which the logic behind the port is in reset. A transfer offered at the first
 edge at which the ready output is high again is accepted.
 
@@ -468,7 +494,10 @@ accepted before the reset and not yet answered. Both two-clock FIFOs are
 reset on both sides, so ``ack_tready`` is low too, and acknowledgments in the
 FIFO are lost. The transport output is not reset: a beat already offered on
 ``tx_tvalid`` stays offered until it is taken, and if a segment packet was in
-progress, the engine then ends it with an abort marker. After that
+progress, the engine then ends it with an abort marker. The transport side
+learns of the core reset about 6 ``clk_tx`` cycles after the pin falls, and
+beats offered in that window are still part of the packet that the marker
+ends. After that
 ``tx_tvalid`` stays low until the core domain is out of reset and has a
 packet to send. After the release, no segment is sent until a configuration
 write supplies a session number (section 6.3).
@@ -483,8 +512,10 @@ transport receiver is taken to be reset with it. Frames, tags, pins and
 configuration in the core domain are kept. Segments held in the egress FIFO
 or in the framer are lost and count as sent, so they are sent again on
 timeout. Rows of a segment that reach the framer after the reset without the
-segment's first row are dropped, and the first packet after the reset starts
-with a header beat. The ingress and refault ports keep working during a
+segment's first row are dropped and reported sent, and the first packet after
+the reset starts with a header beat. A segment whose first row reaches the
+framer during the reset waits, and holds back the merge chain, until the
+FIFO is out of reset. The ingress and refault ports keep working during a
 transport reset.
 
 8.4 Both resets
@@ -524,7 +555,8 @@ The lane and the tracker are hardened partitions on ``clk_core`` (port
 synchronizer through one register stage of its own, and holds them inactive
 while ``test_mode`` is high. Each carries its own scan ports. Every partition
 output is driven from a register and every input goes to a register, except
-``eg_ready``, which enables the lane's egress output register. Interfaces
+``eg_ready``, which enables the lane's egress output register and steps its
+output queue through a few gates. Interfaces
 without backpressure carry one-cycle pulses and are flow-controlled by
 credits, so the top can add pipeline registers on them.
 
@@ -564,14 +596,21 @@ Port                           Dir    Function
 
 The send information holds, from the least significant bit, the tag (6
 bits), seq (8), segment (2), segment rows (5), frame rows (7) and retry (4).
+``LANE_BITS`` is 64 or 128. The comparison is made as a pair enters the
+ingress FIFO, which then holds the page beat and its eight word-changed flags.
 Pages run back to back in a lane: the lane takes the next page's first pair
-as soon as the previous page's last pair has entered its FIFO. The frame's
+as soon as the previous page's last pair has entered its FIFO. ``in_credit``
+pulses when the slicer frees an entry, and ``sc_credit`` when a command moves
+from the queue into the reader. The frame's
 start row is the lane's write pointer when the page's first slice reaches the
 packer; the packer reserves the two header rows there and writes them at the
-page's end. An abort token makes the lane discard the rest of the page and
-move its write pointer back to the frame's start row, then report
-``fe_abort``. The ring has one port: a row waiting in the packer wins it, and
-the reader takes the other cycles.
+page's end. An abort token follows at least the page's first pair, and its fields
+are ignored. It makes the lane discard the rest of the page and move its
+write pointer back to the frame's start row, then report ``fe_abort`` with the
+tag and start row and 0 rows. ``fe_valid`` of a complete frame is set at the
+edge that writes its header row, after all its other rows. The ring has one port: a row waiting in the packer wins it, and
+the reader takes the other cycles, at least 0.742 row per cycle with fully
+changed pages at 128 bits.
 
 10.3 Tracker
 ------------
