@@ -346,12 +346,14 @@ package wbe_model_pkg;
     // run settings
     bit         precise_release;   // no retransmission can hold a release
     bit         exact_retry;
+    int         late_copies;       // copies sent after their segment was acknowledged
     int         errors;
     int         error_limit = 100;
     string      where;
 
     function new();
       errors          = 0;
+      late_copies     = 0;
       precise_release = 0;
       exact_retry     = 0;
       reset_registers();
@@ -933,8 +935,9 @@ package wbe_model_pkg;
     endfunction
 
     // a header seen: the send happened, whether or not the packet ends
-    function void count_send(wbe_frame f, header_t h, bit exact);
+    function void count_send(wbe_frame f, header_t h, bit exact, longint first_seen);
       int expect_retry;
+      if (f.acked_at[h.segment] != NEVER && f.acked_at[h.segment] < first_seen) late_copies++;
       expect_retry = (f.copies[h.segment] > 15) ? 15 : f.copies[h.segment];
       if (exact && f.tx_resets_at_bind == tx_resets && !f.lost) begin
         if (h.retry != expect_retry) error($sformatf("%s segment %0d retry %0d, expected %0d", f.name(), h.segment, h.retry, expect_retry));

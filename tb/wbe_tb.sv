@@ -333,7 +333,6 @@ module wbe_tb;
   ack_item_t ack_offer = '{default: 0};
   bit        ack_offered = 0;
   bit        ack_malformed_state = 0;
-  int        segments_received = 0;
   int        status_seen = 0;
   longint    ack_accepts = 0;
   row_t      last_status = '0;
@@ -848,8 +847,7 @@ module wbe_tb;
     f = model.segment_packet(packet_header, packet_rows, packet_first_seen, cycle, core_cut_window() || packet_cut_allowed);
     packets_seen++;
     if (f == null) return;
-    model.count_send(f, h, model.exact_retry);
-    segments_received++;
+    model.count_send(f, h, model.exact_retry, packet_first_seen);
     f.remote_has[h.segment]    = 1;
     f.last_copy_end[h.segment] = cycle;
     f.pending_since[h.segment] = NEVER;
@@ -982,24 +980,16 @@ module wbe_tb;
     else while (!(tx_cycle >= reset_tx_start + 8)) @(posedge clk_core);
     first_accesses(core, transport);
     if (core) begin
-      while (!(cycle >= reset_core_start + 64 && tx_cycle >= reset_core_tx_start() + 64)) @(posedge clk_core);
+      while (!(cycle >= reset_core_start + 64 && tx_cycle >= core_fall_tx_cycle + 64)) @(posedge clk_core);
       #0.01;
       rst_core_n = 1'b1;
     end
     if (transport) begin
-      while (!(tx_cycle >= reset_tx_start + 64 && cycle >= reset_tx_core_start() + 64)) @(posedge clk_core);
+      while (!(tx_cycle >= reset_tx_start + 64 && cycle >= tx_fall_core_cycle + 64)) @(posedge clk_core);
       #0.01;
       rst_tx_n = 1'b1;
     end
   endtask
-
-  function automatic longint reset_core_tx_start();
-    return core_fall_tx_cycle;
-  endfunction
-
-  function automatic longint reset_tx_core_start();
-    return tx_fall_core_cycle;
-  endfunction
 
   task automatic pulse_reset(bit core, bit transport, real offset_ns = 0.0);
     #(offset_ns);
@@ -1044,15 +1034,6 @@ module wbe_tb;
       cycles(32);
     end
     cycles(EFFECT_BOUND + 50);
-  endtask
-
-  // release every pin the model knows of
-  task automatic release_all_pins();
-    foreach (model.frames[i]) begin
-      for (int k = 0; k < model.frames[i].pins; k++) release_async(model.frames[i].tag);
-    end
-    while (!(release_requests.size() == 0 && !release_offered)) @(posedge clk_core);
-    cycles(4);
   endtask
 
   // a status packet's counters against the model's ranges
@@ -1596,6 +1577,7 @@ module wbe_tb;
     int       status_before [5];
     int       status_after [5];
     int       stale_sent;
+    int       late_before;
     bit       ok;
 
     configure(16'd16);
@@ -1616,10 +1598,11 @@ module wbe_tb;
     drop_first_copy_pct = 0;
 
     // late acknowledgment while a retransmission waits (R2-1)
-    for (int k = 0; k < 12; k++) begin
+    late_before = model.late_copies;
+    for (int k = 0; k < 16; k++) begin
       wbe_page list [$];
       p = make_page(k % 4, CHANGE_HALF);
-      late_ack[p.id] = timeout_ns - 80.0 + 30.0 * k;
+      late_ack[p.id] = timeout_ns - 60.0 + 20.0 * k;
       list.push_back(p);
       list.push_back(make_page((k + 1) % 4, CHANGE_RANDOM));
       list.push_back(make_page((k + 2) % 4, CHANGE_SPARSE));
@@ -1627,6 +1610,9 @@ module wbe_tb;
       cycles(150);
     end
     drain();
+
+    note($sformatf("%0d copies left after their segment was acknowledged", model.late_copies - late_before));
+    if (model.late_copies == late_before) fail("no acknowledgment arrived while its segment's retransmission waited");
 
     // two frames of one page with a retransmission between them (DR-19)
     p = make_page(0, CHANGE_HALF);
