@@ -25,6 +25,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# The top's core reset reaches every band and column, and the tree that
+# repair_design builds for it follows slew alone (17 buffers, 470 ps, to the
+# east column). Setup repair rebuilds it by timing; the partitions need none.
+if {$level eq "top"} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
 check_placement -verbose
 
 # ===========================================================================

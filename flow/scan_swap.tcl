@@ -20,9 +20,11 @@ foreach inst [$block getInsts] {
     lappend excluded [$inst getName]
     continue
   }
-  # The scan twin has more pins, so the flop is rebuilt under its own name.
+  # The scan twin has more pins, so the flop is rebuilt under its own name,
+  # in its placement group if it has one.
   set scan_master [$db findMaster [dict get $scan_swap_map $master_name]]
   set name        [$inst getName]
+  set group       [$inst getGroup]
   set nets        [dict create]
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -35,6 +37,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$inst findITerm SE] connect $scan_net
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   incr swapped
 }
 

@@ -122,3 +122,8 @@ cut_rows_in_box [expr {$monitor_x - $halo}] [expr {$monitor_y - $halo}] \
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$monitor
 }
+
+# ===========================================================================
+# Placement regions of the top's units
+# ===========================================================================
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,0 +1,217 @@
+# ---------------------------------------------------------------------------
+# regions.tcl
+# Placement regions that hold the top's units to the plan
+# ---------------------------------------------------------------------------
+
+# Each region is a box of the plan (band, column or the space between the
+# register-file stacks) found from the placed partitions and macros. Its
+# group takes the registers and clock gates of the units named for it, and
+# the logic that feeds only those registers. Repair and clock buffers join no
+# group, and cells of no group may stand inside a region (inclusive type).
+
+set block [ord::get_db_block]
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / $scale}]
+set core_y0 [expr {[$core yMin] / $scale}]
+set core_x1 [expr {[$core xMax] / $scale}]
+set core_y1 [expr {[$core yMax] / $scale}]
+
+proc inst_box {name} {
+  set bbox [[[ord::get_db_block] findInst $name] getBBox]
+  set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {[$bbox xMin] / $scale}] [expr {[$bbox yMin] / $scale}] \
+               [expr {[$bbox xMax] / $scale}] [expr {[$bbox yMax] / $scale}]]
+}
+
+proc on_rows {value} {
+  return [expr {round($value / $::row_height) * $::row_height}]
+}
+
+proc on_sites {value} {
+  return [expr {round($value / $::site_width) * $::site_width}]
+}
+
+# ===========================================================================
+# Boxes of the plan
+# ===========================================================================
+# partition columns and the middle of each channel
+foreach {name kind} $partition_slots {
+  lassign [inst_box $name] x0 y0 x1 y1
+  dict set column_x0 $name $x0
+  dict set column_x1 $name $x1
+}
+set half_channel [expr {$channel / 2}]
+
+# bands: the south band above the strip, the north band over the lane row
+set south_y0  [on_rows $core_y0]
+set south_y1  [on_rows [expr {$row_y0 - $band_gap}]]
+set south_mid [on_rows [expr {($south_y0 + $south_y1) / 2}]]
+set north_y0  [on_rows [expr {$row_y1 + $band_gap}]]
+set north_y1  [on_rows $core_y1]
+
+# register-file stacks in the east column, west stack mirrored
+set stack_boxes [dict create MY {} R0 {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  dict lappend stack_boxes [$inst getOrient] [inst_box [$inst getName]]
+}
+proc union_box {boxes} {
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  return [list $x0 $y0 $x1 $y1]
+}
+set west_stack [union_box [dict get $stack_boxes MY]]
+set east_stack [union_box [dict get $stack_boxes R0]]
+
+# The ingress and the first spine stage take the south band's west end, up
+# to the middle of lane 0. The shadow skid buffer lies under it to the east,
+# near the shadow pins, and the stage that feeds lanes 0 and 1 above that.
+set lane0_mid  [on_sites [expr {([dict get $column_x0 u_lane0] + [dict get $column_x1 u_lane0]) / 2}]]
+set west_lanes [on_sites [expr {[dict get $column_x1 u_lane1] + $half_channel}]]
+set east_lanes [on_sites [expr {[dict get $column_x0 u_lane2] - $half_channel}]]
+set east_end   [on_sites [expr {[dict get $column_x1 u_lane3] + $half_channel}]]
+set monitor_east [on_sites [expr {$monitor_x + $monitor_size + 1.0}]]
+
+# Regions keep clear of the lane row's edges and of each other, so that
+# repair buffers and the logic shared by two regions, which belong to no
+# group and may not stand inside one, have room beside them.
+set edge_room   6.0
+set side_room   1.5
+set south_top   [on_rows [expr {$south_y1 - $edge_room}]]
+set north_foot  [on_rows [expr {$north_y0 + $edge_room}]]
+
+proc region_box {x0 y0 x1 y1} {
+  return [list [on_sites [expr {$x0 + $::side_room}]] $y0 [on_sites [expr {$x1 - $::side_room}]] $y1]
+}
+
+set regions [dict create]
+dict set regions eviction     [region_box $core_x0 [on_rows $row_y0] [expr {$west_width - $edge_room}] [on_rows $row_y1]]
+dict set regions ingress      [region_box $core_x0 $south_y0 $lane0_mid $south_top]
+dict set regions shadow       [region_box $lane0_mid $south_y0 $west_lanes $south_mid]
+dict set regions spine_west   [region_box $lane0_mid $south_mid $west_lanes $south_top]
+dict set regions spine_middle [region_box $west_lanes $south_y0 $east_lanes $south_top]
+dict set regions spine_east   [region_box $east_lanes $south_y0 $east_end $south_top]
+dict set regions refault      [region_box $west_lanes $north_foot $east_lanes $north_y1]
+dict set regions transport    [list [on_sites [expr {[lindex $west_stack 2] + 4.0}]] [on_rows [lindex $west_stack 1]] \
+                                    [on_sites [expr {[lindex $east_stack 0] - 4.0}]] [on_rows [lindex $east_stack 3]]]
+foreach lane {0 1 2 3} {
+  set x0 [expr {[dict get $column_x0 u_lane$lane] - $half_channel}]
+  set x1 [expr {[dict get $column_x1 u_lane$lane] + $half_channel}]
+  if {$lane == 0} {
+    set x0 $monitor_east
+  }
+  dict set regions north_lane$lane [region_box $x0 $north_foot $x1 $north_y1]
+}
+
+# ===========================================================================
+# Units of each region
+# ===========================================================================
+# Patterns match instance names with the database's bracket escapes taken
+# out; the first region whose pattern matches takes the register.
+set units {
+  eviction     {{^u_ingress\.u_evict_skid\.} {^u_ingress\.g_page_number\[}}
+  shadow       {{^u_ingress\.u_shadow_skid\.}}
+  ingress      {{^u_ingress\.} {^u_spine\.u_stage0\.}}
+  spine_west   {{^u_spine\.u_stage1\.} {^g_frame_end\[[01]\]\.u_south\.}}
+  spine_middle {{^u_spine\.u_stage2\.}}
+  spine_east   {{^u_spine\.u_stage3\.} {^g_frame_end\[[23]\]\.u_south\.}}
+  north_lane0  {{^u_egress\.hop\[0\]\.} {^g_frame_end\[0\]\.u_north\.}}
+  north_lane1  {{^u_egress\.hop\[1\]\.} {^g_frame_end\[1\]\.u_north\.}}
+  north_lane2  {{^u_egress\.hop\[2\]\.} {^g_frame_end\[2\]\.u_north\.}}
+  north_lane3  {{^u_egress\.hop\[3\]\.} {^g_frame_end\[3\]\.u_north\.}}
+  refault      {{^u_refault\.}}
+  transport    {{^u_egress\.}}
+}
+
+# registers, clock gates and macros end the search through logic
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]}]
+}
+
+set seeds [dict create]
+foreach inst [$block getInsts] {
+  if {![is_boundary $inst] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set found ""
+  foreach {region patterns} $units {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set found $region
+        break
+      }
+    }
+    if {$found ne ""} {
+      dict lappend seeds $found $inst
+      break
+    }
+  }
+}
+
+# Logic joins a region when every register it feeds belongs to that region;
+# logic that feeds two regions stays free.
+set reached [dict create]
+dict for {region members} $seeds {
+  set seen  [dict create]
+  set queue $members
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {![$driver isOutputSignal] || [dict exists $seen $source] || [is_boundary $source]} {
+            continue
+          }
+          dict set seen $source 1
+          dict lappend reached $source $region
+          lappend next $source
+        }
+      }
+    }
+    set queue $next
+  }
+}
+
+set region_of [dict create]
+dict for {region members} $seeds {
+  foreach inst $members {
+    dict set region_of $inst $region
+  }
+}
+dict for {inst regions_reached} $reached {
+  if {[llength $regions_reached] == 1} {
+    dict set region_of $inst [lindex $regions_reached 0]
+  }
+}
+
+# ===========================================================================
+# Regions and groups
+# ===========================================================================
+set counts [dict create]
+dict for {region box} $regions {
+  lassign $box x0 y0 x1 y1
+  set db_region [odb::dbRegion_create $block $region]
+  $db_region setRegionType INCLUSIVE
+  odb::dbBox_create $db_region [um $x0] [um $y0] [um $x1] [um $y1]
+  dict set groups $region [odb::dbGroup_create $db_region $region]
+  dict set counts $region 0
+}
+dict for {inst region} $region_of {
+  [dict get $groups $region] addInst $inst
+  dict incr counts $region
+}
+dict for {region box} $regions {
+  puts [format "region %-13s %8.3f %8.3f %8.3f %8.3f  %6d cells" $region {*}$box [dict get $counts $region]]
+}
