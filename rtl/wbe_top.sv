@@ -120,6 +120,12 @@ module wbe_top
   logic [LANES*6-1:0]     fe_tag;
   logic [LANES*8-1:0]     fe_start_row;
   logic [LANES*7-1:0]     fe_rows;
+  logic [LANES-1:0]       fe_north_valid;
+  logic [LANES-1:0]       fe_north_abort;
+  logic [LANES*7-1:0]     fe_north_rows;
+  logic [LANES-1:0]       fe_south_valid;
+  logic [LANES-1:0]       fe_south_abort;
+  logic [LANES*7-1:0]     fe_south_rows;
 
   // send commands
   logic [LANES-1:0]       sc_valid;
@@ -208,9 +214,9 @@ module wbe_top
     .spine_page        (spine_page),
     .spine_shadow      (spine_shadow),
     .in_credit         (in_credit),
-    .fe_valid          (fe_valid),
-    .fe_abort          (fe_abort),
-    .fe_rows           (fe_rows),
+    .fe_valid          (fe_south_valid),
+    .fe_abort          (fe_south_abort),
+    .fe_rows           (fe_south_rows),
     .rel_valid         (rel_valid),
     .rel_lane          (rel_lane),
     .rel_rows          (rel_rows),
@@ -224,6 +230,34 @@ module wbe_top
     .bind_page_number  (bind_page_number),
     .count_pairing     (count_pairing)
   );
+
+  // The lanes report frame ends at their north edges and the binding logic
+  // counts ring credits in the south band, so each report is registered in
+  // the north band over its lane and again where it enters the south band.
+  // The ring credits absorb the two cycles.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_frame_end
+    wbe_top_report_stage u_north (
+      .clk       (clk_core),
+      .reset     (core_reset),
+      .valid_in  (fe_valid[lane]),
+      .abort_in  (fe_abort[lane]),
+      .rows_in   (fe_rows[7*lane +: 7]),
+      .valid_out (fe_north_valid[lane]),
+      .abort_out (fe_north_abort[lane]),
+      .rows_out  (fe_north_rows[7*lane +: 7])
+    );
+
+    wbe_top_report_stage u_south (
+      .clk       (clk_core),
+      .reset     (core_reset),
+      .valid_in  (fe_north_valid[lane]),
+      .abort_in  (fe_north_abort[lane]),
+      .rows_in   (fe_north_rows[7*lane +: 7]),
+      .valid_out (fe_south_valid[lane]),
+      .abort_out (fe_south_abort[lane]),
+      .rows_out  (fe_south_rows[7*lane +: 7])
+    );
+  end
 
   wbe_top_spine u_spine (
     .clk              (clk_core),

@@ -49,8 +49,8 @@ module wbe_top_spine
   // and 1 take their pairs two cycles after binding, lanes 2 and 3 four.
   localparam int STAGES = 4;
 
-  logic [LANES-1:0] stage_valid_in  [STAGES];
-  logic [LANES-1:0] stage_valid     [STAGES];
+  logic [LANES-1:0] valid_west      [2];
+  logic [1:0]       valid_east      [2];
   logic             stage_first     [STAGES];
   logic             stage_last      [STAGES];
   logic             stage_abort     [STAGES];
@@ -60,18 +60,14 @@ module wbe_top_spine
   logic [511:0]     stage_page      [STAGES];
   logic [511:0]     stage_shadow    [STAGES];
 
-  // Stages past lanes 0 and 1 carry only the valids of lanes 2 and 3, so
-  // their fields load only for those lanes.
-  assign stage_valid_in[0] = valid;
-  assign stage_valid_in[1] = stage_valid[0];
-  assign stage_valid_in[2] = {stage_valid[1][3:2], 2'b00};
-  assign stage_valid_in[3] = {stage_valid[2][3:2], 2'b00};
-
-  wbe_top_spine_stage u_stage0 (
+  // The first two stages carry a valid for each lane. Stages past lanes 0
+  // and 1 carry only the valids of lanes 2 and 3, so their fields load only
+  // for those lanes.
+  wbe_top_spine_stage #(.VALIDS(LANES)) u_stage0 (
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .valid_in        (stage_valid_in[0]),
+    .valid_in        (valid),
     .first_in        (first),
     .last_in         (last),
     .abort_in        (abort),
@@ -80,7 +76,7 @@ module wbe_top_spine
     .page_number_in  (page_number),
     .page_in         (page),
     .shadow_in       (shadow),
-    .valid_out       (stage_valid[0]),
+    .valid_out       (valid_west[0]),
     .first_out       (stage_first[0]),
     .last_out        (stage_last[0]),
     .abort_out       (stage_abort[0]),
@@ -91,34 +87,80 @@ module wbe_top_spine
     .shadow_out      (stage_shadow[0])
   );
 
-  for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
-    wbe_top_spine_stage u_stage (
-      .clk             (clk),
-      .reset           (reset),
-      .scan_en         (scan_en),
-      .valid_in        (stage_valid_in[stage]),
-      .first_in        (stage_first[stage-1]),
-      .last_in         (stage_last[stage-1]),
-      .abort_in        (stage_abort[stage-1]),
-      .tag_in          (stage_tag[stage-1]),
-      .seq_in          (stage_seq[stage-1]),
-      .page_number_in  (stage_page_number[stage-1]),
-      .page_in         (stage_page[stage-1]),
-      .shadow_in       (stage_shadow[stage-1]),
-      .valid_out       (stage_valid[stage]),
-      .first_out       (stage_first[stage]),
-      .last_out        (stage_last[stage]),
-      .abort_out       (stage_abort[stage]),
-      .tag_out         (stage_tag[stage]),
-      .seq_out         (stage_seq[stage]),
-      .page_number_out (stage_page_number[stage]),
-      .page_out        (stage_page[stage]),
-      .shadow_out      (stage_shadow[stage])
-    );
-  end
+  wbe_top_spine_stage #(.VALIDS(LANES)) u_stage1 (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .valid_in        (valid_west[0]),
+    .first_in        (stage_first[0]),
+    .last_in         (stage_last[0]),
+    .abort_in        (stage_abort[0]),
+    .tag_in          (stage_tag[0]),
+    .seq_in          (stage_seq[0]),
+    .page_number_in  (stage_page_number[0]),
+    .page_in         (stage_page[0]),
+    .shadow_in       (stage_shadow[0]),
+    .valid_out       (valid_west[1]),
+    .first_out       (stage_first[1]),
+    .last_out        (stage_last[1]),
+    .abort_out       (stage_abort[1]),
+    .tag_out         (stage_tag[1]),
+    .seq_out         (stage_seq[1]),
+    .page_number_out (stage_page_number[1]),
+    .page_out        (stage_page[1]),
+    .shadow_out      (stage_shadow[1])
+  );
+
+  wbe_top_spine_stage #(.VALIDS(2)) u_stage2 (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .valid_in        (valid_west[1][3:2]),
+    .first_in        (stage_first[1]),
+    .last_in         (stage_last[1]),
+    .abort_in        (stage_abort[1]),
+    .tag_in          (stage_tag[1]),
+    .seq_in          (stage_seq[1]),
+    .page_number_in  (stage_page_number[1]),
+    .page_in         (stage_page[1]),
+    .shadow_in       (stage_shadow[1]),
+    .valid_out       (valid_east[0]),
+    .first_out       (stage_first[2]),
+    .last_out        (stage_last[2]),
+    .abort_out       (stage_abort[2]),
+    .tag_out         (stage_tag[2]),
+    .seq_out         (stage_seq[2]),
+    .page_number_out (stage_page_number[2]),
+    .page_out        (stage_page[2]),
+    .shadow_out      (stage_shadow[2])
+  );
+
+  wbe_top_spine_stage #(.VALIDS(2)) u_stage3 (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .valid_in        (valid_east[0]),
+    .first_in        (stage_first[2]),
+    .last_in         (stage_last[2]),
+    .abort_in        (stage_abort[2]),
+    .tag_in          (stage_tag[2]),
+    .seq_in          (stage_seq[2]),
+    .page_number_in  (stage_page_number[2]),
+    .page_in         (stage_page[2]),
+    .shadow_in       (stage_shadow[2]),
+    .valid_out       (valid_east[1]),
+    .first_out       (stage_first[3]),
+    .last_out        (stage_last[3]),
+    .abort_out       (stage_abort[3]),
+    .tag_out         (stage_tag[3]),
+    .seq_out         (stage_seq[3]),
+    .page_number_out (stage_page_number[3]),
+    .page_out        (stage_page[3]),
+    .shadow_out      (stage_shadow[3])
+  );
 
   // lane feeds
-  assign lane_valid = {stage_valid[3][3:2], stage_valid[1][1:0]};
+  assign lane_valid = {valid_east[1], valid_west[1][1:0]};
 
   assign west_first       = stage_first[1];
   assign west_last        = stage_last[1];

@@ -4,32 +4,35 @@
 // ---------------------------------------------------------------------------
 module wbe_top_spine_stage
   import wbe_pkg::*;
+#(
+  parameter int VALIDS = LANES
+)
 (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             scan_en,
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
 
   // from the binding logic or the stage before
-  input  logic [LANES-1:0] valid_in,
-  input  logic             first_in,
-  input  logic             last_in,
-  input  logic             abort_in,
-  input  logic [5:0]       tag_in,
-  input  logic [7:0]       seq_in,
-  input  logic [29:0]      page_number_in,
-  input  logic [511:0]     page_in,
-  input  logic [511:0]     shadow_in,
+  input  logic [VALIDS-1:0]   valid_in,
+  input  logic                first_in,
+  input  logic                last_in,
+  input  logic                abort_in,
+  input  logic [5:0]          tag_in,
+  input  logic [7:0]          seq_in,
+  input  logic [29:0]         page_number_in,
+  input  logic [511:0]        page_in,
+  input  logic [511:0]        shadow_in,
 
   // to the lanes or the next stage
-  output logic [LANES-1:0] valid_out,
-  output logic             first_out,
-  output logic             last_out,
-  output logic             abort_out,
-  output logic [5:0]       tag_out,
-  output logic [7:0]       seq_out,
-  output logic [29:0]      page_number_out,
-  output logic [511:0]     page_out,
-  output logic [511:0]     shadow_out
+  output logic [VALIDS-1:0]   valid_out,
+  output logic                first_out,
+  output logic                last_out,
+  output logic                abort_out,
+  output logic [5:0]          tag_out,
+  output logic [7:0]          seq_out,
+  output logic [29:0]         page_number_out,
+  output logic [511:0]        page_out,
+  output logic [511:0]        shadow_out
 );
 
   logic load_clk;
