@@ -10,7 +10,7 @@ BUILD   := build/flow
 export FLOW_HOME
 
 LEVELS  := lane tracker top
-STAGES  := synth floorplan place views
+STAGES  := synth floorplan place cts route finish views signoff
 
 # ===========================================================================
 # Levels
@@ -60,7 +60,7 @@ define write_key
 endef
 
 FORCE:
-.PHONY: FORCE all place sizing clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture,$(l)-$(s)))
+.PHONY: FORCE all place sizing clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture route-picture,$(l)-$(s)))
 
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_THREADS=$(TOOL_THREADS) FLOW_TOP=$($(1)_top) \
            FLOW_SDC=$(call level_sdc,$($(1)_top)) FLOW_BUILD=$(BUILD) SIGNOFF_MODE=func
@@ -72,12 +72,18 @@ define level_rules
 $(1)_synth_dir := $(BUILD)/$(1)/synth
 $(1)_rev_dir   := $(BUILD)/$(1)/rev_$(REV)
 $(1)_netlist   := $$($(1)_synth_dir)/$($(1)_top).v
+$(1)_signoff_dir := build/signoff/$($(1)_top).rev_$(REV)
 
 $(1)-synth: $$($(1)_netlist)
 $(1)-floorplan: $$($(1)_rev_dir)/floorplan.odb
 $(1)-place: $$($(1)_rev_dir)/place.odb
+$(1)-cts: $$($(1)_rev_dir)/cts.odb
+$(1)-route: $$($(1)_rev_dir)/route.odb
+$(1)-finish: $$($(1)_rev_dir)/final.odb
 $(1)-views: $$($(1)_rev_dir)/views.done
+$(1)-signoff: $$($(1)_signoff_dir)/report.json
 $(1)-picture: runs/$(1)_rev_$(REV)_place.png
+$(1)-route-picture: runs/$(1)_rev_$(REV)_route.png
 
 # synthesis
 $$($(1)_synth_dir)/key: FORCE
@@ -108,28 +114,70 @@ $$($(1)_rev_dir)/floorplan.odb: $$($(1)_rev_dir)/floorplan.key
 
 # placement: global placement, scan stitch, timing-driven placement, repair
 $$($(1)_rev_dir)/place.key: $$($(1)_rev_dir)/floorplan.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/floorplan.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/place.tcl flow/read.tcl flow/scan_stitch.tcl flow/reports.tcl,place $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/floorplan.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/place.tcl flow/read.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/reports.tcl,place $(REV))
 
 $$($(1)_rev_dir)/place.odb: $$($(1)_rev_dir)/place.key
 	@echo "placement: $(1) revision $(REV)"
 	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/floorplan.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=place \
 	$$(call run_layout,flow/place.tcl,$$($(1)_rev_dir)/place.log) || { tail -20 $$($(1)_rev_dir)/place.log; exit 1; }
 
-# abstracts for the level above: LEF, and Liberty one corner a session
-$$($(1)_rev_dir)/views.key: $$($(1)_rev_dir)/place.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/views.tcl flow/read.tcl,views $(REV))
+# clock tree: macro clocks, scan order by leaf, repair at slow and fast corners
+$$($(1)_rev_dir)/cts.key: $$($(1)_rev_dir)/place.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/scan_enable_tree.tcl flow/reports.tcl flow/corner_reports.tcl,cts $(REV))
+
+$$($(1)_rev_dir)/cts.odb: $$($(1)_rev_dir)/cts.key
+	@echo "clock tree: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_IN=$$($(1)_rev_dir)/place.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=cts \
+	$$(call run_layout,flow/cts.tcl,$$($(1)_rev_dir)/cts.log) || { tail -20 $$($(1)_rev_dir)/cts.log; exit 1; }
+
+# routing: global route and repair, then detailed route where timing allows
+$$($(1)_rev_dir)/route.key: $$($(1)_rev_dir)/cts.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/cts.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/route.tcl flow/reports.tcl flow/corner_reports.tcl,route $(REV))
+
+$$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
+	@echo "routing: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/cts.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=route \
+	$$(call run_layout,flow/route.tcl,$$($(1)_rev_dir)/route.log) || { tail -20 $$($(1)_rev_dir)/route.log; exit 1; }
+
+# finishing: fill, checks, final database, netlist and GDS
+$$($(1)_rev_dir)/finish.key: $$($(1)_rev_dir)/route.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/finish.tcl flow/reports.tcl flow/corner_reports.tcl,finish $(REV))
+
+$$($(1)_rev_dir)/final.odb: $$($(1)_rev_dir)/finish.key
+	@echo "finishing: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/route.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=finish \
+	$$(call run_layout,flow/finish.tcl,$$($(1)_rev_dir)/finish.log) || { tail -20 $$($(1)_rev_dir)/finish.log; exit 1; }
+
+# views for the level above, from the final layout: LEF, netlist, parasitics,
+# and Liberty one corner a session
+$$($(1)_rev_dir)/views.key: $$($(1)_rev_dir)/final.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/final.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/views.tcl flow/read.tcl,views $(REV))
 
 $$($(1)_rev_dir)/views.done: $$($(1)_rev_dir)/views.key
 	@echo "views: $(1) revision $(REV)"
-	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/place.odb FLOW_OUT=$$($(1)_rev_dir)/views FLOW_CORNER=SS FLOW_STAGE=views \
-	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_SS.log) || { tail -20 $$($(1)_rev_dir)/views_SS.log; exit 1; }
-	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/place.odb FLOW_OUT=$$($(1)_rev_dir)/views FLOW_CORNER=FF FLOW_STAGE=views \
-	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_FF.log) || { tail -20 $$($(1)_rev_dir)/views_FF.log; exit 1; }
+	$$(foreach corner,SS TT FF,$(call flow_env,$(1)) FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/final.odb FLOW_OUT=$$($(1)_rev_dir)/views FLOW_CORNER=$$(corner) FLOW_STAGE=views \
+	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_$$(corner).log) || { tail -20 $$($(1)_rev_dir)/views_$$(corner).log; exit 1; };)
 	@touch $$@
+
+# whole sign-off run of the level, one at a time on the machine; a failed
+# run's report is dated back, so that make runs it again
+$$($(1)_signoff_dir).key: $$($(1)_rev_dir)/final.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/final.def $$($(1)_rev_dir)/final.gds $$($(1)_netlist) signoff/$($(1)_top).toml signoff/pending $$(call level_sdc,$($(1)_top)),signoff $(REV))
+
+$$($(1)_signoff_dir)/report.json: $$($(1)_signoff_dir).key
+	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "waiting for another sign-off run to end"; sleep 60; done
+	signoff run signoff/$($(1)_top).toml -D rev=$(REV) -j $(TOOL_THREADS) --out $$($(1)_signoff_dir) \
+	  > $$($(1)_signoff_dir).log 2>&1 || { touch -d @0 $$@; tail -30 $$($(1)_signoff_dir).log; exit 1; }
+	@tail -3 $$($(1)_signoff_dir).log
 
 # picture of the placed level
 runs/$(1)_rev_$(REV)_place.png: $$($(1)_rev_dir)/place.odb
 	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/place.def FLOW_OUT=$$@ FLOW_VIEWS=$(BUILD) \
+	$$(call run_picture,flow/picture.tcl,$$($(1)_rev_dir)/picture.log) || { tail -20 $$($(1)_rev_dir)/picture.log; exit 1; }
+
+# picture of the routed level
+runs/$(1)_rev_$(REV)_route.png: $$($(1)_rev_dir)/final.odb
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/final.def FLOW_OUT=$$@ FLOW_VIEWS=$(BUILD) \
 	$$(call run_picture,flow/picture.tcl,$$($(1)_rev_dir)/picture.log) || { tail -20 $$($(1)_rev_dir)/picture.log; exit 1; }
 endef
 

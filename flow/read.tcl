@@ -32,14 +32,27 @@ foreach {dir module} $partition_views {
 # ===========================================================================
 # Timing views
 # ===========================================================================
-foreach lib $cell_libs {
-  read_liberty $lib
-}
-foreach lib $macro_libs {
-  read_liberty $lib
-}
-foreach {dir module} $partition_views {
-  read_liberty $dir/${module}_$corner.lib
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS)} {
+  # The macros ship one view, read at every corner; the constraints derate it.
+  define_corners {*}[dict keys $timing_corners]
+  dict for {name kit_corner} $timing_corners {
+    foreach lib [concat [corner_libs $kit_corner] $macro_libs] {
+      read_liberty -corner $name $lib
+    }
+    foreach {dir module} $partition_views {
+      read_liberty -corner $name $dir/${module}_$kit_corner.lib
+    }
+  }
+} else {
+  foreach lib $cell_libs {
+    read_liberty $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+  foreach {dir module} $partition_views {
+    read_liberty $dir/${module}_$corner.lib
+  }
 }
 
 # ===========================================================================
@@ -52,7 +65,11 @@ if {$::env(FLOW_STAGE) eq "floorplan"} {
   read_db $::env(FLOW_IN)
 }
 
+# Behind the tree the port budgets follow the mean clock arrival.
 set sdc_mode func
+if {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 

@@ -23,15 +23,23 @@ set cell_lefs   [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
                       $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
                       $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
-set cell_libs {}
-foreach flavour $flavours {
-  lappend cell_libs \
-    $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+proc corner_libs {kit_corner} {
+  set libs {}
+  foreach flavour $::flavours {
+    lappend libs \
+      $::lib_dir/asap7sc7p5t_AO_${flavour}_${kit_corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_INVBUF_${flavour}_${kit_corner}_nldm_220122.lib.gz \
+      $::lib_dir/asap7sc7p5t_OA_${flavour}_${kit_corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${kit_corner}_nldm_211120.lib.gz \
+      $::lib_dir/asap7sc7p5t_SEQ_${flavour}_${kit_corner}_nldm_220123.lib
+  }
+  return $libs
 }
+set cell_libs [corner_libs $corner]
+
+# Stages behind the clock tree time and repair the slow and the fast corner
+# in one session (FLOW_CORNERS=1); each name maps to the kit's corner.
+set timing_corners [dict create slow SS fast FF]
 
 # macros of each level
 set level_macros [dict create \
@@ -84,6 +92,54 @@ set scan_chains [dict create \
   lane    {clk {0 1}} \
   tracker {clk {0 1}} \
   top     {clk_core {10 11} clk_tx {12}}]
+
+# ===========================================================================
+# Clock tree and repair
+# ===========================================================================
+# Sign-off holds clock pins to 60 ps of slew at the typical corner; the slow
+# corner's edges are about a third slower. Port registers must lie within
+# 30 ps of the mean arrival, which bounds the tree's skew.
+set clock_ports     [dict create lane clk tracker clk top {clk_core clk_tx}]
+set clock_sink_slew 45
+set clock_max_skew  30
+
+# Slack kept in hand for routing and extraction (setup) and for flat timing
+# at the top, which reads hold 4 to 6 ps worse than the block alone.
+set setup_margin    15
+set hold_margin     6
+
+# Macro clocks aim to lead the registers' mean arrival by this (slow
+# corner, ps); see cts.tcl.
+set macro_clock_advance 100
+set macro_clock_buffer  BUFx4_ASAP7_75t_L
+
+# scan enable tree: loads a buffer, and the buffers of the first and the
+# upper levels
+set enable_fanout       24
+set enable_leaf_buffer  BUFx4_ASAP7_75t_L
+set enable_trunk_buffer BUFx8_ASAP7_75t_L
+
+# delay cells for hold repair only, and the share of cells it may add
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
+# ===========================================================================
+# Routing and finishing
+# ===========================================================================
+# The platform's global-route capacity cut on every routing layer.
+set route_adjustments   {M2-M7 0.25}
+
+# Detailed routing starts only with setup and hold within this of met (ps);
+# after it, repair aims this far past met on extracted wires.
+set route_gate          15
+set routed_setup_margin 5
+
+set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set cell_gds        [list $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+                          $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+                          $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty {fake.*}
 
 # ===========================================================================
 # Procedures

@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# finish.tcl
+# Finishing stage: fill, checks, final database and GDS
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/read.tcl
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+set out   $::env(FLOW_OUT)
+set block [ord::get_db_block]
+
+# ===========================================================================
+# Fill and supplies
+# ===========================================================================
+# Plain filler cells only: decap cells added after routing can break
+# spacing to the wires over them.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# ===========================================================================
+# Checks
+# ===========================================================================
+# The kit's technology LEF has no antenna rules, so the check finds nothing
+# to repair; it runs so that a changed LEF would show.
+check_antennas
+set violations [detailed_route -check_only -output_drc $out/finish_drc.rpt]
+puts "router violations: $violations"
+if {$violations > 0} {
+  error "$violations router violations in the final layout"
+}
+
+# ===========================================================================
+# Timing on extracted wires
+# ===========================================================================
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set ::env(FLOW_STAGE) finish
+source $flow_dir/reports.tcl
+source $flow_dir/corner_reports.tcl
+
+# ===========================================================================
+# Results
+# ===========================================================================
+# The kit ships no layout for the fakeram macros: the GDS keeps them as
+# empty cells, which sign-off reads as black boxes by their LEF.
+write_db      $out/final.odb
+write_def     $out/final.def
+write_verilog $out/final.v
+write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_gds -allow_empty $gds_allow_empty $out/final.gds

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# route.tcl
+# Routing stage: global route, repair, detailed route
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/read.tcl
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+set out $::env(FLOW_OUT)
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+# A route with overflow stops the stage here, with its congestion report.
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} message]} {
+  write_db $out/groute_failed.odb
+  error "global route: $message"
+}
+estimate_parasitics -global_routing
+set ::env(FLOW_STAGE) groute_first
+source $flow_dir/reports.tcl
+source $flow_dir/corner_reports.tcl
+
+# ===========================================================================
+# Repair on global routes
+# ===========================================================================
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+set ::env(FLOW_STAGE) groute
+source $flow_dir/reports.tcl
+source $flow_dir/corner_reports.tcl
+write_db $out/groute.odb
+
+# Detailed routing only where timing is nearly met: a miss beyond the gate
+# goes back to the tree or the placement.
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+if {$worst_setup < -$route_gate || $worst_hold < -$route_gate} {
+  error [format "timing at global route: setup %.1f ps, hold %.1f ps, beyond the gate of %.1f ps" \
+    $worst_setup $worst_hold $route_gate]
+}
+
+# ===========================================================================
+# Detailed route and repair on extracted wires
+# ===========================================================================
+set_extraction_rules_file $platform/rcx_patterns.rules
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+unset_dont_use $hold_cells
+repair_routed_timing \
+  -setup_margin $routed_setup_margin \
+  -hold_margin  $hold_margin \
+  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+  -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
+  -route_args   [list -output_drc $out/route_drc.rpt]
+set_dont_use $hold_cells
+
+# ===========================================================================
+# Reports and results
+# ===========================================================================
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set ::env(FLOW_STAGE) route
+source $flow_dir/reports.tcl
+source $flow_dir/corner_reports.tcl
+set violations [detailed_route -check_only -output_drc $out/route_check.rpt]
+puts "router violations: $violations"
+write_db  $out/route.odb
+write_def $out/route.def

@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# scan_reorder.tcl
+# Reorders each scan chain by clock leaf after the tree
+# ---------------------------------------------------------------------------
+
+# A shift step between registers on different leaves of the tree sees their
+# skew and the derates on the branches they do not share, which at the fast
+# corner fails hold on most such steps. Each chain keeps its registers and
+# ports; only their order changes, so that whole leaf clusters follow one
+# another in the placement's strip order and the chain leaves a cluster
+# once.
+
+set block [ord::get_db_block]
+
+# Members of a chain in order. Placement repair may have put buffers and
+# inverters on the shift path; they are collected, to go once the chain is
+# stitched without them.
+proc chain_members {block bit} {
+  set in_term [$block findBTerm "scan_in\[$bit\]"]
+  set members {}
+  set repeaters {}
+  set net [$in_term getNet]
+  while {1} {
+    set next ""
+    set pending [list $net]
+    while {$next eq "" && [llength $pending] > 0} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          set next $inst
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          lappend repeaters $inst
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $members $repeaters]
+}
+
+proc centre {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set strip_width [um 8.0]
+set leaf_steps  {}
+foreach {port chain_bits} [dict get $scan_chains $level] {
+  foreach bit $chain_bits {
+    lassign [chain_members $block $bit] members repeaters
+    set in_term  [$block findBTerm "scan_in\[$bit\]"]
+    set out_term [$block findBTerm "scan_out\[$bit\]"]
+    set die        [$block getDieArea]
+    set port_y     [[[lindex [$in_term getBPins] 0] getBBox] yMin]
+    set from_north [expr {$port_y > ([$die yMin] + [$die yMax]) / 2}]
+    set before     0
+    set previous   ""
+    foreach inst $members {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$leaf ne $previous} {
+        incr before
+      }
+      set previous $leaf
+    }
+
+    # clusters in strip order of their centres, registers in strip order within
+    set clusters [dict create]
+    foreach inst $members {
+      dict lappend clusters [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {leaf insts} $clusters {
+      lassign [centre $insts] x y
+      set strip [expr {int($x / $strip_width)}]
+      set key   [expr {($strip % 2 == 0) != $from_north ? $y : -$y}]
+      lappend keyed [list $strip $key $leaf]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      set insts [dict get $clusters [lindex $entry 2]]
+      set ordered [concat $ordered [strip_order $insts $strip_width $from_north]]
+    }
+
+    # stitch anew: scan_in to the first, each QN to the next SI
+    foreach inst $members {
+      [$inst findITerm SI] disconnect
+    }
+    set previous_net [$in_term getNet]
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+    }
+    $out_term disconnect
+    $out_term connect $previous_net
+
+    # repeaters left without loads
+    set removed 1
+    while {$removed} {
+      set removed 0
+      foreach inst $repeaters {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net eq "NULL" || ([llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0)} {
+          odb::dbInst_destroy $inst
+          if {$output_net ne "NULL"} {
+            odb::dbNet_destroy $output_net
+          }
+          set repeaters [lsearch -all -inline -not -exact $repeaters $inst]
+          set removed 1
+          break
+        }
+      }
+    }
+    lappend leaf_steps [format "chain %-3s %6d flops, leaf changes %5d before, %5d after" \
+      $bit [llength $ordered] $before [dict size $clusters]]
+  }
+}
+puts "scan reorder:"
+foreach line $leaf_steps {
+  puts "  $line"
+}
