@@ -16,4 +16,7 @@ if {$level eq "top"} {
 }
 read_def $::env(FLOW_IN)
 
-save_image -width [expr {$level eq "top" ? 800 : 300}] -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $::env(FLOW_OUT)
+# The viewer leaves out cells smaller than a pixel: at a quarter micron a
+# pixel, a cell row (0.27 um) is drawn.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M2 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $::env(FLOW_OUT)
