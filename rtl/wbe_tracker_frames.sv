@@ -77,6 +77,7 @@ module wbe_tracker_frames
   logic [TAGS-1:0] complete_select;
   logic [TAGS-1:0] acked_select;
   logic [TAGS-1:0] remove_select;
+  logic            removal_is_release;
   logic [TAGS-1:0] unpin_select;
 
   always_comb begin
@@ -149,9 +150,11 @@ module wbe_tracker_frames
     assign frame_rows[i]   = rows_q;
     assign last_segment[i] = last_q;
 
+    // An aborted page leaves the number as it was: the remote node takes
+    // only the next number as a new frame of the tag.
     wbe_clock_gate u_seq_gate (
       .clk         (clk),
-      .enable      (remove_select[i] | reset),
+      .enable      ((remove_select[i] & removal_is_release) | reset),
       .test_enable (scan_en),
       .gated_clk   (seq_clk)
     );
@@ -358,6 +361,7 @@ module wbe_tracker_frames
 
   assign remove_valid = abort_stage_valid | release_fire;
   assign remove_tag   = abort_stage_valid ? abort_stage_tag : release_stage_tag;
+  assign removal_is_release = ~abort_stage_valid;
 
   // ==========================================================================
   // Release report
