@@ -28,18 +28,18 @@ cycle unless a clause names ``clk_tx``.
 
 The ports of this group are listed in the table below.
 
-==================  =====  ==========================================================
-Port                Dir    Function
-==================  =====  ==========================================================
-``clk_core``        in     core clock, 740 ps (1.351 GHz)
-``clk_tx``          in     transport clock, 1,000 ps, asynchronous to ``clk_core``
-``rst_core_n``      in     core domain reset, active low, asynchronous assertion
-``rst_tx_n``        in     transport domain reset, active low, asynchronous assertion
-``scan_en``         in     scan shift enable; also the clock gates' test enable
-``test_mode``       in     holds every synchronized reset inactive; 0 in operation
-``scan_in[12:0]``   in     scan chain inputs
-``scan_out[12:0]``  out    scan chain outputs
-==================  =====  ==========================================================
+==================  ===  ==========================================================
+Port                Dir  Function
+==================  ===  ==========================================================
+``clk_core``        in   core clock, 740 ps (1.351 GHz)
+``clk_tx``          in   transport clock, 1,000 ps, asynchronous to ``clk_core``
+``rst_core_n``      in   core domain reset, active low, asynchronous assertion
+``rst_tx_n``        in   transport domain reset, active low, asynchronous assertion
+``scan_en``         in   scan shift enable; also the clock gates' test enable
+``test_mode``       in   holds every synchronized reset inactive; 0 in operation
+``scan_in[12:0]``   in   scan chain inputs
+``scan_out[12:0]``  out  scan chain outputs
+==================  ===  ==========================================================
 
 The scan chains are assigned as follows: bits 0 to 7 belong to the lanes
 (lane *k* uses bits 2\ *k* and 2\ *k*\ +1), bits 8 and 9 to the tracker,
@@ -59,21 +59,21 @@ in section 8.
 The eviction stream enters on the west edge and the shadow stream on the
 south edge. Both are AXI4-Stream on ``clk_core``.
 
-======================  =====  ===================================================
-Port                    Dir    Function
-======================  =====  ===================================================
-``evict_tdata[511:0]``  in     one 64-byte line of the dirty page
-``evict_tvalid``        in     beat valid
-``evict_tlast``         in     last beat of a page (its 64th)
-``evict_tid[1:0]``      in     page stream identifier (TID)
-``evict_tuser[29:0]``   in     page number, the same on every beat of a page
-``evict_tready``        out    beat accepted when high with ``evict_tvalid``
-``shadow_tdata[511:0]`` in     the same line of the clean shadow copy
-``shadow_tvalid``       in     beat valid
-``shadow_tlast``        in     last beat of a page
-``shadow_tid[1:0]``     in     TID
-``shadow_tready``       out    beat accepted when high with ``shadow_tvalid``
-======================  =====  ===================================================
+=======================  ===  ==============================================
+Port                     Dir  Function
+=======================  ===  ==============================================
+``evict_tdata[511:0]``   in   one 64-byte line of the dirty page
+``evict_tvalid``         in   beat valid
+``evict_tlast``          in   last beat of a page (its 64th)
+``evict_tid[1:0]``       in   page stream identifier (TID)
+``evict_tuser[29:0]``    in   page number, the same on every beat of a page
+``evict_tready``         out  beat accepted when high with ``evict_tvalid``
+``shadow_tdata[511:0]``  in   the same line of the clean shadow copy
+``shadow_tvalid``        in   beat valid
+``shadow_tlast``         in   last beat of a page
+``shadow_tid[1:0]``      in   TID
+``shadow_tready``        out  beat accepted when high with ``shadow_tvalid``
+=======================  ===  ==============================================
 
 A beat is transferred at a rising edge of ``clk_core`` at which both
 ``tvalid`` and ``tready`` are high. Each ``tready`` is driven from a register
@@ -129,8 +129,10 @@ not its ingress FIFO has room, and the pair then waits for that room. A
 pairing error that aborts bound pages waits until each lane concerned has
 room for its abort token. The tag value is taken from a free list and is not
 otherwise specified. The
-frame's sequence number is the number of earlier frames that used the same
-tag since reset, modulo 256.
+frame's sequence number is the number of earlier frames of the same tag that
+reached frame end since reset, modulo 256. An aborted page does not advance
+it, so the remote node can take the number after the tag's current one as its
+next frame.
 
 4. Frames
 =========
@@ -156,15 +158,15 @@ words of the last row are zero. A frame of *w* changed words has
 
 The header row (row 0) holds the fields below; other bits are zero.
 
-==============  ===========  ============================================
-Bits            Field        Meaning
-==============  ===========  ============================================
-[63:0]          bitmap       line bitmap
-[93:64]         page         page number from ``evict_tuser``
-[103:96]        seq          frame sequence number
-[109:104]       tag          frame tag
-[121:112]       words        number of changed words, 0 to 512
-==============  ===========  ============================================
+=========  ======  =================================
+Bits       Field   Meaning
+=========  ======  =================================
+[63:0]     bitmap  line bitmap
+[93:64]    page    page number from ``evict_tuser``
+[103:96]   seq     frame sequence number
+[109:104]  tag     frame tag
+[121:112]  words   number of changed words, 0 to 512
+=========  ======  =================================
 
 Row 1 holds the 64 line masks: byte *i* (bits [8\ *i*\ +7 : 8\ *i*]) is the
 mask of line *i*, zero for an unchanged line.
@@ -186,14 +188,14 @@ all its segments are.
 
 The egress is AXI4-Stream on ``clk_tx`` on the east edge.
 
-==================  =====  ============================================
-Port                Dir    Function
-==================  =====  ============================================
-``tx_tdata[511:0]`` out    packet beat
-``tx_tvalid``       out    beat valid
-``tx_tlast``        out    last beat of a packet
-``tx_tready``       in     beat taken when high with ``tx_tvalid``
-==================  =====  ============================================
+===================  ===  =======================================
+Port                 Dir  Function
+===================  ===  =======================================
+``tx_tdata[511:0]``  out  packet beat
+``tx_tvalid``        out  beat valid
+``tx_tlast``         out  last beat of a packet
+``tx_tready``        in   beat taken when high with ``tx_tvalid``
+===================  ===  =======================================
 
 Once ``tx_tvalid`` is high it stays high, with ``tx_tdata`` and ``tx_tlast``
 unchanged, until the beat is taken. Packets never interleave.
@@ -207,20 +209,20 @@ packet and an abort marker are one beat each, with ``tx_tlast`` high. The
 kind is in bits [3:0] of the first beat. The fields of a header beat are
 listed below; bits not listed are zero.
 
-===========  ================  =====================================================
-Bits         Field             Meaning
-===========  ================  =====================================================
-[3:0]        kind              1 segment, 2 status, 3 abort marker
-[11:4]       engine            engine identifier register
-[27:12]      node              remote node identifier register
-[35:28]      session           session register (segment packets)
-[41:36]      tag               frame tag (segment packets)
-[49:42]      seq               frame sequence number (segment packets)
-[51:50]      segment           segment index, 0 to 3
-[56:52]      segment rows      rows in this segment, 1 to 17
-[63:57]      frame rows        rows in the frame, 2 to 66
-[67:64]      retry             earlier sends of this segment, saturating at 15
-===========  ================  =====================================================
+=======  ============  ===============================================
+Bits     Field         Meaning
+=======  ============  ===============================================
+[3:0]    kind          1 segment, 2 status, 3 abort marker
+[11:4]   engine        engine identifier register
+[27:12]  node          remote node identifier register
+[35:28]  session       session register (segment packets)
+[41:36]  tag           frame tag (segment packets)
+[49:42]  seq           frame sequence number (segment packets)
+[51:50]  segment       segment index, 0 to 3
+[56:52]  segment rows  rows in this segment, 1 to 17
+[63:57]  frame rows    rows in the frame, 2 to 66
+[67:64]  retry         earlier sends of this segment, saturating at 15
+=======  ============  ===============================================
 
 A status packet carries kind 2, engine and node, and the event counters of
 section 6.4 in bits [143:64]. An abort marker carries kind 3 and nothing
@@ -247,14 +249,14 @@ timeout (section 6.5).
 Acknowledgments and configuration writes arrive on one AXI4-Stream on
 ``clk_tx`` on the east edge.
 
-===================  =====  =====================================================
-Port                 Dir    Function
-===================  =====  =====================================================
-``ack_tdata[63:0]``  in     packet beat
-``ack_tvalid``       in     beat valid
-``ack_tlast``        in     last beat of a packet
-``ack_tready``       out    beat accepted when high with ``ack_tvalid``
-===================  =====  =====================================================
+===================  ===  ===========================================
+Port                 Dir  Function
+===================  ===  ===========================================
+``ack_tdata[63:0]``  in   packet beat
+``ack_tvalid``       in   beat valid
+``ack_tlast``        in   last beat of a packet
+``ack_tready``       out  beat accepted when high with ``ack_tvalid``
+===================  ===  ===========================================
 
 Every valid packet is one beat with ``ack_tlast`` high. A beat with
 ``ack_tlast`` low starts a malformed packet: it and every beat up to and
@@ -267,21 +269,28 @@ write to an unassigned address, is dropped and counted as malformed too.
 
 An acknowledgment beat holds the fields below; other bits are ignored.
 
-===========  ========  ============================================
-Bits         Field     Meaning
-===========  ========  ============================================
-[3:0]        kind      1
-[11:4]       session   session of the acknowledged frame
-[17:12]      tag       frame tag
-[19:18]      segment   segment index
-[27:20]      seq       frame sequence number
-===========  ========  ============================================
+=======  =======  =================================
+Bits     Field    Meaning
+=======  =======  =================================
+[3:0]    kind     1
+[11:4]   session  session of the acknowledged frame
+[17:12]  tag      frame tag
+[19:18]  segment  segment index
+[27:20]  seq      frame sequence number
+=======  =======  =================================
 
 An acknowledgment is stale, and is dropped and counted, when its session is
 not the session register's, when the tag's current frame is not complete or
 has another sequence number, or when the segment index is not below the
 frame's segment count. A repeated acknowledgment of a segment that is already
 acknowledged is dropped without a count.
+
+The remote node takes a segment whose sequence number is its tag's current one
+as part of the current frame, the next number modulo 256 as a new frame, and
+any other as an old copy, which it drops. This holds only while the network
+delivers no segment or acknowledgment after its tag has carried 255 later
+frames. A tag carries at most one frame every 256 cycles, so a network
+lifetime of packets under 48 us is enough.
 
 6.3 Configuration registers
 ---------------------------
@@ -290,20 +299,23 @@ A configuration beat holds kind 2 in bits [3:0], the register address in
 bits [7:4] and the value in bits [39:8]. The registers are listed below. All
 of them take their reset values on a core reset.
 
-=======  ============  =====  =========  ==================================================
-Address  Register      Bits   Reset      Function
-=======  ============  =====  =========  ==================================================
-0        timeout       16     256        retransmit timeout in units of 16 cycles
-1        node          16     0          remote node identifier for packet headers
-2        engine        8      0          engine identifier for packet headers
-3        session       8      invalid    session number; a write also makes it valid
-15       status        none   none       a write requests one status packet
-=======  ============  =====  =========  ==================================================
+=======  ========  ====  =======  ===========================================
+Address  Register  Bits  Reset    Function
+=======  ========  ====  =======  ===========================================
+0        timeout   16    256      retransmit timeout in units of 16 cycles
+1        node      16    0        remote node identifier for packet headers
+2        engine    8     0        engine identifier for packet headers
+3        session   8     invalid  session number; a write also makes it valid
+15       status    none  none     a write requests one status packet
+=======  ========  ====  =======  ===========================================
 
 No segment is sent while the session register is invalid. After a core reset
 it stays invalid until a configuration write supplies a session number, so
 that acknowledgments still in the network from before the reset, which carry
-the old session, are dropped. A status request is answered by one status
+the old session, are dropped. The session written after a core reset must
+differ from every session whose packets can still arrive, for example the
+previous session plus one. The remote node drops segments of other sessions
+and starts a new session with no frames. A status request is answered by one status
 packet, sent between two other packets. Its counters are taken when the
 request is decoded, so they count every event up to the beat before it. A
 second request waits in the decoder, and holds back the acknowledgment stream,
@@ -318,15 +330,15 @@ The engine keeps five 16-bit counters that wrap at 2\ :sup:`16` and are
 cleared by a core reset. A status packet carries them at the positions
 below.
 
-===========  =============  ============================================================
-Bits         Counter        Counts
-===========  =============  ============================================================
-[79:64]      pairing        pairing errors (section 3.2)
-[95:80]      stale ack      stale acknowledgments (section 6.2)
-[111:96]     bad release    releases of a tag with no pin (section 7.4)
-[127:112]    malformed      malformed packets on the acknowledgment stream
-[143:128]    retransmit     segments sent again after a timeout
-===========  =============  ============================================================
+=========  ===========  ==============================================
+Bits       Counter      Counts
+=========  ===========  ==============================================
+[79:64]    pairing      pairing errors (section 3.2)
+[95:80]    stale ack    stale acknowledgments (section 6.2)
+[111:96]   bad release  releases of a tag with no pin (section 7.4)
+[127:112]  malformed    malformed packets on the acknowledgment stream
+[143:128]  retransmit   segments sent again after a timeout
+=========  ===========  ==============================================
 
 6.5 Retransmission
 ------------------
@@ -350,22 +362,22 @@ before it is sent again is not counted.
 
 The refault port is on the north edge, on ``clk_core``.
 
-=========================  =====  ====================================================
-Port                       Dir    Function
-=========================  =====  ====================================================
-``refault_q_valid``        in     query valid
-``refault_q_page[29:0]``   in     page number
-``refault_q_ready``        out    query accepted when high with ``refault_q_valid``
-``refault_r_valid``        out    answer valid, one cycle for each query
-``refault_r_hit``          out    the page has a frame in the engine
-``refault_r_lane[1:0]``    out    lane of the frame
-``refault_r_row[7:0]``     out    first ring row of the frame
-``refault_r_rows[6:0]``    out    rows of the frame; 0 while the frame is being written
-``refault_r_tag[5:0]``     out    frame tag, the handle for the release
-``refault_u_valid``        in     release valid
-``refault_u_tag[5:0]``     in     tag to release
-``refault_u_ready``        out    release accepted when high with ``refault_u_valid``
-=========================  =====  ====================================================
+========================  ===  =====================================================
+Port                      Dir  Function
+========================  ===  =====================================================
+``refault_q_valid``       in   query valid
+``refault_q_page[29:0]``  in   page number
+``refault_q_ready``       out  query accepted when high with ``refault_q_valid``
+``refault_r_valid``       out  answer valid, one cycle for each query
+``refault_r_hit``         out  the page has a frame in the engine
+``refault_r_lane[1:0]``   out  lane of the frame
+``refault_r_row[7:0]``    out  first ring row of the frame
+``refault_r_rows[6:0]``   out  rows of the frame; 0 while the frame is being written
+``refault_r_tag[5:0]``    out  frame tag, the handle for the release
+``refault_u_valid``       in   release valid
+``refault_u_tag[5:0]``    in   tag to release
+``refault_u_ready``       out  release accepted when high with ``refault_u_valid``
+========================  ===  =====================================================
 
 7.2 Answers
 -----------
@@ -379,13 +391,13 @@ matches, as the table below states. A frame matches from its binding until
 its release, except that once a frame is acknowledged, every older frame of
 the same page stops matching.
 
-=========================================  =====  ====  ====  ====  ====  ======
-Newest matching frame                      hit    lane  row   rows  tag   pin
-=========================================  =====  ====  ====  ====  ====  ======
-none                                       0      0     0     0     0     no
-being written (bound, not complete)        1      yes   0     0     yes   no
-complete, acknowledged or not              1      yes   yes   yes   yes   yes
-=========================================  =====  ====  ====  ====  ====  ======
+===================================  ===  ====  ===  ====  ===  ===
+Newest matching frame                hit  lane  row  rows  tag  pin
+===================================  ===  ====  ===  ====  ===  ===
+none                                 0    0     0    0     0    no
+being written (bound, not complete)  1    yes   0    0     yes  no
+complete, acknowledged or not        1    yes   yes  yes   yes  yes
+===================================  ===  ====  ===  ====  ===  ===
 
 A hit with ``refault_r_rows`` of 0 means that the frame is still being
 written and the host should query again. A hit with rows pins the frame: its
@@ -399,7 +411,9 @@ query accepted earlier the order is free.
 
 ``refault_q_ready`` is driven from a register. It is low while the number of
 pins outstanding plus the number of queries accepted and not yet answered is
-63 or more, so that no tag ever holds more than 63 pins.
+63 or more, so that no tag ever holds more than 63 pins. The register is
+loaded with the count as it stands after the edge, including a query
+accepted at that edge.
 
 7.4 Release
 -----------
@@ -434,32 +448,35 @@ the page answers "being written".
 The outcome of each case in which two requests meet on one frame, tag or
 resource is stated below.
 
-=================================================  ==============================================================
-Case                                               Outcome
-=================================================  ==============================================================
-Refault and frame release in the same cycle        the pin wins; the answer is a hit with rows and the frame stays
-Refault in the cycle of the frame's last ack       a hit with rows; the frame stays acknowledged and pinned, and
-                                                   the release of its last pin frees it
-Refault of a frame freed before it is resolved     a miss; the match is masked by the tag's current state
-Pin and release of one tag in the same cycle       they cancel
-Release with no pin                                ignored, counted
-Acknowledgment and timeout of one segment          the acknowledgment wins if it arrives first; a retransmission
-                                                   already queued is still sent, and its acknowledgment is a
-                                                   repeat, dropped without a count
-Late acknowledgment while a retransmission waits   the segment is acknowledged; the frame is not released until
-                                                   the waiting send has passed the merge chain
-Two frames of one page                             the newer is not sent before the older is acknowledged with no
-                                                   send outstanding; a query answers from the newer; once the
-                                                   newer is acknowledged, the older no longer matches
-Tag reuse                                          a tag is bound again at least three cycles after its release;
-                                                   a query resolved on the old frame never returns the new one
-Abort after a pairing error                        the frame is removed as in section 7.6; beats are dropped as in
-                                                   section 3.2
-Ring row write and ring row read in one cycle      the packer's row write wins; reads take the other cycles
-Two lanes ready to send on the merge chain         segments are never interleaved; each hop alternates between its
-                                                   own lane and the traffic from the west at segment boundaries
-Binding and query for the same page                order free for 8 cycles (section 7.2)
-=================================================  ==============================================================
+================================================  ===============================================================
+Case                                              Outcome
+================================================  ===============================================================
+Refault and frame release in the same cycle       the pin wins; the answer is a hit with rows and the frame stays
+Refault in the cycle of the frame's last ack      a hit with rows; the frame stays acknowledged and pinned, and
+                                                  the release of its last pin frees it
+Refault of a frame freed before it is resolved    the frame is masked by the tag's current state; an older
+                                                  frame of the page that still matches answers, else a miss
+Refault of a frame whose record is being written  the frame answers "being written" until its record is
+                                                  written; it is complete only from that write
+Pin and release of one tag in the same cycle      they cancel
+Release with no pin                               ignored, counted
+Acknowledgment and timeout of one segment         the acknowledgment wins if it arrives first; a retransmission
+                                                  already queued is still sent, and its acknowledgment is a
+                                                  repeat, dropped without a count
+Late acknowledgment while a retransmission waits  the segment is acknowledged; the frame is not released until
+                                                  the waiting send has passed the merge chain
+Two frames of one page                            the newer is not sent before the older is acknowledged with no
+                                                  send outstanding; a query answers from the newer; once the
+                                                  newer is acknowledged, the older no longer matches
+Tag reuse                                         a tag is bound again at least three cycles after its release;
+                                                  a query resolved on the old frame never returns the new one
+Abort after a pairing error                       the frame is removed as in section 7.6; beats are dropped as in
+                                                  section 3.2
+Ring row write and ring row read in one cycle     the packer's row write wins; reads take the other cycles
+Two lanes ready to send on the merge chain        segments are never interleaved; each hop alternates between its
+                                                  own lane and the traffic from the west at segment boundaries
+Binding and query for the same page               order free for 8 cycles (section 7.2)
+================================================  ===============================================================
 
 8. Resets
 =========
@@ -488,7 +505,8 @@ edge at which the ready output is high again is accepted.
 --------------------
 
 A core reset clears every frame, tag, pin, credit, counter and configuration
-register. ``evict_tready``, ``shadow_tready``, ``refault_q_ready`` and
+register. Every pin taken before the reset is void: the host discards the
+answers that it holds and releases none of them. ``evict_tready``, ``shadow_tready``, ``refault_q_ready`` and
 ``refault_u_ready`` are low, and no answer is given for a query that was
 accepted before the reset and not yet answered. Both two-clock FIFOs are
 reset on both sides, so ``ack_tready`` is low too, and acknowledgments in the
@@ -565,34 +583,34 @@ credits, so the top can add pipeline registers on them.
 
 The lane's ports are listed below, grouped by interface.
 
-=============================  =====  ===========================================================
-Port                           Dir    Function
-=============================  =====  ===========================================================
-``in_valid``                   in     one beat pair, or an abort token, enters the ingress FIFO
-``in_first``                   in     first pair of a page; qualifies the three fields below
-``in_tag[5:0]``                in     frame tag
-``in_seq[7:0]``                in     frame sequence number
-``in_page_number[29:0]``       in     page number
-``in_last``                    in     last pair of a page
-``in_abort``                   in     abort token: the page in progress is aborted
-``in_page[511:0]``             in     eviction beat
-``in_shadow[511:0]``           in     shadow beat
-``in_credit``                  out    one ingress FIFO entry freed (4 entries, 4 credits at reset)
-``fe_valid``                   out    frame end report
-``fe_abort``                   out    the report is of an aborted page; rows are 0
-``fe_tag[5:0]``                out    frame tag
-``fe_start_row[7:0]``          out    first ring row of the frame
-``fe_rows[6:0]``               out    rows of the frame, 2 to 66
-``sc_valid``                   in     send command
-``sc_row[7:0]``                in     first ring row of the segment
-``sc_rows[4:0]``               in     rows of the segment, 1 to 17
-``sc_info[31:0]``              in     send information, passed beside every row of the segment
-``sc_credit``                  out    one command taken from the queue (2 entries, 2 credits at reset)
-``eg_valid``, ``eg_ready``     out/in row handshake with the merge chain hop
-``eg_first``, ``eg_last``      out    first and last row of a segment
-``eg_info[31:0]``              out    send information of the segment
-``eg_data[511:0]``             out    ring row
-=============================  =====  ===========================================================
+==========================  ======  ================================================================
+Port                        Dir     Function
+==========================  ======  ================================================================
+``in_valid``                in      one beat pair, or an abort token, enters the ingress FIFO
+``in_first``                in      first pair of a page; qualifies the three fields below
+``in_tag[5:0]``             in      frame tag
+``in_seq[7:0]``             in      frame sequence number
+``in_page_number[29:0]``    in      page number
+``in_last``                 in      last pair of a page
+``in_abort``                in      abort token: the page in progress is aborted
+``in_page[511:0]``          in      eviction beat
+``in_shadow[511:0]``        in      shadow beat
+``in_credit``               out     one ingress FIFO entry freed (4 entries, 4 credits at reset)
+``fe_valid``                out     frame end report
+``fe_abort``                out     the report is of an aborted page; rows are 0
+``fe_tag[5:0]``             out     frame tag
+``fe_start_row[7:0]``       out     first ring row of the frame
+``fe_rows[6:0]``            out     rows of the frame, 2 to 66
+``sc_valid``                in      send command
+``sc_row[7:0]``             in      first ring row of the segment
+``sc_rows[4:0]``            in      rows of the segment, 1 to 17
+``sc_info[31:0]``           in      send information, passed beside every row of the segment
+``sc_credit``               out     one command taken from the queue (2 entries, 2 credits at reset)
+``eg_valid``, ``eg_ready``  out/in  row handshake with the merge chain hop
+``eg_first``, ``eg_last``   out     first and last row of a segment
+``eg_info[31:0]``           out     send information of the segment
+``eg_data[511:0]``          out     ring row
+==========================  ======  ================================================================
 
 The send information holds, from the least significant bit, the tag (6
 bits), seq (8), segment (2), segment rows (5), frame rows (7) and retry (4).
@@ -617,30 +635,29 @@ changed pages at 128 bits.
 
 The tracker's ports are listed below, grouped by interface.
 
-=====================================================  =====  ===================================================
-Port                                                   Dir    Function
-=====================================================  =====  ===================================================
-``tag_valid``, ``tag_id[5:0]``, ``tag_seq[7:0]``        out    a free tag and its next sequence number to the
-                                                              binding logic's tag queue (4 entries, 4 credits)
-``tag_credit``                                         in     one tag taken from the queue
-``bind_valid``, ``bind_tag``, ``bind_lane``,           in     a page bound to a tag and a lane
+==========================================================  ===  ==================================================
+Port                                                        Dir  Function
+==========================================================  ===  ==================================================
+``tag_valid``, ``tag_id[5:0]``, ``tag_seq[7:0]``            out  a free tag and its next sequence number to the
+                                                                 binding logic's tag queue (4 entries, 4 credits)
+``tag_credit``                                              in   one tag taken from the queue
+``bind_valid``, ``bind_tag``, ``bind_lane``,                in   a page bound to a tag and a lane
 ``bind_page_number``
-``fe_valid[3:0]`` and fields for each lane             in     frame end reports, all four in one cycle if need be
-``sc_valid[3:0]``, ``sc_row``, ``sc_rows``, ``sc_info`` out    send command to one lane
-``sc_credit[3:0]``                                     in     lane command credits
-``sd_valid``, ``sd_tag``, ``sd_segment``               in     a segment's last row passed the merge chain
-``ack_valid``, ``ack_tag``, ``ack_segment``,           in     an acknowledgment whose session matched
-``ack_seq``
-``rel_valid``, ``rel_lane``, ``rel_rows``              out    a frame released; its rows are free
-``cfg_timeout[15:0]``, ``cfg_send_enable``             in     timeout register and session valid
-``rq_valid``, ``rq_page_number``                       in     refault query from the pin register
-``ra_valid``, ``ra_hit``, ``ra_lane``, ``ra_row``,     out    answer, in query order, at a fixed latency of at
-``ra_rows``, ``ra_tag``                                       most 4 cycles after ``rq_valid`` is sampled
-``ru_valid``, ``ru_tag``                               in     release of one pin
-``pin_total[6:0]``                                     out    pins outstanding
-``count_stale_acks``, ``count_bad_releases``,          out    event counters
+``fe_valid[3:0]`` and fields for each lane                  in   frame end reports of the four lanes
+``sc_valid[3:0]``, ``sc_row``, ``sc_rows``, ``sc_info``     out  send command to one lane
+``sc_credit[3:0]``                                          in   lane command credits
+``sd_valid``, ``sd_tag``, ``sd_segment``                    in   a segment's last row passed the merge chain
+``ack_valid``, ``ack_tag``, ``ack_segment``, ``ack_seq``    in   an acknowledgment whose session matched
+``rel_valid``, ``rel_lane``, ``rel_rows``                   out  a frame released; its rows are free
+``cfg_timeout[15:0]``, ``cfg_send_enable``                  in   timeout register and session valid
+``rq_valid``, ``rq_page_number``                            in   refault query from the pin register
+``ra_valid``, ``ra_hit``, ``ra_lane``, ``ra_row``,          out  answer, in query order, 3 cycles after
+``ra_rows``, ``ra_tag``                                          ``rq_valid`` is sampled
+``ru_valid``, ``ru_tag``                                    in   release of one pin
+``pin_total[6:0]``                                          out  pins outstanding
+``count_stale_acks``, ``count_bad_releases``,               out  event counters
 ``count_retransmits``
-=====================================================  =====  ===================================================
+==========================================================  ===  ==================================================
 
 The top returns ring credits to a lane as follows: a binding takes 66 rows,
 a frame end report returns 66 minus the frame's rows, an abort report returns
