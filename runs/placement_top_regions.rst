@@ -47,6 +47,7 @@ place-4  A     -1,007.8    -158,506  +215.0    flops outside every region
 place-5  A     -106.3      -5,602    +264.7    core reset tree alone misses
 place-6  A     +31.5       0         +297.7    met
 place-6  B     +9.8        0         +300.1    met
+place-7  A     +17.6       0         +286.3    met, on the partitions' routed abstracts
 =======  ====  ==========  ========  ========  =======================================
 
 **place-3.** The first regions covered the bands whole. The placer keeps
@@ -78,6 +79,14 @@ with setup repair, which rebuilds the reset tree by timing.
 
 **place-6.** Both revisions meet. The ring-credit loop, the frame-end stages,
 the spine and the other paths across the die are listed in section 4.
+
+**place-7.** Revision A again, on the abstracts of the partitions' routed
+layouts (LEF and SS Liberty of the final databases), which came out after
+place-6: +17.6 ps core, +286.3 ps transport, hold -2.1 ps, 54,032 cells,
+62.93% utilization, 2.51% SLVT. The worst paths are ``scan_in[11]`` (+17.6,
+below) and the pairing counter to the framer's status registers (+38.7).
+Revision B's partitions were not yet routed, so its figures rest on their
+placed abstracts.
 
 3. Changes
 ==========
@@ -155,7 +164,7 @@ B           +9.8       +300.1     0.0     53,610    8,686   63.56%       3.21%
 ==========  =========  =========  ======  ========  ======  ===========  =====
 
 The floorplan and scan check passes on both revisions. Pictures:
-``top_rev_a_place.png`` and ``top_rev_b_place.png`` (a quarter micron a
+``top_rev_a_place.png`` (place-7) and ``top_rev_b_place.png`` (place-6) (a quarter micron a
 pixel, so that the viewer draws the standard cells).
 
 5. Not run

@@ -13,3 +13,4 @@ place-4,wbe_top,a,placement,-1007.8,-158506.4,0.5,,,11489.1,91530,64.71,9.79,run
 place-5,wbe_top,a,placement,-106.3,-5602.2,-2.4,,,8724.9,55096,62.91,2.67,runs/placement_top_regions.rst
 place-6,wbe_top,a,placement,31.5,0.0,-2.4,,,8741.1,54095,62.92,3.19,runs/placement_top_regions.rst
 place-6,wbe_top,b,placement,9.8,0.0,0.0,,,8685.5,53610,63.56,3.21,runs/placement_top_regions.rst
+place-7,wbe_top,a,placement,17.6,0.0,-2.1,,,8758.9,54032,62.93,2.51,runs/placement_top_regions.rst
