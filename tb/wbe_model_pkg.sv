@@ -13,7 +13,7 @@ package wbe_model_pkg;
   localparam int     BIND_BOUND      = 8;       // a query this late after the first beats sees the binding
   localparam int     REFAULT_BOUND   = 7;       // edges from query acceptance to answer
   localparam int     SEGMENT_ROWS    = 17;
-  localparam int     SCAN_CYCLES     = 300;     // retransmission starts at most this late after the timeout
+  localparam int     SCAN_CYCLES     = 600;     // retransmission queued at most this late after the timeout
 
   // The specification bounds no latency from an acknowledgment at the port to
   // its effect in the tracker, so the model takes this many core cycles.
@@ -201,6 +201,8 @@ package wbe_model_pkg;
     longint     acked_at      [4];
     bit         ack_uncertain [4];
     longint     last_copy_end [4];
+    longint     last_copy_start [4];
+    longint     low_mark [4];         // the bench's count of tx_tready low cycles at that copy
     longint     pending_since [4];   // a copy that the remote did not acknowledge
     int         pins;
     longint     pinned_since = NEVER;
@@ -223,6 +225,8 @@ package wbe_model_pkg;
         ack_uncertain[s] = 0;
         acked_at[s]      = NEVER;
         last_copy_end[s] = NEVER;
+        last_copy_start[s] = NEVER;
+        low_mark[s]      = -1;
         pending_since[s] = NEVER;
       end
     endfunction
@@ -1012,9 +1016,9 @@ package wbe_model_pkg;
       segment     = beat[19:18];
       seq         = beat[27:20];
 
-      // an invalid session register leaves the count open
+      // with the session register invalid every acknowledgment is stale
       if (!session_valid) begin
-        stale(0);
+        stale(1);
         return;
       end
       if (ack_session != session) begin

@@ -322,6 +322,7 @@ module wbe_tb;
   int        tready_pct = 0;            // chance of tx_tready in each clk_tx cycle
   realtime   tready_low_until = 0.0;
   longint    tready_low_cycles = 0;
+  longint    last_tready_low_tx = 0;
   real       rtt_ns = 0.0;
   int        drop_first_copy_pct = 0;   // chance that the remote drops the ack of a first copy
   int        drop_pct = 0;              // chance for any copy
@@ -722,11 +723,13 @@ module wbe_tb;
   localparam int TVALID_RESET_EDGES = 8;
   longint ack_ready_reported = -1;   // one report for each reset
 
-  // outputs of the transport domain at resets, sections 5.1, 8.1 to 8.4
+  // Outputs of the transport domain at resets, sections 5.1, 8.1 to 8.4.
+  // ack_tready falls within 4 clk_tx edges of rst_tx_n and within 8 of
+  // rst_core_n, which reaches this domain through the core's synchronizer.
   function automatic void check_tx_outputs();
     bit  held_by_core;
     bit  held_by_tx;
-    held_by_core = !rst_core_n && tx_cycle - core_fall_tx_cycle >= 4;
+    held_by_core = !rst_core_n && tx_cycle - core_fall_tx_cycle >= 8;
     held_by_tx   = !rst_tx_n && tx_cycle - tx_fall_tx_cycle >= 4;
     if ((held_by_core || held_by_tx) && ack_tready !== 1'b0 && ack_ready_reported != (held_by_core ? core_fall_tx_cycle : tx_fall_tx_cycle)) begin
       ack_ready_reported = held_by_core ? core_fall_tx_cycle : tx_fall_tx_cycle;
@@ -762,7 +765,10 @@ module wbe_tb;
 
     // transport sink readiness
     ready = ($urandom_range(99) < tready_pct) && ($realtime >= tready_low_until);
-    if (!ready) tready_low_cycles++;
+    if (!ready) begin
+      tready_low_cycles++;
+      last_tready_low_tx = tx_cycle;
+    end
     tx_tready <= ready;
 
     // a reset drops the offer; the network keeps an acknowledgment
@@ -847,6 +853,15 @@ module wbe_tb;
     f = model.segment_packet(packet_header, packet_rows, packet_first_seen, cycle, core_cut_window() || packet_cut_allowed);
     packets_seen++;
     if (f == null) return;
+    // no copy before the timeout of the last; a backlog of 64 beats in the
+    // egress FIFO can hide up to about 120 cycles of the last copy's send
+    if (f.low_mark[h.segment] == tready_low_cycles && f.copies[h.segment] > 0 && !f.lost &&
+        packet_first_seen < f.last_copy_start[h.segment] + longint'(model.timeout) * 16 - 150) begin
+      fail($sformatf("%s segment %0d sent again %0d cycles after the last copy, the timeout is %0d", f.name(), h.segment,
+                     packet_first_seen - f.last_copy_start[h.segment], longint'(model.timeout) * 16));
+    end
+    f.last_copy_start[h.segment] = packet_first_seen;
+    f.low_mark[h.segment]        = (tx_cycle - last_tready_low_tx >= 200) ? tready_low_cycles : -1;
     model.count_send(f, h, model.exact_retry, packet_first_seen);
     f.remote_has[h.segment]    = 1;
     f.last_copy_end[h.segment] = cycle;
