@@ -12,17 +12,30 @@
 
 set block [ord::get_db_block]
 
+# first scan input behind a net, through buffers
 proc first_scan_input {net} {
   foreach iterm [$net getITerms] {
     if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
       return $iterm
     }
   }
-  error "no scan input on [$net getName]"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      set found [first_scan_input [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
 }
 
 # chain 10 broken: its first flop's scan input left open
 set input [first_scan_input [[$block findBTerm "scan_in\[10\]"] getNet]]
+if {$input eq ""} {
+  error "no scan input behind scan_in\[10\]"
+}
 $input disconnect
 $input connect [odb::dbNet_create $block scan_damage_open]
 
@@ -37,8 +50,11 @@ $out0 connect $net1
 $out1 connect $net0
 
 # chain 12 inverted: one inverter ahead of its first flop
-set source [[$block findBTerm "scan_in\[12\]"] getNet]
-set input  [first_scan_input $source]
+set input  [first_scan_input [[$block findBTerm "scan_in\[12\]"] getNet]]
+if {$input eq ""} {
+  error "no scan input behind scan_in\[12\]"
+}
+set source [$input getNet]
 set master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
 set invert [odb::dbInst_create $block $master scan_damage_inverter]
 set output [odb::dbNet_create $block scan_damage_inverted]
