@@ -1527,6 +1527,12 @@ module wbe_tb;
     // transport stopped while frames complete, then taken at full rate
     tready_low_until = $realtime + 900.0;
     schedule_load(2, CHANGE_FULL);
+
+    // status requests wait in the decoder while the egress is full, and the
+    // acknowledgment stream behind them backs up
+    cycles(500);
+    repeat (3) config_write(REG_STATUS, 0);
+    for (int k = 0; k < 80; k++) raw_beat(ack_beat(session_number + 8'd3, 6'(k % 64), 0, 8'd0), 1'b1);
     drain();
 
     // random transport readiness with a status request in the middle
