@@ -6,6 +6,8 @@
 include tools/tools.mk
 
 REV     ?= a
+# extra options of the whole sign-off runs, such as --record
+SIGNOFF_ARGS ?=
 BUILD   := build/flow
 export FLOW_HOME
 
@@ -72,7 +74,7 @@ define level_rules
 $(1)_synth_dir := $(BUILD)/$(1)/synth
 $(1)_rev_dir   := $(BUILD)/$(1)/rev_$(REV)
 $(1)_netlist   := $$($(1)_synth_dir)/$($(1)_top).v
-$(1)_signoff_dir := build/signoff/$($(1)_top).rev_$(REV)
+$(1)_signoff_dir := build/signoff/$($(1)_top)-$(REV)
 
 $(1)-synth: $$($(1)_netlist)
 $(1)-floorplan: $$($(1)_rev_dir)/floorplan.odb
@@ -123,7 +125,7 @@ $$($(1)_rev_dir)/place.odb: $$($(1)_rev_dir)/place.key
 
 # clock tree: macro clocks, scan order by leaf, repair at slow and fast corners
 $$($(1)_rev_dir)/cts.key: $$($(1)_rev_dir)/place.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/scan_enable_tree.tcl flow/reports.tcl flow/corner_reports.tcl,cts $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl flow/reports.tcl flow/corner_reports.tcl,cts $(REV))
 
 $$($(1)_rev_dir)/cts.odb: $$($(1)_rev_dir)/cts.key
 	@echo "clock tree: $(1) revision $(REV)"
@@ -141,7 +143,7 @@ $$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
 
 # finishing: fill, checks, final database, netlist and GDS
 $$($(1)_rev_dir)/finish.key: $$($(1)_rev_dir)/route.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/finish.tcl flow/reports.tcl flow/corner_reports.tcl,finish $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/finish.tcl flow/port_cells.tcl flow/reports.tcl flow/corner_reports.tcl,finish $(REV))
 
 $$($(1)_rev_dir)/final.odb: $$($(1)_rev_dir)/finish.key
 	@echo "finishing: $(1) revision $(REV)"
@@ -166,7 +168,7 @@ $$($(1)_signoff_dir).key: $$($(1)_rev_dir)/final.odb FORCE
 
 $$($(1)_signoff_dir)/report.json: $$($(1)_signoff_dir).key
 	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "waiting for another sign-off run to end"; sleep 60; done
-	signoff run signoff/$($(1)_top).toml -D rev=$(REV) -j $(TOOL_THREADS) --out $$($(1)_signoff_dir) \
+	signoff run signoff/$($(1)_top).toml -D rev=$(REV) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $$($(1)_signoff_dir) \
 	  > $$($(1)_signoff_dir).log 2>&1 || { touch -d @0 $$@; tail -30 $$($(1)_signoff_dir).log; exit 1; }
 	@tail -3 $$($(1)_signoff_dir).log
 

@@ -38,6 +38,12 @@ foreach port [dict get $clock_ports $level] {
 }
 
 # ===========================================================================
+# Clock gate copies
+# ===========================================================================
+source $flow_dir/gate_copies.tcl
+detailed_placement
+
+# ===========================================================================
 # Tree
 # ===========================================================================
 # Buffers of the main flavour, a strong root; skew is bounded so that the
@@ -176,6 +182,34 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+
+# ===========================================================================
+# Port buffers
+# ===========================================================================
+# Sign-off wants a buffer between each switching port and the logic inside.
+# Hold repair has put one on most inputs; each port that still meets another
+# cell gets a buffer of its own, and setup is repaired again around it. The
+# buffers at every port are then kept through all later repairs.
+source $flow_dir/port_cells.tcl
+set port_count 0
+foreach bterm [unbuffered_ports $block [dict get $clock_ports $level]] {
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+    -buffer_name port_buffer_$port_count -net_name port_net_$port_count
+  incr port_count
+}
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [$bterm getName] in [dict get $clock_ports $level]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "port buffers: $port_count new, $kept kept"
+repair_timing -setup -setup_margin $setup_margin
+
 detailed_placement
 check_placement -verbose
 

@@ -24,10 +24,20 @@ check_placement -verbose
 # The kit's technology LEF has no antenna rules, so the check finds nothing
 # to repair; it runs so that a changed LEF would show.
 check_antennas
-set violations [detailed_route -check_only -output_drc $out/finish_drc.rpt]
+detailed_route -check_only -output_drc $out/finish_drc.rpt
+set handle     [open $out/finish_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
 puts "router violations: $violations"
 if {$violations > 0} {
   error "$violations router violations in the final layout"
+}
+
+source $flow_dir/port_cells.tcl
+set bare [lmap bterm [unbuffered_ports $block [dict get $clock_ports $level]] {$bterm getName}]
+puts "ports that meet logic: [llength $bare]"
+if {[llength $bare] > 0} {
+  error "ports meet logic with no buffer between: [lrange $bare 0 9]"
 }
 
 # ===========================================================================

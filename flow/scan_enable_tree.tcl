@@ -5,9 +5,9 @@
 
 # The scan enable reaches every scan flop and clock gate. Placement repair
 # leaves it a deep chain of buffers; it is rebuilt here as a tree: the loads
-# are cut into clusters of at most enable_fanout by halving the longer side,
-# each cluster gets a buffer at its centre, and the buffers are clustered
-# again until the port can drive them.
+# are cut into full clusters of at most enable_fanout by location, each
+# cluster gets a buffer at its centre, and the buffers are clustered again
+# until the port can drive them.
 
 set block     [ord::get_db_block]
 set db        [ord::get_db]
@@ -16,64 +16,53 @@ set port_net  [[$block findBTerm scan_en] getNet]
 # ===========================================================================
 # Old buffers out
 # ===========================================================================
-proc tree_buffers {net} {
-  set found {}
+# Buffers and inverters behind the port, and the loads with the number of
+# inversions on their way; every load must see the enable itself.
+proc tree_cells {net inverted} {
+  set cells {}
+  set loads {}
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend found $inst
-      set found [concat $found [tree_buffers [[$inst findITerm Y] getNet]]]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+      lappend cells $inst
+      lassign [tree_cells [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {INV} $name]}]] more_cells more_loads
+      set cells [concat $cells $more_cells]
+      set loads [concat $loads $more_loads]
+    } else {
+      lappend loads [list $iterm $inverted]
     }
   }
-  return $found
+  return [list $cells $loads]
 }
 
+lassign [tree_cells $port_net 0] old_cells old_loads
 set loads {}
-foreach inst [tree_buffers $port_net] {
-  set output_net [[$inst findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
+foreach entry $old_loads {
+  lassign $entry iterm inverted
+  if {$inverted} {
+    error "scan enable reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName] inverted"
   }
+  lappend loads $iterm
+}
+foreach inst $old_cells {
+  set output_net [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output_net
 }
-foreach iterm [$port_net getITerms] {
-  lappend loads $iterm
+foreach iterm $loads {
+  if {[$iterm getNet] ne $port_net} {
+    $iterm connect $port_net
+  }
 }
 
 # ===========================================================================
 # Clusters and buffers, level by level
 # ===========================================================================
-proc item_location {item} {
-  if {[string match *dbITerm* $item]} {
-    lassign [$item getAvgXY] found x y
-    return [list $x $y]
-  }
-  return [lrange [[$item findITerm A] getAvgXY] 1 2]
-}
-
-proc clusters {items fanout} {
-  if {[llength $items] <= $fanout} {
-    return [list $items]
-  }
-  set keyed {}
-  set xs {}
-  set ys {}
-  foreach item $items {
-    lassign [item_location $item] x y
-    lappend keyed [list $x $y $item]
-    lappend xs $x
-    lappend ys $y
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lmap entry [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed] {lindex $entry 2}]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $fanout] [clusters [lrange $sorted $half end] $fanout]]
-}
+source $flow_dir/cluster_procs.tcl
 
 set level_items $loads
 set depth 0

@@ -108,6 +108,9 @@ set clock_max_skew  30
 set setup_margin    15
 set hold_margin     6
 
+# most registers behind one clock gate; larger gates are split by location
+set gate_copy_limit 256
+
 # Macro clocks aim to lead the registers' mean arrival by this (slow
 # corner, ps); see cts.tcl.
 set macro_clock_advance 100
@@ -118,6 +121,9 @@ set macro_clock_buffer  BUFx4_ASAP7_75t_L
 set enable_fanout       24
 set enable_leaf_buffer  BUFx4_ASAP7_75t_L
 set enable_trunk_buffer BUFx8_ASAP7_75t_L
+
+# buffer between a port and the logic behind it
+set port_buffer         BUFx4_ASAP7_75t_L
 
 # delay cells for hold repair only, and the share of cells it may add
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

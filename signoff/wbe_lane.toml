@@ -5,6 +5,9 @@
 include = "signoff/wbe_lane.limits.toml"
 design  = "designs/wbe_lane.json"
 
+# One record of figures for each revision (runs/signoff.csv).
+name    = "wbe_lane-$rev"
+
 # Layout revision: a (full outline) or b (south strip removed), -D rev=b.
 [vars]
 rev    = "a"

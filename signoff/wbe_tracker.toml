@@ -5,6 +5,9 @@
 include = "signoff/wbe_tracker.limits.toml"
 design  = "designs/wbe_tracker.json"
 
+# One record of figures for each revision (runs/signoff.csv).
+name    = "wbe_tracker-$rev"
+
 # Layout revision: a (full outline) or b (south strip removed), -D rev=b.
 [vars]
 rev    = "a"
