@@ -66,6 +66,15 @@ module wbe_lane
   end
 
   assign reset_local       = reset_q & ~test_mode;
+
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_local === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
   assign reset_early_local = reset_early_q & ~test_mode;
   assign scan_out          = '0;
 
@@ -294,7 +303,7 @@ module wbe_lane
     LANE_BITS == 64 || LANE_BITS == 128);
 
   // no read of a row of a frame that is still being written
-  a_read_of_open_frame : assert property (@(posedge clk) disable iff (reset_local !== 1'b0)
+  a_read_of_open_frame : assert property (@(posedge clk) disable iff (!reset_seen || reset_local !== 1'b0)
     read_grant |-> 8'(read_address - open_first_row) > 8'(open_last_row - open_first_row));
 
 endmodule

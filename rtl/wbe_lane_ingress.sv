@@ -33,6 +33,15 @@ module wbe_lane_ingress (
   input  logic         head_pop
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 4;
 
   typedef struct packed {
@@ -202,13 +211,13 @@ module wbe_lane_ingress (
   // Assertions
   // ==========================================================================
   // credits keep the pairs in flight within the FIFO's four entries
-  a_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     arrival_valid |-> count < 3'(DEPTH));
 
-  a_select_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_select_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot(head_select) && head_select[read_pointer]);
 
-  a_count_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_count_bound : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     count <= 3'(DEPTH));
 
 endmodule

@@ -42,6 +42,15 @@ module wbe_lane_packer
   output logic [7:0]              open_last_row
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int WORDS      = LANE_BITS / 64;
   localparam int COUNT_BITS = $clog2(WORDS + 1);
 
@@ -470,35 +479,35 @@ module wbe_lane_packer
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_place_decoded : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_place_decoded : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     place_next == 8'b0000_0001 << offset && place_filled == ~(8'hff << offset));
 
-  a_write_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_write_copy : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     event_write == event_write_copy);
 
-  a_row_loaded : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_row_loaded : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     next_write |-> event_row_load);
 
-  a_one_row_per_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_one_row_per_cycle : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     !(row_emit && closing != CLOSE_IDLE));
 
-  a_abort_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_abort_alone : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     page_abort |-> closing == CLOSE_IDLE && !row_emit);
 
   // an abort token follows at least the page's first pair
-  a_abort_in_page : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_abort_in_page : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     page_abort |-> line != 6'd0);
 
-  a_first_line_at_start : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_first_line_at_start : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (packed_valid && packed_first_line && !packed_abort) |-> line == 6'd0);
 
-  a_last_pair_is_64th : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_last_pair_is_64th : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     page_end |-> line == 6'd63);
 
-  a_report_not_dropped : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_report_not_dropped : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     !(page_abort && closing == CLOSE_HEADER));
 
-  a_frame_rows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_frame_rows : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     closing == CLOSE_HEADER |-> frame_rows >= 8'(HEADER_ROWS) && frame_rows <= 8'(FRAME_ROWS_MAX));
 
 endmodule

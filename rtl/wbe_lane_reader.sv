@@ -32,6 +32,15 @@ module wbe_lane_reader
   output logic [511:0]         eg_data
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int COMMANDS = 2;
 
   // Rows read and not yet taken by the merge chain may fill the output queue
@@ -338,22 +347,22 @@ module wbe_lane_reader
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_command_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_command_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     arrival_valid |-> command_count < 2'(COMMANDS));
 
-  a_output_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_output_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     flight_valid |-> output_count < 2'(OUTPUT_ENTRIES) || pop);
 
-  a_outstanding_bound : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_outstanding_bound : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     outstanding <= 3'(OUTSTANDING_MAX));
 
-  a_last_row : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_last_row : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     current_valid |-> current_last == (current_left == 5'd1));
 
-  a_segment_rows : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_segment_rows : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     take |-> command_head.rows >= 5'd1 && command_head.rows <= 5'(SEGMENT_ROWS_MAX));
 
-  a_eg_stable : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_eg_stable : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (eg_valid && !eg_ready) |=> eg_valid && $stable(eg_data) && $stable(eg_info) && $stable(eg_first) && $stable(eg_last));
 
 endmodule

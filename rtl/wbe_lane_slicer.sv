@@ -35,6 +35,15 @@ module wbe_lane_slicer #(
   output logic [29:0]            slice_page_number
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int WORDS          = LANE_BITS / 64;
   localparam int SLICES         = 512 / LANE_BITS;
   localparam int POSITION_BITS  = $clog2(SLICES);
@@ -108,7 +117,7 @@ module wbe_lane_slicer #(
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_select_one_hot : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_select_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot(position_select) && position_select[position]);
 
 endmodule

@@ -38,6 +38,15 @@ module wbe_top_ack_decoder
   output logic [15:0] count_session_misses
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Beat register and skid entry
   // ==========================================================================
@@ -327,10 +336,10 @@ module wbe_top_ack_decoder
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  skid_room : assert property (@(posedge clk) disable iff (reset !== 1'b0 || fifo_hold !== 1'b0)
+  skid_room : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || fifo_hold !== 1'b0)
     skid_load |-> !skid_valid || head_free);
 
-  one_event : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_event : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot0({malformed_event, ack_match, ack_miss, write_timeout, write_node,
               write_engine, write_session, write_status}));
 

@@ -23,6 +23,15 @@ module wbe_top_ack_input
   output logic        fifo_last
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (fifo_hold === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The FIFO hold is this side's reset: it covers the transport reset and
   // every FIFO reset that the core side starts. The ready register takes it
   // one cycle ahead, so no beat is accepted at an edge at which it holds.
@@ -121,7 +130,7 @@ module wbe_top_ack_input
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  skid_empty_on_take : assert property (@(posedge clk) disable iff (fifo_hold !== 1'b0)
+  skid_empty_on_take : assert property (@(posedge clk) disable iff (!reset_seen || fifo_hold !== 1'b0)
     take |-> !skid_valid);
 
   ready_low_in_hold : assert property (@(posedge clk)

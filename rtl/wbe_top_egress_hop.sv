@@ -35,6 +35,15 @@ module wbe_top_egress_hop
   output logic [ROW_BITS-1:0]  east_data
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_BITS = 2 + INFO_BITS + ROW_BITS;
 
   // ==========================================================================
@@ -182,16 +191,16 @@ module wbe_top_egress_hop
     end
   end
 
-  skid_empty_on_take : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  skid_empty_on_take : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     take |-> !skid_valid);
 
-  one_input_ready : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_input_ready : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     !(west_ready_q && lane_ready_q));
 
-  no_interleave : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_interleave : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (east_valid_q && east_ready && out_in_segment) |-> (!east_first && east_info == out_info));
 
-  segment_starts_first : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  segment_starts_first : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (east_valid_q && east_ready && !out_in_segment) |-> east_first);
 
 endmodule

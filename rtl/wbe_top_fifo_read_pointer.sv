@@ -13,6 +13,15 @@ module wbe_top_fifo_read_pointer (
   output logic       available
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (hold === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Read pointer
   // ==========================================================================
@@ -66,7 +75,7 @@ module wbe_top_fifo_read_pointer (
 
   no_underflow : assert property (@(posedge clk) read |-> (available && !hold));
 
-  consistent_pointers : assert property (@(posedge clk) disable iff (hold !== 1'b0)
+  consistent_pointers : assert property (@(posedge clk) disable iff (!reset_seen || hold !== 1'b0)
     fill <= 7'd64);
 
   cleared_on_release : assert property (@(posedge clk)

@@ -13,6 +13,15 @@ module wbe_top_fifo_write_pointer (
   output logic       space
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (hold === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Write pointer
   // ==========================================================================
@@ -80,7 +89,7 @@ module wbe_top_fifo_write_pointer (
 
   no_overflow : assert property (@(posedge clk) write |-> (space && !hold && fill < 7'd64));
 
-  consistent_pointers : assert property (@(posedge clk) disable iff (hold !== 1'b0)
+  consistent_pointers : assert property (@(posedge clk) disable iff (!reset_seen || hold !== 1'b0)
     fill <= 7'd64);
 
   cleared_on_release : assert property (@(posedge clk)

@@ -46,6 +46,15 @@ module wbe_top_framer
   output logic                 fifo_last
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_BITS = 2 + INFO_BITS + ROW_BITS;
 
   // ==========================================================================
@@ -268,13 +277,13 @@ module wbe_top_framer
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  skid_empty_on_take : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  skid_empty_on_take : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     take |-> !skid_valid);
 
-  header_outside_segment : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  header_outside_segment : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     write_header |-> !in_segment);
 
-  one_beat_per_cycle : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  one_beat_per_cycle : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     $onehot0({write_status, write_header, write_row}));
 
 endmodule

@@ -65,6 +65,15 @@ module wbe_top_ingress
   output logic [15:0]          count_pairing
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int          TIDS        = 4;
   localparam int          FIFO_DEPTH  = 4;
   localparam logic [8:0]  RING_START  = 9'(RING_ROWS);
@@ -527,21 +536,21 @@ module wbe_top_ingress
       end
     end
 
-    fifo_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    fifo_credit_range : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       fifo_credit[lane] <= 3'(FIFO_DEPTH));
-    fifo_credit_spent : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    fifo_credit_spent : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       spine_valid[lane] |-> fifo_credit[lane] != 3'd0);
-    ring_credit_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ring_credit_range : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       ring_credit[lane] <= RING_START);
-    ring_credit_spent : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ring_credit_spent : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       (bind_go && chosen_lane == 2'(lane)) |-> ring_base[lane] >= FRAME_LIMIT);
-    one_tid_per_lane : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    one_tid_per_lane : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       $onehot0(holders) && (lane_busy[lane] == (|holders)));
   end
 
-  tag_queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  tag_queue_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     tag_valid_q |-> (tag_count != 3'd4 || bind_go));
-  tag_queue_range : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  tag_queue_range : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     tag_count <= 3'd4);
 
 endmodule

@@ -36,6 +36,15 @@ module wbe_top_refault (
   input  logic [6:0]  pin_total
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [7:0] PIN_LIMIT_TOTAL = 8'(wbe_pkg::PIN_LIMIT);
 
   // ===========================================================================
@@ -170,9 +179,9 @@ module wbe_top_refault (
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  pin_limit : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  pin_limit : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (pin_total <= 7'(wbe_pkg::PIN_LIMIT)) && (outstanding <= 7'(wbe_pkg::PIN_LIMIT)));
-  answer_of_query : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  answer_of_query : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     ra_valid |-> (outstanding != 7'd0));
   no_query_in_reset : assert property (@(posedge clk) reset |-> !query_accept);
   no_release_in_reset : assert property (@(posedge clk) reset |-> !(refault_u_valid && u_ready_q));

@@ -27,6 +27,15 @@ module wbe_top_skid (
   output logic         read_pointer
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ===========================================================================
   // Occupancy and pointers
   // ===========================================================================
@@ -148,9 +157,9 @@ module wbe_top_skid (
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> count != 2'd2);
-  pop_of_head : assert property (@(posedge clk) disable iff (reset !== 1'b0) head_pop |-> head_valid);
-  head_copy : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  no_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) push |-> count != 2'd2);
+  pop_of_head : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) head_pop |-> head_valid);
+  head_copy : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (head_valid_q == (count != 2'd0))
     && (!head_valid_q || ({head_last_q, head_tid_q} == head_entry[514:512] && head_select_q == (4'b0001 << head_tid_q))));
   no_push_in_reset : assert property (@(posedge clk) reset |-> !push);

@@ -23,6 +23,15 @@ module wbe_top_tx_output
   input  logic                tx_tready
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The output register takes a beat from the skid entry, from the FIFO read
   // that lands in this cycle, or the abort marker. At most two beats are held
   // or in flight, so a read is issued only when a place is sure to be free.
@@ -139,13 +148,13 @@ module wbe_top_tx_output
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  beat_stable : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  beat_stable : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (tx_tvalid && !tx_tready) |=> (tx_tvalid && $stable(tx_tdata) && $stable(tx_tlast)));
 
-  skid_room : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  skid_room : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     skid_load |-> (!skid_valid || load_skid));
 
-  skid_behind_output : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  skid_behind_output : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     skid_valid |-> out_valid);
 
 endmodule

@@ -92,6 +92,15 @@ module wbe_tracker
   end
 
   assign reset_local       = reset_q & ~test_mode;
+
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_local === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
   assign reset_early_local = reset_early_q & ~test_mode;
 
   // chains are stitched by the flow
@@ -442,9 +451,9 @@ module wbe_tracker
   // Assertions
   // ==========================================================================
   for (genvar t = 0; t < TAGS; t++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset_local !== 1'b0) !filling[t] && !complete[t] && !acknowledged[t] |-> !entry_valid[t])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset_local !== 1'b0) !filling[t] && !complete[t] && !acknowledged[t] |-> !entry_valid[t])
       else $error("free tag with a CAM entry");
-    assert property (@(posedge clk) disable iff (reset_local !== 1'b0) available[t] |-> !filling[t] && !complete[t] && !acknowledged[t])
+    assert property (@(posedge clk) disable iff (!reset_seen || reset_local !== 1'b0) available[t] |-> !filling[t] && !complete[t] && !acknowledged[t])
       else $error("tag in the pool while in use");
   end
 

@@ -37,6 +37,15 @@ module wbe_tracker_cam
   output logic [TAGS-1:0]       entry_valid
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Entries
   // ==========================================================================
@@ -263,17 +272,17 @@ module wbe_tracker_cam
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) bind_select == (bind_valid ? (64'd1 << bind_tag) : 64'd0))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) bind_select == (bind_valid ? (64'd1 << bind_tag) : 64'd0))
     else $error("binding select does not match the binding tag");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) bind_valid |-> !valid[bind_tag])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) bind_valid |-> !valid[bind_tag])
     else $error("binding of a tag that holds a CAM entry");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(bind_match))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(bind_match))
     else $error("two enabled tails of one page");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(bind_valid && remove_valid))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(bind_valid && remove_valid))
     else $error("binding and removal in one cycle");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) remove_valid |-> valid[remove_tag])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) remove_valid |-> valid[remove_tag])
     else $error("removal of a tag without a CAM entry");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(newest))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(newest))
     else $error("more than one newest match");
 
 endmodule

@@ -66,6 +66,15 @@ module wbe_tracker_frames
   output logic [15:0]            count_bad_releases
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] STATE_FREE     = 2'd0;
   localparam logic [1:0] STATE_FILLING  = 2'd1;
   localparam logic [1:0] STATE_COMPLETE = 2'd2;
@@ -381,30 +390,30 @@ module wbe_tracker_frames
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) bind_valid |-> state[bind_tag] == STATE_FREE)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) bind_valid |-> state[bind_tag] == STATE_FREE)
     else $error("binding of a tag that is in use");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) complete_valid |-> state[complete_tag] == STATE_FILLING)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) complete_valid |-> state[complete_tag] == STATE_FILLING)
     else $error("frame end of a tag that is not filling");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) acked_valid |-> state[acked_tag] == STATE_COMPLETE)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) acked_valid |-> state[acked_tag] == STATE_COMPLETE)
     else $error("acknowledgment of a frame that is not complete");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) abort_stage_valid |-> state[abort_stage_tag] == STATE_FILLING)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) abort_stage_valid |-> state[abort_stage_tag] == STATE_FILLING)
     else $error("abort of a frame that is not filling");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
                    release_fire |-> (state[remove_tag] == STATE_ACKED && pin[remove_tag] == '0 && !sending[remove_tag]
                                      && !pin_select[remove_tag] && remove_head))
     else $error("release of a frame that is pinned, unacknowledged, sending or not oldest in its lane");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) remove_valid |-> remove_lane == frame_lane[remove_tag]
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) remove_valid |-> remove_lane == frame_lane[remove_tag]
                    && remove_head == (head[remove_lane] == remove_tag) && remove_last == (last[remove_lane] == remove_tag))
     else $error("stale list position at a removal");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) remove_valid |=> !remove_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) remove_valid |=> !remove_valid)
     else $error("removals in consecutive cycles");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (|(pin_select & ~(complete | acknowledged))) == 1'b0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) (|(pin_select & ~(complete | acknowledged))) == 1'b0)
     else $error("pin of a frame that is free or filling");
 
   for (genvar i = 0; i < TAGS; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) (state[i] == STATE_FREE) |-> pin[i] == '0)
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) (state[i] == STATE_FREE) |-> pin[i] == '0)
       else $error("free tag with a pin");
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) (pin_select[i] && !unpin_select[i]) |-> pin[i] != 6'd63)
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) (pin_select[i] && !unpin_select[i]) |-> pin[i] != 6'd63)
       else $error("pin count overflow");
   end
 

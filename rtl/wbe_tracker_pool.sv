@@ -24,6 +24,15 @@ module wbe_tracker_pool
   output logic [TAGS-1:0]       available
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Return delay
   // ==========================================================================
@@ -102,9 +111,9 @@ module wbe_tracker_pool
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) return_valid |-> !available[return_tag])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) return_valid |-> !available[return_tag])
     else $error("return of a tag that is in the pool");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) credit <= 3'd4)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) credit <= 3'd4)
     else $error("tag queue credit overflow");
 
 endmodule

@@ -42,6 +42,15 @@ module wbe_tracker_records
   output logic [7:0]             schedule_start_row
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Frame end buffers, one entry per lane
   // ==========================================================================
@@ -214,9 +223,9 @@ module wbe_tracker_records
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (fe_valid & held & ~drain) == '0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) (fe_valid & held & ~drain) == '0)
     else $error("frame end buffer overflow");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(schedule_read && (phase_one || (phase_two && refault_read))))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(schedule_read && (phase_one || (phase_two && refault_read))))
     else $error("scheduler read of the spare copy while it is taken");
 
 endmodule

@@ -37,6 +37,15 @@ module wbe_tracker_refault
   output logic [5:0]           ra_tag
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Resolve
   // ==========================================================================
@@ -110,9 +119,9 @@ module wbe_tracker_refault
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) answer_pin |-> answer_hit)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) answer_pin |-> answer_hit)
     else $error("pin without a hit");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ra_valid && ra_rows != '0 |-> ra_rows >= 7'd2 && ra_rows <= 7'd66)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) ra_valid && ra_rows != '0 |-> ra_rows >= 7'd2 && ra_rows <= 7'd66)
     else $error("answer with a row count out of range");
 
 endmodule

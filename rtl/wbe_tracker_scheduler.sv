@@ -51,6 +51,15 @@ module wbe_tracker_scheduler
   output logic [15:0]            count_retransmits
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Lane credits
   // ==========================================================================
@@ -330,16 +339,16 @@ module wbe_tracker_scheduler
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_ok |-> complete[issue_stage_tag])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) issue_ok |-> complete[issue_stage_tag])
     else $error("send command for a frame that is not complete");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
                    ((read_stage_select & (check_stage_select | issue_stage_select | send_stage_select))
                     | (check_stage_select & (issue_stage_select | send_stage_select))
                     | (issue_stage_select & send_stage_select)) == '0)
     else $error("one frame twice in the scheduler");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) credit_take == '0 || credit[send_stage_lane] != 2'd0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) credit_take == '0 || credit[send_stage_lane] != 2'd0)
     else $error("lane command credit underflow");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(sc_valid))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(sc_valid))
     else $error("send commands to two lanes at once");
 
 endmodule

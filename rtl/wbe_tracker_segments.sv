@@ -51,6 +51,15 @@ module wbe_tracker_segments
   output logic [15:0]            count_stale_acks
 );
 
+  // Assertions are armed once the reset has acted: state is arbitrary before.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Segment state
   // ==========================================================================
@@ -271,14 +280,14 @@ module wbe_tracker_segments
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) issue_valid |-> pending[issue_tag][issue_segment] || acked[issue_tag][issue_segment])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) issue_valid |-> pending[issue_tag][issue_segment] || acked[issue_tag][issue_segment])
     else $error("send command for a segment that is not pending");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) sd_valid |-> outstanding[sd_tag][sd_segment])
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) sd_valid |-> outstanding[sd_tag][sd_segment])
     else $error("segment passed without a send command");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
                    issue_valid |-> !outstanding[issue_tag][issue_segment] && !sent[issue_tag][issue_segment])
     else $error("segment queued twice");
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(pending & outstanding))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) ~|(pending & outstanding))
     else $error("segment pending and outstanding at once");
 
 endmodule
