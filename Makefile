@@ -26,6 +26,19 @@ tracker_macros  := fakeram7_64x28 fakeram7_256x32
 top_macros      := fakeregfile_64x64
 top_blackboxes  := wbe_lane wbe_tracker
 
+# Stage scripts of a level where they differ from the partitions', and the
+# files that they read beside the shared ones. The top orders its scan
+# chains from their pins, plans its reset trees and register-file clocks,
+# and merges the partitions' layouts into its GDS. The floorplan's key
+# leaves these later-stage files out.
+top_place_script  := flow/top/place.tcl
+top_cts_script    := flow/top/cts.tcl
+top_finish_script := flow/top/finish.tcl
+top_place_files   := flow/top/scan_order.tcl
+top_cts_files     := flow/top/scan_order.tcl flow/top/reset_tree.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl
+top_later_files   := $(top_place_script) $(top_cts_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
+top_finish_files   = flow/port_cells.tcl $(BUILD)/lane/rev_$(REV)/final.gds $(BUILD)/tracker/rev_$(REV)/final.gds
+
 # Sources: the level's design file where it exists, else every source file.
 design_json     = $(firstword $(wildcard designs/$(1).json))
 json_files      = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -62,7 +75,7 @@ define write_key
 endef
 
 FORCE:
-.PHONY: FORCE all place sizing clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture route-picture,$(l)-$(s)))
+.PHONY: FORCE all place sizing handoff views clean-flow check-floorplan check-floorplan-fails $(foreach l,$(LEVELS),$(foreach s,$(STAGES) picture route-picture,$(l)-$(s)))
 
 flow_env = FLOW_LEVEL=$(1) FLOW_REV=$(REV) FLOW_THREADS=$(TOOL_THREADS) FLOW_TOP=$($(1)_top) \
            FLOW_SDC=$(call level_sdc,$($(1)_top)) FLOW_BUILD=$(BUILD) SIGNOFF_MODE=func
@@ -107,7 +120,7 @@ $$($(1)_netlist): $$($(1)_synth_dir)/key
 
 # floorplan: outline, tracks, pins, macros, taps, power grid, scan swap
 $$($(1)_rev_dir)/floorplan.key: $$($(1)_netlist) $(if $(filter top,$(1)),lane-views tracker-views) FORCE
-	$$(call write_key,$$($(1)_netlist) $$(call level_sdc,$($(1)_top)) $$(wildcard flow/*.tcl flow/$(1)/*.tcl) $(if $(filter top,$(1)),$(BUILD)/lane/rev_$(REV)/views.key $(BUILD)/tracker/rev_$(REV)/views.key),floorplan $(REV))
+	$$(call write_key,$$($(1)_netlist) $$(call level_sdc,$($(1)_top)) $$(filter-out $$($(1)_later_files),$$(wildcard flow/*.tcl flow/$(1)/*.tcl)) $(if $(filter top,$(1)),$(BUILD)/lane/rev_$(REV)/views.key $(BUILD)/tracker/rev_$(REV)/views.key),floorplan $(REV))
 
 $$($(1)_rev_dir)/floorplan.odb: $$($(1)_rev_dir)/floorplan.key
 	@echo "floorplan: $(1) revision $(REV)"
@@ -116,21 +129,21 @@ $$($(1)_rev_dir)/floorplan.odb: $$($(1)_rev_dir)/floorplan.key
 
 # placement: global placement, scan stitch, timing-driven placement, repair
 $$($(1)_rev_dir)/place.key: $$($(1)_rev_dir)/floorplan.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/floorplan.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/place.tcl flow/read.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/reports.tcl,place $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/floorplan.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl $$(or $$($(1)_place_script),flow/place.tcl) flow/read.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/reports.tcl $$($(1)_place_files),place $(REV))
 
 $$($(1)_rev_dir)/place.odb: $$($(1)_rev_dir)/place.key
 	@echo "placement: $(1) revision $(REV)"
 	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/floorplan.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=place \
-	$$(call run_layout,flow/place.tcl,$$($(1)_rev_dir)/place.log) || { tail -20 $$($(1)_rev_dir)/place.log; exit 1; }
+	$$(call run_layout,$$(or $$($(1)_place_script),flow/place.tcl),$$($(1)_rev_dir)/place.log) || { tail -20 $$($(1)_rev_dir)/place.log; exit 1; }
 
 # clock tree: macro clocks, scan order by leaf, repair at slow and fast corners
 $$($(1)_rev_dir)/cts.key: $$($(1)_rev_dir)/place.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl flow/reports.tcl flow/corner_reports.tcl,cts $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/place.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_cts_script),flow/cts.tcl flow/scan_procs.tcl flow/scan_reorder.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl) $$($(1)_cts_files) flow/reports.tcl flow/corner_reports.tcl,cts $(REV))
 
 $$($(1)_rev_dir)/cts.odb: $$($(1)_rev_dir)/cts.key
 	@echo "clock tree: $(1) revision $(REV)"
 	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_IN=$$($(1)_rev_dir)/place.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=cts \
-	$$(call run_layout,flow/cts.tcl,$$($(1)_rev_dir)/cts.log) || { tail -20 $$($(1)_rev_dir)/cts.log; exit 1; }
+	$$(call run_layout,$$(or $$($(1)_cts_script),flow/cts.tcl),$$($(1)_rev_dir)/cts.log) || { tail -20 $$($(1)_rev_dir)/cts.log; exit 1; }
 
 # routing: global route and repair, then detailed route where timing allows
 $$($(1)_rev_dir)/route.key: $$($(1)_rev_dir)/cts.odb FORCE
@@ -143,12 +156,12 @@ $$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
 
 # finishing: fill, checks, final database, netlist and GDS
 $$($(1)_rev_dir)/finish.key: $$($(1)_rev_dir)/route.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/finish.tcl flow/port_cells.tcl flow/reports.tcl flow/corner_reports.tcl,finish $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_finish_script),flow/finish.tcl flow/port_cells.tcl) flow/reports.tcl flow/corner_reports.tcl $$($(1)_finish_files),finish $(REV))
 
 $$($(1)_rev_dir)/final.odb: $$($(1)_rev_dir)/finish.key
 	@echo "finishing: $(1) revision $(REV)"
 	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/route.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=finish \
-	$$(call run_layout,flow/finish.tcl,$$($(1)_rev_dir)/finish.log) || { tail -20 $$($(1)_rev_dir)/finish.log; exit 1; }
+	$$(call run_layout,$$(or $$($(1)_finish_script),flow/finish.tcl),$$($(1)_rev_dir)/finish.log) || { tail -20 $$($(1)_rev_dir)/finish.log; exit 1; }
 
 # views for the level above, from the final layout: LEF, netlist, parasitics,
 # and Liberty one corner a session
@@ -197,6 +210,22 @@ sizing: $(lane_netlist) $(tracker_netlist) $(top_netlist)
 
 place: lane-place tracker-place top-place
 all: place
+
+# hand-off views of every level of one revision: GDS, LEF, Liberty at SS,
+# TT and FF, netlist, parasitics and constraints, with their checksums
+HANDOFF := build/handoff/$(REV)
+handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
+	cp $(BUILD)/$(1)/rev_$(REV)/final.gds $(HANDOFF)/$(1)/$(2).gds && \
+	cp $(BUILD)/$(1)/rev_$(REV)/final.v $(HANDOFF)/$(1)/$(2).v && \
+	cp $(foreach f,$(2).lef $(2)_SS.lib $(2)_TT.lib $(2)_FF.lib $(2).spef,$(BUILD)/$(1)/rev_$(REV)/views/$(f)) $(HANDOFF)/$(1)/ && \
+	cp constraints/$(2).sdc $(HANDOFF)/$(1)/
+
+handoff: $(foreach l,$(LEVELS),$(l)-views)
+	@rm -rf $(HANDOFF)
+	$(foreach l,$(LEVELS),$(call handoff_copy,$(l),$($(l)_top)) &&) true
+	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views of revision $(REV) in $(HANDOFF)"
+views: handoff
 
 # floorplan and scan targets of every placed level
 check_level = $(call flow_env,$(1)) FLOW_IN=$(BUILD)/$(1)/rev_$(REV)/place.odb FLOW_STAGE=check CHECK_DAMAGE=$(2) \

@@ -1,0 +1,265 @@
+# ---------------------------------------------------------------------------
+# cts.tcl
+# Top clock tree stage: trees, resets, scan, repair
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. settings.tcl]
+source $flow_dir/read.tcl
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+set block [ord::get_db_block]
+set out   $::env(FLOW_OUT)
+
+# Shift paths get hold repair in the functional session: the scan enable is
+# left free here, and sign-off's shift mode holds it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_wire_rc -clock -layer M5
+
+# ===========================================================================
+# Register-file clock pins off the trees
+# ===========================================================================
+# Each register file has a write clock and a read clock from the two
+# domains. The tree builder would put them on a macro tree of their own, far
+# ahead of the registers; they leave their nets here and join the register
+# tree of their own clock once it is built. The partitions stay on the
+# trees: the tree builder balances their clock pins by the insertion delay
+# of their timing views.
+set regfile_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net   [$iterm getNet]
+    set port  ""
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+    }
+    if {$port eq ""} {
+      error "[$inst getName]/$pin is not on a clock port's net"
+    }
+    lappend regfile_clocks [list $iterm $net $port]
+    $iterm disconnect
+  }
+}
+
+# ===========================================================================
+# Clock gate copies and reset trees
+# ===========================================================================
+source $flow_dir/gate_copies.tcl
+source $flow_dir/top/reset_tree.tcl
+detailed_placement
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+# Skew is bounded so that the port registers stay near the mean arrival
+# that the port budgets count from.
+set tree_cells [list BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+clock_tree_synthesis \
+  -buf_list  $tree_cells \
+  -root_buf  BUFx16f_ASAP7_75t_L \
+  -max_slew  $clock_sink_slew \
+  -max_skew  $clock_max_skew \
+  -clone_clock_gates
+
+# ===========================================================================
+# Register-file clock pins on the register trees
+# ===========================================================================
+# The register files need 50 ps of hold on every input, and their inputs
+# come from registers beside them, so each clock pin leads its domain's mean
+# register arrival by macro_clock_advance: a buffer beside the pin hangs on
+# the net of its own clock's tree whose arrival, less a cost of 0.2 ps for
+# each micron away, suits that best.
+proc tree_nets {clock_net} {
+  set nets    {}
+  set pending [list [list $clock_net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    if {!$inverted} {
+      lappend nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $name]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$inverted ^ ![string match BUF* $name]}]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [list [get_property $pin arrival_max_rise] [[$iterm getInst] getLocation]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [list [get_property [get_ports [$bterm getName]] arrival_max_rise] [lrange [$bterm getFirstPinLocation] 1 2]]
+  }
+  return ""
+}
+
+proc mean_register_arrival {clock} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![get_property [get_property $pin instance] is_macro] && [string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+estimate_parasitics -placement
+set mean_arrival [dict create]
+foreach clock {clk_core clk_tx} {
+  dict set mean_arrival $clock [mean_register_arrival [get_clocks $clock]]
+}
+
+set buffer_delay 25.0
+set macro_count  0
+foreach entry $regfile_clocks {
+  lassign $entry iterm clock_net port
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set target [expr {[dict get $mean_arrival $port] - $macro_clock_advance - $buffer_delay}]
+  set best ""
+  foreach net [tree_nets $clock_net] {
+    lassign [net_arrival $net] arrival location
+    if {$arrival eq ""} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set cost     [expr {abs($arrival - $target) + 0.2 * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      $net
+      set best_cost $cost
+    }
+  }
+  $iterm connect $best
+  set macro_pin [get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list $macro_pin] \
+    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
+    -buffer_name regfile_clkbuf_$macro_count -net_name regfile_clknet_$macro_count]
+  set_dont_touch $buffer
+  incr macro_count
+}
+detailed_placement
+estimate_parasitics -placement
+
+# clock arrival at each register file and partition against its domain's mean
+foreach entry $regfile_clocks {
+  lassign $entry iterm clock_net port
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  puts [format "register-file clock: %-44s %-4s at %6.1f ps, %s registers' mean %6.1f ps (slow)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [get_property $pin arrival_max_rise] \
+    $port [dict get $mean_arrival $port]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {wbe_lane wbe_tracker}} {
+    set pin [get_pins [$inst getName]/clk]
+    puts [format "partition clock: %-10s at %6.1f ps, clk_core registers' mean %6.1f ps (slow)" \
+      [$inst getName] [get_property $pin arrival_max_rise] [dict get $mean_arrival clk_core]]
+  }
+}
+
+# register arrivals by column of the die, 50 um wide
+foreach clock {clk_core clk_tx} {
+  set columns [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered] -filter "is_register_clock == 1"] {
+    set inst [get_property $pin instance]
+    if {[get_property $inst is_macro]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set x [lindex [[$block findInst [get_full_name $inst]] getLocation] 0]
+    dict lappend columns [expr {int($x / 50000)}] $arrival
+  }
+  foreach column [lsort -integer [dict keys $columns]] {
+    set arrivals [lsort -real [dict get $columns $column]]
+    puts [format "%s arrivals at x %3d..%3d um: %5d registers, %6.1f / %6.1f / %6.1f ps" $clock \
+      [expr {$column * 50}] [expr {$column * 50 + 50}] [llength $arrivals] \
+      [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+}
+
+# ===========================================================================
+# Scan chains by clock leaf, from their pins and back
+# ===========================================================================
+set scan_order_by_leaf 1
+source $flow_dir/top/scan_order.tcl
+
+# ===========================================================================
+# Scan enable tree
+# ===========================================================================
+source $flow_dir/scan_enable_tree.tcl
+detailed_placement
+
+# ===========================================================================
+# Constraints behind the tree
+# ===========================================================================
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# ===========================================================================
+# Repair at the slow and the fast corner
+# ===========================================================================
+# Hold repair may use the kit's delay cells, which give the most delay for
+# their area; they are barred again for every other step.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+
+# ===========================================================================
+# Port buffers
+# ===========================================================================
+# Sign-off wants a buffer between each switching port and the logic inside;
+# each port that still meets another cell gets one, and the cells at every
+# port are kept through all later repairs, as in the partitions.
+source $flow_dir/port_cells.tcl
+set port_count 0
+foreach bterm [unbuffered_ports $block [dict get $clock_ports $level]] {
+  insert_buffer -buffer_cell $port_buffer -net [[$bterm getNet] getName] \
+    -buffer_name port_buffer_$port_count -net_name port_net_$port_count
+  incr port_count
+}
+set kept 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [$bterm getName] in [dict get $clock_ports $level]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "port buffers: $port_count new, $kept kept"
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+# ===========================================================================
+# Reports and results
+# ===========================================================================
+estimate_parasitics -placement
+source $flow_dir/reports.tcl
+source $flow_dir/corner_reports.tcl
+report_clock_skew -digits 1 > $out/cts_skew.rpt
+write_db  $out/cts.odb
+write_def $out/cts.def
