@@ -160,15 +160,18 @@ check-reset-fails:
 # every level is routed, the placed databases are read with parasitics
 # estimated from the placement.
 FLAT_DIR     := $(CHECKS)/flat/rev_$(REV)
-flat_routed   = $(and $(wildcard $(call level_dir,top)/final.v),$(wildcard $(call level_dir,lane)/final.v),$(wildcard $(call level_dir,tracker)/final.v))
-flat_spef     = $(if $(flat_routed),$(firstword $(wildcard build/signoff/$($(1)_top)/parasitics/*$(2)*.spef) build/signoff/$($(1)_top)/parasitics/MISSING_$(2).spef),$(FLAT_DIR)/$(1).spef)
-flat_netlist  = $(if $(flat_routed),$(call level_dir,$(1))/final.v,$(call level_dir,$(1))/place.v)
+signoff_dir   = build/signoff/$($(1)_top)
+flat_files    = $(foreach l,$(LEVELS),$(call signoff_dir,$(l))/layout/final.v $(call signoff_dir,$(l))/parasitics/SS.spef \
+                  $(call signoff_dir,$(l))/parasitics/FF.spef)
+flat_routed   = $(if $(filter $(words $(flat_files)),$(words $(wildcard $(flat_files)))),routed)
+flat_spef     = $(if $(flat_routed),$(call signoff_dir,$(1))/parasitics/$(2).spef,$(FLAT_DIR)/$(1).spef)
+flat_netlist  = $(if $(flat_routed),$(call signoff_dir,$(1))/layout/final.v,$(call level_dir,$(1))/place.v)
 flat_instances := u_lane0:lane u_lane1:lane u_lane2:lane u_lane3:lane u_tracker:tracker
 # $(1): instance:level pairs, $(2): corner of the parasitics
 flat_blocks   = $(foreach entry,$(1),$(call flat_block,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(2)))
 flat_block    = {$(1) $($(2)_top) $(call flat_netlist,$(2)) $(call flat_spef,$(2),$(3)) $(call level_dir,$(2))/views}
-flat_corner_slow := slow
-flat_corner_fast := fast
+flat_corner_slow := SS
+flat_corner_fast := FF
 
 # $(1): mode, $(2): corner (SS or FF), $(3): view
 define flat_session
@@ -219,7 +222,8 @@ clock_sdc_lane     := constraints/wbe_lane.sdc
 clock_sdc_tracker  := constraints/wbe_tracker.sdc
 clock_sdc_top      := constraints/wbe_top.sdc
 clock_views_top     = $(call level_dir,lane)/views/wbe_lane_CORNER.lib $(call level_dir,tracker)/views/wbe_tracker_CORNER.lib
-clock_spef          = $(if $(wildcard $(call level_dir,$(1))/final.odb),$(firstword $(wildcard build/signoff/$($(1)_top)/parasitics/*$(2)*.spef)))
+# sign-off's parasitics of the corner, where they are newer than the database
+clock_spef          = $(shell [ build/signoff/$($(1)_top)/parasitics/$(2).spef -nt "$(3)" ] && echo build/signoff/$($(1)_top)/parasitics/$(2).spef)
 
 # $(1): target, $(2): level, $(3): database, $(4): constraints, $(5): folder
 define clock_target
@@ -230,8 +234,9 @@ $(1):
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF,\
 	CLOCK_MODE=$(mode) CLOCK_CORNER=$(corner) CLOCK_THREADS=$(CHECK_THREADS) CLOCK_DB=$(3) CLOCK_SDC=$(4) \
+	CLOCK_PARTITIONS="$(lane_top) $(tracker_top)" \
 	CLOCK_VIEWS="$(subst CORNER,$(corner),$(clock_views_$(2)))" \
-	CLOCK_SPEF="$(call clock_spef,$(2),$(if $(filter SS,$(corner)),$(flat_corner_slow),$(flat_corner_fast)))" \
+	CLOCK_SPEF="$(call clock_spef,$(2),$(corner),$(3))" \
 	$(call run_check_layout,scripts/clock_report.tcl,$(5)/$(mode)_$(corner).log) || status=1; \
 	grep -E "^(clock|FAIL|parasitics)|Error" $(5)/$(mode)_$(corner).log;)) \
 	if [ $$$$status -ne 0 ]; then echo "check-clocks $(2): FAIL"; exit 1; fi; echo "check-clocks $(2): PASS"

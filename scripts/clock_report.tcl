@@ -89,12 +89,18 @@ foreach {value objects} $::clock_path_limits {
 set failures 0
 set sinks  [dict create]
 set tree   [dict create]
+set partition_pins [dict create]
 foreach pin [get_pins -hierarchical *] {
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
     dict lappend tree $name $pin
     if {[get_property $pin is_register_clock]} {
-      dict lappend sinks $name $pin
+      # a partition's clock pin is reported apart, since its own tree follows
+      if {[get_property [get_property $pin instance] ref_name] in $::env(CLOCK_PARTITIONS)} {
+        dict lappend partition_pins $name $pin
+      } else {
+        dict lappend sinks $name $pin
+      }
     }
   }
 }
@@ -127,6 +133,12 @@ foreach clock [all_clocks] {
   set sink_count [llength [dict get $sinks $name]]
   puts [format "clock %-9s %6d sinks  insertion %7.1f to %7.1f ps  skew %6.1f ps  (%s .. %s)" \
     $name $sink_count $earliest $latest [expr {$latest - $earliest}] $first $last]
+  if {[dict exists $partition_pins $name]} {
+    foreach pin [dict get $partition_pins $name] {
+      puts [format "clock %-9s partition clock pin %-16s arrival %7.1f to %7.1f ps" $name [get_full_name $pin] \
+        [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+  }
   if {$latest <= 0.0} {
     puts "FAIL $name: no insertion delay, so no clock tree is built"
     incr failures
