@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# ci.mk
+# Continuous integration: function, flow, checks and early runs
+# ---------------------------------------------------------------------------
+.PHONY: ci ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early
+
+CI_OUT      := build/ci
+CI_LEVELS   := wbe_lane wbe_tracker wbe_top
+
+ci: ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early
+
+# ===========================================================================
+# Function: lock, design, bench, coverage and mutants of every level
+# ===========================================================================
+ci-function:
+	@mkdir -p $(CI_OUT)
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(CI_OUT)/$$level.function > $(CI_OUT)/$$level.function.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" $(CI_OUT)/$$level.function.log; \
+	done; \
+	exit $$status
+
+# ===========================================================================
+# Flow at full size through detailed routing, revision A
+# ===========================================================================
+ci-flow:
+	$(MAKE) --no-print-directory -j 2 lane-views tracker-views REV=a
+	$(MAKE) --no-print-directory top-finish REV=a
+
+# slack, constraints, supplies, wiring and router violations of each level
+ci-gate: ci-flow
+	@status=0; \
+	for level in lane tracker top; do \
+	  python3 scripts/flow_gate.py $(BUILD)/$$level/rev_a/finish_summary.txt wbe_$$level signoff/pending || status=1; \
+	done; \
+	exit $$status
+
+# the gate must fail on a summary with negative slack and a missing figure
+ci-gate-fails:
+	@mkdir -p $(CI_OUT)
+	@if python3 scripts/flow_gate.py tests/cases/flow_gate_bad_summary.txt wbe_lane signoff/pending > $(CI_OUT)/gate_fails.log 2>&1; then \
+	  echo "FAIL flow gate passed a bad summary"; exit 1; \
+	else \
+	  echo "PASS flow gate fails on its bad summary"; \
+	fi
+
+# ===========================================================================
+# Own checks on the flow's results
+# ===========================================================================
+ci-checks: ci-flow
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails REV=a
+	$(MAKE) --no-print-directory check-equivalence
+
+# ===========================================================================
+# Early sign-off of each level on its placed layout
+# ===========================================================================
+ci-early: ci-flow
+	@mkdir -p $(CI_OUT)
+	@status=0; \
+	for level in $(CI_LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$${level#wbe_}/rev_a/place.def -j 4 \
+	    > $(CI_OUT)/$$level.early.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" $(CI_OUT)/$$level.early.log; \
+	done; \
+	exit $$status
