@@ -171,17 +171,14 @@ class Nets:
         for cell, name, pins in module.instances:
             self.instances[name] = (cell, pins)
             if cell in modules:
-                child = modules[cell]
-                directions = {pin: child.directions.get(pin) for pin in pins}
+                directions = {pin: modules[cell].directions.get(pin) for pin in pins}
             else:
                 outs = cell_outputs.get(cell, set())
                 directions = {pin: ("output" if pin in outs else "input") for pin in pins}
             for pin, bits in pins.items():
                 if directions.get(pin) != "input":
                     continue
-                width = len(bits)
                 for position, bit in enumerate(bits):
-                    index = width - 1 - position
                     if cell in modules:
                         msb, lsb = modules[cell].ranges.get(pin, (0, 0))
                         index = msb - position if msb >= lsb else msb + position
@@ -324,7 +321,6 @@ class Tracer:
                 bit = pin
 
     def chains(self, count):
-        top = self.modules[self.top]
         results = []
         for index in range(count):
             chain = {"index": index, "flops": [], "links": [], "inverters": 0, "end": None, "faults": [],
@@ -365,8 +361,8 @@ def testbench(module, chains, clocks, extra_cycles):
         "  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(n) for n in lengths) + "};",
         "",
         "  logic clock = 1'b0;",
-        f"  logic [CHAINS-1:0] scan_in = '0;",
-        f"  wire  [CHAINS-1:0] scan_out;",
+        "  logic [CHAINS-1:0] scan_in = '0;",
+        "  wire  [CHAINS-1:0] scan_out;",
         "  logic pattern [CHAINS][CYCLES];",
         "  int   agreed [CHAINS];",
         "  int   complemented [CHAINS];",
