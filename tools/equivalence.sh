@@ -72,6 +72,8 @@ libs=$(printf "'%s', " $EQUIV_LIBS)
   echo "coarse_cells: true"
   echo "clock: [${clocks%, }]"
   echo "constants: {scan_en: 0}"
+  # The clock tree stage splits large clock gates into copies by location.
+  echo "cloned_gates: allow"
   if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
     # With several clocks, glitches and crossings are left to sign-off.
     echo "control_rule: off"
