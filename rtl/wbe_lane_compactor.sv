@@ -44,7 +44,9 @@ module wbe_lane_compactor #(
   // ==========================================================================
   // Word j goes to the place given by the changed words before it. Places at
   // or above the count keep the word already there; the packer never reads
-  // them.
+  // them. Each place is a constant part-select chosen by a compare: a
+  // part-select at the count's position reads out of range at either end
+  // once lowered to a shift, and a simulator then returned the wrong word.
   logic [LANE_BITS-1:0]  compact_words;
   logic [COUNT_BITS-1:0] compact_count;
 
@@ -52,8 +54,12 @@ module wbe_lane_compactor #(
     compact_words = slice_words;
     compact_count = '0;
     for (int word = 0; word < WORDS; word++) begin
+      for (int place = 0; place <= word; place++) begin
+        if (slice_changed[word] && compact_count == COUNT_BITS'(place)) begin
+          compact_words[64*place +: 64] = slice_words[64*word +: 64];
+        end
+      end
       if (slice_changed[word]) begin
-        compact_words[64*compact_count +: 64] = slice_words[64*word +: 64];
         compact_count = compact_count + COUNT_BITS'(1);
       end
     end
