@@ -136,10 +136,8 @@ def main():
     print(f"pins compared: west {counts['west']}, north {counts['north']}, east {counts['east']}, "
           f"south {counts['south']} (moved {shift / scale:.3f} um with the edge)")
     print(f"hard blockages compared: {len(a['blockages'])}")
-    for fault in faults[:40]:
+    for fault in faults:
         print(f"FAIL {fault}")
-    if len(faults) > 40:
-        print(f"FAIL ... {len(faults) - 40} more")
     if shift <= 0:
         faults.append("revision B's south edge does not move")
         print("FAIL revision B's south edge does not move")
