@@ -24,12 +24,16 @@ set next [place_pin_row $eviction west $west_start M4M6]
 place_pin_row $core_test west [expr {$next + 2.0}] M4M6
 
 # ===========================================================================
-# South edge: shadow stream, under the south band's west half
+# South edge: shadow stream, under the south band's west end
 # ===========================================================================
+# The pins stand under the ingress at the west end, west of lane 0's middle,
+# so that the shadow data rises straight into the pairing and the spine
+# leaves eastward as one trunk a bit, past both lanes' pins.
 set shadow [concat \
   [bus_ports {shadow_tdata[*]}] [port_names {shadow_tvalid shadow_tlast}] \
   [bus_ports {shadow_tid[*]}] [port_names {shadow_tready}]]
-set south_start [expr {$die_width / 4 - [pin_row_length [llength $shadow] M5M7] / 2}]
+set west_end_centre [expr {($west_width + [dict get $partition_x u_lane0] + $lane_width / 2) / 2}]
+set south_start [expr {$west_end_centre - [pin_row_length [llength $shadow] M5M7] / 2}]
 place_pin_row $shadow south $south_start M5M7
 
 # ===========================================================================

@@ -46,7 +46,6 @@ set half_channel [expr {$channel / 2}]
 # bands: the south band above the strip, the north band over the lane row
 set south_y0  [on_rows $core_y0]
 set south_y1  [on_rows [expr {$row_y0 - $band_gap}]]
-set south_mid [on_rows [expr {($south_y0 + $south_y1) / 2}]]
 set north_y0  [on_rows [expr {$row_y1 + $band_gap}]]
 set north_y1  [on_rows $core_y1]
 
@@ -68,10 +67,8 @@ proc union_box {boxes} {
 set west_stack [union_box [dict get $stack_boxes MY]]
 set east_stack [union_box [dict get $stack_boxes R0]]
 
-# The ingress and the first spine stage take the south band's west end, up
-# to the middle of lane 0. The shadow skid buffer lies under it to the east,
-# near the shadow pins, and the stage that feeds lanes 0 and 1 above that.
-set lane0_mid  [on_sites [expr {([dict get $column_x0 u_lane0] + [dict get $column_x1 u_lane0]) / 2}]]
+# The shadow skid buffer, the ingress with the first spine stage, and the
+# stage that feeds lanes 0 and 1 take the south band's west end in tiers.
 set west_lanes [on_sites [expr {[dict get $column_x1 u_lane1] + $half_channel}]]
 set east_lanes [on_sites [expr {[dict get $column_x0 u_lane2] - $half_channel}]]
 set east_end   [on_sites [expr {[dict get $column_x1 u_lane3] + $half_channel}]]
@@ -83,6 +80,20 @@ set monitor_east [on_sites [expr {$monitor_x + $monitor_size + 1.0}]]
 set edge_room   6.0
 set side_room   1.5
 set south_top   [on_rows [expr {$south_y1 - $edge_room}]]
+
+# The south band's west end, three quarters across lane 0, holds three tiers,
+# so that the data flows north: the shadow skid buffer over the shadow pins,
+# the pairing, binding and first spine stage, and the stage that feeds
+# lanes 0 and 1. Each bit of that stage leaves eastward as one trunk that
+# passes lane 0's pin, lane 1's pin and the next stage, so a cut through the
+# band under the lanes carries the spine once. With these units under lane
+# 1 the feeds of both lanes and the spine crossed the same cuts (global
+# route: 4,235 nets against 3,674 tracks around lane 1's south edge).
+# Tier heights follow the cell area of each (385, 753 and about 430 um2 in
+# revision A), and the west end reaches three quarters across lane 0.
+set south_tier1 [on_rows [expr {$south_y0 + 0.25 * ($south_top - $south_y0)}]]
+set south_tier2 [on_rows [expr {$south_y0 + 0.73 * ($south_top - $south_y0)}]]
+set west_end    [on_sites [expr {[dict get $column_x0 u_lane0] + 0.75 * ([dict get $column_x1 u_lane0] - [dict get $column_x0 u_lane0])}]]
 set north_foot  [on_rows [expr {$north_y0 + $edge_room}]]
 
 proc region_box {x0 y0 x1 y1} {
@@ -91,9 +102,9 @@ proc region_box {x0 y0 x1 y1} {
 
 set regions [dict create]
 dict set regions eviction     [region_box $core_x0 [on_rows $row_y0] [expr {$west_width - $edge_room}] [on_rows $row_y1]]
-dict set regions ingress      [region_box $core_x0 $south_y0 $lane0_mid $south_top]
-dict set regions shadow       [region_box $lane0_mid $south_y0 $west_lanes $south_mid]
-dict set regions spine_west   [region_box $lane0_mid $south_mid $west_lanes $south_top]
+dict set regions shadow       [region_box $core_x0 $south_y0 $west_end $south_tier1]
+dict set regions ingress      [region_box $core_x0 $south_tier1 $west_end $south_tier2]
+dict set regions spine_west   [region_box $core_x0 $south_tier2 $west_end $south_top]
 dict set regions spine_middle [region_box $west_lanes $south_y0 $east_lanes $south_top]
 dict set regions spine_east   [region_box $east_lanes $south_y0 $east_end $south_top]
 dict set regions refault      [region_box $west_lanes $north_foot $east_lanes $north_y1]
@@ -134,8 +145,17 @@ proc is_boundary {inst} {
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]}]
 }
 
+# The partitions' input pins count as a region of their own, so that logic
+# that feeds a partition and a register of a region stays free. A spine
+# stage's output inverter, which feeds the lanes and the next stage, was
+# otherwise held in the next stage's region, and each lane feed ran there
+# and back under the lanes.
 set seeds [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in {wbe_lane wbe_tracker}} {
+    dict lappend seeds partitions $inst
+    continue
+  }
   if {![is_boundary $inst] || [[$inst getMaster] isBlock]} {
     continue
   }
@@ -186,12 +206,15 @@ dict for {region members} $seeds {
 
 set region_of [dict create]
 dict for {region members} $seeds {
+  if {$region eq "partitions"} {
+    continue
+  }
   foreach inst $members {
     dict set region_of $inst $region
   }
 }
 dict for {inst regions_reached} $reached {
-  if {[llength $regions_reached] == 1} {
+  if {[llength $regions_reached] == 1 && [lindex $regions_reached 0] ne "partitions"} {
     dict set region_of $inst [lindex $regions_reached 0]
   }
 }
