@@ -33,10 +33,11 @@ top_blackboxes  := wbe_lane wbe_tracker
 # leaves these later-stage files out.
 top_place_script  := flow/top/place.tcl
 top_cts_script    := flow/top/cts.tcl
+top_route_script  := flow/top/route.tcl
 top_finish_script := flow/top/finish.tcl
 top_place_files   := flow/top/scan_order.tcl
 top_cts_files     := flow/top/scan_order.tcl flow/top/reset_tree.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl
-top_later_files   := $(top_place_script) $(top_cts_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
+top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
 top_finish_files   = flow/port_cells.tcl $(BUILD)/lane/rev_$(REV)/final.gds $(BUILD)/tracker/rev_$(REV)/final.gds
 
 # Sources: the level's design file where it exists, else every source file.
@@ -147,12 +148,12 @@ $$($(1)_rev_dir)/cts.odb: $$($(1)_rev_dir)/cts.key
 
 # routing: global route and repair, then detailed route where timing allows
 $$($(1)_rev_dir)/route.key: $$($(1)_rev_dir)/cts.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/cts.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl flow/route.tcl flow/reports.tcl flow/corner_reports.tcl,route $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/cts.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_route_script),flow/route.tcl) flow/reports.tcl flow/corner_reports.tcl,route $(REV))
 
 $$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
 	@echo "routing: $(1) revision $(REV)"
 	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/cts.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=route \
-	$$(call run_layout,flow/route.tcl,$$($(1)_rev_dir)/route.log) || { tail -20 $$($(1)_rev_dir)/route.log; exit 1; }
+	$$(call run_layout,$$(or $$($(1)_route_script),flow/route.tcl),$$($(1)_rev_dir)/route.log) || { tail -20 $$($(1)_rev_dir)/route.log; exit 1; }
 
 # finishing: fill, checks, final database, netlist and GDS
 $$($(1)_rev_dir)/finish.key: $$($(1)_rev_dir)/route.odb FORCE
@@ -191,9 +192,9 @@ runs/$(1)_rev_$(REV)_place.png: $$($(1)_rev_dir)/place.odb
 	$$(call run_picture,flow/picture.tcl,$$($(1)_rev_dir)/picture.log) || { tail -20 $$($(1)_rev_dir)/picture.log; exit 1; }
 
 # picture of the routed level
-runs/$(1)_rev_$(REV)_route.png: $$($(1)_rev_dir)/final.odb
-	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/final.def FLOW_OUT=$$@ FLOW_VIEWS=$(BUILD) \
-	$$(call run_picture,flow/picture.tcl,$$($(1)_rev_dir)/picture.log) || { tail -20 $$($(1)_rev_dir)/picture.log; exit 1; }
+runs/$(1)_rev_$(REV)_route.png: $$($(1)_rev_dir)/final.odb flow/route_picture.tcl
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/final.def FLOW_OUT=$$@ \
+	$$(call run_picture,flow/route_picture.tcl,$$($(1)_rev_dir)/route_picture.log) || { tail -20 $$($(1)_rev_dir)/route_picture.log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -26,12 +26,24 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ===========================================================================
 # M5 straps across each macro's M4 supply rails, joined to the M6 straps.
+# The 64x28 record macros are 6 um tall, so a single pair of M6 straps
+# crosses them and all their current climbs through the vias there: their
+# M5 straps stand at half the pitch (static drop 1.23% at 2.7 um).
 set macro_cells [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   expr {[[$inst getMaster] isBlock] ? [[$inst getMaster] getName] : [continue]}
 }]]
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.600
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+set macro_pitches [dict create]
+foreach cell $macro_cells {
+  dict lappend macro_pitches [expr {$cell eq "fakeram7_64x28" ? 1.350 : 2.700}] $cell
+}
+set grid_index 0
+dict for {pitch cells} $macro_pitches {
+  set grid_name macros_$grid_index
+  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -cells $cells -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $grid_name -layer M5 -width 0.120 -spacing 0.072 -pitch $pitch -offset 0.600
+  add_pdn_connect -grid $grid_name -layers {M4 M5}
+  add_pdn_connect -grid $grid_name -layers {M5 M6}
+  incr grid_index
+}
 
 pdngen

@@ -13,14 +13,24 @@ set_wire_rc -clock -layer M5
 # ===========================================================================
 # Global route
 # ===========================================================================
-# A route with overflow stops the stage here, with its congestion report.
-foreach {layers adjustment} $route_adjustments {
+# The router writes its congestion report only where edges overflow; a
+# route with overflow stops the stage here, before or after repair.
+proc check_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    set handle [open $report]
+    set edges  [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    write_db [file rootname $report].odb
+    error "global route: $edges gcell edges overflow, see $report"
+  }
+}
+
+foreach {layers adjustment} [dict get $route_adjustments $level] {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} message]} {
-  write_db $out/groute_failed.odb
-  error "global route: $message"
-}
+file delete $out/congestion.rpt
+global_route -congestion_report_file $out/congestion.rpt -verbose
+check_overflow $out/congestion.rpt
 estimate_parasitics -global_routing
 set ::env(FLOW_STAGE) groute_first
 source $flow_dir/reports.tcl
@@ -37,6 +47,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_b
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
+check_overflow $out/congestion.rpt
 estimate_parasitics -global_routing
 
 set ::env(FLOW_STAGE) groute

@@ -31,7 +31,7 @@ proc chain_members {block bit} {
         set pin  [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           set next $inst
-        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
           lappend repeaters $inst
           lappend pending [[$inst findITerm Y] getNet]
         }
@@ -59,9 +59,11 @@ proc centre {insts} {
 
 set strip_width [um 8.0]
 set leaf_steps  {}
+set chained     0
 foreach {port chain_bits} [dict get $scan_chains $level] {
   foreach bit $chain_bits {
     lassign [chain_members $block $bit] members repeaters
+    incr chained [llength $members]
     set in_term  [$block findBTerm "scan_in\[$bit\]"]
     set out_term [$block findBTerm "scan_out\[$bit\]"]
     set die        [$block getDieArea]
@@ -127,6 +129,13 @@ foreach {port chain_bits} [dict get $scan_chains $level] {
     lappend leaf_steps [format "chain %-3s %6d flops, leaf changes %5d before, %5d after" \
       $bit [llength $ordered] $before [dict size $clusters]]
   }
+}
+# every scan flop must lie on a chain that the walk followed to its end
+set scan_flops [llength [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+if {$chained != $scan_flops} {
+  error "scan reorder found $chained of $scan_flops scan flops on the chains"
 }
 puts "scan reorder:"
 foreach line $leaf_steps {

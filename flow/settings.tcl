@@ -77,7 +77,9 @@ set clock_layers  [dict create lane M4-M6 tracker M4-M6 top M4-M7]
 # ===========================================================================
 # Placement
 # ===========================================================================
-set place_density  0.62
+# The tracker's pin rows converge on the middle of its north and south
+# edges; at 0.62 its middle band overflowed at global route (20 edges).
+set place_density  [expr {$level eq "tracker" ? 0.58 : 0.62}]
 set scan_swap_map  [dict create \
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
@@ -122,8 +124,11 @@ set enable_fanout       24
 set enable_leaf_buffer  BUFx4_ASAP7_75t_L
 set enable_trunk_buffer BUFx8_ASAP7_75t_L
 
-# buffer between a port and the logic behind it
-set port_buffer         BUFx4_ASAP7_75t_L
+# Buffer between a port and the logic behind it. The lane's in_valid goes
+# through it straight to the enables of the arrival clock gate's copies,
+# which the tree reaches about 110 ps ahead of the registers: a BUFx4 of the
+# main flavour and the repeater behind it left -18 ps at global route.
+set port_buffer         BUFx12f_ASAP7_75t_SL
 
 # delay cells for hold repair only, and the share of cells it may add
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -132,8 +137,15 @@ set hold_buffer_percent 40
 # ===========================================================================
 # Routing and finishing
 # ===========================================================================
-# The platform's global-route capacity cut on every routing layer.
-set route_adjustments   {M2-M7 0.25}
+# Global-route capacity cut by layer: the platform's 0.25, and 0.15 on the
+# tracker's vertical layers, where the buses from its north and south pin
+# rows, both at the middle of the edge, climb the middle column. At 0.25
+# that column overflowed 17 edges by one or two tracks in revision A (0.62
+# density), and the detailed route of that layout closed with no violation.
+set route_adjustments [dict create \
+  lane    {M2-M7 0.25} \
+  tracker {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25} \
+  top     {M2-M7 0.25}]
 
 # Detailed routing starts only with setup and hold within this of met (ps);
 # after it, repair aims this far past met on extracted wires.
