@@ -14,3 +14,21 @@ place-5,wbe_top,a,placement,-106.3,-5602.2,-2.4,,,8724.9,55096,62.91,2.67,runs/p
 place-6,wbe_top,a,placement,31.5,0.0,-2.4,,,8741.1,54095,62.92,3.19,runs/placement_top_regions.rst
 place-6,wbe_top,b,placement,9.8,0.0,0.0,,,8685.5,53610,63.56,3.21,runs/placement_top_regions.rst
 place-7,wbe_top,a,placement,17.6,0.0,-2.1,,,8758.9,54032,62.93,2.51,runs/placement_top_regions.rst
+cts-1,wbe_lane,a,clock tree (hold repair at its buffer cap),2.0,0.0,-55.9,,,4343.5,23496,60.56,0.68,runs/route_partitions.rst
+route-1,wbe_lane,a,detailed route,5.7,0.0,7.4,0,0,4287.6,23015,60.22,2.26,runs/route_partitions.rst
+signoff-1,wbe_lane,a,sign-off FAIL (port buffers),7.1,0.0,6.6,0,0,4287.6,,,,runs/signoff/wbe_lane_a_run1.txt
+route-2,wbe_lane,a,global route (stopped at the gate),-34.1,,8.9,0,,,,60.07,,runs/route_partitions.rst
+route-3,wbe_lane,a,detailed route,29.2,0.0,8.1,0,0,4286.7,23002,60.22,0.71,runs/route_partitions.rst
+signoff-2,wbe_lane,a,sign-off OPEN (bench),32.9,0.0,5.6,0,0,4286.7,,,,runs/signoff/wbe_lane_a_run2.txt
+route-4,wbe_lane,a,global route (stopped at the gate),-18.2,,7.3,0,,,23510,60.39,,runs/route_partitions.rst
+route-5,wbe_lane,a,detailed route,17.0,0.0,7.9,0,0,4328.1,23983,60.46,0.94,runs/route_partitions.rst
+route-6,wbe_lane,a,detailed route,17.2,0.0,7.7,0,0,4328.1,24001,60.47,0.94,runs/route_partitions.rst
+route-1,wbe_tracker,a,detailed route (overflow not gated),24.4,0.0,9.1,,0,8576.1,59213,56.71,11.71,runs/route_partitions.rst
+route-2,wbe_tracker,a,detailed route (17 overflow edges; chains cut),23.3,0.0,7.1,17,0,8615.0,59336,56.95,11.85,runs/route_partitions.rst
+signoff-1,wbe_tracker,a,sign-off FAIL (IR drop 1.23%),24.6,0.0,8.1,17,0,8615.0,,,,runs/signoff/wbe_tracker_a_run1.txt
+route-3,wbe_tracker,a,detailed route,36.0,0.0,9.5,0,0,8656.3,58724,57.21,13.01,runs/route_partitions.rst
+route-1,wbe_lane,b,detailed route,12.8,0.0,7.4,0,0,4302.2,23082,65.61,0.75,runs/route_partitions.rst
+route-2,wbe_lane,b,detailed route,34.5,0.0,7.7,0,0,4277.1,22854,65.45,0.54,runs/route_partitions.rst
+route-1,wbe_tracker,b,detailed route (chains cut),24.4,0.0,8.7,0,0,8508.8,58008,61.25,11.53,runs/route_partitions.rst
+route-2,wbe_tracker,b,global route (stopped: 2 overflow edges),,,,2,,,,,,runs/route_partitions.rst
+route-3,wbe_tracker,b,detailed route,31.5,0.0,11.1,0,0,8592.1,58385,61.81,13.10,runs/route_partitions.rst
