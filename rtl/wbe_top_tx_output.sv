@@ -107,9 +107,10 @@ module wbe_top_tx_output
   logic out_clk;
   logic skid_clk;
 
+  // the output bank also clocks in reset, which clears the last flag
   wbe_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load | reset),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -126,12 +127,21 @@ module wbe_top_tx_output
   always_ff @(posedge out_clk) begin
     if (cut) begin
       out_data <= ROW_BITS'(KIND_ABORT);
-      out_last <= 1'b1;
     end else if (skid_valid) begin
       out_data <= skid_data;
-      out_last <= skid_last;
     end else begin
       out_data <= fifo_data;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (reset) begin
+      out_last <= 1'b0;
+    end else if (cut) begin
+      out_last <= 1'b1;
+    end else if (skid_valid) begin
+      out_last <= skid_last;
+    end else begin
       out_last <= fifo_last;
     end
   end
