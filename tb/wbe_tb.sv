@@ -1127,11 +1127,12 @@ module wbe_tb;
   // ==========================================================================
   // Remote node policies by page
   // ==========================================================================
-  function automatic void release_page_acks(wbe_page p, int segment = -1);
+  function automatic void release_page_acks(wbe_page p, int segment = -1, bit reverse = 0);
     held_ack_t keep [$];
     held_ack_t list [$];
     if (!page_held.exists(p.id)) return;
     list = page_held[p.id];
+    if (reverse) list.reverse();
     foreach (list[i]) begin
       if (segment < 0 || list[i].segment == segment) queue_ack(list[i].beat, 0.0);
       else keep.push_back(list[i]);
@@ -1524,16 +1525,26 @@ module wbe_tb;
     config_write(REG_SESSION, session_number);
     drain();
 
-    // transport stopped while frames complete, then taken at full rate
-    tready_low_until = $realtime + 900.0;
-    schedule_load(2, CHANGE_FULL);
-
-    // status requests wait in the decoder while the egress is full, and the
-    // acknowledgment stream behind them backs up
-    cycles(500);
-    repeat (3) config_write(REG_STATUS, 0);
-    for (int k = 0; k < 80; k++) raw_beat(ack_beat(session_number + 8'd3, 6'(k % 64), 0, 8'd0), 1'b1);
-    drain();
+    // Transport stopped while frames complete, then taken at full rate.
+    // Status requests wait in the decoder while the egress is full, and the
+    // acknowledgment stream behind them fills its FIFO, once with each read
+    // position modulo 4. Each kind of beat behind them has its own effect on
+    // the counters, so a beat lost or read twice shows in them.
+    for (int round = 0; round < 4; round++) begin
+      tready_low_until = $realtime + 900.0;
+      schedule_load((round == 0) ? 2 : 1, CHANGE_FULL);
+      cycles(500);
+      while ((ack_accepts + ack_offered + config_queue.size()) % 4 != round) raw_beat(config_beat(REG_ENGINE, 32'h0000_005a), 1'b1);
+      repeat (3) config_write(REG_STATUS, 0);
+      for (int k = 0; k < 80; k++) begin
+        case (k % 3)
+          0:       raw_beat(ack_beat(session_number + 8'd3, 6'(k % 64), 0, 8'd0), 1'b1);   // stale
+          1:       raw_beat(64'h0000_0000_0000_0007, 1'b1);                                 // unknown kind
+          default: raw_beat(config_beat(REG_ENGINE, 32'h0000_005a), 1'b1);                  // counted nowhere
+        endcase
+      end
+      drain();
+    end
 
     // random transport readiness with a status request in the middle
     tready_pct = 40;
@@ -1582,8 +1593,110 @@ module wbe_tb;
     cycles(20);
     release_held_acks();
     drain();
+    every_tag_held();
     check_status();
     check_all_released();
+  endtask
+
+  // Every tag held by a frame whose acknowledgments the remote keeps.
+  // The eight oldest are then acknowledged, so that pages offered again bind
+  // to reused low tags while their older frames still hold high tags.
+  task automatic every_tag_held();
+    wbe_page  load [$];
+    wbe_page  again [$];
+    wbe_frame held [$];
+    wbe_frame f;
+    answer_t  a;
+    bit       tag_used [64];
+    int       tags_used;
+    int       pinned [$];
+    int       first_frame;
+    realtime  start;
+
+    auto_release_delay = -1;
+    first_frame = model.frames.size();
+    // two fully changed frames in each lane, among the highest tags
+    for (int k = 0; k < 16; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        load.push_back(make_page(t, (k == 12 || k == 15) ? CHANGE_FULL : CHANGE_SPARSE));
+        hold_page[load[$].id] = 1;
+      end
+    end
+    schedule(load);
+    start = $realtime;
+    do begin
+      cycles(64);
+      held = {};
+      for (int i = first_frame; i < model.frames.size(); i++) begin
+        if (model.frames[i].ended && model.frames[i].all_remote()) held.push_back(model.frames[i]);
+      end
+    end while (held.size() < 64 && $realtime - start < 20000.0);
+    if (held.size() != 64) fail($sformatf("%0d of 64 frames were built and sent", held.size()));
+
+    foreach (tag_used[t]) tag_used[t] = 0;
+    foreach (held[i]) if (held[i].tag >= 0) tag_used[held[i].tag] = 1;
+    tags_used = 0;
+    foreach (tag_used[t]) tags_used += tag_used[t];
+    note($sformatf("%0d frames sent, holding %0d tags", held.size(), tags_used));
+    if (tags_used != 64) fail($sformatf("64 frames held %0d tags", tags_used));
+
+    // pages of the frames at tags 24 to 27, then 20 to 23, wait for a tag
+    // (section 3.3)
+    for (int k = 0; k < 8; k++) begin
+      int t;
+      t = 24 - 4 * (k / 4) + k % 4;
+      if (model.by_tag[t] != null) again.push_back(make_page(again.size() % 4, CHANGE_SPARSE, model.by_tag[t].page_number));
+    end
+    schedule(again);
+    cycles(400);
+    if (evict_tready !== 1'b0 || shadow_tready !== 1'b0) fail("a ready output is high while every tag is held");
+
+    // the eight oldest frames go, and their tags bind the waiting pages
+    auto_release_delay = 10;
+    for (int i = 0; i < 8 && i < held.size(); i++) release_page_acks(pages[held[i].page_id]);
+    start = $realtime;
+    foreach (again[i]) begin
+      while (!(frame_of(again[i]) != null && frame_of(again[i]).ended) && $realtime - start < 20000.0) cycles(8);
+    end
+    foreach (again[i]) begin
+      refault(again[i].number, a);
+      note($sformatf("page %h offered again answers tag %0d lane %0d rows %0d", again[i].number, a.tag, a.lane, a.rows));
+    end
+
+    // overlapping pins on the frames at tags 8 to 39
+    auto_release_delay = 100;
+    for (int t = 8; t < 40; t++) begin
+      f = model.by_tag[t];
+      if (f != null && f.ended && !f.aborted) refault(f.page_number, a);
+    end
+
+    // pins that hold the frames at tags 48 to 63 past their acknowledgments
+    auto_release_delay = -1;
+    pinned = {};
+    for (int t = 48; t < 64; t++) begin
+      f = model.by_tag[t];
+      if (f != null && f.ended && !f.aborted) begin
+        refault(f.page_number, a);
+        if (a.hit && a.rows != 0) pinned.push_back(a.tag);
+      end
+    end
+    // the remote acknowledges the segments of these frames last first
+    foreach (load[i]) release_page_acks(load[i], -1, 1);
+    start = $realtime;
+    for (int i = first_frame; i < model.frames.size(); i++) begin
+      while (model.frames[i].acked_early() == NEVER && $realtime - start < 20000.0) cycles(8);
+    end
+    cycles(EFFECT_BOUND);
+
+    // Every acknowledgment came within the timeout, so no segment goes
+    // again, even once a short timeout has passed.
+    config_write(REG_TIMEOUT, 32'd16);
+    cycles(16 * 16 + SCAN_CYCLES + 400);
+    model.count_retransmits();
+    if (model.count_min[CNT_RETRANSMIT] != 0) fail("a segment acknowledged within the timeout was sent again");
+    auto_release_delay = 10;
+    foreach (pinned[i]) release_async(pinned[i]);
+    drain();
   endtask
 
   // ==========================================================================
