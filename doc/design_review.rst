@@ -100,11 +100,38 @@ R2-6   After a core reset an old                serious   A session number in ev
 ========
 
 The state of each fix is given in the table below, with the run that shows
-it. A fix whose test has not yet passed is open.
+it. A fix whose test or run has not yet passed is open. The testbench runs
+named here all passed in the sign-off command's bench check at commit
+b69b705 (``signoff run signoff/wbe_top.toml --only design,bench``).
 
-==============  ======  ===========================================
-Finding         State   Evidence
-==============  ======  ===========================================
-DR-1 to DR-19   open    the testbench and the flow have not yet run
-R2-1 to R2-6    open    the testbench has not yet run
-==============  ======  ===========================================
+===========  ======  ================================================================
+Finding      State   Evidence
+===========  ======  ================================================================
+DR-1         closed  ``refault``
+DR-2         closed  ``refault``
+DR-3         closed  ``egress``
+DR-4         closed  ``workload`` (64.00 cycles a page), ``ring_full``
+DR-5         closed  ``workload``
+DR-6         closed  ``reset_core``, ``reset_tx``, ``reset_both``
+DR-7         closed  ``errors``
+DR-8         closed  ``reset_core``, ``reset_tx``
+DR-9         closed  top floorplans of both revisions (``runs/placement_top_regions.rst``)
+DR-10        closed  tracker routed at +35.3 ps setup at the slow corner
+                     (``runs/signoff/wbe_tracker_a_run1.txt``); ``refault``
+DR-11        closed  ``retransmit``
+DR-12        closed  refault pipeline model (``murphi/README.rst``); the model passes
+                     with a hold of 0, so the three cycles are margin
+DR-13        closed  ``refault`` (6 cycles under load)
+DR-14        closed  ``workload``
+DR-15        open    the top's global route of revision B has not run yet
+DR-16        open    the top's grid is built; its IR drop has not been measured yet
+DR-17        closed  ``retransmit``
+DR-18        closed  no test needed; figures in the interface specification, section 9
+DR-19        closed  ``refault``, ``retransmit``
+R2-1         closed  ``retransmit``
+R2-2         closed  ``refault``
+R2-3         closed  ``errors``
+R2-4         closed  no test needed; the register does not exist
+R2-5         closed  ``reset_core``, ``reset_tx``
+R2-6         closed  ``reset_core``
+===========  ======  ================================================================
