@@ -133,7 +133,7 @@ module wbe_top_ack_input
   skid_empty_on_take : assert property (@(posedge clk) disable iff (!reset_seen || fifo_hold !== 1'b0)
     take |-> !skid_valid);
 
-  ready_low_in_hold : assert property (@(posedge clk)
+  ready_low_in_hold : assert property (@(posedge clk) disable iff (!reset_seen)
     fifo_hold |-> !ack_tready);
 
 endmodule

@@ -13,11 +13,12 @@ module wbe_top_fifo_read_pointer (
   output logic       available
 );
 
-  // Assertions are armed once the reset has acted: state is arbitrary before.
+  // Assertions are armed once the reset sequence has cleared the pointers:
+  // state is arbitrary before, and a hold from a random start proves nothing.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (hold === 1'b1) begin
+    if (clear === 1'b1) begin
       reset_seen <= 1'b1;
     end
   end
@@ -73,12 +74,12 @@ module wbe_top_fifo_read_pointer (
 
   assign fill = write_binary_seen - read_binary;
 
-  no_underflow : assert property (@(posedge clk) read |-> (available && !hold));
+  no_underflow : assert property (@(posedge clk) disable iff (!reset_seen) read |-> (available && !hold));
 
   consistent_pointers : assert property (@(posedge clk) disable iff (!reset_seen || hold !== 1'b0)
     fill <= 7'd64);
 
-  cleared_on_release : assert property (@(posedge clk)
+  cleared_on_release : assert property (@(posedge clk) disable iff (!reset_seen)
     $fell(hold) |-> (read_binary == '0 && write_gray_seen == '0));
 
 endmodule
