@@ -682,8 +682,10 @@ module wbe_tb;
     check_tx_outputs();
 
     // --- egress --------------------------------------------------------------
+    // Beats before the power-up reset has acted come from an arbitrary state
+    // and are not judged.
     if (tx_tvalid === 1'b1 && tx_tready) begin
-      egress_beat(tx_tdata, tx_tlast);
+      if (tx_release_tx >= 0) egress_beat(tx_tdata, tx_tlast);
       tx_hold_pending = 0;
     end else if (tx_tvalid === 1'b1) begin
       tx_hold_pending = 1;
@@ -814,7 +816,7 @@ module wbe_tb;
           packet_cut_allowed = cut_allowed;
         end
         KIND_STATUS:  status_packet(beat, last);
-        KIND_ABORT:   fail("abort marker outside a packet");
+        KIND_ABORT:   fail($sformatf("abort marker outside a packet at clk_tx edge %0d", tx_cycle));
         default:      fail($sformatf("egress beat of kind %0d outside a packet", beat[3:0]));
       endcase
       return;
