@@ -32,3 +32,5 @@ route-2,wbe_lane,b,detailed route,34.5,0.0,7.7,0,0,4277.1,22854,65.45,0.54,runs/
 route-1,wbe_tracker,b,detailed route (chains cut),24.4,0.0,8.7,0,0,8508.8,58008,61.25,11.53,runs/route_partitions.rst
 route-2,wbe_tracker,b,global route (stopped: 2 overflow edges),,,,2,,,,,,runs/route_partitions.rst
 route-3,wbe_tracker,b,detailed route,31.5,0.0,11.1,0,0,8592.1,58385,61.81,13.10,runs/route_partitions.rst
+signoff-3,wbe_lane,a,sign-off FAIL (pending rows only),11.1,0.0,7.4,0,0,4328.1,,,,runs/signoff/wbe_lane_a_run3.txt
+signoff-2,wbe_tracker,a,sign-off OPEN (mutants; gate-level bench),44.3,0.0,6.2,0,0,8656.3,,,,runs/signoff/wbe_tracker_a_run2.txt

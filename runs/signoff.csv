@@ -1,0 +1,31 @@
+name,figure,value
+wbe_lane-a,bench_lane_bits,128
+wbe_lane-a,bench_page_cycles,64
+wbe_lane-a,bench_refault_cycles,6
+wbe_lane-a,cell_area_um2,4328.09
+wbe_lane-a,core_area_um2,16554.1
+wbe_lane-a,die_area_um2,17195.1
+wbe_lane-a,excepted_endpoints,0
+wbe_lane-a,exceptions,2
+wbe_lane-a,hold_slack_ns,0.007389
+wbe_lane-a,period_ns,0.74
+wbe_lane-a,power_mw,39.7318
+wbe_lane-a,setup_slack_ns,0.011117
+wbe_lane-a,synth_cells,15932
+wbe_lane-a,timed_endpoints,33932
+wbe_lane-a,wire_length_um,245103
+wbe_tracker-a,bench_lane_bits,128
+wbe_tracker-a,bench_page_cycles,64
+wbe_tracker-a,bench_refault_cycles,6
+wbe_tracker-a,cell_area_um2,8656.29
+wbe_tracker-a,core_area_um2,16175.8
+wbe_tracker-a,die_area_um2,16813
+wbe_tracker-a,excepted_endpoints,0
+wbe_tracker-a,exceptions,2
+wbe_tracker-a,hold_slack_ns,0.006175
+wbe_tracker-a,period_ns,0.74
+wbe_tracker-a,power_mw,29.3323
+wbe_tracker-a,setup_slack_ns,0.044279
+wbe_tracker-a,synth_cells,50401
+wbe_tracker-a,timed_endpoints,43352
+wbe_tracker-a,wire_length_um,426871
