@@ -67,14 +67,14 @@ The final layouts of both revisions are listed below. WNS and hold are the
 worst over the slow and the fast corner after routing; every layout has no
 global-route overflow and no router violation.
 
-=========  ====  ========  ========  =====  ===========  ======  =====
-Level      Rev.  WNS (ps)  Hold      Cells  Cell area    Util.   SLVT
-=========  ====  ========  ========  =====  ===========  ======  =====
-lane       A     +17.2     +7.7      24,001 4,328 um2    60.47%  0.94%
-lane       B     +34.5     +7.7      22,854 4,277 um2    65.45%  0.54%
-tracker    A     +36.0     +9.5      58,724 8,656 um2    57.21%  13.01%
-tracker    B     +31.5     +11.1     58,385 8,592 um2    61.81%  13.10%
-=========  ====  ========  ========  =====  ===========  ======  =====
+=========  ====  ========  ========  ======  ===========  ======  ======
+Level      Rev.  WNS (ps)  Hold      Cells   Cell area    Util.   SLVT
+=========  ====  ========  ========  ======  ===========  ======  ======
+lane       A     +17.2     +7.7      24,001  4,328 um2    60.47%  0.94%
+lane       B     +34.5     +7.7      22,854  4,277 um2    65.45%  0.54%
+tracker    A     +36.0     +9.5      58,724  8,656 um2    57.21%  13.01%
+tracker    B     +31.5     +11.1     58,385  8,592 um2    61.81%  13.10%
+=========  ====  ========  ========  ======  ===========  ======  ======
 
 Revision B keeps both partitions under the specification's 66%: the lane
 at 65.45%, 0.55 points below it. Every run is a row of ``runs.csv``; the
