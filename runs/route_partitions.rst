@@ -152,7 +152,7 @@ after routing (route-5 and route-6). The path has no logic on it; what is
 left to gain lies in the RTL (section 5).
 
 3.3 Tracker: overflow in the middle column and IR drop at the records
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 The tracker's first routes had 17 gcell edges over by one or two tracks,
 all vertical, in a column from x = 33 to 40 um and y = 66 to 136 um: the
