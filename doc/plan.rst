@@ -103,7 +103,10 @@ the tracker's release returns the frame's rows. The 1,024-bit spine of page
 and shadow beats runs from the binding logic west to east under the lane row,
 as a chain of register stages about 200 um apart, and each lane takes its
 beats from the nearest stage. Ingress FIFO credits absorb the spine's
-latency.
+latency. Each lane's frame-end report passes a register in the north band
+over its lane and another where it enters the south band, so that the
+binding logic's row-credit loop stays local; the credits absorb these two
+cycles too.
 
 5.2 Lane
 --------
@@ -206,3 +209,141 @@ registers and one for its ``clk_tx`` registers, thirteen in all, each on its
 own top port. Every register bank of eight bits or more that loads under a
 common enable has an integrated clock gate, whose test enable is
 ``scan_en``.
+
+10. Size
+========
+
+The sizes at the first synthesis of the full RTL are listed below
+(``runs/synthesis.rst``). With ``LANE_BITS`` at 128 a lane has 15,927
+synthesized cells, and at 64 it has 14,872, so 128 comes nearest to the
+requirements' estimate of 55,000 and stays. The lane is smaller than that
+estimate because its ingress FIFO holds the page beat with eight word-changed
+flags rather than the shadow, and its datapath of two words a cycle needs
+little compaction logic. The tracker is larger than its estimate of 35,000,
+mostly in the CAM with its order matrix and in the per-segment states.
+
+=================  =============  ===========  ==========  =============
+Level              Estimate       Synthesized  Registers   Clock gates
+=================  =============  ===========  ==========  =============
+``wbe_lane``       55,000         15,927       7,856       94
+``wbe_tracker``    35,000         50,771       10,619      205
+``wbe_top`` own    25,000         34,467       13,933      42
+Engine             280,000        148,946
+=================  =============  ===========  ==========  =============
+
+This specification therefore plans the engine at about 150,000 synthesized
+cells and 28 macros. The design was neither padded nor cut to reach the
+estimate.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+Both partitions are sized for 60% final utilization from the first
+synthesis, with an allowance of 15% for clock tree, repair and hold buffers
+and the exact area of scan flip-flops; the derivation is in
+``runs/floorplan_sizing.rst``. The partitions stand as five columns of equal
+height, and the outline is chosen for a ratio of 1.6. The figures of both
+revisions are listed below (um).
+
+===============  ==========================  ==========================
+Figure           Revision A                  Revision B
+===============  ==========================  ==========================
+Die              501.120 x 310.770 (1.613)   501.120 x 285.660
+Strip            none                        25.11 (93 rows, 8.08%)
+Lane             77.760 x 221.130            77.760 x 203.310
+Tracker          76.032 x 221.130            76.032 x 203.310
+South band       42.12                       38.61
+North band       45.36                       41.58
+West column      20.736                      20.736
+East column      51.84                       51.84
+Channels         6.912                       6.912
+===============  ==========================  ==========================
+
+11.2 Regions
+------------
+
+The top's logic is held to regions of the outline, each found by script from
+the placed partitions, the register-file stacks, the bands and the monitor.
+The regions are listed below.
+
+=================================  ==============================================
+Unit                               Region
+=================================  ==============================================
+pairing, binding, first spine      south band, west end, in tiers with the
+stage, shadow skid buffer          shadow pins under them
+spine stages 1 to 3                south band, under lanes 0 and 1, the tracker,
+                                   lanes 2 and 3
+frame-end report stages            north band over each lane, and the south band
+eviction skid buffer               west column, by the eviction pins
+merge chain hops                   north band, over their lanes
+refault port                       north band, over the tracker
+framer, FIFOs, transport output,   east column, between the two register-file
+acknowledgment decoder             stacks
+=================================  ==============================================
+
+The nine register files stand at the north-east in two facing stacks of five
+and four, the west stack mirrored, so that both pin edges face the FIFO logic
+between them. In each lane the four ring banks stand as two facing pairs in
+the partition's northern four-fifths, their pin edges towards the logic in
+the middle.
+
+11.3 Monitor and pins
+---------------------
+
+The thermal and process monitor's keep-out is fixed at (8.64, 276.45) to
+(38.64, 306.45) um, at the west end of the north band, so that no bus of the
+top passes it. It blocks placement and routing on M1 to M5. The eviction pins
+stand on the west edge, the refault pins on the north edge over the tracker,
+the transport and acknowledgment pins on the east edge by the register-file
+stacks, and the shadow pins on the south edge under the band's west end. The
+partitions have their ingress pins on their south edges and their egress,
+tracker and scan pins on their north edges.
+
+11.4 Revision B
+---------------
+
+Revision B removes a strip of 25.11 um from the south edge. The die keeps
+revision A's frame and track origins and runs from y = 25.11 um to
+y = 310.77 um. West, north and east pins and the monitor keep their
+coordinates; south pins keep their x and move to the new edge. Every band
+and partition keeps its width and scales its height by 0.9192, rounded to
+rows, so a partition at 60% in revision A comes to about 65.3%.
+
+12. Timing budgets
+==================
+
+The top's port budgets are the requirements' (Lympstone-WBE integration notes, section 4), counted from the mean clock arrival at the port registers. Every
+partition port goes to or comes from a register in the partition, and the
+partitions' constraints give their data ports 65% of the period outside the
+partition (481 ps), from the longest partition-to-partition route of about
+450 um at about 50 ps per 100 um of buffered wire at the slow corner. The
+lane's egress ports take 50%, since the merge-chain hop stands over the lane.
+Crossings between the clocks are bounded at 600 ps for Gray pointers and
+handshakes into first synchronizer stages, since the skew between Gray bits
+must stay under the source period, and at 740 ps for the FIFOs' last flags
+and the reset pins.
+
+13. Power feed
+==============
+
+The engine is fed at the chip's bumps on M9: VDD and VSS bumps alternate in
+a checkerboard on a 21.6 um grid with 12 um pads, the first bump centre at
+(6.38, 10.8) um in revision A's frame, each pad on a strap of its own net.
+Revision A has 322 bumps (161 VDD, 161 VSS). Revision B keeps the same
+positions and loses the row under the strip (149 VDD, 150 VSS).
+
+14. Verification
+================
+
+The testbench (``tb/``) is written from the interface specification and
+checks the engine against a reference model in twelve runs. The frame
+protocol and the refault pipeline are model-checked (``make model``). The
+sign-off command judges function, logic, timing, layout and the decks of each
+level. The project's own checks cover what it does not: a scan shift through
+every chain, a four-state run in which no control output is unknown after
+reset, flat timing across the hierarchy, clock reports, the pin rule between
+revisions, the static drop summed over the levels, equivalence of each
+level's last netlist, and the floorplan and scan targets (``scripts/README.rst``).
