@@ -399,8 +399,9 @@ being written (bound, not complete)  1    yes   0    0     yes  no
 complete, acknowledged or not        1    yes   yes  yes   yes  yes
 ===================================  ===  ====  ===  ====  ===  ===
 
-A hit with ``refault_r_rows`` of 0 means that the frame is still being
-written and the host should query again. A hit with rows pins the frame: its
+While ``refault_r_valid`` is low the answer fields hold the last answer, and
+they are 0 after a core reset. A hit with ``refault_r_rows`` of 0 means that
+the frame is still being written and the host should query again. A hit with rows pins the frame: its
 ring rows and tag stay as they are until every pin has been released. A query
 accepted 8 or more cycles after both first beats of a page were accepted,
 with a tag and a lane free for the page, sees the page's new frame. For a
