@@ -34,3 +34,12 @@ route-2,wbe_tracker,b,global route (stopped: 2 overflow edges),,,,2,,,,,,runs/ro
 route-3,wbe_tracker,b,detailed route,31.5,0.0,11.1,0,0,8592.1,58385,61.81,13.10,runs/route_partitions.rst
 signoff-3,wbe_lane,a,sign-off FAIL (pending rows only),11.1,0.0,7.4,0,0,4328.1,,,,runs/signoff/wbe_lane_a_run3.txt
 signoff-2,wbe_tracker,a,sign-off OPEN (mutants; gate-level bench),44.3,0.0,6.2,0,0,8656.3,,,,runs/signoff/wbe_tracker_a_run2.txt
+place-8,wbe_top,a,placement,-96.4,-26223.5,-6.2,,,8378.7,49905,62.69,2.97,runs/top_route_rev_a.rst
+cts-1,wbe_top,a,clock tree,11.3,0.0,6.5,,,8922.4,57538,63.04,2.17,runs/top_route_rev_a.rst
+route-1,wbe_top,a,global route (failed),,,,235677,,,,,,runs/top_route_rev_a.rst
+route-2,wbe_top,a,global route (failed),,,,112326,,,,,,runs/top_route_rev_a.rst
+route-3,wbe_top,a,global route (failed),,,,4486,,,,,,runs/top_route_rev_a.rst
+route-4,wbe_top,a,global route (failed),,,,9,,,,,,runs/top_route_rev_a.rst
+route-5,wbe_top,a,global route repair (failed),-1935.5,,,,,,,,,runs/top_route_rev_a.rst
+route-6,wbe_top,a,global route gate (failed),5.4,0.0,-42.6,0,,,,,,runs/top_route_rev_a.rst
+route-7,wbe_top,a,global route,5.3,0.0,0.4,0,,9737.3,64896,63.57,3.71,runs/top_route_rev_a.rst
