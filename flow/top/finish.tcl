@@ -47,6 +47,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::env(FLOW_STAGE) finish
 source $flow_dir/reports.tcl
 source $flow_dir/corner_reports.tcl
+source $flow_dir/gate_figures.tcl
+write_gate_figures $block $::env(FLOW_SDC) $out finish $violations
 
 # ===========================================================================
 # Results
