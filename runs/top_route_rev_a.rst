@@ -128,13 +128,22 @@ global route  +5.3        +19.3       +139.8      +0.4
 =================
 
 The detailed route of route-7 started from 54,727 violations and came down
-to 1,929 after nine iterations and 1,502 after eleven, slowly. Of the 1,929,
-1,554 lay in x = 50 to 100, y = 25 to 50 um: the east end of the south
-band's west end, where the 1,075 spine trunks leave stage 1 and lane 0's
-pin row stands above them. By type they were 971 shorts and 900 metal
-spacing, on M4 (575), M2 (400) and M6 (389). The global route's own
-warning pointed there (4.7% of the die over what detailed routing can
-fill).
+to 1,929 after nine iterations and 1,502 after eleven; then it swung
+between 996 and 4,716 and ended at 2,142 (DRT-9910: the layout does not
+close). Of the 1,929 of iteration nine, 1,554 lay in x = 50 to 100,
+y = 25 to 50 um: the east end of the south band's west end, where the
+1,075 spine trunks leave stage 1 and lane 0's pin row stands above them
+(971 shorts and 900 metal spacing, on M4, M2 and M6). The final 2,142 lie
+there too (1,801 in that box; 1,010 end-of-line keep-outs, 432 end-of-line
+spacing, 409 shorts). The global route's own warning pointed there (4.7%
+of the die over what detailed routing can fill).
+
+The repair on extracted wires gained nothing that held, and the stage wrote
+``route.odb`` with setup -26.4 ps (TNS -26.4 ps, one end:
+``u_spine.u_stage1.shadow_out[121]`` to ``u_lane1``, a spine trunk
+detoured round the crowded box) and hold -2.4 ps at the fast corner. The
+finishing stage refuses a layout with router violations, so no GDS was
+written.
 
 4. Not done
 ===========
