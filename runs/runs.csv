@@ -44,3 +44,4 @@ route-5,wbe_top,a,global route repair (failed),-1935.5,,,,,,,,,runs/top_route_re
 route-6,wbe_top,a,global route gate (failed),5.4,0.0,-42.6,0,,,,,,runs/top_route_rev_a.rst
 route-7,wbe_top,a,global route,5.3,0.0,0.4,0,,9737.3,64896,63.57,3.71,runs/top_route_rev_a.rst
 route-7,wbe_top,a,detailed route (does not close),-26.4,-26.4,-2.4,0,2142,9737.3,64896,63.57,3.71,runs/top_route_rev_a.rst
+route-8,wbe_top,a,global route gate (failed),-52.6,,7.7,0,,9142.2,59590,63.18,2.76,runs/top_route_rev_a.rst

@@ -145,6 +145,15 @@ detoured round the crowded box) and hold -2.4 ps at the fast corner. The
 finishing stage refuses a layout with router violations, so no GDS was
 written.
 
+**route-8.** Since the same 1,190 trunks routed clean under lane 1, where
+the band holds no cells, the crowding at the west end was taken for the
+cause, and the west end was widened to lane 0's east channel (tiers 44 to
+48% full). On the netlist of the latest synthesis, the core reset's tree
+then missed at lane 0's reset pin: -70.4 ps behind the tree and -52.6 ps on
+global routes (``u_core_reset_sync.reset_q`` to ``u_lane0``), beyond the
+route gate, so this layout was not detail-routed and the change was not
+kept.
+
 4. Not done
 ===========
 
@@ -161,8 +170,12 @@ revision B was not started. The following are open.
   registers are clocked some 40 ps ahead of the top's. Hanging each
   partition's clock pin on the register tree at its mean insertion
   delay, as the register files are, is the next step.
-* The early core reset to the partitions' reset_early pins (ten
-  buffers, -111.6 ps before repair) has no planned tree: its net has
-  ten loads across the die, below the tree step's width of 24.
+* The resets: the early core reset to the partitions' reset_early pins
+  (ten buffers, -111.6 ps before repair) has no planned tree, since its
+  net has ten loads across the die, below the tree step's width of 24;
+  the main core reset's tree is built by location alone and reached
+  lane 0 70.4 ps late in route-8. A timing-driven trunk to the
+  partitions' reset pins, or a pipeline stage in the reset to the far
+  units, is needed.
 
 Placement picture (revision A, this layout): ``top_rev_a_place.png``.
