@@ -188,6 +188,34 @@ module wbe_top
   // ===========================================================================
   // Ingress, spine and refault port
   // ===========================================================================
+  // Partition resets
+  // ===========================================================================
+  // A register beside each partition's reset pins; the partitions take their
+  // resets one cycle after the top's own logic.
+  logic [LANES-1:0] lane_reset;
+  logic [LANES-1:0] lane_reset_early;
+  logic             tracker_reset;
+  logic             tracker_reset_early;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane_reset
+    wbe_top_reset_stage u_stage (
+      .clk             (clk_core),
+      .reset_in        (core_reset),
+      .reset_early_in  (core_reset_early),
+      .reset_out       (lane_reset[k]),
+      .reset_early_out (lane_reset_early[k])
+    );
+  end
+
+  wbe_top_reset_stage u_tracker_reset (
+    .clk             (clk_core),
+    .reset_in        (core_reset),
+    .reset_early_in  (core_reset_early),
+    .reset_out       (tracker_reset),
+    .reset_early_out (tracker_reset_early)
+  );
+
+  // ===========================================================================
   wbe_top_ingress u_ingress (
     .clk               (clk_core),
     .reset             (core_reset),
@@ -291,10 +319,17 @@ module wbe_top
     .east_shadow      (east_shadow)
   );
 
+  // The refault port's logic takes the tracker's reset, so that no query is
+  // accepted before the tracker can answer it; its ready registers fall with
+  // the top's early reset and rise with the tracker's.
+  logic refault_ready_reset;
+
+  assign refault_ready_reset = core_reset_early | tracker_reset_early;
+
   wbe_top_refault u_refault (
     .clk             (clk_core),
-    .reset           (core_reset),
-    .reset_early     (core_reset_early),
+    .reset           (tracker_reset),
+    .reset_early     (refault_ready_reset),
     .scan_en         (scan_en),
     .refault_q_valid (refault_q_valid),
     .refault_q_page  (refault_q_page),
@@ -326,8 +361,8 @@ module wbe_top
   // ===========================================================================
   wbe_lane u_lane0 (
     .clk            (clk_core),
-    .reset          (core_reset),
-    .reset_early    (core_reset_early),
+    .reset          (lane_reset[0]),
+    .reset_early    (lane_reset_early[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[1:0]),
@@ -362,8 +397,8 @@ module wbe_top
 
   wbe_lane u_lane1 (
     .clk            (clk_core),
-    .reset          (core_reset),
-    .reset_early    (core_reset_early),
+    .reset          (lane_reset[1]),
+    .reset_early    (lane_reset_early[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:2]),
@@ -398,8 +433,8 @@ module wbe_top
 
   wbe_lane u_lane2 (
     .clk            (clk_core),
-    .reset          (core_reset),
-    .reset_early    (core_reset_early),
+    .reset          (lane_reset[2]),
+    .reset_early    (lane_reset_early[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[5:4]),
@@ -434,8 +469,8 @@ module wbe_top
 
   wbe_lane u_lane3 (
     .clk            (clk_core),
-    .reset          (core_reset),
-    .reset_early    (core_reset_early),
+    .reset          (lane_reset[3]),
+    .reset_early    (lane_reset_early[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:6]),
@@ -473,8 +508,8 @@ module wbe_top
   // ===========================================================================
   wbe_tracker u_tracker (
     .clk                (clk_core),
-    .reset              (core_reset),
-    .reset_early        (core_reset_early),
+    .reset              (tracker_reset),
+    .reset_early        (tracker_reset_early),
     .scan_en            (scan_en),
     .test_mode          (test_mode),
     .scan_in            (scan_in[9:8]),
