@@ -571,7 +571,8 @@ contention.
 
 The lane and the tracker are hardened partitions on ``clk_core`` (port
 ``clk``). Each takes ``reset`` and ``reset_early`` from the top's core reset
-synchronizer through one register stage of its own, and holds them inactive
+synchronizer through a register beside its pins in the top and one register
+stage of its own, so it leaves reset two cycles after the top's logic, and holds them inactive
 while ``test_mode`` is high. Each carries its own scan ports. Every partition
 output is driven from a register and every input goes to a register, except
 ``eg_ready``, which enables the lane's egress output register and steps its

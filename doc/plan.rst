@@ -75,8 +75,12 @@ latencies ignored, and has its hold check removed.
 Each reset pin goes to a synchronizer in its own domain: two stages, then an
 early reset and, one cycle later, the main reset. Ready registers at the
 ports take the early reset, so that no port accepts a transfer at an edge at
-which the logic behind it is in reset. The lane and tracker register the
-core resets once more at their boundary. ``test_mode`` holds every
+which the logic behind it is in reset. The core resets reach each partition through a register beside its pins
+in the top and one more at the partition's boundary, so the partitions leave
+reset two cycles after the top's own logic. Nothing reaches a partition in
+that time: the ingress binds no page before the tracker has sent free tags,
+and the refault port's logic takes the tracker's reset, its ready registers
+falling with the top's early reset and rising with the tracker's. ``test_mode`` holds every
 synchronized reset inactive. ASAP7 scan flip-flops have no asynchronous
 reset, so every register with a reset uses a synchronous one.
 
