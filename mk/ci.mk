@@ -7,6 +7,8 @@
 CI_OUT      := build/ci
 CI_LEVELS   := wbe_lane wbe_tracker wbe_top
 
+# The function checks run beside the flow (make -j 2 ci); the rest follow
+# the flow.
 ci: ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early
 
 # ===========================================================================
@@ -18,7 +20,7 @@ ci-function:
 	for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 4 \
 	    --out $(CI_OUT)/$$level.function > $(CI_OUT)/$$level.function.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" $(CI_OUT)/$$level.function.log; \
+	  grep -a -E "^(PASS|FAIL|OPEN) |^SIGNOFF" $(CI_OUT)/$$level.function.log; \
 	done; \
 	exit $$status
 
@@ -62,6 +64,6 @@ ci-early: ci-flow
 	for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$${level#wbe_}/rev_a/place.def -j 4 \
 	    > $(CI_OUT)/$$level.early.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|OPEN) |^SIGNOFF" $(CI_OUT)/$$level.early.log; \
+	  grep -a -E "^(PASS|FAIL|OPEN) |^SIGNOFF" $(CI_OUT)/$$level.early.log; \
 	done; \
 	exit $$status
