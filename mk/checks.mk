@@ -335,8 +335,9 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_level,$(level))))
 check-equivalence:
 	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory check-equivalence-$$level || status=1; done; exit $$status
 
-# the lane's RTL with one fault, against the unchanged netlist
-check-equivalence-fails:
+# the lane's RTL with one fault against the unchanged netlist, then the
+# lane's netlist with one faulty clock gate copy against the RTL
+check-equivalence-fails: check-equivalence-copy-fails
 	@rm -rf $(CHECKS)/equivalence/damaged_rtl && mkdir -p $(CHECKS)/equivalence/damaged_rtl/rtl/lib
 	@target=$$(sed -n 's/^# file: //p' tests/cases/equivalence_fault.sed); \
 	sed -f tests/cases/equivalence_fault.sed $$target > $(CHECKS)/equivalence/damaged_rtl/$$target; \
@@ -352,3 +353,19 @@ check-equivalence-fails:
 .PHONY: equivalence-damaged
 equivalence-damaged:
 	$(call equivalence_run,lane,$(CHECKS)/equivalence/damaged,$(DAMAGED_RTL),$(call last_netlist,lane))
+
+# Only the proof of the copies against the folded netlist can see this fault.
+.PHONY: check-equivalence-copy-fails equivalence-copy-damaged
+check-equivalence-copy-fails:
+	@[ -f $(call last_netlist,lane) ] || { echo "check-equivalence-copy-fails: no netlist of the lane"; exit 1; }
+	@mkdir -p $(CHECKS)/equivalence/damaged_netlist
+	@sed -f tests/cases/equivalence_copy_fault.sed $(call last_netlist,lane) > $(CHECKS)/equivalence/damaged_netlist/netlist.v
+	@if cmp -s $(call last_netlist,lane) $(CHECKS)/equivalence/damaged_netlist/netlist.v; then \
+	  echo "check-equivalence-copy-fails: the case changes nothing"; exit 1; fi
+	@sed -n 's/^# expect: //p' tests/cases/equivalence_copy_fault.sed > $(CHECKS)/check-equivalence-copy-fails.expect
+	@$(MAKE) --no-print-directory equivalence-copy-damaged > $(CHECKS)/equivalence/copy_damaged.log 2>&1; status=$$?; \
+	tail -3 $(CHECKS)/equivalence/copy_damaged.log; \
+	$(call expect_failure,check-equivalence-copy-fails,$(CHECKS)/equivalence/copy_damaged.log)
+
+equivalence-copy-damaged:
+	$(call equivalence_run,lane,$(CHECKS)/equivalence/copy_damaged,$(lane_rtl),$(CHECKS)/equivalence/damaged_netlist/netlist.v)
