@@ -49,6 +49,17 @@ if [ -d "$root/$EQUIV_STAGES" ]; then
   hints=("'in/stages'")
 fi
 
+# The clock tree stage splits large clock gates into copies by location.
+# The netlist with the copies folded back is proved against the RTL, and
+# the netlist itself against it: each copy's latch powers up on its own and
+# agrees with its original after the clock's first low phase, so that proof
+# leaves the first tick after power-up unseen.
+copies=$(python3 "$root/scripts/fold_gate_copies.py" in/netlist.v in/folded.v) || {
+  echo "$copies"
+  echo "equivalence $EQUIV_TOP: FAIL (clock gate copies not folded)"
+  exit 1
+}
+
 # An x in the reference may take any value only where the findings name one.
 golden_x=free
 if grep -qE "^(x|undriven|full_case|parallel_case) " in/findings.txt; then
@@ -56,40 +67,72 @@ if grep -qE "^(x|undriven|full_case|parallel_case) " in/findings.txt; then
 fi
 
 # ===========================================================================
-# Job
+# Jobs
 # ===========================================================================
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
 libs=$(printf "'%s', " $EQUIV_LIBS)
-{
-  echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$EQUIV_TOP'"
-  echo "verilog_design2_top: '$EQUIV_TOP'"
-  echo "liberty_files: [${libs%, }]"
-  echo "mode: replace"
-  echo "golden_x: $golden_x"
-  echo "coarse_cells: true"
-  echo "clock: [${clocks%, }]"
-  echo "constants: {scan_en: 0}"
-  # The clock tree stage splits large clock gates into copies by location.
-  echo "cloned_gates: allow"
-  if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
-    # With several clocks, glitches and crossings are left to sign-off.
-    echo "control_rule: off"
-  fi
-  if [ ${#hints[@]} -gt 0 ]; then
-    echo "hints: [${hints[0]}]"
-  fi
-  echo "budget_wall_s: $EQUIV_WALL"
-  echo "threads: $EQUIV_THREADS"
-  echo "report_json: report.json"
-  echo "log_file: eqcheck.log"
-} > job.yaml
 
-eqcheck --config job.yaml > run.log 2>&1
-status=$?
-tail -5 run.log
+# $1: job file, $2: golden, $3: candidate, $4: golden_x, then extra lines
+write_job() {
+  local job=$1 golden=$2 candidate=$3 x=$4
+  shift 4
+  {
+    echo "input_paths:"
+    echo "  - ['$golden', 'in/ref.v.boxes']"
+    echo "  - ['$candidate', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$EQUIV_TOP'"
+    echo "verilog_design2_top: '$EQUIV_TOP'"
+    echo "liberty_files: [${libs%, }]"
+    echo "mode: replace"
+    echo "golden_x: $x"
+    echo "clock: [${clocks%, }]"
+    echo "constants: {scan_en: 0}"
+    if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+      # With several clocks, glitches and crossings are left to sign-off.
+      echo "control_rule: off"
+    fi
+    printf '%s\n' "$@"
+    echo "budget_wall_s: $EQUIV_WALL"
+    echo "threads: $EQUIV_THREADS"
+    echo "report_json: ${job%.yaml}.json"
+    echo "log_file: ${job%.yaml}.log"
+  } > $job
+}
+
+# $1: job file, $2: what it proves. Only exit 0 passes.
+run_job() {
+  eqcheck --config $1 > ${1%.yaml}.run.log 2>&1
+  local status=$?
+  tail -5 ${1%.yaml}.run.log
+  case $status in
+    0) echo "equivalence $EQUIV_TOP, $2: proved" ;;
+    1) echo "equivalence $EQUIV_TOP, $2: not equivalent" ;;
+    2) echo "equivalence $EQUIV_TOP, $2: no answer" ;;
+    *) echo "equivalence $EQUIV_TOP, $2: refused or could not run (exit $status)" ;;
+  esac
+  return $status
+}
+
+hint_line=()
+if [ ${#hints[@]} -gt 0 ]; then
+  hint_line=("hints: [${hints[0]}]")
+fi
+
+if [ "$copies" -eq 0 ]; then
+  write_job job.yaml in/ref.v in/netlist.v $golden_x "coarse_cells: true" "${hint_line[@]}"
+  run_job job.yaml "netlist against the RTL"
+  status=$?
+else
+  write_job job.yaml in/ref.v in/folded.v $golden_x "coarse_cells: true" "${hint_line[@]}"
+  run_job job.yaml "netlist with $copies clock gate copies folded, against the RTL"
+  status=$?
+  if [ $status -eq 0 ]; then
+    write_job copies.yaml in/folded.v in/netlist.v free "settle_ticks: 1"
+    run_job copies.yaml "netlist against the same with its copies folded"
+    status=$?
+  fi
+fi
+
 case $status in
   0) verdict="PASS (equivalent)" ;;
   1) verdict="FAIL (not equivalent)" ;;
