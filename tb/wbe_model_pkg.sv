@@ -640,6 +640,9 @@ package wbe_model_pkg;
       if (f.pins > 0) return 1;
       if (!f.ended) return 1;
       for (int s = 0; s < f.segments; s++) if (!f.remote_has[s]) return 1;
+
+      // a frame is released only once every segment is acknowledged
+      if (f.acked_early() == NEVER) return 1;
       return 0;
     endfunction
 
@@ -682,6 +685,14 @@ package wbe_model_pkg;
         o = new();
         outcomes.push_back(o);
       end
+    endfunction
+
+    function string describe(wbe_outcome o);
+      wbe_frame f;
+      f = o.frame;
+      if (f == null) return " [miss]";
+      if (o.filling) return $sformatf(" [%s filling]", f.name());
+      return $sformatf(" [%s complete]", f.name());
     endfunction
 
     // ------------------------------------------------------------------------
@@ -732,10 +743,7 @@ package wbe_model_pkg;
 
       if (chosen == null) begin
         text = "";
-        foreach (outcomes[i]) begin
-          if (outcomes[i].frame == null) text = {text, " [miss]"};
-          else text = {text, $sformatf(" [%s %s]", outcomes[i].frame.name(), outcomes[i].filling ? "filling" : "complete")};
-        end
+        foreach (outcomes[i]) text = {text, describe(outcomes[i])};
         error($sformatf("refault of page %h accepted at %0d answered at %0d hit lane %0d row %0d rows %0d tag %0d; allowed:%s",
                         page, accepted, answered, lane, start_row, rows, tag, text));
         return;

@@ -475,6 +475,7 @@ module wbe_tb;
     end
 
     // --- refault answers -----------------------------------------------------
+    check_answer_fields();
     if (refault_r_valid === 1'b1) begin
       if (query_pending.size() == 0) begin
         if (!ignore && cycle - core_release_cycle > 0) fail("refault answer with no query outstanding");
@@ -550,6 +551,26 @@ module wbe_tb;
     // --- retransmissions that are owed -----------------------------------------
     if (cycle % 32 == 0) check_retransmissions();
   end
+
+  // Between answers the fields hold the last answer, and 0 after a core
+  // reset (specification section 7.2). Not judged while the pin is low.
+  logic [23:0] answer_fields_held = '0;
+
+  function automatic void check_answer_fields();
+    logic [23:0] fields;
+    fields = {refault_r_hit, refault_r_lane, refault_r_row, refault_r_rows, refault_r_tag};
+    if (!rst_core_n) begin
+      answer_fields_held = '0;
+      return;
+    end
+    if (core_release_cycle < core_fall_cycle) return;
+    if (refault_r_valid === 1'b1) begin
+      answer_fields_held = fields;
+    end else if (fields !== answer_fields_held) begin
+      fail($sformatf("answer fields %h between answers, the last answer held %h", fields, answer_fields_held));
+      answer_fields_held = fields;
+    end
+  endfunction
 
   // ready outputs at a core reset, specification section 8.1
   function automatic void check_core_readies();
@@ -1119,6 +1140,20 @@ module wbe_tb;
     return f;
   endfunction
 
+  function automatic bit frame_ended(wbe_page p);
+    wbe_frame f;
+    f = frame_of(p);
+    if (f == null) return 0;
+    return f.ended;
+  endfunction
+
+  function automatic bit frame_aborted(wbe_page p);
+    wbe_frame f;
+    f = frame_of(p);
+    if (f == null) return 0;
+    return f.aborted;
+  endfunction
+
   task automatic wait_first_beats(wbe_page p);
     while (frame_of(p) == null) @(posedge clk_core);
   endtask
@@ -1141,6 +1176,11 @@ module wbe_tb;
     end
     page_held[p.id] = keep;
     if (segment < 0) hold_page.delete(p.id);
+  endfunction
+
+  function automatic void free_page_acks(wbe_page p, bit reverse = 0);
+    release_page_acks(p, -1, reverse);
+    hold_page.delete(p.id);
   endfunction
 
   // ==========================================================================
@@ -1596,9 +1636,248 @@ module wbe_tb;
     release_held_acks();
     drain();
     every_tag_held();
+    order_wave(0);
+    order_wave(1);
+    reuse_wave();
+    abort_wave();
+    same_page_chains();
     check_status();
     check_all_released();
   endtask
+
+  // wait until each page of a list has a complete frame, and a sent one
+  // unless it waits for an older frame of its page
+  task automatic wait_ended(wbe_page list [$], bit sent, real limit_us = 30.0);
+    realtime start;
+    bit      done;
+    start = $realtime;
+    do begin
+      cycles(32);
+      done = 1;
+      foreach (list[i]) begin
+        wbe_frame f;
+        f = frame_of(list[i]);
+        if (f == null) done = 0;
+        else if (!f.ended || (sent && !f.aborted && !f.all_remote())) done = 0;
+      end
+    end while (!done && $realtime - start < limit_us * 1000.0);
+    if (!done) fail($sformatf("the pages of a wave were not all %s within %0.0f us", sent ? "sent" : "complete", limit_us));
+  endtask
+
+  // Sixty-four held frames in binding order, where pairs of neighbours
+  // share a page: with tags taken in binding order, the older frame of each
+  // pair is at the lower tag. Each query answers from the newer frame.
+  task automatic order_wave(int offset);
+    wbe_page wave [$];
+    answer_t a;
+    auto_release_delay = 10;
+    for (int k = 0; k < 64; k++) begin
+      bit newer;
+      newer = (k >= 1) && ((k - offset) % 2 == 1) && (k - offset >= 1);
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE, newer ? int'(wave[k - 1].number) : -1));
+      hold_page[wave[$].id] = 1;
+    end
+    schedule(wave);
+    wait_ended(wave, 0);
+    cycles(BIND_BOUND + 4);
+    for (int k = 0; k < 64; k++) void'(refault_async(wave[k].number));
+    while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
+    while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
+    cycles(600);
+    foreach (wave[k]) free_page_acks(wave[k], k % 2);
+    drain();
+  endtask
+
+  // Sixty-four held frames, of which those of lanes 2 and 3 are then
+  // acknowledged and released while lanes 0 and 1 hold theirs: frames of
+  // neighbouring tags go while the others must still answer. Pages offered
+  // again take the freed tags while their older frames hold the others.
+  task automatic reuse_wave();
+    wbe_page  wave [$];
+    wbe_page  kept [$];
+    wbe_page  again [$];
+    wbe_frame f;
+    auto_release_delay = 10;
+    for (int k = 0; k < 64; k++) begin
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE));
+      hold_page[wave[$].id] = 1;
+    end
+    schedule(wave);
+    wait_ended(wave, 1);
+    foreach (wave[k]) void'(refault_async(wave[k].number));
+    while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
+    foreach (wave[k]) begin
+      f = frame_of(wave[k]);
+      if (f.lane >= 2) free_page_acks(wave[k]);
+      else kept.push_back(wave[k]);
+    end
+    cycles(EFFECT_BOUND + 100);
+    foreach (kept[k]) void'(refault_async(kept[k].number));
+    for (int m = 0; m < kept.size(); m++) again.push_back(make_page(m % 4, CHANGE_SPARSE, kept[(m * 7 + 3) % kept.size()].number));
+    schedule(again);
+    wait_ended(again, 0);
+    cycles(BIND_BOUND + 4);
+    foreach (again[m]) void'(refault_async(again[m].number));
+    while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
+    cycles(400);
+    foreach (wave[k]) free_page_acks(wave[k]);
+    drain();
+  endtask
+
+  // An aborted page before each held page: aborts and bindings at every
+  // tag while older frames of the lane are held; then every frame goes.
+  task automatic abort_wave();
+    wbe_page wave [$];
+    wbe_page kept [$];
+    auto_release_delay = 10;
+    for (int k = 0; k < 64; k++) begin
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE));
+      wave[$].lines = 3 + k % 5;
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE));
+      hold_page[wave[$].id] = 1;
+      kept.push_back(wave[$]);
+    end
+    schedule(wave);
+    wait_ended(kept, 1, 40.0);
+    foreach (kept[k]) void'(refault_async(kept[k].number));
+    cycles(200);
+    foreach (kept[k]) release_page_acks(kept[k]);
+    drain();
+  endtask
+
+  // Chains of frames of one page: the oldest frame released while a newer
+  // one fills, a middle frame released while the oldest is pinned and the
+  // newest fills, and a newest frame aborted before another binds.
+  task automatic same_page_chains();
+    wbe_page  p;
+    wbe_page  q;
+    wbe_page  r;
+    wbe_page  list [$];
+    wbe_beat  evict_last;
+    wbe_beat  shadow_last;
+    answer_t  a;
+    int       pinned;
+
+    // oldest released while the newer frame fills
+    auto_release_delay = -1;
+    p = make_page(0, CHANGE_SPARSE);
+    q = make_page(0, CHANGE_SPARSE, p.number);
+    schedule_one(p);
+    schedule_one(q);
+    evict_last  = evict_list.pop_back();
+    shadow_last = shadow_list.pop_back();
+    wait_sent(p);
+    while (frame_of(p).acked_early() == NEVER) cycles(8);
+    cycles(EFFECT_BOUND);
+    evict_list.push_back(evict_last);
+    shadow_list.push_back(shadow_last);
+    wait_sent(q);
+    drain();
+
+    // middle frame released while the oldest is pinned and the newest fills
+    p = make_page(0, CHANGE_SPARSE);
+    list = {};
+    list.push_back(p);
+    list.push_back(make_page(1, CHANGE_SPARSE));
+    schedule(list);
+    wait_sent(p);
+    while (frame_of(p).acked_early() == NEVER) cycles(8);
+    refault(p.number, a);
+    pinned = a.tag;
+    if (!(a.hit && a.rows != 0)) fail("an acknowledged frame did not answer with rows");
+    list = {};
+    list.push_back(make_page(0, CHANGE_SPARSE));
+    q = make_page(1, CHANGE_SPARSE, p.number);
+    r = make_page(2, CHANGE_SPARSE, p.number);
+    list.push_back(q);
+    list.push_back(r);
+    schedule(list);
+    evict_last  = evict_list.pop_back();
+    shadow_last = shadow_list.pop_back();
+    wait_sent(q);
+    while (frame_of(q).acked_early() == NEVER) cycles(8);
+    cycles(EFFECT_BOUND);
+    evict_list.push_back(evict_last);
+    shadow_list.push_back(shadow_last);
+    wait_sent(r);
+    release_async(pinned);
+    drain();
+
+    // newest frame aborted: the next frame of the page waits for the oldest
+    p = make_page(0, CHANGE_SPARSE);
+    hold_page[p.id] = 1;
+    schedule_one(p);
+    wait_sent(p);
+    q = make_page(1, CHANGE_SPARSE, p.number);
+    q.lines = 6;
+    schedule_one(q);
+    while (!frame_aborted(q)) cycles(8);
+    cycles(EFFECT_BOUND);
+    r = make_page(2, CHANGE_SPARSE, p.number);
+    schedule_one(r);
+    while (!frame_ended(r)) cycles(8);
+    cycles(1500);
+    if (frame_of(r).first_seen != NEVER) fail("a frame was sent while an older frame of its page waited for acknowledgment");
+    release_page_acks(p);
+    drain();
+  endtask
+
+  // ==========================================================================
+  // Per-tag steps
+  // ==========================================================================
+  // Queries of frames that are being written, one every 16 cycles; pins
+  // that such a query may still take are released.
+  task automatic fill_queries(int first_frame, int count);
+    int saved;
+    saved = auto_release_delay;
+    auto_release_delay = 10;
+    repeat (count) begin
+      wbe_frame filling [$];
+      cycles(16);
+      for (int i = first_frame; i < model.frames.size(); i++) begin
+        if (!model.frames[i].ended && !model.frames[i].aborted) filling.push_back(model.frames[i]);
+      end
+      if (filling.size() > 0) void'(refault_async(filling[$urandom_range(filling.size() - 1)].page_number));
+    end
+    auto_release_delay = saved;
+  endtask
+
+  // For each complete frame, count pins and then as many releases, so the
+  // pin count of its tag passes every value up to count and back to 0.
+  task automatic pin_walk(wbe_frame list [$], int count);
+    int saved;
+    saved = auto_release_delay;
+    auto_release_delay = -1;
+    foreach (list[i]) begin
+      wbe_frame f;
+      int       ids [$];
+      f = list[i];
+      if (!f.ended || f.aborted) continue;
+      for (int k = 0; k < count; k++) ids.push_back(refault_async(f.page_number));
+      foreach (ids[k]) while (!answers.exists(ids[k])) @(posedge clk_core);
+      foreach (ids[k]) begin
+        answer_t a;
+        a = answers[ids[k]];
+        if (a.hit && a.rows != 0) release_async(a.tag);
+        else fail($sformatf("%s answered hit %0d rows %0d to a query of its pin walk", f.name(), a.hit, a.rows));
+      end
+    end
+    while (release_requests.size() != 0 || release_offered) @(posedge clk_core);
+    cycles(8);
+    auto_release_delay = saved;
+  endtask
+
+  // Acknowledgments of the next sequence number, and of the first segment
+  // index that the frame does not have, are stale at every tag.
+  function automatic void stale_acks(wbe_frame list [$]);
+    foreach (list[i]) begin
+      wbe_frame f;
+      f = list[i];
+      if (f.tag < 0 || f.seq < 0 || !f.ended || f.aborted) continue;
+      queue_ack(ack_beat(session_number, 6'(f.tag), 2'd0, 8'(f.seq + 1)), 0.0);
+      if (f.segments < 4) queue_ack(ack_beat(session_number, 6'(f.tag), 2'(f.segments), 8'(f.seq)), 0.0);
+    end
+  endfunction
 
   // Every tag held by a frame whose acknowledgments the remote keeps.
   // The eight oldest are then acknowledged, so that pages offered again bind
@@ -1627,7 +1906,7 @@ module wbe_tb;
     schedule(load);
     start = $realtime;
     do begin
-      cycles(64);
+      fill_queries(first_frame, 4);
       held = {};
       for (int i = first_frame; i < model.frames.size(); i++) begin
         if (model.frames[i].ended && model.frames[i].all_remote()) held.push_back(model.frames[i]);
@@ -1641,6 +1920,10 @@ module wbe_tb;
     foreach (tag_used[t]) tags_used += tag_used[t];
     note($sformatf("%0d frames sent, holding %0d tags", held.size(), tags_used));
     if (tags_used != 64) fail($sformatf("64 frames held %0d tags", tags_used));
+
+    // stale acknowledgments and a walk of the pin count at every tag
+    stale_acks(held);
+    pin_walk(held, 33);
 
     // pages of the frames at tags 24 to 27, then 20 to 23, wait for a tag
     // (section 3.3)
@@ -1762,6 +2045,8 @@ module wbe_tb;
     end
     drain();
 
+    retransmit_every_tag();
+
     // stale and malformed beats at a quiet moment
     p = make_page(2, CHANGE_HALF);
     hold_page[p.id] = 1;
@@ -1805,6 +2090,67 @@ module wbe_tb;
 
     check_status();
     check_all_released();
+  endtask
+
+  // Rounds of twelve fully changed frames (four segments each) whose
+  // acknowledgments wait past the short timeout, behind held one-segment
+  // frames that take the lower tags, so that with tags taken lowest first
+  // every segment index of every tag is sent again. Every segment is then
+  // acknowledged, the last segment first in every other frame.
+  task automatic retransmit_every_tag();
+    bit      covered [64];
+    int      count;
+    realtime start;
+    foreach (covered[t]) covered[t] = 0;
+
+    // a timeout longer than one send of every held segment, since the merge
+    // chain may serve the eastern lanes first
+    config_write(REG_TIMEOUT, 32'd128);
+    for (int low = 0; low < 64; low += 12) begin
+      wbe_page list [$];
+      wbe_page big [$];
+      bit      done;
+      for (int k = 0; k < low; k++) list.push_back(make_page(k % 4, CHANGE_SPARSE));
+      for (int k = 0; k < 12 && low + k < 64; k++) begin
+        list.push_back(make_page(k % 4, CHANGE_FULL));
+        big.push_back(list[$]);
+      end
+      foreach (list[i]) hold_page[list[i].id] = 1;
+      schedule(list);
+      start = $realtime;
+      do begin
+        cycles(64);
+        done = 1;
+        foreach (big[i]) begin
+          wbe_frame f;
+          f = frame_of(big[i]);
+          if (f == null) done = 0;
+          else if (!f.ended) done = 0;
+          else for (int g = 0; g < 4; g++) if (f.copies[g] < 2) done = 0;
+        end
+      end while (!done && $realtime - start < 30000.0);
+      if (!done) begin
+        fail($sformatf("a held segment of the round from tag %0d was not sent again", low));
+        foreach (big[i]) begin
+          wbe_frame f;
+          f = frame_of(big[i]);
+          if (f == null) note("page without a frame");
+          else note($sformatf("%s ended %0d copies %0d/%0d/%0d/%0d", f.name(), f.ended, f.copies[0], f.copies[1], f.copies[2], f.copies[3]));
+        end
+      end
+      foreach (big[i]) begin
+        wbe_frame f;
+        f = frame_of(big[i]);
+        if (f == null) continue;
+        if (f.tag >= 0 && f.copies[0] > 1 && f.copies[1] > 1 && f.copies[2] > 1 && f.copies[3] > 1) covered[f.tag] = 1;
+      end
+      foreach (list[i]) free_page_acks(list[i], i % 2);
+      drain();
+    end
+    count = 0;
+    foreach (covered[t]) count += covered[t];
+    note($sformatf("every segment index sent again at %0d tags", count));
+    config_write(REG_TIMEOUT, 32'd16);
   endtask
 
   // ==========================================================================
