@@ -45,3 +45,5 @@ route-6,wbe_top,a,global route gate (failed),5.4,0.0,-42.6,0,,,,,,runs/top_route
 route-7,wbe_top,a,global route,5.3,0.0,0.4,0,,9737.3,64896,63.57,3.71,runs/top_route_rev_a.rst
 route-7,wbe_top,a,detailed route (does not close),-26.4,-26.4,-2.4,0,2142,9737.3,64896,63.57,3.71,runs/top_route_rev_a.rst
 route-8,wbe_top,a,global route gate (failed),-52.6,,7.7,0,,9142.2,59590,63.18,2.76,runs/top_route_rev_a.rst
+signoff-1,wbe_lane,b,sign-off FAIL (bench run under edit),36.3,0.0,7.1,0,0,4277.1,,,,runs/signoff/wbe_lane_b_run1.txt
+signoff-1,wbe_tracker,b,sign-off FAIL (reset runs on a changing top RTL; mutants open),39.9,0.0,7.8,0,0,8592.1,,,,runs/signoff/wbe_tracker_b_run1.txt
