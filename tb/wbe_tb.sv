@@ -1639,6 +1639,7 @@ module wbe_tb;
     order_wave(0);
     order_wave(1);
     reuse_wave();
+    high_low_wave();
     abort_wave();
     same_page_chains();
     check_status();
@@ -1718,6 +1719,38 @@ module wbe_tb;
     wait_ended(again, 0);
     cycles(BIND_BOUND + 4);
     foreach (again[m]) void'(refault_async(again[m].number));
+    while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
+    cycles(400);
+    foreach (wave[k]) free_page_acks(wave[k]);
+    drain();
+  endtask
+
+  // Sixty-four held frames, of which the thirty-two bound first are then
+  // acknowledged. Pages offered again take their tags, 0 to 31 when tags
+  // are taken lowest first, while their older frames hold tags 32 to 63 in
+  // another order.
+  task automatic high_low_wave();
+    wbe_page  wave [$];
+    wbe_page  again [$];
+    wbe_frame f;
+    auto_release_delay = 10;
+    for (int k = 0; k < 64; k++) begin
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE));
+      hold_page[wave[$].id] = 1;
+    end
+    schedule(wave);
+    wait_ended(wave, 1);
+    for (int k = 0; k < 32; k++) free_page_acks(wave[k]);
+    for (int m = 0; m < 32; m++) begin
+      f = model.by_tag[32 + (m + 3) % 32];
+      if (f == null) continue;
+      if (!f.aborted && f.id >= frame_of(wave[32]).id) again.push_back(make_page(m % 4, CHANGE_SPARSE, f.page_number));
+    end
+    schedule(again);
+    wait_ended(again, 0);
+    cycles(BIND_BOUND + 4);
+    foreach (again[m]) void'(refault_async(again[m].number));
+    for (int k = 32; k < 64; k++) void'(refault_async(wave[k].number));
     while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
     cycles(400);
     foreach (wave[k]) free_page_acks(wave[k]);
