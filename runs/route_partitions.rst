@@ -248,7 +248,9 @@ registered valid, would take this path off the port.
 6. Not run
 ==========
 
-Revision B's whole runs were still going when this record was written.
+Revision B's whole runs were still going when this record was written;
+they, later runs of revision A and the proof of the final netlists are in
+the record of the partitions' equivalence, flow gate and whole runs.
 No ECO stage was needed: the final layouts have no violation left. The
 flow's figures are its own estimate
 (extraction rules of the platform, both corners in one session); sign-off

@@ -9,7 +9,7 @@ wbe_lane-a,excepted_endpoints,0
 wbe_lane-a,exceptions,2
 wbe_lane-a,hold_slack_ns,0.007389
 wbe_lane-a,period_ns,0.74
-wbe_lane-a,power_mw,39.7318
+wbe_lane-a,power_mw,39.7169
 wbe_lane-a,setup_slack_ns,0.011117
 wbe_lane-a,synth_cells,15932
 wbe_lane-a,timed_endpoints,33932
