@@ -12,7 +12,7 @@ BUILD   := build/flow
 export FLOW_HOME
 
 LEVELS  := lane tracker top
-STAGES  := synth floorplan place cts route finish views signoff
+STAGES  := synth floorplan place cts route eco finish views signoff
 
 # ===========================================================================
 # Levels
@@ -34,11 +34,16 @@ top_blackboxes  := wbe_lane wbe_tracker
 top_place_script  := flow/top/place.tcl
 top_cts_script    := flow/top/cts.tcl
 top_route_script  := flow/top/route.tcl
+top_eco_script    := flow/top/eco.tcl
 top_finish_script := flow/top/finish.tcl
 top_place_files   := flow/top/scan_order.tcl
 top_cts_files     := flow/top/scan_order.tcl flow/top/reset_tree.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl
-top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
+top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_eco_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
 top_finish_files   = flow/port_cells.tcl $(BUILD)/lane/rev_$(REV)/final.gds $(BUILD)/tracker/rev_$(REV)/final.gds
+
+# The routed database that the finishing stage reads: the top's passes an
+# ECO stage on the routed layout first (router markers and timing).
+top_routed := eco
 
 # Sources: the level's design file where it exists, else every source file.
 design_json     = $(firstword $(wildcard designs/$(1).json))
@@ -95,6 +100,7 @@ $(1)-floorplan: $$($(1)_rev_dir)/floorplan.odb
 $(1)-place: $$($(1)_rev_dir)/place.odb
 $(1)-cts: $$($(1)_rev_dir)/cts.odb
 $(1)-route: $$($(1)_rev_dir)/route.odb
+$(1)-eco: $$($(1)_rev_dir)/eco.odb
 $(1)-finish: $$($(1)_rev_dir)/final.odb
 $(1)-views: $$($(1)_rev_dir)/views.done
 $(1)-signoff: $$($(1)_signoff_dir)/report.json
@@ -155,13 +161,23 @@ $$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
 	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/cts.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=route \
 	$$(call run_layout,$$(or $$($(1)_route_script),flow/route.tcl),$$($(1)_rev_dir)/route.log) || { tail -20 $$($(1)_rev_dir)/route.log; exit 1; }
 
+# routing ECO of a level that has one: router markers and timing on the
+# routed layout
+$$($(1)_rev_dir)/eco.key: $$($(1)_rev_dir)/route.odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$($(1)_eco_script) flow/reports.tcl flow/corner_reports.tcl,eco $(REV))
+
+$$($(1)_rev_dir)/eco.odb: $$($(1)_rev_dir)/eco.key
+	@echo "routing ECO: $(1) revision $(REV)"
+	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/route.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=eco \
+	$$(call run_layout,$$($(1)_eco_script),$$($(1)_rev_dir)/eco.log) || { tail -20 $$($(1)_rev_dir)/eco.log; exit 1; }
+
 # finishing: fill, checks, final database, netlist and GDS
-$$($(1)_rev_dir)/finish.key: $$($(1)_rev_dir)/route.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_finish_script),flow/finish.tcl flow/port_cells.tcl) flow/reports.tcl flow/corner_reports.tcl $$($(1)_finish_files),finish $(REV))
+$$($(1)_rev_dir)/finish.key: $$($(1)_rev_dir)/$$(or $$($(1)_routed),route).odb FORCE
+	$$(call write_key,$$($(1)_rev_dir)/$$(or $$($(1)_routed),route).odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_finish_script),flow/finish.tcl flow/port_cells.tcl) flow/reports.tcl flow/corner_reports.tcl $$($(1)_finish_files),finish $(REV))
 
 $$($(1)_rev_dir)/final.odb: $$($(1)_rev_dir)/finish.key
 	@echo "finishing: $(1) revision $(REV)"
-	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/route.odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=finish \
+	$(call flow_env,$(1)) FLOW_CORNERS=1 FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/$$(or $$($(1)_routed),route).odb FLOW_OUT=$$($(1)_rev_dir) FLOW_STAGE=finish \
 	$$(call run_layout,$$(or $$($(1)_finish_script),flow/finish.tcl),$$($(1)_rev_dir)/finish.log) || { tail -20 $$($(1)_rev_dir)/finish.log; exit 1; }
 
 # views for the level above, from the final layout: LEF, netlist, parasitics,

@@ -13,6 +13,7 @@ set out   $::env(FLOW_OUT)
 # left free here, and sign-off's shift mode holds it by case analysis.
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
+set reset_layers M6-M7
 
 # ===========================================================================
 # Register-file clock pins off the trees
@@ -50,12 +51,46 @@ source $flow_dir/gate_copies.tcl
 source $flow_dir/top/reset_tree.tcl
 detailed_placement
 
+# The core reset leaves its synchronizer in the south band's middle and
+# reaches the east column's register files 450 um away within the cycle;
+# on the lower layers its repeater chains took 20 buffers. Its nets, through
+# buffers and up to three reset gates, keep to the upper layers, as do the
+# buffers that repair adds on them.
+proc reset_nets {net depth} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|TIE)} [$master getName]]} {
+      continue
+    }
+    set gate   [expr {![regexp {^(BUF|INV|HB)} [$master getName]]}]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ($gate && $depth == 0)} {
+      continue
+    }
+    set nets [concat $nets [reset_nets [$output getNet] [expr {$depth - $gate}]]]
+  }
+  return [lsort -unique $nets]
+}
+set reset_flop [$block findInst {u_core_reset_sync.reset_q$_DFF_P_}]
+set reset_net_list [reset_nets [[$reset_flop findITerm QN] getNet] 3]
+set_net_routing -layers $reset_layers [get_nets [lmap net $reset_net_list {$net getName}]]
+puts "core reset nets on $reset_layers: [llength $reset_net_list]"
+
 # ===========================================================================
 # Clock trees
 # ===========================================================================
 # Skew is bounded so that the port registers stay near the mean arrival
-# that the port budgets count from.
-set tree_cells [list BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+# that the port budgets count from. The tree's upper levels are chains of
+# one or two loads from the west-edge port across the die; with BUFx4 and
+# BUFx6f among its cells such stages took 35 to 56 ps each, and on one
+# placement the registers were clocked at 612 to 646 ps (slow) against 553
+# to 592 with the larger buffers alone.
+set tree_cells [list BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
 clock_tree_synthesis \
   -buf_list  $tree_cells \
   -root_buf  BUFx16f_ASAP7_75t_L \

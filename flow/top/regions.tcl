@@ -96,6 +96,18 @@ set south_tier2 [on_rows [expr {$south_y0 + 0.73 * ($south_top - $south_y0)}]]
 set west_end    [on_sites [expr {[dict get $column_x0 u_lane0] + 0.75 * ([dict get $column_x1 u_lane0] - [dict get $column_x0 u_lane0])}]]
 set north_foot  [on_rows [expr {$north_y0 + $edge_room}]]
 
+# Each partition's resets leave the top through a register of their own
+# beside its reset pins, in the room between the band's regions and the
+# lane row.
+set reset_half_width 3.0
+set reset_top        [on_rows [expr {$south_top + 2.0}]]
+set reset_pins       [dict create]
+foreach {name kind} $partition_slots {
+  set inst [$block findInst $name]
+  set pin  [[$inst findITerm reset] getBBox]
+  dict set reset_pins $name [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $scale}]
+}
+
 proc region_box {x0 y0 x1 y1} {
   return [list [on_sites [expr {$x0 + $::side_room}]] $y0 [on_sites [expr {$x1 - $::side_room}]] $y1]
 }
@@ -110,6 +122,11 @@ dict set regions spine_east   [region_box $east_lanes $south_y0 $east_end $south
 dict set regions refault      [region_box $west_lanes $north_foot $east_lanes $north_y1]
 dict set regions transport    [list [on_sites [expr {[lindex $west_stack 2] + 4.0}]] [on_rows [lindex $west_stack 1]] \
                                     [on_sites [expr {[lindex $east_stack 0] - 4.0}]] [on_rows [lindex $east_stack 3]]]
+foreach {name kind} $partition_slots {
+  set x [dict get $reset_pins $name]
+  dict set regions reset_[string range $name 2 end] \
+    [list [on_sites [expr {$x - $reset_half_width}]] $south_top [on_sites [expr {$x + $reset_half_width}]] $reset_top]
+}
 foreach lane {0 1 2 3} {
   set x0 [expr {[dict get $column_x0 u_lane$lane] - $half_channel}]
   set x1 [expr {[dict get $column_x1 u_lane$lane] + $half_channel}]
@@ -131,6 +148,11 @@ set units {
   spine_west   {{^u_spine\.u_stage1\.} {^g_frame_end\[[01]\]\.u_south\.}}
   spine_middle {{^u_spine\.u_stage2\.}}
   spine_east   {{^u_spine\.u_stage3\.} {^g_frame_end\[[23]\]\.u_south\.}}
+  reset_lane0   {{^g_lane_reset\[0\]\.u_stage\.}}
+  reset_lane1   {{^g_lane_reset\[1\]\.u_stage\.}}
+  reset_lane2   {{^g_lane_reset\[2\]\.u_stage\.}}
+  reset_lane3   {{^g_lane_reset\[3\]\.u_stage\.}}
+  reset_tracker {{^u_tracker_reset\.}}
   north_lane0  {{^u_egress\.hop\[0\]\.} {^g_frame_end\[0\]\.u_north\.}}
   north_lane1  {{^u_egress\.hop\[1\]\.} {^g_frame_end\[1\]\.u_north\.}}
   north_lane2  {{^u_egress\.hop\[2\]\.} {^g_frame_end\[2\]\.u_north\.}}

@@ -96,7 +96,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::env(FLOW_STAGE) route
 source $flow_dir/reports.tcl
 source $flow_dir/corner_reports.tcl
-set violations [detailed_route -check_only -output_drc $out/route_check.rpt]
-puts "router violations: $violations"
+detailed_route -check_only -output_drc $out/route_check.rpt
+set handle [open $out/route_check.rpt]
+puts "router violations: [regexp -all -line {^violation type} [read $handle]]"
+close $handle
 write_db  $out/route.odb
 write_def $out/route.def

@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# eco.tcl
+# Top routing ECO: router markers and timing on the routed layout
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. settings.tcl]
+source $flow_dir/read.tcl
+set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
+set out $::env(FLOW_OUT)
+unset_case_analysis [get_ports scan_en]
+set_extraction_rules_file $platform/rcx_patterns.rules
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# ===========================================================================
+# Router markers
+# ===========================================================================
+# The checker's count is read from its report.
+proc router_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set handle [open $report]
+  set count  [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# The routed layout keeps its wires; only the places that the checker marks
+# are routed again, with the wires around them.
+set before [router_violations $out/eco_before.rpt]
+puts "router violations before the ECO: $before"
+if {$before > 0} {
+  finish_route -verbose
+  puts "router violations after mending the markers: [router_violations $out/eco_markers.rpt]"
+}
+
+# ===========================================================================
+# Timing on extracted wires
+# ===========================================================================
+# Rerouted wires can move slack; a miss is repaired on the routed layout,
+# with its own reroute of the changed nets.
+extract_parasitics {*}$extract_args -for_timing
+set worst_setup [sta::worst_slack -max]
+set worst_hold  [sta::worst_slack -min]
+puts [format "after the markers: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  unset_dont_use $hold_cells
+  repair_routed_timing \
+    -setup_margin $routed_setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args $extract_args \
+    -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
+    -route_args   [list -output_drc $out/eco_route.rpt]
+  set_dont_use $hold_cells
+}
+
+# ===========================================================================
+# Reports and results
+# ===========================================================================
+extract_parasitics {*}$extract_args -for_timing
+set ::env(FLOW_STAGE) eco
+source $flow_dir/reports.tcl
+source $flow_dir/corner_reports.tcl
+puts "router violations: [router_violations $out/eco_check.rpt]"
+write_db  $out/eco.odb
+write_def $out/eco.def
