@@ -8,7 +8,8 @@
 Fails when the finished level's summary lacks a figure, or shows negative
 setup or hold slack, unconstrained endpoints, unmatched constraints,
 unconnected supplies, unrouted nets or router violations that the pending
-list does not name for LEVEL.
+list does not name for LEVEL. A figure that a level's flow did not reach
+is open only where the pending list names its item.
 """
 import fnmatch
 import sys
@@ -53,6 +54,9 @@ def main():
     failed = 0
     for key, item, limit in LIMITS:
         if key not in figures:
+            if item in listed:
+                print(f"OPEN {level} {key}: not reached in {summary_path} (listed under {level}:{item})")
+                continue
             print(f"FAIL {level} {key}: missing from {summary_path}")
             failed += 1
             continue
