@@ -47,4 +47,18 @@ route-7,wbe_top,a,detailed route (does not close),-26.4,-26.4,-2.4,0,2142,9737.3
 route-8,wbe_top,a,global route gate (failed),-52.6,,7.7,0,,9142.2,59590,63.18,2.76,runs/top_route_rev_a.rst
 signoff-1,wbe_lane,b,sign-off FAIL (bench run under edit),36.3,0.0,7.1,0,0,4277.1,,,,runs/signoff/wbe_lane_b_run1.txt
 signoff-1,wbe_tracker,b,sign-off FAIL (reset runs on a changing top RTL; mutants open),39.9,0.0,7.8,0,0,8592.1,,,,runs/signoff/wbe_tracker_b_run1.txt
+synth-2,wbe_top,-,synthesis,1,,,,,7722.3,34595,,,runs/top_west_end_rev_a.rst
+route-9,wbe_top,a,global route (failed),,,,121,,,,,,runs/top_west_end_rev_a.rst
+route-10,wbe_top,a,global route (failed),,,,4786,,,,,,runs/top_west_end_rev_a.rst
+route-11,wbe_top,a,global route repair (failed),-249.8,,-110.5,0,,,,,,runs/top_west_end_rev_a.rst
+route-12,wbe_top,a,global route gate (failed),-45.9,,8.0,0,,,,,,runs/top_west_end_rev_a.rst
+route-13,wbe_top,a,global route repair (failed),-302.2,,-51.4,1,,,,,,runs/top_west_end_rev_a.rst
+route-14,wbe_top,a,global route gate (failed),-290.8,,-52.4,0,,,,,,runs/top_west_end_rev_a.rst
+route-15,wbe_top,a,global route gate (failed),-208.6,,-21.4,0,,,,,,runs/top_west_end_rev_a.rst
+route-16,wbe_top,a,global route (failed),,,,1,,,,,,runs/top_west_end_rev_a.rst
+route-17,wbe_top,a,global route gate (failed),-298.8,,5.6,0,,,,,,runs/top_west_end_rev_a.rst
+route-18,wbe_top,a,global route gate (failed),-96.9,,-15.3,0,,,,,,runs/top_west_end_rev_a.rst
 signoff-4,wbe_lane,a,sign-off PASS,11.1,0.0,7.4,0,0,4328.1,,,,runs/signoff/wbe_lane_a_run4.txt
+route-19,wbe_top,a,global route gate (failed),-50.7,,2.0,0,,,,,,runs/top_west_end_rev_a.rst
+route-20,wbe_top,a,global route gate (failed),-70.5,,0.9,0,,,,,,runs/top_west_end_rev_a.rst
+route-21,wbe_top,a,global route gate (failed),-68.8,,0.4,0,,9619.0,63504,63.49,10.55,runs/top_west_end_rev_a.rst
