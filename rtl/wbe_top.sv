@@ -563,11 +563,24 @@ module wbe_top
   // ===========================================================================
   // Egress merge chain, transport and acknowledgments
   // ===========================================================================
+  // The egress side stands at the far end of the die from the core reset
+  // synchronizer, so its core resets pass a register of their own.
+  logic egress_reset;
+  logic egress_reset_early;
+
+  wbe_top_reset_stage u_egress_reset (
+    .clk             (clk_core),
+    .reset_in        (core_reset),
+    .reset_early_in  (core_reset_early),
+    .reset_out       (egress_reset),
+    .reset_early_out (egress_reset_early)
+  );
+
   wbe_top_egress u_egress (
     .clk_core           (clk_core),
     .clk_tx             (clk_tx),
-    .core_reset         (core_reset),
-    .core_reset_early   (core_reset_early),
+    .core_reset         (egress_reset),
+    .core_reset_early   (egress_reset_early),
     .tx_reset           (tx_reset),
     .tx_reset_early     (tx_reset_early),
     .scan_en            (scan_en),
