@@ -80,7 +80,9 @@ in the top and one more at the partition's boundary, so the partitions leave
 reset two cycles after the top's own logic. Nothing reaches a partition in
 that time: the ingress binds no page before the tracker has sent free tags,
 and the refault port's logic takes the tracker's reset, its ready registers
-falling with the top's early reset and rising with the tracker's. ``test_mode`` holds every
+falling with the top's early reset and rising with the tracker's. The egress
+side at the north-east takes its core resets through a register of its own
+too, one cycle after the rest of the top. ``test_mode`` holds every
 synchronized reset inactive. ASAP7 scan flip-flops have no asynchronous
 reset, so every register with a reset uses a synchronous one.
 
