@@ -39,7 +39,7 @@ wbe_tracker-a,excepted_endpoints,0
 wbe_tracker-a,exceptions,2
 wbe_tracker-a,hold_slack_ns,0.006175
 wbe_tracker-a,period_ns,0.74
-wbe_tracker-a,power_mw,29.3323
+wbe_tracker-a,power_mw,29.3318
 wbe_tracker-a,setup_slack_ns,0.044279
 wbe_tracker-a,synth_cells,50401
 wbe_tracker-a,timed_endpoints,43352

@@ -120,13 +120,15 @@ wbe_lane-b, 1       route-2     FAIL     bench, coverage, mutants and gatesim: t
 wbe_tracker-b, 1    route-3     FAIL     bench and coverage: reset_core and
                                          reset_both; mutants open (83.3%, at least 85)
 wbe_lane-a, 4       route-6     PASS     none: 27 checks pass, gate-level runs too
+wbe_tracker-a, 3    route-3     PASS     none: 27 checks pass, mutants and gate-level
+                                         runs too
 ==================  ==========  =======  ==============================================
 
-The lane's revision A run is the first whole run of a level that signs
-off: its bench, coverage, mutants and gate-level runs pass on the bench and
-RTL as committed (the gate-level runs stopped on a top assertion before it
-was fixed). The function failures of the revision B runs are not the
-layouts'. The lane's revision B run read
+Both revision A runs sign off: every check passes, the function group
+included, on the bench and RTL as committed (the gate-level runs had
+stopped on a top assertion before it was fixed, and the tracker's bench now
+catches 26 of 30 mutants). The function failures of the revision B runs
+are not the layouts'. The lane's revision B run read
 a bench whose retransmit run was being rewritten by its owner (the test
 ends on ``tb/wbe_tb.sv:2101: Null pointer dereferenced``, and on the RTL as
 well); the rewrite was committed after the run. The tracker's run read a
@@ -137,22 +139,22 @@ the change was taken back after the run. The tracker's mutants rose from
 15 of 30 to 25 of 30 with the bench of that moment, which its pending row
 covers.
 
-The figures of the revision B runs are listed below (sign-off's own
-extraction; slack is the worst over modes and corners).
+The figures of the runs are listed below (sign-off's own extraction; slack
+is the worst over modes and corners).
 
-=============================  ==========  =============
-Figure                         wbe_lane-b  wbe_tracker-b
-=============================  ==========  =============
-Setup slack                    +36.3 ps    +39.9 ps
-Hold slack                     +7.1 ps     +7.8 ps
-Power (workload)               39.7 mW     29.4 mW
-Cell area                      4,277 um2   8,592 um2
-Timed endpoints                33,932      43,352
-=============================  ==========  =============
+=============================  ==========  =============  ==========  =============
+Figure                         wbe_lane-a  wbe_tracker-a  wbe_lane-b  wbe_tracker-b
+=============================  ==========  =============  ==========  =============
+Setup slack                    +11.1 ps    +44.3 ps       +36.3 ps    +39.9 ps
+Hold slack                     +7.4 ps     +6.2 ps        +7.1 ps     +7.8 ps
+Power (workload)               39.7 mW     29.3 mW        39.7 mW     29.4 mW
+Cell area                      4,328 um2   8,656 um2      4,277 um2   8,592 um2
+Timed endpoints                33,932      43,352         33,932      43,352
+=============================  ==========  =============  ==========  =============
 
-The lane's worst setup path is again ``in_valid`` to the seventh copy of the
-arrival gate; the tracker's is the port ``fe_start_row[8]`` into its
-register. No layout, timing or logic row of either partition stands in the
+The lane's worst setup path is ``in_valid`` to the seventh copy of the
+arrival gate in both revisions; the tracker's are ports into their
+registers (``fe_valid[1]`` in revision A, ``fe_start_row[8]`` in B). No layout, timing or logic row of either partition stands in the
 pending list, and none is needed.
 
 4. The arrival gate's enable
@@ -172,5 +174,7 @@ the path off the port.
 5. Not run
 ==========
 
-The top's final netlist does not exist yet (section 1). The
+The revision B runs were not repeated on the settled bench and RTL by the
+time of this record. The top's final netlist does not exist yet
+(section 1). The
 partial-routing branch of the gate figures has no bad input (section 2).
