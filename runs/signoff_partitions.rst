@@ -131,11 +131,11 @@ catches 26 of 30 mutants). The function failures of the revision B runs
 are not the layouts'. The lane's revision B run read
 a bench whose retransmit run was being rewritten by its owner (the test
 ends on ``tb/wbe_tb.sv:2101: Null pointer dereferenced``, and on the RTL as
-well); the rewrite was committed after the run. The tracker's run read a
-top RTL to which a reset stage was being added at the time, and its two
-reset runs ended on ``refault_q_ready is 1 4 core edges after rst_core_n
-fell``; the same runs passed in the lane's run twelve minutes before, and
-the change was taken back after the run. The tracker's mutants rose from
+well); the rewrite was committed after the run. The tracker's run started while
+the top's new reset registers beside each partition were being written
+(committed two minutes later), and its two reset runs ended on
+``refault_q_ready is 1 4 core edges after rst_core_n fell``; both revision
+A runs pass the same reset runs on the committed RTL. The tracker's mutants rose from
 15 of 30 to 25 of 30 with the bench of that moment, which its pending row
 covers.
 
