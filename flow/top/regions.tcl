@@ -98,7 +98,8 @@ set north_foot  [on_rows [expr {$north_y0 + $edge_room}]]
 
 # Each partition's resets leave the top through a register of their own
 # beside its reset pins, in the room between the band's regions and the
-# lane row.
+# lane row. The egress side's register joins the transport region between
+# the register-file stacks.
 set reset_half_width 3.0
 set reset_top        [on_rows [expr {$south_top + 2.0}]]
 set reset_pins       [dict create]
@@ -158,7 +159,7 @@ set units {
   north_lane2  {{^u_egress\.hop\[2\]\.} {^g_frame_end\[2\]\.u_north\.}}
   north_lane3  {{^u_egress\.hop\[3\]\.} {^g_frame_end\[3\]\.u_north\.}}
   refault      {{^u_refault\.}}
-  transport    {{^u_egress\.}}
+  transport    {{^u_egress\.} {^u_egress_reset\.}}
 }
 
 # registers, clock gates and macros end the search through logic
