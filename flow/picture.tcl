@@ -17,6 +17,10 @@ if {$level eq "top"} {
 read_def $::env(FLOW_IN)
 
 # The viewer leaves out cells smaller than a pixel: at a quarter micron a
-# pixel, a cell row (0.27 um) is drawn.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# pixel, a cell row (0.27 um) is drawn. A small overview may ask for less.
+set resolution 0.25
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+  set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M2 false} -display_option {Layers/M3 false} -display_option {Layers/M4 false} $::env(FLOW_OUT)
