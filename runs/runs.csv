@@ -63,3 +63,4 @@ route-19,wbe_top,a,global route gate (failed),-50.7,,2.0,0,,,,,,runs/top_west_en
 route-20,wbe_top,a,global route gate (failed),-70.5,,0.9,0,,,,,,runs/top_west_end_rev_a.rst
 route-21,wbe_top,a,global route gate (failed),-68.8,,0.4,0,,9619.0,63504,63.49,10.55,runs/top_west_end_rev_a.rst
 signoff-3,wbe_tracker,a,sign-off PASS,44.3,0.0,6.2,0,0,8656.3,,,,runs/signoff/wbe_tracker_a_run3.txt
+signoff-2,wbe_lane,b,sign-off PASS,36.3,0.0,7.1,0,0,4277.1,,,,runs/signoff/wbe_lane_b_run2.txt

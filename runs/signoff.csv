@@ -24,7 +24,7 @@ wbe_lane-b,excepted_endpoints,0
 wbe_lane-b,exceptions,2
 wbe_lane-b,hold_slack_ns,0.007121
 wbe_lane-b,period_ns,0.74
-wbe_lane-b,power_mw,39.6987
+wbe_lane-b,power_mw,39.6841
 wbe_lane-b,setup_slack_ns,0.036347
 wbe_lane-b,synth_cells,15932
 wbe_lane-b,timed_endpoints,33932

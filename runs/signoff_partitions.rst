@@ -122,9 +122,11 @@ wbe_tracker-b, 1    route-3     FAIL     bench and coverage: reset_core and
 wbe_lane-a, 4       route-6     PASS     none: 27 checks pass, gate-level runs too
 wbe_tracker-a, 3    route-3     PASS     none: 27 checks pass, mutants and gate-level
                                          runs too
+wbe_lane-b, 2       route-2     PASS     none: 27 checks pass
 ==================  ==========  =======  ==============================================
 
-Both revision A runs sign off: every check passes, the function group
+Both revision A runs and the lane's second revision B run sign off: every
+check passes, the function group
 included, on the bench and RTL as committed (the gate-level runs had
 stopped on a top assertion before it was fixed, and the tracker's bench now
 catches 26 of 30 mutants). The function failures of the revision B runs
@@ -174,7 +176,7 @@ the path off the port.
 5. Not run
 ==========
 
-The revision B runs were not repeated on the settled bench and RTL by the
-time of this record. The top's final netlist does not exist yet
+The tracker's revision B run was not repeated on the settled bench and
+RTL by the time of this record; the lane's was, and passes. The top's final netlist does not exist yet
 (section 1). The
 partial-routing branch of the gate figures has no bad input (section 2).
