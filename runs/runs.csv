@@ -64,3 +64,8 @@ route-20,wbe_top,a,global route gate (failed),-70.5,,0.9,0,,,,,,runs/top_west_en
 route-21,wbe_top,a,global route gate (failed),-68.8,,0.4,0,,9619.0,63504,63.49,10.55,runs/top_west_end_rev_a.rst
 signoff-3,wbe_tracker,a,sign-off PASS,44.3,0.0,6.2,0,0,8656.3,,,,runs/signoff/wbe_tracker_a_run3.txt
 signoff-2,wbe_lane,b,sign-off PASS,36.3,0.0,7.1,0,0,4277.1,,,,runs/signoff/wbe_lane_b_run2.txt
+route-7,wbe_lane,a,detailed route (pin at the corner),23.5,0.0,8.8,0,1,4363.8,24104,60.68,0.47,runs/lane_pin_spread.rst
+route-8,wbe_lane,a,detailed route,6.3,0.0,7.5,0,0,4311.6,23353,60.37,0.76,runs/lane_pin_spread.rst
+route-3,wbe_lane,b,detailed route,29.3,0.0,6.8,0,0,4305.8,23119,65.64,0.07,runs/lane_pin_spread.rst
+synth-3,wbe_top,-,synthesis,1,,,,,7736.3,34665,,,runs/lane_pin_spread.rst
+route-22,wbe_top,a,global route gate (failed),-32.9,-740.7,4.2,0,,9089.4,57645,63.15,1.77,runs/lane_pin_spread.rst

@@ -1,0 +1,114 @@
+.. ---------------------------------------------------------------------------
+.. lane_pin_spread.rst
+.. Lane ingress pins over the whole width, with the top
+.. ---------------------------------------------------------------------------
+
+=====================================================
+Lane ingress pins over the whole width, with the top
+=====================================================
+
+These runs follow route-21 of the record of the top's west end. The lane's
+south (ingress) pins, which took 44.3 of its 77.76 um, now spread over its
+whole width in ``flow/lane/pins.tcl``, in the same order, on the same
+layers and tracks. Both revisions of the lane were built again from the
+floorplan (``make lane-views``), and the top of revision A was taken again
+from synthesis on the new views, with the egress side's reset register
+(``u_egress_reset``, RTL commit 82316a8) placed in the transport region.
+Timing is at the slow and fast corners together (ps).
+
+1. Pin row
+==========
+
+The row keeps its 154 slots of seven pins (616 on M3, 462 on M5) and its
+order: page and shadow bits in pairs, the control pins in the middle. The
+slots now stand evenly over the lane's width, with two slots left free at
+each corner. The figures of the row are listed below.
+
+=================  ==================  ==================
+Figure             Before              Now
+=================  ==================  ==================
+Pins               1,078               1,078
+Span               44.3 um             76.6 um (x = 0.59 to 77.16)
+Density            about 24 a micron   14.1 a micron
+=================  ==================  ==================
+
+2. Lane
+=======
+
+The lane runs that decided something are listed below (flow gate figures,
+``scripts/flow_gate.py``).
+
+========  ========  ===============================  ==========  ========  ========
+Run       Revision  Change                           Violations  Setup     Hold
+========  ========  ===============================  ==========  ========  ========
+route-6   A         last run (sign-off PASS)         0           +17.2     +7.7
+route-7   A         pins spread to the corners       1
+route-8   A         two slots free at each corner    0           +6.3      +7.5
+route-2   B         last run                         0           +34.5     +7.7
+route-3   B         two slots free at each corner    0           +29.3     +6.8
+========  ========  ===============================  ==========  ========  ========
+
+**route-7.** With the first slot at the lane's south-west corner, the
+router's access wire to ``in_page[0]`` left the die on M4
+((-0.011, 0.288) to (0.0, 0.312)), one violation that the finishing stage
+refused, and three wires came within the abutment spacing of the edge.
+
+**route-8.** Setup fell from +17.2 to +6.3 ps; the worst path is the one
+that bound the last sign-off run (``in_valid`` into the arrival gate's
+clock gate copy), since the control pins stay in the row's middle. The
+lane has 23,353 cells (4,311.6 um2, 60.37%). The floorplan check of every
+level of revision A passes (``make check-floorplan REV=a``), and so does
+the flow gate of both revisions.
+
+3. Top, revision A
+==================
+
+The top was synthesized again for the egress reset register (34,665
+cells, 14,017 registers) and placed on the new lane views; the register's
+two flops stand in the transport region, at x = 464 to 465 um. The run is
+listed below.
+
+============  ==========  ==========  ==========  ==========
+Stage         Setup SS    Hold SS     Setup FF    Hold FF
+============  ==========  ==========  ==========  ==========
+placement     +74.5       (ideal)
+clock tree    +5.6        +24.0       +146.9      +6.0
+global route  -142.3                              (first)
+after repair  -32.9       +16.6       +138.7      +4.2
+============  ==========  ==========  ==========  ==========
+
+**route-22.** The global route has no overflow. Its tightest area is now in
+the east column ((451.4, 272.5) um, 121% of what detailed routing can
+fill), not at the south band's west end. After repair, setup missed by
+32.9 ps (TNS -740.7 ps), beyond the routing stage's gate of 15 ps, so the
+stage stopped. The misses are input ports whose budget counts from the
+mean register arrival, against a register arrival of 820.5 ps behind
+``u_ingress.u_bind_gate`` and partition clock pins about 300 ps earlier
+(``scan_in[1]`` to ``u_lane0``, -32.9 ps; ``evict_tdata[368]`` to the
+eviction skid buffer, -27.7 ps; ``scan_in[3]`` to ``u_lane1``, -24.9 ps).
+This is the clock tree's depth and balance, not the west end's wiring:
+route-21 missed by 68.8 ps on the shadow inputs for the same cause.
+
+**Trial on route-22's global routes.** A detailed route of the saved
+``groute.odb`` (outside the make flow) closed: 35,320 violations in the
+first pass, none after the fifth round, where route-7 ended at 2,142
+(1,801 of them under lane 0's pin row). On extracted wires, before any
+repair, setup was -7.6 ps and hold +4.6 ps. The repair on extracted wires
+that the routing stage would run next, tried on it too, kept setup
++6.9 ps and hold +6.4 ps from its eleventh round on, while it went on with
+about 9,000 pins at or over their slew and load limits and rerouted around
+its repeaters; it had not ended when this record was written.
+
+4. Findings and open items
+==========================
+
+* The lanes' spread pin rows remove the west end's routing failure: the
+  top's global routes of route-22 route in detail with no violation.
+* The lane of revision A keeps +6.3 ps of setup at the flow gate, against
+  +17.2 before; its sign-off run on these views is recorded in
+  ``runs/signoff``.
+* The top still stops at the routing stage's gate on its input ports
+  (-32.9 ps on global routes). Global routes read this top 25 ps worse
+  than its detailed route. The port budgets behind a tree of 14 to 16
+  buffers, or a gate that allows for that difference, are the open item;
+  no finishing stage, GDS, sign-off run or hand-off of the top was made.
