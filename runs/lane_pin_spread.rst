@@ -94,10 +94,12 @@ route-21 missed by 68.8 ps on the shadow inputs for the same cause.
 first pass, none after the fifth round, where route-7 ended at 2,142
 (1,801 of them under lane 0's pin row). On extracted wires, before any
 repair, setup was -7.6 ps and hold +4.6 ps. The repair on extracted wires
-that the routing stage would run next, tried on it too, kept setup
-+6.9 ps and hold +6.4 ps from its eleventh round on, while it went on with
-about 9,000 pins at or over their slew and load limits and rerouted around
-its repeaters; it had not ended when this record was written.
+that the routing stage runs next, tried on that route as well, ended with
+no router violation, setup +6.8 ps and hold +6.4 ps (60,539 cells,
+63.28%). It left 659 pins over the slew limit of 150 ps (up to 256.5 ps),
+most of them on the spine's stage outputs and their repeaters (146 in
+stage 1, 97 in stages 2 and 3) and in the eviction skid buffer; the global
+route after repair had 2,225, and the tree stage none.
 
 4. Findings and open items
 ==========================
@@ -108,7 +110,12 @@ its repeaters; it had not ended when this record was written.
   +17.2 before; its sign-off run on these views is recorded in
   ``runs/signoff``.
 * The top still stops at the routing stage's gate on its input ports
-  (-32.9 ps on global routes). Global routes read this top 25 ps worse
-  than its detailed route. The port budgets behind a tree of 14 to 16
-  buffers, or a gate that allows for that difference, are the open item;
-  no finishing stage, GDS, sign-off run or hand-off of the top was made.
+  (-32.9 ps on global routes), while the detailed route of the same global
+  routes read -7.6 ps before repair and +6.8 ps after it. The port budgets
+  behind a tree about 14 buffers deep, or a gate that allows for the
+  difference between the two estimates, are the open item.
+* The spine's long stage outputs break the slew limit after routing
+  (659 pins in the trial): the routing stage repairs no design rules on
+  global routes (route-5), and repair on extracted wires did not clear
+  them.
+* No finishing stage, GDS, sign-off run or hand-off of the top was made.
