@@ -107,8 +107,12 @@ route after repair had 2,225, and the tree stage none.
 * The lanes' spread pin rows remove the west end's routing failure: the
   top's global routes of route-22 route in detail with no violation.
 * The lane of revision A keeps +6.3 ps of setup at the flow gate, against
-  +17.2 before; its sign-off run on these views is recorded in
-  ``runs/signoff``.
+  +17.2 before. Its whole sign-off run on these views (run 5) passes every
+  check of all 27, with setup +3.6 ps and hold +7.3 ps (run 4: +11.1 and
+  +7.4), on the same worst path (``in_valid`` into the arrival gate's
+  clock gate copy). Revision B was built again on the same script
+  (+29.3 ps, +6.8 ps at the flow gate); its last whole run (run 2) was on
+  the packed pin row and was not repeated here.
 * The top still stops at the routing stage's gate on its input ports
   (-32.9 ps on global routes), while the detailed route of the same global
   routes read -7.6 ps before repair and +6.8 ps after it. The port budgets

@@ -69,3 +69,4 @@ route-8,wbe_lane,a,detailed route,6.3,0.0,7.5,0,0,4311.6,23353,60.37,0.76,runs/l
 route-3,wbe_lane,b,detailed route,29.3,0.0,6.8,0,0,4305.8,23119,65.64,0.07,runs/lane_pin_spread.rst
 synth-3,wbe_top,-,synthesis,1,,,,,7736.3,34665,,,runs/lane_pin_spread.rst
 route-22,wbe_top,a,global route gate (failed),-32.9,-740.7,4.2,0,,9089.4,57645,63.15,1.77,runs/lane_pin_spread.rst
+signoff-5,wbe_lane,a,sign-off PASS,3.6,0.0,7.3,0,0,4311.6,,,,runs/signoff/wbe_lane_a_run5.txt
