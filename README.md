@@ -16,9 +16,10 @@ neighbour).
 ![Top of revision A: the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the bands and their unit regions, the monitor keep-out at the north-west and the two register-file stacks at the north-east](runs/readme_top.png)
 
 **The design is not signed off.** Both partitions of revision A pass
-sign-off at their own level; the top does not yet route. The state of every
-level is below, and every open item stands in `signoff/pending` with its
-figure and cause.
+sign-off at their own level; the top does not yet pass its routing stage.
+The state of every level is below, and every open item stands in
+`signoff/pending` with its figure and cause. The figures below were
+recorded at commit 2c63448 or earlier, as each row says.
 
 ## Targets and results
 
@@ -31,17 +32,17 @@ and the commit at which it was recorded.
 | Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | bench `test=workload`, 82316a8 |
 | Lane datapath width | 64 to 128 bits | 128 | bench `test=workload`, 82316a8 |
 | Refault answer | at most 7 cycles | 6 cycles | bench `test=refault`, 82316a8 |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +11.1 ps, tracker +44.3 ps; top not routed (best -68.8 ps at global route) | sign-off lane A run 4 (0b014ef), tracker A run 3 (9ce9eda); top route-21 (80af264) |
-| Hold (fast corner) | 0 ps | lane +7.4 ps, tracker +6.2 ps | the same sign-off runs |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +3.6 ps, tracker +44.3 ps; top -32.9 ps at global route | sign-off lane A run 5 (2c63448), tracker A run 3 (9ce9eda); top route-22 (333b37c) |
+| Hold (fast corner) | 0 ps | lane +7.3 ps, tracker +6.2 ps; top +4.2 ps at global route | the same runs |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port budgets (west, north, south, east) | section 4 of the requirements | in the top's constraints; not yet judged on a routed top | `constraints/wbe_top.sdc` |
-| SLVT share of cells | at most 25% | lane 0.94%, tracker 13.01%, top 10.55% at global route | flow finish (lane route-6, tracker route-3), top route-21 |
-| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.40%, tracker 0.74%; top not yet measured | sign-off lane A run 4, tracker A run 3 |
-| Partition utilization, revision A | 60% | lane 60.47%, tracker 57.21% | flow finish, lane route-6, tracker route-3 |
-| Partition utilization, revision B | at most 66% | lane 65.45%, tracker 61.81% | flow finish, lane route-2, tracker route-3 (B) |
+| Port budgets (west, north, south, east) | section 4 of the requirements | in the top's constraints; input ports miss by up to 32.9 ps at the top's global route | `constraints/wbe_top.sdc`, top route-22 |
+| SLVT share of cells | at most 25% | lane 0.92%, tracker 13.01%, top 10.55% | lane route-8, tracker route-3, top route-21 |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.44%, tracker 0.74%; top not yet measured | sign-off lane A run 5, tracker A run 3 |
+| Partition utilization, revision A | 60% | lane 60.37%, tracker 57.21% | sign-off lane A run 5, tracker A run 3 |
+| Partition utilization, revision B | at most 66% | lane 65.4%, tracker 61.81% | lane B route-3, tracker B route-3 |
 | Channels between partitions | at most 12 um | 6.912 um | `runs/floorplan_sizing.rst` |
 | Outline | about 1.6:1 | 501.12 x 310.77 um (1.613:1); B 501.12 x 285.66 um | `runs/floorplan_sizing.rst` |
-| Sign-off, every level, both revisions | SIGNOFF PASS | lane A and tracker A pass; lane B, tracker B and the top open | `runs/signoff/` |
+| Sign-off, every level, both revisions | SIGNOFF PASS | lane A and tracker A pass; lane B and tracker B to be run again on their last layouts; top open | `runs/signoff/` |
 
 ## State
 
@@ -50,29 +51,38 @@ Closed:
   notes and the review table, with every finding of both reviews of the
   plan fixed and shown by a test or run except two that wait on the top's
   layout (`doc/design_review.rst`);
-- the RTL of every unit at full size, all 28 macros, lint-clean;
+- the RTL of every unit at full size, all 28 macros;
 - the testbench and reference model: 12 runs pass in the sign-off command's
-  bench check; coverage 99.9% of lines and 99.8% of branches at the top, and
-  the mutant checks pass at every level;
+  bench check; coverage and the mutant checks pass at every level (top
+  26 of 30 and 17 of 20 in control logic, lane 29 and 20, tracker 26 and 19);
 - the protocol models of the frame protocol and the refault pipeline
   (`make model`, outside CI);
-- constraints of every level in both modes, and early sign-off of each level;
+- constraints of every level in both modes, and early sign-off of each level
+  (SIGNOFF PARTIAL, the best an early run gives);
 - the lane and the tracker of revision A: whole sign-off runs end in
-  SIGNOFF PASS (lane run 4, tracker run 3). Lane run 4 was on the layout
-  before the lane's ingress pins were spread over its width (commit
-  109bb80); the lane is to be run again on that layout.
+  SIGNOFF PASS (lane run 5 on its present layout, tracker run 3);
+- equivalence of the partitions' final netlists and of the top's placed
+  netlist with the RTL, the scan shift through all 13 chains, the four-state
+  reset check and the floorplan check (`make checks`).
 
 Open:
-- the top of both revisions: its detailed route does not close at the
-  south band's west end, where the spine leaves its first stage under lanes 0
-  and 1 (route-7: 2,142 router violations; route-21: setup -68.8 ps at global
-  route on the netlist with the partitions' reset registers), so it has no
-  GDS, no sign-off run and no hand-off views yet (`runs/top_route_rev_a.rst`,
-  `runs/top_west_end_rev_a.rst`);
-- whole sign-off runs of the partitions of revision B: their layout, timing
-  and logic checks pass (lane setup +36.3 ps, tracker +39.9 ps), but their
-  function checks ran on a bench and top RTL that were being edited, and are
-  to be run again;
+- the top of both revisions. With the lanes' ingress pins spread over their
+  width (route-22), the top's global route has no overflow, but its setup
+  after repair is -32.9 ps on input ports (the port budgets count from a
+  register clock arrival about 300 ps after the lanes' clock pins, behind a
+  tree 13 to 16 buffers deep), so the routing stage stops at its gate. A
+  detailed route of that global route outside the flow left no router
+  violation (against 2,142 in route-7), setup +6.8 ps and hold +6.4 ps after
+  repair, but 659 pins over the 150 ps slew limit on the spine stages'
+  outputs. The top has no GDS, no sign-off run and no hand-off views yet
+  (`runs/lane_pin_spread.rst`, `runs/top_west_end_rev_a.rst`);
+- whole sign-off runs of the lane and the tracker of revision B on their
+  last layouts: their earlier runs passed every layout, timing and logic
+  check (lane run 2 passed whole, on the layout before the pins were
+  spread);
+- the lane's worst path is its port `in_valid` into the arrival clock gate's
+  enable, +3.6 ps at sign-off: thin, and best mended by registering that
+  enable in the RTL;
 - the project's own checks that need the routed top: flat timing on routed
   netlists, the top's clock report, the static drop summed over the levels,
   and the pin comparison between the revisions (the top of revision B has
