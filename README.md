@@ -36,10 +36,10 @@ and the commit at which it was recorded.
 | Hold (fast corner) | 0 ps | lane +7.3 ps, tracker +6.2 ps; top +4.2 ps at global route | the same runs |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
 | Port budgets (west, north, south, east) | section 4 of the requirements | in the top's constraints; input ports miss by up to 32.9 ps at the top's global route | `constraints/wbe_top.sdc`, top route-22 |
-| SLVT share of cells | at most 25% | lane 0.92%, tracker 13.01%, top 10.55% | lane route-8, tracker route-3, top route-21 |
+| SLVT share of cells | at most 25% | lane 0.76%, tracker 13.01%, top 10.55% | lane route-8, tracker route-3, top route-21 |
 | Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.44%, tracker 0.74%; top not yet measured | sign-off lane A run 5, tracker A run 3 |
 | Partition utilization, revision A | 60% | lane 60.37%, tracker 57.21% | sign-off lane A run 5, tracker A run 3 |
-| Partition utilization, revision B | at most 66% | lane 65.4%, tracker 61.81% | lane B route-3, tracker B route-3 |
+| Partition utilization, revision B | at most 66% | lane 65.64%, tracker 61.81% | lane B route-3, tracker B route-3 |
 | Channels between partitions | at most 12 um | 6.912 um | `runs/floorplan_sizing.rst` |
 | Outline | about 1.6:1 | 501.12 x 310.77 um (1.613:1); B 501.12 x 285.66 um | `runs/floorplan_sizing.rst` |
 | Sign-off, every level, both revisions | SIGNOFF PASS | lane A and tracker A pass; lane B and tracker B to be run again on their last layouts; top open | `runs/signoff/` |
