@@ -160,7 +160,7 @@ check-reset-fails:
 # every level is routed, the placed databases are read with parasitics
 # estimated from the placement.
 FLAT_DIR     := $(CHECKS)/flat/rev_$(REV)
-signoff_dir   = build/signoff/$($(1)_top)
+signoff_dir   = build/signoff/$($(1)_top)-$(REV)
 flat_files    = $(foreach l,$(LEVELS),$(call signoff_dir,$(l))/layout/final.v $(call signoff_dir,$(l))/parasitics/SS.spef \
                   $(call signoff_dir,$(l))/parasitics/FF.spef)
 flat_routed   = $(if $(filter $(words $(flat_files)),$(words $(wildcard $(flat_files)))),routed)
@@ -223,7 +223,7 @@ clock_sdc_tracker  := constraints/wbe_tracker.sdc
 clock_sdc_top      := constraints/wbe_top.sdc
 clock_views_top     = $(call level_dir,lane)/views/wbe_lane_CORNER.lib $(call level_dir,tracker)/views/wbe_tracker_CORNER.lib
 # sign-off's parasitics of the corner, where they are newer than the database
-clock_spef          = $(shell [ build/signoff/$($(1)_top)/parasitics/$(2).spef -nt "$(3)" ] && echo build/signoff/$($(1)_top)/parasitics/$(2).spef)
+clock_spef          = $(shell [ build/signoff/$($(1)_top)-$(REV)/parasitics/$(2).spef -nt "$(3)" ] && echo build/signoff/$($(1)_top)-$(REV)/parasitics/$(2).spef)
 
 # $(1): target, $(2): level, $(3): database, $(4): constraints, $(5): folder
 define clock_target
@@ -288,10 +288,10 @@ check-pins-fails:
 # ===========================================================================
 # 6. Static IR drop across the hierarchy
 # ===========================================================================
-# Sign-off writes each level's report under build/signoff/NAME.
-IR_REPORT_top     ?= build/signoff/wbe_top/report.json
-IR_REPORT_lane    ?= build/signoff/wbe_lane/report.json
-IR_REPORT_tracker ?= build/signoff/wbe_tracker/report.json
+# Sign-off writes each level's report under build/signoff/NAME-REV, one folder for each revision.
+IR_REPORT_top     ?= build/signoff/wbe_top-$(REV)/report.json
+IR_REPORT_lane    ?= build/signoff/wbe_lane-$(REV)/report.json
+IR_REPORT_tracker ?= build/signoff/wbe_tracker-$(REV)/report.json
 
 check-ir:
 	@python3 scripts/ir_budget.py --top $(IR_REPORT_top) \
