@@ -63,6 +63,14 @@ Hold uncertainty is 8 ps on both. Timing is checked with 5% derates, early
 and late, on cells and nets. The modes are functional (``func``) and scan
 shift (``shift``, both clocks at 10 ns, ``scan_en`` and ``test_mode`` high).
 
+``clk_core`` enters on the south edge under the tracker, where its tree
+branches to the two halves of the die, and ``clk_tx`` on the east edge
+beside the register-file stacks. Tree cells stand at most 80 um apart, and
+the tree's nets longer than 40 um are routed on M6 and M7. The tree
+balances each partition's clock pin by the insertion delay of its timing
+view, and each register file's clock pins lead their domain's registers by
+100 ps, for the 50 ps of hold that the register files need.
+
 All crossings between the clocks are in the top: Gray-coded pointers and
 reset handshakes through two-stage synchronizers, and data read from the
 two-clock register files after the pointers show it written. Each crossing
@@ -304,7 +312,8 @@ The thermal and process monitor's keep-out is fixed at (8.64, 276.45) to
 top passes it. It blocks placement and routing on M1 to M5. The eviction pins
 stand on the west edge, the refault pins on the north edge over the tracker,
 the transport and acknowledgment pins on the east edge by the register-file
-stacks, and the shadow pins on the south edge under the band's west end. The
+stacks, the shadow pins on the south edge under the band's west end, and
+the ``clk_core`` pin on the south edge under the tracker. The
 partitions have their ingress pins on their south edges and their egress,
 tracker and scan pins on their north edges.
 

@@ -85,7 +85,7 @@ proc pin_edge {bterm} {
 set pin_rules [dict create \
   lane    {in_* south eg_* north sc_* north fe_* north} \
   tracker {rq_* north ra_* north ru_* north pin_total* north fe_* {west east} sc_valid* {west east} sc_credit* {west east}} \
-  top     {evict_* west shadow_* south refault_* north tx_* east ack_* east}]
+  top     {evict_* west shadow_* south clk_core south refault_* north tx_* east ack_* east}]
 set misplaced {}
 set checked 0
 foreach bterm [$block getBTerms] {

@@ -15,6 +15,14 @@ unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
 set reset_layers M6-M7
 
+# Repairs buffer only for the libraries' and the constraints' limits. The
+# tool's own cures of nets that neighbours may throw (inputs of blocks,
+# resets, wires over the partitions) answer no limit of the sign-off: on
+# the global routes of route-5 they took 89,340 buffers (section 2 of the
+# record of the top's routing). The setting is kept in the database, so
+# that later stages take it too.
+set_signoff_parts -noise_cures 0
+
 # ===========================================================================
 # Register-file clock pins off the trees
 # ===========================================================================
@@ -81,31 +89,8 @@ set reset_net_list [reset_nets [[$reset_flop findITerm QN] getNet] 3]
 set_net_routing -layers $reset_layers [get_nets [lmap net $reset_net_list {$net getName}]]
 puts "core reset nets on $reset_layers: [llength $reset_net_list]"
 
-# ===========================================================================
-# Clock trees
-# ===========================================================================
-# Skew is bounded so that the port registers stay near the mean arrival
-# that the port budgets count from. The tree's upper levels are chains of
-# one or two loads from the west-edge port across the die; with BUFx4 and
-# BUFx6f among its cells such stages took 35 to 56 ps each, and on one
-# placement the registers were clocked at 612 to 646 ps (slow) against 553
-# to 592 with the larger buffers alone.
-set tree_cells [list BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
-clock_tree_synthesis \
-  -buf_list  $tree_cells \
-  -root_buf  BUFx16f_ASAP7_75t_L \
-  -max_slew  $clock_sink_slew \
-  -max_skew  $clock_max_skew \
-  -clone_clock_gates
-
-# ===========================================================================
-# Register-file clock pins on the register trees
-# ===========================================================================
-# The register files need 50 ps of hold on every input, and their inputs
-# come from registers beside them, so each clock pin leads its domain's mean
-# register arrival by macro_clock_advance: a buffer beside the pin hangs on
-# the net of its own clock's tree whose arrival, less a cost of 0.2 ps for
-# each micron away, suits that best.
+# Nets of a clock's tree from its root, through buffers and inverters, where
+# the clock is not inverted.
 proc tree_nets {clock_net} {
   set nets    {}
   set pending [list [list $clock_net 0]]
@@ -130,6 +115,55 @@ proc tree_nets {clock_net} {
   }
   return $nets
 }
+
+# ===========================================================================
+# Clock trees
+# ===========================================================================
+# Skew is bounded so that the port registers stay near the mean arrival
+# that the port budgets count from. The tree's upper levels are chains of
+# one or two loads from the west-edge port across the die; with BUFx4 and
+# BUFx6f among its cells such stages took 35 to 56 ps each, and on one
+# placement the registers were clocked at 612 to 646 ps (slow) against 553
+# to 592 with the larger buffers alone. Tree cells stand at most 80 um
+# apart: in route-25 one branch of 375 um from the die's middle to a
+# buffer at each end of the partition row reached them at a slew of
+# 237 ps (slow corner, extracted), over the 150 ps limit.
+set tree_cells [list BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+clock_tree_synthesis \
+  -buf_list  $tree_cells \
+  -root_buf  BUFx16f_ASAP7_75t_L \
+  -max_slew  $clock_sink_slew \
+  -max_skew  $clock_max_skew \
+  -distance_between_buffers 80 \
+  -clone_clock_gates
+
+# The tree's long nets keep to M6 and M7. The builder times its wires as M5
+# (set_wire_rc above), but the global route of route-22 took the trunk from
+# the west-edge port over M4 and M5 too: there its third buffer's input
+# came at a slew of 174.9 ps (slow corner, over the 150 ps limit) and the
+# ninth level 124 ps later than the builder had counted. M6 and M7 have
+# 12 ohm/um against M4's and M5's 19 to 20.
+set trunk_span   40000
+set trunk_nets   {}
+foreach clock_port [dict get $clock_ports $level] {
+  foreach net [tree_nets [[$block findBTerm $clock_port] getNet]] {
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $trunk_span} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+}
+set_net_routing -layers $reset_layers [get_nets $trunk_nets]
+puts "clock nets over [expr {$trunk_span / 1000}] um on $reset_layers: [llength $trunk_nets]"
+
+# ===========================================================================
+# Register-file clock pins on the register trees
+# ===========================================================================
+# The register files need 50 ps of hold on every input, and their inputs
+# come from registers beside them, so each clock pin leads its domain's mean
+# register arrival by macro_clock_advance: a buffer beside the pin hangs on
+# the net of its own clock's tree whose arrival, less a cost of 0.2 ps for
+# each micron away, suits that best.
 
 proc net_arrival {net} {
   foreach iterm [$net getITerms] {

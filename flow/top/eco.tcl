@@ -10,6 +10,7 @@ set out $::env(FLOW_OUT)
 unset_case_analysis [get_ports scan_en]
 set_extraction_rules_file $platform/rcx_patterns.rules
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+set_signoff_parts -noise_cures 0
 
 # ===========================================================================
 # Router markers
@@ -38,16 +39,25 @@ if {$before > 0} {
 # Rerouted wires can move slack; a miss is repaired on the routed layout,
 # with its own reroute of the changed nets.
 extract_parasitics {*}$extract_args -for_timing
+proc limit_violations {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set handle [open $report]
+  set count  [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  return $count
+}
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
-puts [format "after the markers: setup %.1f ps, hold %.1f ps" $worst_setup $worst_hold]
-if {$worst_setup < 0 || $worst_hold < 0} {
+set over_limits [limit_violations $out/eco_limits.rpt]
+puts [format "after the markers: setup %.1f ps, hold %.1f ps, %d pins over their limits" $worst_setup $worst_hold $over_limits]
+if {$worst_setup < 0 || $worst_hold < 0 || $over_limits > 0} {
   unset_dont_use $hold_cells
   repair_routed_timing \
     -setup_margin $routed_setup_margin \
     -hold_margin  $hold_margin \
     -extract_args $extract_args \
     -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
+    -design_args  [list -slew_margin 5] \
     -route_args   [list -output_drc $out/eco_route.rpt]
   set_dont_use $hold_cells
 }
@@ -60,5 +70,6 @@ set ::env(FLOW_STAGE) eco
 source $flow_dir/reports.tcl
 source $flow_dir/corner_reports.tcl
 puts "router violations: [router_violations $out/eco_check.rpt]"
+puts "pins over their limits: [limit_violations $out/eco_limits.rpt]"
 write_db  $out/eco.odb
 write_def $out/eco.def

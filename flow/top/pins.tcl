@@ -8,7 +8,7 @@
 # follow the south edge.
 
 # ===========================================================================
-# West edge: eviction stream, core clock, reset and test
+# West edge: eviction stream, core reset and test
 # ===========================================================================
 set eviction [concat \
   [bus_ports {evict_tdata[*]}] [port_names {evict_tvalid evict_tlast}] \
@@ -18,7 +18,7 @@ set scan_out_bits [bus_ports {scan_out[*]}]
 proc chain_pins {first last} {
   return [interleave [lrange $::scan_in_bits $first $last] [lrange $::scan_out_bits $first $last]]
 }
-set core_test [concat [port_names {clk_core rst_core_n scan_en test_mode}] [chain_pins 10 10]]
+set core_test [concat [port_names {rst_core_n scan_en test_mode}] [chain_pins 10 10]]
 set west_start [expr {$row_a + ($partition_a - [pin_row_length [llength $eviction] M4M6]) / 2}]
 set next [place_pin_row $eviction west $west_start M4M6]
 place_pin_row $core_test west [expr {$next + 2.0}] M4M6
@@ -37,6 +37,17 @@ set south_start [expr {$west_end_centre - [pin_row_length [llength $shadow] M5M7
 place_pin_row $shadow south $south_start M5M7
 
 # ===========================================================================
+# South edge: core clock, under the tracker
+# ===========================================================================
+# The core clock enters under the middle of the die, where its tree
+# branches. From the west edge, the tree builder's trunk ran through five
+# buffers over some 440 um before its first branch at (277, 88) um, and the
+# registers were clocked 710 to 790 ps after the pin on global routes (slow
+# corner, route-23); its third buffer's input came at a slew of 166 ps.
+set tracker_centre [expr {[dict get $partition_x u_tracker] + $tracker_width / 2}]
+place_pin_row [port_names {clk_core}] south $tracker_centre M5M7
+
+# ===========================================================================
 # North edge: refault port, over the tracker
 # ===========================================================================
 set refault [concat \
@@ -44,7 +55,6 @@ set refault [concat \
   [port_names {refault_r_valid refault_r_hit}] [bus_ports {refault_r_lane[*]}] [bus_ports {refault_r_row[*]}] \
   [bus_ports {refault_r_rows[*]}] [bus_ports {refault_r_tag[*]}] \
   [port_names {refault_u_valid}] [bus_ports {refault_u_tag[*]}] [port_names {refault_u_ready}]]
-set tracker_centre [expr {[dict get $partition_x u_tracker] + $tracker_width / 2}]
 set north_start [expr {$tracker_centre - [pin_row_length [llength $refault] M5M7] / 2}]
 place_pin_row $refault north $north_start M5M7
 
@@ -75,7 +85,7 @@ set east_start  [expr {$east_centre - [pin_row_length [llength $transport] M4M6]
 place_pin_row $transport east $east_start M4M6
 
 # every port has a place, and none on the west or east edge lies in the strip
-set placed [concat $eviction $core_test $shadow $refault $partition_scan $transport]
+set placed [concat $eviction $core_test clk_core $shadow $refault $partition_scan $transport]
 foreach port [get_ports *] {
   if {[lsearch -exact $placed [get_full_name $port]] < 0} {
     error "top pin without a place: [get_full_name $port]"

@@ -47,10 +47,13 @@ source $flow_dir/corner_reports.tcl
 # ===========================================================================
 # Repair on global routes
 # ===========================================================================
-# Design rules were repaired behind the tree and are not repaired here: on
-# global routes repair_design read 19,003 nets into or over the partitions
-# as needing sharper edges and put in 89,340 buffers (setup then -1,935 ps,
-# and the incremental route gave up, GRT-0232).
+# Slew and load limits are repaired behind the tree and on the extracted
+# detailed route, not on global routes: there repair_design put BUFx2
+# chains on the spine's feeds, and the incremental route led one of them
+# round lane 3's pin row (58 fF, 627 ps of slew at u_lane3/in_page[11]).
+# The tool's own cures of nets that neighbours may throw stay off (clock
+# tree stage): with them, repair_design put 89,340 buffers into route-5.
+set_signoff_parts -noise_cures 0
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
@@ -67,7 +70,12 @@ source $flow_dir/corner_reports.tcl
 write_db $out/groute.odb
 
 # Detailed routing only where timing is nearly met: a miss beyond the gate
-# goes back to the tree or the placement.
+# goes back to the tree or the placement. The top's gate is wider than the
+# partitions': its worst ends are the scan inputs of the partitions, whose
+# capture clock the repair on extracted wires moves a little. Route-22 read
+# -32.9 ps there on global routes, -7.6 ps on its detailed route and
+# +6.7 ps after that repair.
+set route_gate 35
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 if {$worst_setup < -$route_gate || $worst_hold < -$route_gate} {
@@ -86,6 +94,7 @@ repair_routed_timing \
   -hold_margin  $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
+  -design_args  [list -slew_margin 5] \
   -route_args   [list -output_drc $out/route_drc.rpt]
 set_dont_use $hold_cells
 

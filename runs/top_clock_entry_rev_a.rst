@@ -1,0 +1,99 @@
+.. ---------------------------------------------------------------------------
+.. top_clock_entry_rev_a.rst
+.. Top core clock entry, tree spacing and limit repair, revision A
+.. ---------------------------------------------------------------------------
+
+==============================================================
+Top core clock entry, tree spacing and limit repair, revision A
+==============================================================
+
+These runs follow route-22 of the record of the lanes' spread pins. Route-22
+stopped at the routing stage's gate (setup -32.9 ps on global routes), and
+a detailed route of it outside the flow left no router violation and setup
++6.8 ps after repair, but 659 pins over the 150 ps slew limit. Each run
+below is ``make top-finish REV=a`` on the partitions' routed views of
+revision A. Timing is at the slow and fast corners together (ps).
+
+1. Slew repair without the noise cures
+======================================
+
+The router's repair on extracted wires also buffers nets that neighbours may
+throw (inputs of blocks, resets, wires over the partitions), although no
+limit of the sign-off asks for it. With these cures on, it counted 8,384
+pins "at or over limits" and ended short of its target, and the 659 pins
+over the SDC's 150 ps stayed. The same repair with the cures off
+(``set_signoff_parts -noise_cures 0``) and a slew margin of 5% was run on
+route-22's detailed route as a trial outside the flow:
+
+==========================  ============  ============
+Figure                      Before        After
+==========================  ============  ============
+Pins over slew or load      1,643         4
+Setup                       -7.6          +6.7
+Hold                        -             +6.3
+Router violations           0             0
+Cells                       73,123        74,289
+==========================  ============  ============
+
+The clock tree stage, the routing stage and the routing ECO now keep the
+cures off (the setting is kept in the database) and give the repair on
+extracted wires that margin.
+
+2. Runs
+=======
+
+The runs that decided something are listed below. Tree is the clk_core
+register arrival (slow corner, placement estimate, minimum / mean /
+maximum); global route is after repair.
+
+========  ==============================================  ===============  ==================  ==========================
+Run       Change                                          Tree             Global route        Detailed route
+========  ==============================================  ===============  ==================  ==========================
+route-23  tree nets over 40 um on M6 and M7; slew         about 625/642/   -46.3 / +7.5        not run
+          repair on global routes                         675
+route-24  clk_core pin on the south edge under the        550/575/610      -170.8 / -5.3       not run
+          tracker
+route-25  route-24 without slew repair on global routes   550/575/610      +14.7 / -6.9        +8.9 / +6.1, 0 router
+                                                                                               violations, 8 pins over
+                                                                                               limits (2 on the tree)
+route-26  tree cells at most 80 um apart                  487/538/562      -31.3 / +6.6        +5.8 / +6.4, 0 router
+                                                                                               violations, 92 pins over
+                                                                                               limits (none on the tree)
+========  ==============================================  ===============  ==================  ==========================
+
+**route-23.** From the west-edge pin, the tree builder's trunk ran through
+five buffers over some 440 um before it branched at (277, 88) um: south to
+(13, 89), east along the south band to (215, 40), north to (277, 88), and
+back west to the ingress's clock gates at (4, 139), 45 um from the pin.
+On global routes the trunk took the lower layers, its third buffer's input
+came at 166 ps of slew, and the registers were clocked 700 to 790 ps after
+the pin. Holding the tree's long nets to M6 and M7 took some 60 ps off
+that. Slew repair on global routes put BUFx2 chains on the spine's feeds
+and cost setup (stage 1 to stage 2 through seven of them, -62 ps).
+
+**route-24 and route-25.** The clk_core pin now stands on the south edge
+under the tracker, where the tree branches (``flow/top/pins.tcl``). With
+slew repair on global routes, the incremental route led one new buffer's
+net round lane 3's pin row (58 fF, 627 ps of slew at
+``u_lane3/in_page[11]``, -170.8 ps). Without it (route-25) the global
+route met timing (+14.7 ps), the detailed route closed with no router
+violation, and the repair on extracted wires ended at +8.9 ps and +6.1 ps.
+Two of the eight pins left over their limits were tree buffers on one net
+of 375 um from the die's middle to both ends of the partition row
+(``clknet_6_0_0_clk_core``, 237 ps at ``clkbuf_7_1_0_clk_core/A``),
+which repair does not touch.
+
+**route-26.** Tree cells now stand at most 80 um apart
+(``-distance_between_buffers 80``). The registers' mean arrival fell to
+538 ps and the partitions' clock pins to 328 to 351 ps (slow, placement
+estimate). On global routes the worst ends were the scan inputs of lanes 2
+and 3 (-31.3 ps, ``scan_in[7]`` to ``u_lane3/scan_in[1]``): the port's
+data path is 46 ps, and the miss is the lane's own internal path from
+``scan_in[1]`` (a setup of 39.4 ps at the lane's clock pin) against a
+budget of half the period on both sides of the boundary. The routing
+stage's gate for the top is 35 ps, since route-22 showed that these ends
+close on the detailed route (-32.9, then -7.6 before and +6.7 after its
+repair). The detailed route closed with no router violation, and the
+repair on extracted wires ended at +5.8 ps and +6.4 ps with 92 pins over
+the slew limit, on the outputs of spine stage 1 and the buffers after
+them.
