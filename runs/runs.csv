@@ -70,3 +70,9 @@ route-3,wbe_lane,b,detailed route,29.3,0.0,6.8,0,0,4305.8,23119,65.64,0.07,runs/
 synth-3,wbe_top,-,synthesis,1,,,,,7736.3,34665,,,runs/lane_pin_spread.rst
 route-22,wbe_top,a,global route gate (failed),-32.9,-740.7,4.2,0,,9089.4,57645,63.15,1.77,runs/lane_pin_spread.rst
 signoff-5,wbe_lane,a,sign-off PASS,3.6,0.0,7.3,0,0,4311.6,,,,runs/signoff/wbe_lane_a_run5.txt
+signoff-3,wbe_lane,b,sign-off PASS,32.3,0.0,5.0,0,0,4305.8,,,,runs/signoff/wbe_lane_b_run3.txt
+signoff-2,wbe_tracker,b,sign-off PASS,39.9,0.0,7.8,0,0,8592.1,,,,runs/signoff/wbe_tracker_b_run2.txt
+route-23,wbe_top,a,global route gate (failed),-46.3,-211.7,7.5,0,,,,,,runs/top_clock_entry_rev_a.rst
+route-24,wbe_top,a,global route gate (failed),-170.8,,-5.3,0,,,,,,runs/top_clock_entry_rev_a.rst
+route-25,wbe_top,a,detailed route,8.9,0.0,6.1,0,0,9262.5,60937,63.26,2.35,runs/top_clock_entry_rev_a.rst
+route-26,wbe_top,a,finish (GDS),5.7,0.0,6.1,0,0,9803.6,66375,63.61,2.23,runs/top_clock_entry_rev_a.rst

@@ -3,9 +3,9 @@
 .. Top core clock entry, tree spacing and limit repair, revision A
 .. ---------------------------------------------------------------------------
 
-==============================================================
+===============================================================
 Top core clock entry, tree spacing and limit repair, revision A
-==============================================================
+===============================================================
 
 These runs follow route-22 of the record of the lanes' spread pins. Route-22
 stopped at the routing stage's gate (setup -32.9 ps on global routes), and
@@ -97,3 +97,78 @@ repair). The detailed route closed with no router violation, and the
 repair on extracted wires ended at +5.8 ps and +6.4 ps with 92 pins over
 the slew limit, on the outputs of spine stage 1 and the buffers after
 them.
+
+3. Sign-off run 1
+=================
+
+The first whole sign-off run of the top (``make top-signoff REV=a``, 5,429 s,
+excerpt ``runs/signoff/wbe_top_a_run1.txt``) read the layout of route-26
+with the partitions' routed views of revision A. Setup and hold were met in
+both modes at every corner (setup +9.4 ps, ``refault_q_valid`` into
+``u_refault.outstanding[6]``; hold +5.4 ps), and placement, grid, routing,
+DRC, LVS, clocks, constraints, exceptions, power, gate-level simulation and
+the bench passed. The failures and their causes are listed below.
+
+============  ==========================================  ==========================================
+Check         Failure                                     Cause and change
+============  ==========================================  ==========================================
+structure     two drivers on ``scan_out[10]``             synthesis gave the tie-low net of
+equiv, rtl    ``u_ack_regfile`` ``wdata_in[30]`` differs  ``scan_out[10]`` to an unused data bit of
+crossings     a crossing into ``u_ack_regfile``           the register file too; the scan stitch
+                                                          left that net its port's name, so the
+                                                          written netlist joined the two. The
+                                                          finishing stage now renames such nets.
+structure     36 unread inputs (``ack_tdata[63:28]``)     bits that the interface specification
+                                                          ignores (sections 6.2 and 6.3); listed
+                                                          under ``[[allow]]``
+crossings     logic between the stages of the             the transport side's FIFO hold clears
+              acknowledgment FIFO's read-pointer          its synchronizers synchronously; listed
+              synchronizer                                under ``gated_by``
+electrical    21 pins over the 150 ps slew limit          the router led these nets far round (a
+              (slow corner), 3 at typical, 1 at fast;     BUFx2 with 147 um of wire to a load
+              worst 224 ps                                30 um away); open
+ir            8.62% on VSS, 5.27% on VDD                  the east stack's register files and
+              (limit 2.0%)                                the east column; open
+record        no row in ``runs/signoff.csv``              the next run writes it (``--record``)
+============  ==========================================  ==========================================
+
+Stronger drivers for the nets over the slew limit were tried as a scripted
+round of the routing ECO (next larger buffer, inverter or scan flip-flop,
+legalization, the nets of changed and moved cells routed again). Twice it
+left over 1,300 router violations (pins over their limits 22 and 41), so
+it was not kept.
+
+The static drop was estimated with the router's own analysis on the same
+placement, fed at the bump points (VSS 33.1 mV, VDD 34.6 mV, worst at the
+east stack's register files, which stand east of the last bump column at
+x = 481.6 um). With the bump array centred on the die (first bump at
+x = 12.96 um, the M9 straps moved with it) the estimate fell to 27.9 mV;
+with M6 and M7 straps of both rails over each register file as well it
+rose to 38.4 mV. Neither was put into the flow: the drop at the register
+files needs a closer look at their supply pins, which lie on M4 along
+their south edge only.
+
+4. Revision B
+=============
+
+Revision B was placed, built through the clock tree and routed with the
+same scripts (the core clock pin under the tracker, the shadow pins on the
+new south edge). Its global route met timing (+11.5 ps, hold +5.9 ps), but
+the detailed route ended with 1,583 violations and the stage wrote no
+routed layout that the ECO could take; 1,274 of them lie in x = 50 to
+100 um around lane 0's pin row (y = 50 to 75 um), where the south band
+of revision B, 3.5 um lower than revision A's, holds the same west-end
+logic. Two trials outside the flow did not clear it: a west end widened to
+revision A's area (global route -50.6 ps, still 148% of the routable
+capacity at (86.6, 63.9) um), and partial placement blockages of 30%
+under the partitions' pin rows (global route -88.1 ps on the spine's stage
+1 to stage 2 paths). The top of revision B has no GDS and no sign-off run.
+
+5. Not done
+===========
+
+* The top of revision A has two open classes at sign-off: the slew limit
+  (21 pins) and the static drop (8.62%).
+* The top of revision B stops in detailed routing (1,583 violations).
+* The region experiments above and the grid estimates were run outside the
+  flow; their scripts are not kept.

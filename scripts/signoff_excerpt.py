@@ -17,19 +17,21 @@ STATES = ("PASS", "FAIL", "ERROR", "OPEN", "N/A")
 
 
 def worst_path(report):
-    """Slack, start and end of the first path in an OpenSTA report."""
-    start = end = slack = None
+    """Slack, start and end of the path with the least slack in an OpenSTA report."""
+    worst = None
+    start = end = None
     for line in report.read_text().splitlines():
-        if start is None and line.startswith("Startpoint:"):
+        if line.startswith("Startpoint:"):
             start = line.split(":", 1)[1].strip()
-        elif end is None and line.startswith("Endpoint:"):
+        elif line.startswith("Endpoint:"):
             end = line.split(":", 1)[1].strip()
-        elif slack is None and re.search(r"slack \((MET|VIOLATED)\)", line):
+        elif re.search(r"slack \((MET|VIOLATED)\)", line):
             slack = float(line.split()[0])
-            break
-    if slack is None:
+            if worst is None or slack < worst[0]:
+                worst = (slack, start, end)
+    if worst is None:
         raise SystemExit(f"{report}: no path with a slack")
-    return slack, start, end
+    return worst
 
 
 def main():

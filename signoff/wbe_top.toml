@@ -79,6 +79,20 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched in the layout, after synthesis"
 
 # ===========================================================================
+# Structure
+# ===========================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ack_tdata[28]", "ack_tdata[29]", "ack_tdata[30]", "ack_tdata[31]", "ack_tdata[32]",
+          "ack_tdata[33]", "ack_tdata[34]", "ack_tdata[35]", "ack_tdata[36]", "ack_tdata[37]",
+          "ack_tdata[38]", "ack_tdata[39]", "ack_tdata[40]", "ack_tdata[41]", "ack_tdata[42]",
+          "ack_tdata[43]", "ack_tdata[44]", "ack_tdata[45]", "ack_tdata[46]", "ack_tdata[47]",
+          "ack_tdata[48]", "ack_tdata[49]", "ack_tdata[50]", "ack_tdata[51]", "ack_tdata[52]",
+          "ack_tdata[53]", "ack_tdata[54]", "ack_tdata[55]", "ack_tdata[56]", "ack_tdata[57]",
+          "ack_tdata[58]", "ack_tdata[59]", "ack_tdata[60]", "ack_tdata[61]", "ack_tdata[62]", "ack_tdata[63]"]
+reason = "no packet kind carries a field above bit 27 of an acknowledgment beat; the Lympstone-WBE interface specification, sections 6.2 and 6.3, has those bits ignored"
+
+# ===========================================================================
 # Crossings
 # ===========================================================================
 [[crossing]]
@@ -97,7 +111,8 @@ reason = "test_mode holds every synchronized reset inactive through scan shift"
 scheme = "synchroniser"
 from   = ["u_egress.u_egress_write_pointer.write_gray", "u_egress.u_egress_read_pointer.read_gray",
           "u_egress.u_ack_write_pointer.write_gray", "u_egress.u_ack_read_pointer.read_gray"]
-reason = "Gray-coded FIFO pointers, each into a two-stage synchronizer of the other clock"
+gated_by = ["u_egress.u_fifo_reset.tx_hold", "u_egress.u_fifo_reset.phase"]
+reason = "Gray-coded FIFO pointers, each into a two-stage synchronizer of the other clock; each side's FIFO hold (the transport side's tx_hold, the core side's hold decoded from the reset sequence's phase register) clears its synchronizers synchronously, as every reset of this kit's scan flip-flops is"
 
 [[crossing]]
 scheme = "synchroniser"

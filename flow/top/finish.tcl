@@ -40,6 +40,24 @@ if {[llength $bare] > 0} {
 }
 
 # ===========================================================================
+# Nets named after ports that they do not carry
+# ===========================================================================
+# Synthesis gave the tie-low net of scan_out[10] to the acknowledgment
+# register file's unused data bit as well. The scan stitch moved the port to
+# the chain's last register and left the tie net its port's name, so the
+# written netlist joined the two: sign-off read two drivers on scan_out[10]
+# and a crossing into u_egress.u_ack_regfile (top run 1 of revision A).
+set renamed 0
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "former_port_net_[$net getId]"
+    incr renamed
+  }
+}
+puts "nets renamed off a port's name: $renamed"
+
+# ===========================================================================
 # Timing on extracted wires
 # ===========================================================================
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
