@@ -39,6 +39,7 @@ top_finish_script := flow/top/finish.tcl
 top_place_files   := flow/top/scan_order.tcl
 top_cts_files     := flow/top/scan_order.tcl flow/top/reset_tree.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl
 top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_eco_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
+top_route_picture := scripts/route_picture_top.tcl
 top_finish_files   = flow/port_cells.tcl $(BUILD)/lane/rev_$(REV)/final.gds $(BUILD)/tracker/rev_$(REV)/final.gds
 
 # The routed database that the finishing stage reads: the top's passes an
@@ -208,9 +209,9 @@ runs/$(1)_rev_$(REV)_place.png: $$($(1)_rev_dir)/place.odb
 	$$(call run_picture,flow/picture.tcl,$$($(1)_rev_dir)/picture.log) || { tail -20 $$($(1)_rev_dir)/picture.log; exit 1; }
 
 # picture of the routed level
-runs/$(1)_rev_$(REV)_route.png: $$($(1)_rev_dir)/final.odb flow/route_picture.tcl
-	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/final.def FLOW_OUT=$$@ \
-	$$(call run_picture,flow/route_picture.tcl,$$($(1)_rev_dir)/route_picture.log) || { tail -20 $$($(1)_rev_dir)/route_picture.log; exit 1; }
+runs/$(1)_rev_$(REV)_route.png: $$($(1)_rev_dir)/final.odb $$(or $$($(1)_route_picture),flow/route_picture.tcl)
+	$(call flow_env,$(1)) FLOW_IN=$$($(1)_rev_dir)/final.def FLOW_OUT=$$@ FLOW_VIEWS=$(BUILD) \
+	$$(call run_picture,$$(or $$($(1)_route_picture),flow/route_picture.tcl),$$($(1)_rev_dir)/route_picture.log) || { tail -20 $$($(1)_rev_dir)/route_picture.log; exit 1; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -76,3 +76,6 @@ route-23,wbe_top,a,global route gate (failed),-46.3,-211.7,7.5,0,,,,,,runs/top_c
 route-24,wbe_top,a,global route gate (failed),-170.8,,-5.3,0,,,,,,runs/top_clock_entry_rev_a.rst
 route-25,wbe_top,a,detailed route,8.9,0.0,6.1,0,0,9262.5,60937,63.26,2.35,runs/top_clock_entry_rev_a.rst
 route-26,wbe_top,a,finish (GDS),5.7,0.0,6.1,0,0,9803.6,66375,63.61,2.23,runs/top_clock_entry_rev_a.rst
+signoff-1,wbe_top,a,sign-off FAIL,9.4,0.0,5.4,0,0,9803.6,,63.61,2.23,runs/signoff/wbe_top_a_run1.txt
+signoff-2,wbe_top,a,sign-off OPEN (ir electrical),9.4,0.0,5.4,0,0,9803.6,,63.61,2.23,runs/signoff/wbe_top_a_run2.txt
+route-1,wbe_top,b,detailed route (1583 violations),,,,0,1583,,,,,runs/top_clock_entry_rev_a.rst

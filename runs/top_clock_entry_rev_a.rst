@@ -148,6 +148,38 @@ rose to 38.4 mV. Neither was put into the flow: the drop at the register
 files needs a closer look at their supply pins, which lie on M4 along
 their south edge only.
 
+Sign-off run 2 (5,153 s for its longest check, excerpt
+``runs/signoff/wbe_top_a_run2.txt``) read the same layout after the
+finishing stage had renamed the tie net, with the unread bits and both
+sides' FIFO holds listed. It ended in SIGNOFF OPEN: 27 checks passed, and
+only the two open rows failed, electrical (21 pins over the slew limit)
+and ir (8.62% on VSS, 5.27% on VDD). Setup was +9.4 ps and hold +5.4 ps.
+
+Flat timing across the hierarchy (``make check-flat``, each level's final
+netlist and sign-off parasitics, read at its instances) failed where the
+top's timing by the partitions' views passed. The worst paths that cross a
+boundary are listed below (func mode, slow corner, ps).
+
+===========  ============================================================  =======  =======
+Boundary     Worst flat path                                               Flat     Views
+===========  ============================================================  =======  =======
+lane 3 out   ``u_lane3/u_ingress.arrival_page[510]`` to ``scan_out[7]``    -121.2   +3.9
+lane 0 out   ``u_lane0/u_ingress.arrival_page[510]`` to ``scan_out[1]``    -110.9   +20.0
+tracker out  ``u_tracker/u_refault.ra_valid`` to ``u_refault.q_ready_q``   -111.0   +0.7
+lane 2 in    ``scan_in[4]`` to ``u_lane2/u_ingress.arrival_page[2]``        +9.8    +27.4
+tracker in   ``scan_in[9]`` to ``u_tracker/u_frames.g_tag[63].rows_q[0]``   +37.0   +61.0
+             (hold)
+===========  ============================================================  =======  =======
+
+On every partition output the flat slack is 70 to 134 ps below the
+views'; on the inputs it is within 25 ps. In the flat run the tracker's
+register ``ra_valid`` is clocked at 594.7 ps and the top's capturing
+register at 458.2 ps (slow corner), while the tracker's own clock report
+gives 114 to 180 ps from its clock pin, and the top's clock report puts
+that pin at 301 to 341 ps. Either the views leave out part of the
+partitions' clock latency in their output arcs, or the flat run counts it
+twice; this session did not settle which, and the item stays open.
+
 4. Revision B
 =============
 
@@ -169,6 +201,8 @@ under the partitions' pin rows (global route -88.1 ps on the spine's stage
 
 * The top of revision A has two open classes at sign-off: the slew limit
   (21 pins) and the static drop (8.62%).
+* Flat timing fails on the partitions' outputs by up to 121 ps, where the
+  views pass.
 * The top of revision B stops in detailed routing (1,583 violations).
 * The region experiments above and the grid estimates were run outside the
   flow; their scripts are not kept.

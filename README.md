@@ -15,11 +15,12 @@ neighbour).
 
 ![Top of revision A: the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the bands and their unit regions, the monitor keep-out at the north-west and the two register-file stacks at the north-east](runs/readme_top.png)
 
-**The design is not signed off.** Both partitions of revision A pass
-sign-off at their own level; the top does not yet pass its routing stage.
-The state of every level is below, and every open item stands in
+**The design is not signed off.** Both partitions pass sign-off in both
+revisions. The top of revision A reaches GDS and passes every check of a
+whole sign-off run except two, the slew limit and the static drop; the top
+of revision B stops in detailed routing. Every open item stands in
 `signoff/pending` with its figure and cause. The figures below were
-recorded at commit 2c63448 or earlier, as each row says.
+recorded at commit TOPCOMMIT or earlier, as each row says.
 
 ## Targets and results
 
@@ -32,17 +33,23 @@ and the commit at which it was recorded.
 | Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | bench `test=workload`, 82316a8 |
 | Lane datapath width | 64 to 128 bits | 128 | bench `test=workload`, 82316a8 |
 | Refault answer | at most 7 cycles | 6 cycles | bench `test=refault`, 82316a8 |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +3.6 ps, tracker +44.3 ps; top -32.9 ps at global route | sign-off lane A run 5 (2c63448), tracker A run 3 (9ce9eda); top route-22 (333b37c) |
-| Hold (fast corner) | 0 ps | lane +7.3 ps, tracker +6.2 ps; top +4.2 ps at global route | the same runs |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +3.6 ps (A), +32.3 ps (B); tracker +44.3 ps (A), +39.9 ps (B); top A +9.4 ps | sign-off lane A run 5 (2c63448), lane B run 3 (84e4d38), tracker A run 3 (9ce9eda), tracker B run 2 (84e4d38), top A run 2 (TOPCOMMIT) |
+| Hold (fast corner) | 0 ps | lane +7.3 ps (A), +5.0 ps (B); tracker +6.2 ps (A), +7.8 ps (B); top A +5.4 ps | the same runs |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port budgets (west, north, south, east) | section 4 of the requirements | in the top's constraints; input ports miss by up to 32.9 ps at the top's global route | `constraints/wbe_top.sdc`, top route-22 |
-| SLVT share of cells | at most 25% | lane 0.76%, tracker 13.01%, top 10.55% | lane route-8, tracker route-3, top route-21 |
-| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.44%, tracker 0.74%; top not yet measured | sign-off lane A run 5, tracker A run 3 |
+| Port budgets (west, north, south, east) | section 4 of the requirements | met at the top's sign-off in both modes | top A run 2 (TOPCOMMIT) |
+| SLVT share of cells | at most 25% | lane 0.76% (A), 0.07% (B); tracker 13.01% (A), 13.10% (B); top 2.23% (A) | lane route-8 and B route-3, tracker route-3, top route-26 |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.44% (A), 0.38% (B); tracker 0.74% (A and B); top A 8.62% on VSS and 5.27% on VDD, over its share | the sign-off runs above |
+| Slew limit | 150 ps | partitions met; top A 21 pins over at the slow corner (worst 224 ps), 3 at typical, 1 at fast | the sign-off runs above |
 | Partition utilization, revision A | 60% | lane 60.37%, tracker 57.21% | sign-off lane A run 5, tracker A run 3 |
-| Partition utilization, revision B | at most 66% | lane 65.64%, tracker 61.81% | lane B route-3, tracker B route-3 |
+| Partition utilization, revision B | at most 66% | lane 65.64%, tracker 61.81% | sign-off lane B run 3, tracker B run 2 |
 | Channels between partitions | at most 12 um | 6.912 um | `runs/floorplan_sizing.rst` |
-| Outline | about 1.6:1 | 501.12 x 310.77 um (1.613:1); B 501.12 x 285.66 um | `runs/floorplan_sizing.rst` |
-| Sign-off, every level, both revisions | SIGNOFF PASS | lane A and tracker A pass; lane B and tracker B to be run again on their last layouts; top open | `runs/signoff/` |
+| Outline at 60% partition utilization | about 1.6:1 | 501.12 x 310.77 um (1.613:1); B 501.12 x 285.66 um | `runs/floorplan_sizing.rst` |
+| Sign-off, every level, both revisions | SIGNOFF PASS | lane A, lane B, tracker A and tracker B pass; top A SIGNOFF OPEN (ir, electrical); top B not routed | `runs/signoff/` |
+
+The RTL ready to freeze is that of commit 82316a8 (no RTL file has changed
+since). Cells as placed, revision A: lane 18,509 (23,353 after routing),
+tracker 56,522 (58,724), top 49,071 (66,375); with four lanes, 179,629
+placed and 218,511 routed cells in all.
 
 ## State
 
@@ -50,7 +57,7 @@ Closed:
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the integration
   notes and the review table, with every finding of both reviews of the
   plan fixed and shown by a test or run except two that wait on the top's
-  layout (`doc/design_review.rst`);
+  final layout (`doc/design_review.rst`);
 - the RTL of every unit at full size, all 28 macros;
 - the testbench and reference model: 12 runs pass in the sign-off command's
   bench check; coverage and the mutant checks pass at every level (top
@@ -59,34 +66,47 @@ Closed:
   (`make model`, outside CI);
 - constraints of every level in both modes, and early sign-off of each level
   (SIGNOFF PARTIAL, the best an early run gives);
-- the lane and the tracker of revision A: whole sign-off runs end in
-  SIGNOFF PASS (lane run 5 on its present layout, tracker run 3);
-- equivalence of the partitions' final netlists and of the top's placed
-  netlist with the RTL, the scan shift through all 13 chains, the four-state
-  reset check and the floorplan check (`make checks`).
+- the lane and the tracker of both revisions: whole sign-off runs end in
+  SIGNOFF PASS (lane A run 5, lane B run 3, tracker A run 3, tracker B
+  run 2);
+- the top of revision A from floorplan to GDS (`make top-finish`): the core
+  clock enters under the tracker, the detailed route has no router
+  violation, and a whole sign-off run passes timing in both modes, DRC,
+  LVS, clocks, constraints, equivalence and crossings
+  (`runs/top_clock_entry_rev_a.rst`, `runs/signoff/wbe_top_a_run2.txt`);
+- the hand-off views of revision A (`make handoff REV=a`): GDS, LEF,
+  Liberty at SS, TT and FF (each corner written in a session of its own),
+  netlist, SPEF and SDC of each level;
+- the pin comparison between the revisions, the scan shift through all 13
+  chains, the four-state reset check, equivalence of the partitions' final
+  netlists with the RTL and the floorplan check (`make checks`).
 
 Open:
-- the top of both revisions. With the lanes' ingress pins spread over their
-  width (route-22), the top's global route has no overflow, but its setup
-  after repair is -32.9 ps on input ports (the port budgets count from a
-  register clock arrival about 300 ps after the lanes' clock pins, behind a
-  tree 13 to 16 buffers deep), so the routing stage stops at its gate. A
-  detailed route of that global route outside the flow left no router
-  violation (against 2,142 in route-7), setup +6.8 ps and hold +6.4 ps after
-  repair, but 659 pins over the 150 ps slew limit on the spine stages'
-  outputs. The top has no GDS, no sign-off run and no hand-off views yet
-  (`runs/lane_pin_spread.rst`, `runs/top_west_end_rev_a.rst`);
-- whole sign-off runs of the lane and the tracker of revision B on their
-  last layouts: their earlier runs passed every layout, timing and logic
-  check (lane run 2 passed whole, on the layout before the pins were
-  spread);
+- the top of revision A at sign-off: 21 pins over the 150 ps slew
+  limit at the slow corner, on nets that the router led far round (the
+  repair on extracted wires ends short of the limit on them, and a scripted
+  round of stronger drivers left over 1,300 router violations), and a
+  static drop of 8.62% on VSS against its 2.0% share, worst at the east stack's
+  register files, which stand east of the last bump column;
+- the top of revision B: its detailed route ends with 1,583 violations
+  under lane 0's pin row, where the south band is 3.5 um lower than in
+  revision A; it has no GDS and no sign-off run, and so no hand-off views;
 - the lane's worst path is its port `in_valid` into the arrival clock gate's
-  enable, +3.6 ps at sign-off: thin, and best mended by registering that
-  enable in the RTL;
-- the project's own checks that need the routed top: flat timing on routed
-  netlists, the top's clock report, the static drop summed over the levels,
-  and the pin comparison between the revisions (the top of revision B has
-  not been placed again since the shadow pins moved).
+  enable, +3.6 ps at sign-off in revision A: thin, and best mended by
+  registering that enable in the RTL;
+- the scan input of each lane's second chain takes most of the cycle inside
+  the lane (a setup of 39 ps at the lane's clock pin against the top's
+  port budget of half the period): the top met it only after the repair on
+  extracted wires, and the lane's own budget for that port should be
+  tighter;
+- flat timing across the hierarchy (`make check-flat`) fails on every
+  partition's outputs by up to 121 ps at the slow corner where the top's
+  timing by the partitions' views passes (lane 3 to `scan_out[7]`, the
+  tracker's `ra_valid` to `u_refault.q_ready_q`); whether the views leave
+  out part of the partitions' clock latency or the flat run counts it
+  twice is not settled (`runs/top_clock_entry_rev_a.rst`, section 3);
+- the static drop summed over the levels (`make check-ir`) fails with the
+  top's own drop; the top's clock report and the pin comparison pass.
 
 ## Building
 
