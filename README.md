@@ -20,7 +20,7 @@ revisions. The top of revision A reaches GDS and passes every check of a
 whole sign-off run except two, the slew limit and the static drop; the top
 of revision B stops in detailed routing. Every open item stands in
 `signoff/pending` with its figure and cause. The figures below were
-recorded at commit TOPCOMMIT or earlier, as each row says.
+recorded at commit 7f924f7 or earlier, as each row says.
 
 ## Targets and results
 
@@ -33,10 +33,10 @@ and the commit at which it was recorded.
 | Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | bench `test=workload`, 82316a8 |
 | Lane datapath width | 64 to 128 bits | 128 | bench `test=workload`, 82316a8 |
 | Refault answer | at most 7 cycles | 6 cycles | bench `test=refault`, 82316a8 |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +3.6 ps (A), +32.3 ps (B); tracker +44.3 ps (A), +39.9 ps (B); top A +9.4 ps | sign-off lane A run 5 (2c63448), lane B run 3 (84e4d38), tracker A run 3 (9ce9eda), tracker B run 2 (84e4d38), top A run 2 (TOPCOMMIT) |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +3.6 ps (A), +32.3 ps (B); tracker +44.3 ps (A), +39.9 ps (B); top A +9.4 ps | sign-off lane A run 5 (2c63448), lane B run 3 (84e4d38), tracker A run 3 (9ce9eda), tracker B run 2 (84e4d38), top A run 2 (7f924f7) |
 | Hold (fast corner) | 0 ps | lane +7.3 ps (A), +5.0 ps (B); tracker +6.2 ps (A), +7.8 ps (B); top A +5.4 ps | the same runs |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port budgets (west, north, south, east) | section 4 of the requirements | met at the top's sign-off in both modes | top A run 2 (TOPCOMMIT) |
+| Port budgets (west, north, south, east) | section 4 of the requirements | met at the top's sign-off in both modes | top A run 2 (7f924f7) |
 | SLVT share of cells | at most 25% | lane 0.76% (A), 0.07% (B); tracker 13.01% (A), 13.10% (B); top 2.23% (A) | lane route-8 and B route-3, tracker route-3, top route-26 |
 | Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.44% (A), 0.38% (B); tracker 0.74% (A and B); top A 8.62% on VSS and 5.27% on VDD, over its share | the sign-off runs above |
 | Slew limit | 150 ps | partitions met; top A 21 pins over at the slow corner (worst 224 ps), 3 at typical, 1 at fast | the sign-off runs above |
