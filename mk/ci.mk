@@ -38,19 +38,29 @@ ci-flow:
 ci-gate: ci-flow
 	@status=0; \
 	for level in lane tracker; do \
-	  python3 scripts/flow_gate.py $(BUILD)/$$level/rev_a/finish_summary.txt wbe_$$level signoff/pending || status=1; \
+	  python3 scripts/flow_gate.py $(BUILD)/$$level/rev_a/finish_summary.txt wbe_$$level signoff/pending signoff/wbe_$$level.toml || status=1; \
 	done; \
 	summary=$$(ls -t $(foreach s,finish eco route groute groute_first cts place,$(BUILD)/top/rev_a/$(s)_summary.txt) 2>/dev/null | head -1); \
-	python3 scripts/flow_gate.py $${summary:-$(BUILD)/top/rev_a/finish_summary.txt} wbe_top signoff/pending || status=1; \
+	python3 scripts/flow_gate.py $${summary:-$(BUILD)/top/rev_a/finish_summary.txt} wbe_top signoff/pending signoff/wbe_top.toml || status=1; \
 	exit $$status
 
-# the gate must fail on a summary with negative slack and a missing figure
+# the gate must fail on a summary with negative slack and a missing figure,
+# and on an unconstrained register beside an unread input and a reset
+# synchronizer's first stage
 ci-gate-fails:
 	@mkdir -p $(CI_OUT)
 	@if python3 scripts/flow_gate.py tests/cases/flow_gate_bad_summary.txt wbe_lane signoff/pending > $(CI_OUT)/gate_fails.log 2>&1; then \
 	  echo "FAIL flow gate passed a bad summary"; exit 1; \
 	else \
 	  echo "PASS flow gate fails on its bad summary"; \
+	fi
+	@if python3 scripts/flow_gate.py tests/cases/flow_gate_unconstrained/finish_summary.txt wbe_top signoff/pending \
+	  signoff/wbe_top.toml > $(CI_OUT)/gate_unconstrained_fails.log 2>&1; then \
+	  echo "FAIL flow gate passed an unconstrained register"; exit 1; \
+	elif grep -q "unconstrained: u_egress.u_framer.status_counters" $(CI_OUT)/gate_unconstrained_fails.log; then \
+	  echo "PASS flow gate fails on an unconstrained register"; \
+	else \
+	  echo "FAIL flow gate failed without naming the unconstrained register"; exit 1; \
 	fi
 
 # ===========================================================================
