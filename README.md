@@ -113,7 +113,7 @@ Open:
 One command rebuilds every result from the committed files:
 
     make signoff          # every level to GDS, then sign-off and the project's own checks
-    make ci               # what CI runs: function checks, flow through routing, gate, checks, early runs
+    make ci               # what CI runs: function checks, flow of revision A to GDS, gate, checks, early runs
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of every level
     make model            # protocol models (outside CI)
     make checks           # the project's own checks; make checks-fail shows each fail on its bad input
