@@ -78,8 +78,10 @@ Closed:
   Liberty at SS, TT and FF (each corner written in a session of its own),
   netlist, SPEF and SDC of each level;
 - the pin comparison between the revisions, the scan shift through all 13
-  chains, the four-state reset check, equivalence of the partitions' final
-  netlists with the RTL and the floorplan check (`make checks`).
+  chains of the routed netlists of revision A (the top with both
+  partitions), the top's clock report, the four-state reset check,
+  equivalence of the partitions' final netlists with the RTL and the
+  floorplan check (`make checks`).
 
 Open:
 - the top of revision A at sign-off: 21 pins over the 150 ps slew
