@@ -178,7 +178,12 @@ register at 458.2 ps (slow corner), while the tracker's own clock report
 gives 114 to 180 ps from its clock pin, and the top's clock report puts
 that pin at 301 to 341 ps. Either the views leave out part of the
 partitions' clock latency in their output arcs, or the flat run counts it
-twice; this session did not settle which, and the item stays open.
+twice; this session did not settle which, and the item stays open. A probe
+of the flat path from lane 3 to ``scan_out[7]`` reaches the lane's clock
+pin at 331.3 ps and ``u_ingress.arrival_page[510]`` at 576.5 ps, through
+seven tree stages inside the lane (245 ps, against 113 to 185 ps in the
+lane's own clock report), and the lane's output pin at 802.9 ps; by the
+view, the same pin is reached 301.4 ps after the clock pin (638.0 ps).
 
 4. Revision B
 =============
