@@ -1195,6 +1195,7 @@ module wbe_tb;
     real      interval;
     longint   start_cycle;
     int       start_beats;
+    int       lane_bits;
 
     configure();
 
@@ -1205,6 +1206,10 @@ module wbe_tb;
     drain();
     interval = real'(evict_beat_cycle[63] - evict_beat_cycle[15]) / 48.0;
     note($sformatf("a lane alone takes a beat every %0.2f cycles", interval));
+
+    // The bench may not reach inside the design, so the lane width is read
+    // from the rate at which one lane alone takes a page's beats.
+    lane_bits = int'(512 * 48 / (evict_beat_cycle[63] - evict_beat_cycle[15]));
     if (interval > 4.1) fail($sformatf("one lane takes a page beat every %0.2f cycles, above 4 for 128 bits", interval));
     evict_beat_cycle = {};
 
@@ -1225,7 +1230,7 @@ module wbe_tb;
       page_cycles = real'(evict_beat_cycle[last] - evict_beat_cycle[first]) * 64.0 / real'(last - first);
       $display("FIGURE page_cycles %0.2f", page_cycles);
     end
-    $display("FIGURE lane_bits 128");
+    $display("FIGURE lane_bits %0d", lane_bits);
 
     model.count_retransmits();
     if (model.count_min[CNT_RETRANSMIT] != 0) fail("segments were sent again under the workload");
