@@ -11,6 +11,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 root=$PWD
 status=0
+. tools/tools.sh
 
 for script in tests/cases/bench_faults/*.sed; do
   name=$(basename "$script" .sed)
@@ -30,7 +31,7 @@ for script in tests/cases/bench_faults/*.sed; do
 
   caught=0
   for run in $runs; do
-    (cd "$work" && poppy sim -f tb/wbe_tb.f --top wbe_tb $run +period_ns=0.7407 > "$root/$work/run.log" 2>&1)
+    (cd "$work" && run_bench "$root/$work/run.log" $run +period_ns=0.7407)
     if grep "ERROR bench" "$work/run.log" | grep -q "$expect"; then
       caught=1
     fi
