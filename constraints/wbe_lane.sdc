@@ -83,14 +83,18 @@ set_load 10 [all_outputs]
 # The egress ready is the exception: it steers the reader's valid, count and
 # clock gate registers through a few gates. Its merge chain hop stands in the
 # north band right above the lane, about 50 um of wire away, so the egress
-# interface takes half the period on each side (370 ps), as do the scan ports.
+# interface takes half the period on each side (370 ps).
+# The scan ports follow from the top's: its scan pins have half the period
+# outside (370 ps), which leaves the top's wire and the partition 348 ps.
+# With the chain's first and last flops near the partition's scan pins, the
+# partition takes the data ports' 237 ps and the top keeps 111 ps of wire.
 if {$mode eq "func"} {
   set data_input      481
   set data_output     481
   set egress_input    370
   set egress_output   370
-  set scan_input      370
-  set scan_output     370
+  set scan_input      481
+  set scan_output     481
 } else {
   set data_input      2000
   set data_output     2000

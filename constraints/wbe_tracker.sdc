@@ -80,12 +80,14 @@ set_load 10 [all_outputs]
 # buffered wire at the slow corner. External delays of 65% of the period
 # (481 ps) leave each partition 237 ps inside and the top 244 ps of wire.
 # The resets enter a boundary register like any other input. The scan
-# ports get half the period on each side (370 ps).
+# ports follow from the top's: its scan pins have half the period outside
+# (370 ps), which leaves the top's wire and the partition 348 ps; the
+# partition takes the data ports' 237 ps and the top keeps 111 ps of wire.
 if {$mode eq "func"} {
   set data_input      481
   set data_output     481
-  set scan_input      370
-  set scan_output     370
+  set scan_input      481
+  set scan_output     481
 } else {
   set data_input      2000
   set data_output     2000

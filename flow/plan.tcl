@@ -12,10 +12,10 @@ set grid_x          1.728
 set grid_y          0.270
 
 set lane_width      77.760
-set tracker_width   76.032
+set tracker_width   72.576
 set partition_a     221.130
 set channel         6.912
-set west_width      20.736
+set west_width      24.192
 set east_width      51.840
 set south_a         42.120
 set north_a         45.360
@@ -46,9 +46,12 @@ if {$rev eq "a"} {
   set partition_height $partition_a
   set north_height     $north_a
 } else {
+  # The south band keeps revision A's height, since the spine's buses and
+  # the lane pins' escapes fill it; the north band, with more tracks spare,
+  # gives up the rest.
   set die_y0           $strip
   set partition_height [rows_of [expr {$partition_a * $scale}]]
-  set north_height     [rows_of [expr {$north_a * $scale}]]
+  set north_height     [expr {$die_a - $strip - $south_a - 2 * $band_gap - $partition_height}]
 }
 set die_y1 $die_a
 

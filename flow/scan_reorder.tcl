@@ -91,10 +91,31 @@ foreach {port chain_bits} [dict get $scan_chains $level] {
       set key   [expr {($strip % 2 == 0) != $from_north ? $y : -$y}]
       lappend keyed [list $strip $key $leaf]
     }
-    set ordered {}
+    set leaves {}
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set insts [dict get $clusters [lindex $entry 2]]
-      set ordered [concat $ordered [strip_order $insts $strip_width $from_north]]
+      lappend leaves [lindex $entry 2]
+    }
+
+    # The chain starts at the cluster nearest its scan_in pin, runs on in
+    # strip order and then back through the clusters before it, so that the
+    # path from the pin to the first flop stays short.
+    set port_box [[lindex [$in_term getBPins] 0] getBBox]
+    set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set nearest  0
+    set best     ""
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+      lassign [centre [dict get $clusters [lindex $leaves $index]]] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best eq "" || $distance < $best} {
+        set best    $distance
+        set nearest $index
+      }
+    }
+    set leaves [concat [lrange $leaves $nearest end] [lreverse [lrange $leaves 0 [expr {$nearest - 1}]]]]
+    set ordered {}
+    foreach leaf $leaves {
+      set ordered [concat $ordered [strip_order [dict get $clusters $leaf] $strip_width $from_north]]
     }
 
     # stitch anew: scan_in to the first, each QN to the next SI
@@ -126,8 +147,10 @@ foreach {port chain_bits} [dict get $scan_chains $level] {
         }
       }
     }
-    lappend leaf_steps [format "chain %-3s %6d flops, leaf changes %5d before, %5d after" \
-      $bit [llength $ordered] $before [dict size $clusters]]
+    lassign [location [lindex $ordered 0]] head_x head_y
+    set head_distance [expr {(abs($head_x - $port_x) + abs($head_y - $port_y)) / [$block getDbUnitsPerMicron]}]
+    lappend leaf_steps [format "chain %-3s %6d flops, leaf changes %5d before, %5d after, head %.1f um from scan_in" \
+      $bit [llength $ordered] $before [dict size $clusters] $head_distance]
   }
 }
 # every scan flop must lie on a chain that the walk followed to its end

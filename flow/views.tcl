@@ -16,7 +16,7 @@ file mkdir $out
 
 # routed wires where the layout has them
 if {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
 }

@@ -30,3 +30,8 @@ load_ff = 10.0
 
 [power]
 macro_mw.fakeram_256x128 = 4.0    # each 256x128 ring bank, for analysis
+
+# Outline at RTL freeze: 77.76 x 221.13 um, 60% utilization. Revision B lies inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 17196

@@ -35,13 +35,13 @@ sdc  = ["constraints/wbe_lane.sdc"]
 # Shares of the period that leave the top its wire between partitions; the
 # derivation is in the constraints.
 [[timing.port]]
-name       = ["reset", "reset_early", "in_*", "fe_*", "sc_*"]
+name       = ["reset", "reset_early", "in_*", "fe_*", "sc_*", "scan_in*", "scan_out*"]
 modes      = ["func"]
 input_pct  = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 
 [[timing.port]]
-name       = ["eg_*", "scan_in*", "scan_out*"]
+name       = "eg_*"
 modes      = ["func"]
 input_pct  = [0.0, 50.0]
 output_pct = [0.0, 50.0]

@@ -87,3 +87,8 @@ max = 8192
 [[goal]]
 figure = "bench_refault_cycles"
 max = 7
+
+# Outline at RTL freeze: 501.12 x 310.77 um, from 60% utilization of the partitions. Revision B lies inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 155734

@@ -31,3 +31,8 @@ load_ff = 10.0
 [power]
 macro_mw.fakeram7_256x32 = 1.5    # the 256x32 segment scoreboard, for analysis
 macro_mw.fakeram7_64x28 = 0.8     # each 64x28 frame-record bank, for analysis
+
+# Outline at RTL freeze: 76.032 x 221.13 um, 60% utilization. Revision B lies inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 16813

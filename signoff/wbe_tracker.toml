@@ -35,16 +35,10 @@ sdc  = ["constraints/wbe_tracker.sdc"]
 # Shares of the period that leave the top its wire between partitions; the
 # derivation is in the constraints.
 [[timing.port]]
-name       = ["reset", "reset_early", "tag_*", "bind_*", "fe_*", "sc_*", "sd_*", "ack_*", "rel_*", "cfg_*", "rq_*", "ra_*", "ru_*", "pin_total", "count_*"]
+name       = ["reset", "reset_early", "tag_*", "bind_*", "fe_*", "sc_*", "sd_*", "ack_*", "rel_*", "cfg_*", "rq_*", "ra_*", "ru_*", "pin_total", "count_*", "scan_in*", "scan_out*"]
 modes      = ["func"]
 input_pct  = [0.0, 65.0]
 output_pct = [0.0, 65.0]
-
-[[timing.port]]
-name       = ["scan_in*", "scan_out*"]
-modes      = ["func"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name      = "*"
