@@ -271,19 +271,39 @@ check-clocks-fails: clock-proof-tree
 # ===========================================================================
 # 5. Pins of revisions A and B
 # ===========================================================================
-pin_def = $(firstword $(wildcard $(BUILD)/top/rev_$(1)/final.def $(BUILD)/top/rev_$(1)/place.def $(BUILD)/top/rev_$(1)/floorplan.def) $(BUILD)/top/rev_$(1)/floorplan.def)
+# the top's latest layout of a revision, final first
+pin_def = $(firstword $(wildcard $(foreach stage,final eco route place floorplan,$(BUILD)/top/rev_$(1)/$(stage).def)) $(BUILD)/top/rev_$(1)/floorplan.def)
+
+.PHONY: check-pins-moved-fails check-pins-swapped-fails
 
 check-pins:
+	@for def in $(call pin_def,a) $(call pin_def,b); do \
+	  [ -f $$def ] || { echo "check-pins: FAIL, no layout $$def"; exit 1; }; \
+	done
 	@echo "pin comparison: $(call pin_def,a) against $(call pin_def,b)"
 	@python3 scripts/compare_pins.py $(call pin_def,a) $(call pin_def,b)
 
-check-pins-fails:
+# $(1): case, $(2): script that spoils revision B's layout
+define pins_case
 	@mkdir -p $(CHECKS)/pins
-	@sed -n 's/^# expect: //p' tests/cases/pins_moved.sed > $(CHECKS)/check-pins-fails.expect
-	@sed -f tests/cases/pins_moved.sed $(call pin_def,b) > $(CHECKS)/pins/moved_b.def
-	@python3 scripts/compare_pins.py $(call pin_def,a) $(CHECKS)/pins/moved_b.def > $(CHECKS)/pins/check.log 2>&1; status=$$?; \
-	cat $(CHECKS)/pins/check.log; \
-	$(call expect_failure,check-pins-fails,$(CHECKS)/pins/check.log)
+	@sed -n 's/^# expect: //p' $(2) > $(CHECKS)/check-pins-$(1)-fails.expect
+	@sed -f $(2) $(call pin_def,b) > $(CHECKS)/pins/$(1)_b.def
+	@if cmp -s $(call pin_def,b) $(CHECKS)/pins/$(1)_b.def; then echo "check-pins-$(1)-fails: the case changes nothing"; exit 1; fi
+	@python3 scripts/compare_pins.py $(call pin_def,a) $(CHECKS)/pins/$(1)_b.def > $(CHECKS)/pins/$(1).log 2>&1; status=$$?; \
+	cat $(CHECKS)/pins/$(1).log; \
+	$(call expect_failure,check-pins-$(1)-fails,$(CHECKS)/pins/$(1).log)
+endef
+
+# pins moved off their place and the keep-out widened
+check-pins-moved-fails:
+	$(call pins_case,moved,tests/cases/pins_moved.sed)
+
+# two south pins in each other's place
+check-pins-swapped-fails:
+	$(call pins_case,swapped,tests/cases/pins_swapped.sed)
+
+check-pins-fails:
+	@status=0; for case in moved swapped; do $(MAKE) --no-print-directory check-pins-$$case-fails || status=1; done; exit $$status
 
 # ===========================================================================
 # 6. Static IR drop across the hierarchy

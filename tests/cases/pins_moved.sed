@@ -5,6 +5,7 @@
 # expect: refault_q_valid: layer or shape differs
 # expect: shadow_tdata[7]: at
 # expect: tx_tvalid: at
+# expect: monitor keep-out differs
 # expect: keep-out differs
 
 # a north pin on another layer
