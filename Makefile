@@ -192,14 +192,15 @@ $$($(1)_rev_dir)/views.done: $$($(1)_rev_dir)/views.key
 	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_$$(corner).log) || { tail -20 $$($(1)_rev_dir)/views_$$(corner).log; exit 1; };)
 	@touch $$@
 
-# whole sign-off run of the level, one at a time on the machine; a failed
+# whole sign-off run of the level, one at a time for each level (the top's
+# run takes most of the memory, a partition's runs beside it); a failed
 # run's report is dated back, so that make runs it again
 $$($(1)_signoff_dir).key: $$($(1)_rev_dir)/final.odb FORCE
 	$$(call write_key,$$($(1)_rev_dir)/final.def $$($(1)_rev_dir)/final.gds $$($(1)_netlist) signoff/$($(1)_top).toml signoff/pending $$(call level_sdc,$($(1)_top)),signoff $(REV))
 
 $$($(1)_signoff_dir)/report.json: $$($(1)_signoff_dir).key
-	@while pgrep -f "signoff[ ]run" > /dev/null; do echo "waiting for another sign-off run to end"; sleep 60; done
-	signoff run signoff/$($(1)_top).toml -D rev=$(REV) -j $(TOOL_THREADS) $(SIGNOFF_ARGS) --out $$($(1)_signoff_dir) \
+	@while pgrep -f "signoff[ ]run signoff/$($(1)_top).toml" > /dev/null; do echo "waiting for another sign-off run of $($(1)_top) to end"; sleep 60; done
+	signoff run signoff/$($(1)_top).toml -D rev=$(REV) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $$($(1)_signoff_dir) \
 	  > $$($(1)_signoff_dir).log 2>&1 || { touch -d @0 $$@; tail -30 $$($(1)_signoff_dir).log; exit 1; }
 	@tail -3 $$($(1)_signoff_dir).log
 

@@ -10,6 +10,7 @@ SYNTHESIS_TOOL   := gatesyn
 LAYOUT_TOOL      := laypnr
 PICTURE_TOOL     := openroad
 TOOL_THREADS     ?= 8
+SIGNOFF_THREADS  ?= $(TOOL_THREADS)
 
 # ===========================================================================
 # Commands
