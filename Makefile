@@ -231,18 +231,24 @@ place: lane-place tracker-place top-place
 all: place
 
 # hand-off views of every level of one revision: GDS, LEF, Liberty at SS,
-# TT and FF, netlist, parasitics and constraints, with their checksums
+# TT and FF, netlist and constraints, with the parasitics at each corner and
+# the constraints of each mode and corner from the level's sign-off run; then
+# the sign-off record and the manifest. A missing file stops the target.
 HANDOFF := build/handoff/$(REV)
+handoff_signoff = build/signoff/$(1)-$(REV)
 handoff_copy = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(BUILD)/$(1)/rev_$(REV)/final.gds $(HANDOFF)/$(1)/$(2).gds && \
 	cp $(BUILD)/$(1)/rev_$(REV)/final.v $(HANDOFF)/$(1)/$(2).v && \
-	cp $(foreach f,$(2).lef $(2)_SS.lib $(2)_TT.lib $(2)_FF.lib $(2).spef,$(BUILD)/$(1)/rev_$(REV)/views/$(f)) $(HANDOFF)/$(1)/ && \
+	cp $(foreach f,$(2).lef $(2)_SS.lib $(2)_TT.lib $(2)_FF.lib,$(BUILD)/$(1)/rev_$(REV)/views/$(f)) $(HANDOFF)/$(1)/ && \
+	$(foreach corner,SS TT FF,cp $(call handoff_signoff,$(2))/parasitics/$(corner).spef $(HANDOFF)/$(1)/$(2)_$(corner).spef && \
+	$(foreach mode,func shift,cp $(call handoff_signoff,$(2))/timing/$(mode)/$(corner)/effective.sdc $(HANDOFF)/$(1)/$(2)_$(mode)_$(corner).sdc &&)) \
 	cp constraints/$(2).sdc $(HANDOFF)/$(1)/
 
 handoff: $(foreach l,$(LEVELS),$(l)-views)
 	@rm -rf $(HANDOFF)
 	$(foreach l,$(LEVELS),$(call handoff_copy,$(l),$($(l)_top)) &&) true
-	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	python3 scripts/handoff_manifest.py --revision $(REV) --out $(HANDOFF) --flow $(BUILD) \
+	  $(foreach l,$(LEVELS),--level $(l)=$($(l)_top))
 	@echo "hand-off views of revision $(REV) in $(HANDOFF)"
 views: handoff
 
