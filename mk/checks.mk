@@ -74,10 +74,10 @@ scan_netlists_top     = $(call chain_netlist,top) $(call chain_netlist,lane) $(c
 # cell models from the kit's Liberty, typical corner; the clock gate's model is the project's own
 $(CHECKS)/models/cells.v:
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/cells.log -p "$(foreach vt,LVT RVT SLVT,$(foreach lib,\
+	$(call run_liberty_models,$(@D)/cells.log,"$(foreach vt,LVT RVT SLVT,$(foreach lib,\
 	  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
 	  SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,read_liberty -ignore_miss_func -overwrite $(KIT_LIBS)/asap7sc7p5t_$(lib);)) \
-	  write_verilog -noattr $@"
+	  write_verilog -noattr $@")
 
 # $(1): target, $(2): level, $(3): folder, $(4): netlists
 define scan_target

@@ -7,6 +7,7 @@
 # Tools
 # ===========================================================================
 SIMULATOR        := poppy
+NETLIST_TOOL     := yosys
 CHECK_THREADS    := 4
 EQUIVALENCE_WALL := 3600
 
@@ -21,3 +22,6 @@ run_check_layout = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -exit -no_splash $(1
 
 # Equivalence of one level; the hook takes its inputs from EQUIV_* variables.
 run_equivalence = EQUIV_THREADS=$(CHECK_THREADS) EQUIV_WALL=$(EQUIVALENCE_WALL) tools/equivalence.sh
+
+# Verilog models of Liberty cells. $(1): log, $(2): quoted script.
+run_liberty_models = $(NETLIST_TOOL) -q -l $(1) -p $(2)
