@@ -79,3 +79,9 @@ route-26,wbe_top,a,finish (GDS),5.7,0.0,6.1,0,0,9803.6,66375,63.61,2.23,runs/top
 signoff-1,wbe_top,a,sign-off FAIL,9.4,0.0,5.4,0,0,9803.6,,63.61,2.23,runs/signoff/wbe_top_a_run1.txt
 signoff-2,wbe_top,a,sign-off OPEN (ir electrical),9.4,0.0,5.4,0,0,9803.6,,63.61,2.23,runs/signoff/wbe_top_a_run2.txt
 route-1,wbe_top,b,detailed route (1583 violations),,,,0,1583,,,,,runs/top_clock_entry_rev_a.rst
+route-9,wbe_lane,a,finish (GDS),18.8,0.0,,0,0,,,59.93,,runs/flat_timing_views.rst
+route-4,wbe_lane,b,finish (GDS),20.3,0.0,,0,0,,,65.58,,runs/flat_timing_views.rst
+route-4,wbe_tracker,a,finish (GDS),20.9,0.0,,0,0,,,59.50,,runs/flat_timing_views.rst
+route-3,wbe_tracker,b,finish (GDS),23.8,0.0,,0,0,,,64.40,,runs/flat_timing_views.rst
+route-27,wbe_top,a,finish (GDS; 9 pins over the slew limit),5.5,0.0,6.0,0,0,9375.8,61511,62.85,2.54,runs/flat_timing_views.rst
+route-2,wbe_top,b,detailed route (94 pins over the slew limit),19.6,0.0,9.6,0,0,8943.1,56534,63.25,2.41,runs/flat_timing_views.rst

@@ -17,7 +17,7 @@ if {$rev ni {a b}} {
 # strap of its own net under it, VDD to the east of the strap pair.
 set bump_pitch   21.6
 set pad_size     12.0
-set first_x      6.38
+set first_x      12.96
 set first_y      10.8
 set columns      23
 set die_height   310.77

@@ -5,903 +5,903 @@
 # 149 VDD and 150 VSS bumps on the die
 [power.sources]
 VDD = [
-  ["M9", 29.28, 28.40],
-  ["M9", 29.28, 32.40],
-  ["M9", 29.28, 36.40],
-  ["M9", 72.48, 28.40],
-  ["M9", 72.48, 32.40],
-  ["M9", 72.48, 36.40],
-  ["M9", 115.68, 28.40],
-  ["M9", 115.68, 32.40],
-  ["M9", 115.68, 36.40],
-  ["M9", 158.88, 28.40],
-  ["M9", 158.88, 32.40],
-  ["M9", 158.88, 36.40],
-  ["M9", 202.08, 28.40],
-  ["M9", 202.08, 32.40],
-  ["M9", 202.08, 36.40],
-  ["M9", 245.28, 28.40],
-  ["M9", 245.28, 32.40],
-  ["M9", 245.28, 36.40],
-  ["M9", 288.48, 28.40],
-  ["M9", 288.48, 32.40],
-  ["M9", 288.48, 36.40],
-  ["M9", 331.68, 28.40],
-  ["M9", 331.68, 32.40],
-  ["M9", 331.68, 36.40],
-  ["M9", 374.88, 28.40],
-  ["M9", 374.88, 32.40],
-  ["M9", 374.88, 36.40],
-  ["M9", 418.08, 28.40],
-  ["M9", 418.08, 32.40],
-  ["M9", 418.08, 36.40],
-  ["M9", 461.28, 28.40],
-  ["M9", 461.28, 32.40],
-  ["M9", 461.28, 36.40],
-  ["M9", 7.68, 50.00],
-  ["M9", 7.68, 54.00],
-  ["M9", 7.68, 58.00],
-  ["M9", 50.88, 50.00],
-  ["M9", 50.88, 54.00],
-  ["M9", 50.88, 58.00],
-  ["M9", 94.08, 50.00],
-  ["M9", 94.08, 54.00],
-  ["M9", 94.08, 58.00],
-  ["M9", 137.28, 50.00],
-  ["M9", 137.28, 54.00],
-  ["M9", 137.28, 58.00],
-  ["M9", 180.48, 50.00],
-  ["M9", 180.48, 54.00],
-  ["M9", 180.48, 58.00],
-  ["M9", 223.68, 50.00],
-  ["M9", 223.68, 54.00],
-  ["M9", 223.68, 58.00],
-  ["M9", 266.88, 50.00],
-  ["M9", 266.88, 54.00],
-  ["M9", 266.88, 58.00],
-  ["M9", 310.08, 50.00],
-  ["M9", 310.08, 54.00],
-  ["M9", 310.08, 58.00],
-  ["M9", 353.28, 50.00],
-  ["M9", 353.28, 54.00],
-  ["M9", 353.28, 58.00],
-  ["M9", 396.48, 50.00],
-  ["M9", 396.48, 54.00],
-  ["M9", 396.48, 58.00],
-  ["M9", 439.68, 50.00],
-  ["M9", 439.68, 54.00],
-  ["M9", 439.68, 58.00],
-  ["M9", 482.88, 50.00],
-  ["M9", 482.88, 54.00],
-  ["M9", 482.88, 58.00],
-  ["M9", 29.28, 71.60],
-  ["M9", 29.28, 75.60],
-  ["M9", 29.28, 79.60],
-  ["M9", 72.48, 71.60],
-  ["M9", 72.48, 75.60],
-  ["M9", 72.48, 79.60],
-  ["M9", 115.68, 71.60],
-  ["M9", 115.68, 75.60],
-  ["M9", 115.68, 79.60],
-  ["M9", 158.88, 71.60],
-  ["M9", 158.88, 75.60],
-  ["M9", 158.88, 79.60],
-  ["M9", 202.08, 71.60],
-  ["M9", 202.08, 75.60],
-  ["M9", 202.08, 79.60],
-  ["M9", 245.28, 71.60],
-  ["M9", 245.28, 75.60],
-  ["M9", 245.28, 79.60],
-  ["M9", 288.48, 71.60],
-  ["M9", 288.48, 75.60],
-  ["M9", 288.48, 79.60],
-  ["M9", 331.68, 71.60],
-  ["M9", 331.68, 75.60],
-  ["M9", 331.68, 79.60],
-  ["M9", 374.88, 71.60],
-  ["M9", 374.88, 75.60],
-  ["M9", 374.88, 79.60],
-  ["M9", 418.08, 71.60],
-  ["M9", 418.08, 75.60],
-  ["M9", 418.08, 79.60],
-  ["M9", 461.28, 71.60],
-  ["M9", 461.28, 75.60],
-  ["M9", 461.28, 79.60],
-  ["M9", 7.68, 93.20],
-  ["M9", 7.68, 97.20],
-  ["M9", 7.68, 101.20],
-  ["M9", 50.88, 93.20],
-  ["M9", 50.88, 97.20],
-  ["M9", 50.88, 101.20],
-  ["M9", 94.08, 93.20],
-  ["M9", 94.08, 97.20],
-  ["M9", 94.08, 101.20],
-  ["M9", 137.28, 93.20],
-  ["M9", 137.28, 97.20],
-  ["M9", 137.28, 101.20],
-  ["M9", 180.48, 93.20],
-  ["M9", 180.48, 97.20],
-  ["M9", 180.48, 101.20],
-  ["M9", 223.68, 93.20],
-  ["M9", 223.68, 97.20],
-  ["M9", 223.68, 101.20],
-  ["M9", 266.88, 93.20],
-  ["M9", 266.88, 97.20],
-  ["M9", 266.88, 101.20],
-  ["M9", 310.08, 93.20],
-  ["M9", 310.08, 97.20],
-  ["M9", 310.08, 101.20],
-  ["M9", 353.28, 93.20],
-  ["M9", 353.28, 97.20],
-  ["M9", 353.28, 101.20],
-  ["M9", 396.48, 93.20],
-  ["M9", 396.48, 97.20],
-  ["M9", 396.48, 101.20],
-  ["M9", 439.68, 93.20],
-  ["M9", 439.68, 97.20],
-  ["M9", 439.68, 101.20],
-  ["M9", 482.88, 93.20],
-  ["M9", 482.88, 97.20],
-  ["M9", 482.88, 101.20],
-  ["M9", 29.28, 114.80],
-  ["M9", 29.28, 118.80],
-  ["M9", 29.28, 122.80],
-  ["M9", 72.48, 114.80],
-  ["M9", 72.48, 118.80],
-  ["M9", 72.48, 122.80],
-  ["M9", 115.68, 114.80],
-  ["M9", 115.68, 118.80],
-  ["M9", 115.68, 122.80],
-  ["M9", 158.88, 114.80],
-  ["M9", 158.88, 118.80],
-  ["M9", 158.88, 122.80],
-  ["M9", 202.08, 114.80],
-  ["M9", 202.08, 118.80],
-  ["M9", 202.08, 122.80],
-  ["M9", 245.28, 114.80],
-  ["M9", 245.28, 118.80],
-  ["M9", 245.28, 122.80],
-  ["M9", 288.48, 114.80],
-  ["M9", 288.48, 118.80],
-  ["M9", 288.48, 122.80],
-  ["M9", 331.68, 114.80],
-  ["M9", 331.68, 118.80],
-  ["M9", 331.68, 122.80],
-  ["M9", 374.88, 114.80],
-  ["M9", 374.88, 118.80],
-  ["M9", 374.88, 122.80],
-  ["M9", 418.08, 114.80],
-  ["M9", 418.08, 118.80],
-  ["M9", 418.08, 122.80],
-  ["M9", 461.28, 114.80],
-  ["M9", 461.28, 118.80],
-  ["M9", 461.28, 122.80],
-  ["M9", 7.68, 136.40],
-  ["M9", 7.68, 140.40],
-  ["M9", 7.68, 144.40],
-  ["M9", 50.88, 136.40],
-  ["M9", 50.88, 140.40],
-  ["M9", 50.88, 144.40],
-  ["M9", 94.08, 136.40],
-  ["M9", 94.08, 140.40],
-  ["M9", 94.08, 144.40],
-  ["M9", 137.28, 136.40],
-  ["M9", 137.28, 140.40],
-  ["M9", 137.28, 144.40],
-  ["M9", 180.48, 136.40],
-  ["M9", 180.48, 140.40],
-  ["M9", 180.48, 144.40],
-  ["M9", 223.68, 136.40],
-  ["M9", 223.68, 140.40],
-  ["M9", 223.68, 144.40],
-  ["M9", 266.88, 136.40],
-  ["M9", 266.88, 140.40],
-  ["M9", 266.88, 144.40],
-  ["M9", 310.08, 136.40],
-  ["M9", 310.08, 140.40],
-  ["M9", 310.08, 144.40],
-  ["M9", 353.28, 136.40],
-  ["M9", 353.28, 140.40],
-  ["M9", 353.28, 144.40],
-  ["M9", 396.48, 136.40],
-  ["M9", 396.48, 140.40],
-  ["M9", 396.48, 144.40],
-  ["M9", 439.68, 136.40],
-  ["M9", 439.68, 140.40],
-  ["M9", 439.68, 144.40],
-  ["M9", 482.88, 136.40],
-  ["M9", 482.88, 140.40],
-  ["M9", 482.88, 144.40],
-  ["M9", 29.28, 158.00],
-  ["M9", 29.28, 162.00],
-  ["M9", 29.28, 166.00],
-  ["M9", 72.48, 158.00],
-  ["M9", 72.48, 162.00],
-  ["M9", 72.48, 166.00],
-  ["M9", 115.68, 158.00],
-  ["M9", 115.68, 162.00],
-  ["M9", 115.68, 166.00],
-  ["M9", 158.88, 158.00],
-  ["M9", 158.88, 162.00],
-  ["M9", 158.88, 166.00],
-  ["M9", 202.08, 158.00],
-  ["M9", 202.08, 162.00],
-  ["M9", 202.08, 166.00],
-  ["M9", 245.28, 158.00],
-  ["M9", 245.28, 162.00],
-  ["M9", 245.28, 166.00],
-  ["M9", 288.48, 158.00],
-  ["M9", 288.48, 162.00],
-  ["M9", 288.48, 166.00],
-  ["M9", 331.68, 158.00],
-  ["M9", 331.68, 162.00],
-  ["M9", 331.68, 166.00],
-  ["M9", 374.88, 158.00],
-  ["M9", 374.88, 162.00],
-  ["M9", 374.88, 166.00],
-  ["M9", 418.08, 158.00],
-  ["M9", 418.08, 162.00],
-  ["M9", 418.08, 166.00],
-  ["M9", 461.28, 158.00],
-  ["M9", 461.28, 162.00],
-  ["M9", 461.28, 166.00],
-  ["M9", 7.68, 179.60],
-  ["M9", 7.68, 183.60],
-  ["M9", 7.68, 187.60],
-  ["M9", 50.88, 179.60],
-  ["M9", 50.88, 183.60],
-  ["M9", 50.88, 187.60],
-  ["M9", 94.08, 179.60],
-  ["M9", 94.08, 183.60],
-  ["M9", 94.08, 187.60],
-  ["M9", 137.28, 179.60],
-  ["M9", 137.28, 183.60],
-  ["M9", 137.28, 187.60],
-  ["M9", 180.48, 179.60],
-  ["M9", 180.48, 183.60],
-  ["M9", 180.48, 187.60],
-  ["M9", 223.68, 179.60],
-  ["M9", 223.68, 183.60],
-  ["M9", 223.68, 187.60],
-  ["M9", 266.88, 179.60],
-  ["M9", 266.88, 183.60],
-  ["M9", 266.88, 187.60],
-  ["M9", 310.08, 179.60],
-  ["M9", 310.08, 183.60],
-  ["M9", 310.08, 187.60],
-  ["M9", 353.28, 179.60],
-  ["M9", 353.28, 183.60],
-  ["M9", 353.28, 187.60],
-  ["M9", 396.48, 179.60],
-  ["M9", 396.48, 183.60],
-  ["M9", 396.48, 187.60],
-  ["M9", 439.68, 179.60],
-  ["M9", 439.68, 183.60],
-  ["M9", 439.68, 187.60],
-  ["M9", 482.88, 179.60],
-  ["M9", 482.88, 183.60],
-  ["M9", 482.88, 187.60],
-  ["M9", 29.28, 201.20],
-  ["M9", 29.28, 205.20],
-  ["M9", 29.28, 209.20],
-  ["M9", 72.48, 201.20],
-  ["M9", 72.48, 205.20],
-  ["M9", 72.48, 209.20],
-  ["M9", 115.68, 201.20],
-  ["M9", 115.68, 205.20],
-  ["M9", 115.68, 209.20],
-  ["M9", 158.88, 201.20],
-  ["M9", 158.88, 205.20],
-  ["M9", 158.88, 209.20],
-  ["M9", 202.08, 201.20],
-  ["M9", 202.08, 205.20],
-  ["M9", 202.08, 209.20],
-  ["M9", 245.28, 201.20],
-  ["M9", 245.28, 205.20],
-  ["M9", 245.28, 209.20],
-  ["M9", 288.48, 201.20],
-  ["M9", 288.48, 205.20],
-  ["M9", 288.48, 209.20],
-  ["M9", 331.68, 201.20],
-  ["M9", 331.68, 205.20],
-  ["M9", 331.68, 209.20],
-  ["M9", 374.88, 201.20],
-  ["M9", 374.88, 205.20],
-  ["M9", 374.88, 209.20],
-  ["M9", 418.08, 201.20],
-  ["M9", 418.08, 205.20],
-  ["M9", 418.08, 209.20],
-  ["M9", 461.28, 201.20],
-  ["M9", 461.28, 205.20],
-  ["M9", 461.28, 209.20],
-  ["M9", 7.68, 222.80],
-  ["M9", 7.68, 226.80],
-  ["M9", 7.68, 230.80],
-  ["M9", 50.88, 222.80],
-  ["M9", 50.88, 226.80],
-  ["M9", 50.88, 230.80],
-  ["M9", 94.08, 222.80],
-  ["M9", 94.08, 226.80],
-  ["M9", 94.08, 230.80],
-  ["M9", 137.28, 222.80],
-  ["M9", 137.28, 226.80],
-  ["M9", 137.28, 230.80],
-  ["M9", 180.48, 222.80],
-  ["M9", 180.48, 226.80],
-  ["M9", 180.48, 230.80],
-  ["M9", 223.68, 222.80],
-  ["M9", 223.68, 226.80],
-  ["M9", 223.68, 230.80],
-  ["M9", 266.88, 222.80],
-  ["M9", 266.88, 226.80],
-  ["M9", 266.88, 230.80],
-  ["M9", 310.08, 222.80],
-  ["M9", 310.08, 226.80],
-  ["M9", 310.08, 230.80],
-  ["M9", 353.28, 222.80],
-  ["M9", 353.28, 226.80],
-  ["M9", 353.28, 230.80],
-  ["M9", 396.48, 222.80],
-  ["M9", 396.48, 226.80],
-  ["M9", 396.48, 230.80],
-  ["M9", 439.68, 222.80],
-  ["M9", 439.68, 226.80],
-  ["M9", 439.68, 230.80],
-  ["M9", 482.88, 222.80],
-  ["M9", 482.88, 226.80],
-  ["M9", 482.88, 230.80],
-  ["M9", 29.28, 244.40],
-  ["M9", 29.28, 248.40],
-  ["M9", 29.28, 252.40],
-  ["M9", 72.48, 244.40],
-  ["M9", 72.48, 248.40],
-  ["M9", 72.48, 252.40],
-  ["M9", 115.68, 244.40],
-  ["M9", 115.68, 248.40],
-  ["M9", 115.68, 252.40],
-  ["M9", 158.88, 244.40],
-  ["M9", 158.88, 248.40],
-  ["M9", 158.88, 252.40],
-  ["M9", 202.08, 244.40],
-  ["M9", 202.08, 248.40],
-  ["M9", 202.08, 252.40],
-  ["M9", 245.28, 244.40],
-  ["M9", 245.28, 248.40],
-  ["M9", 245.28, 252.40],
-  ["M9", 288.48, 244.40],
-  ["M9", 288.48, 248.40],
-  ["M9", 288.48, 252.40],
-  ["M9", 331.68, 244.40],
-  ["M9", 331.68, 248.40],
-  ["M9", 331.68, 252.40],
-  ["M9", 374.88, 244.40],
-  ["M9", 374.88, 248.40],
-  ["M9", 374.88, 252.40],
-  ["M9", 418.08, 244.40],
-  ["M9", 418.08, 248.40],
-  ["M9", 418.08, 252.40],
-  ["M9", 461.28, 244.40],
-  ["M9", 461.28, 248.40],
-  ["M9", 461.28, 252.40],
-  ["M9", 7.68, 266.00],
-  ["M9", 7.68, 270.00],
-  ["M9", 7.68, 274.00],
-  ["M9", 50.88, 266.00],
-  ["M9", 50.88, 270.00],
-  ["M9", 50.88, 274.00],
-  ["M9", 94.08, 266.00],
-  ["M9", 94.08, 270.00],
-  ["M9", 94.08, 274.00],
-  ["M9", 137.28, 266.00],
-  ["M9", 137.28, 270.00],
-  ["M9", 137.28, 274.00],
-  ["M9", 180.48, 266.00],
-  ["M9", 180.48, 270.00],
-  ["M9", 180.48, 274.00],
-  ["M9", 223.68, 266.00],
-  ["M9", 223.68, 270.00],
-  ["M9", 223.68, 274.00],
-  ["M9", 266.88, 266.00],
-  ["M9", 266.88, 270.00],
-  ["M9", 266.88, 274.00],
-  ["M9", 310.08, 266.00],
-  ["M9", 310.08, 270.00],
-  ["M9", 310.08, 274.00],
-  ["M9", 353.28, 266.00],
-  ["M9", 353.28, 270.00],
-  ["M9", 353.28, 274.00],
-  ["M9", 396.48, 266.00],
-  ["M9", 396.48, 270.00],
-  ["M9", 396.48, 274.00],
-  ["M9", 439.68, 266.00],
-  ["M9", 439.68, 270.00],
-  ["M9", 439.68, 274.00],
-  ["M9", 482.88, 266.00],
-  ["M9", 482.88, 270.00],
-  ["M9", 482.88, 274.00],
-  ["M9", 29.28, 287.60],
-  ["M9", 29.28, 291.60],
-  ["M9", 29.28, 295.60],
-  ["M9", 72.48, 287.60],
-  ["M9", 72.48, 291.60],
-  ["M9", 72.48, 295.60],
-  ["M9", 115.68, 287.60],
-  ["M9", 115.68, 291.60],
-  ["M9", 115.68, 295.60],
-  ["M9", 158.88, 287.60],
-  ["M9", 158.88, 291.60],
-  ["M9", 158.88, 295.60],
-  ["M9", 202.08, 287.60],
-  ["M9", 202.08, 291.60],
-  ["M9", 202.08, 295.60],
-  ["M9", 245.28, 287.60],
-  ["M9", 245.28, 291.60],
-  ["M9", 245.28, 295.60],
-  ["M9", 288.48, 287.60],
-  ["M9", 288.48, 291.60],
-  ["M9", 288.48, 295.60],
-  ["M9", 331.68, 287.60],
-  ["M9", 331.68, 291.60],
-  ["M9", 331.68, 295.60],
-  ["M9", 374.88, 287.60],
-  ["M9", 374.88, 291.60],
-  ["M9", 374.88, 295.60],
-  ["M9", 418.08, 287.60],
-  ["M9", 418.08, 291.60],
-  ["M9", 418.08, 295.60],
-  ["M9", 461.28, 287.60],
-  ["M9", 461.28, 291.60],
-  ["M9", 461.28, 295.60]
+  ["M9", 35.86, 28.40],
+  ["M9", 35.86, 32.40],
+  ["M9", 35.86, 36.40],
+  ["M9", 79.06, 28.40],
+  ["M9", 79.06, 32.40],
+  ["M9", 79.06, 36.40],
+  ["M9", 122.26, 28.40],
+  ["M9", 122.26, 32.40],
+  ["M9", 122.26, 36.40],
+  ["M9", 165.46, 28.40],
+  ["M9", 165.46, 32.40],
+  ["M9", 165.46, 36.40],
+  ["M9", 208.66, 28.40],
+  ["M9", 208.66, 32.40],
+  ["M9", 208.66, 36.40],
+  ["M9", 251.86, 28.40],
+  ["M9", 251.86, 32.40],
+  ["M9", 251.86, 36.40],
+  ["M9", 295.06, 28.40],
+  ["M9", 295.06, 32.40],
+  ["M9", 295.06, 36.40],
+  ["M9", 338.26, 28.40],
+  ["M9", 338.26, 32.40],
+  ["M9", 338.26, 36.40],
+  ["M9", 381.46, 28.40],
+  ["M9", 381.46, 32.40],
+  ["M9", 381.46, 36.40],
+  ["M9", 424.66, 28.40],
+  ["M9", 424.66, 32.40],
+  ["M9", 424.66, 36.40],
+  ["M9", 467.86, 28.40],
+  ["M9", 467.86, 32.40],
+  ["M9", 467.86, 36.40],
+  ["M9", 14.26, 50.00],
+  ["M9", 14.26, 54.00],
+  ["M9", 14.26, 58.00],
+  ["M9", 57.46, 50.00],
+  ["M9", 57.46, 54.00],
+  ["M9", 57.46, 58.00],
+  ["M9", 100.66, 50.00],
+  ["M9", 100.66, 54.00],
+  ["M9", 100.66, 58.00],
+  ["M9", 143.86, 50.00],
+  ["M9", 143.86, 54.00],
+  ["M9", 143.86, 58.00],
+  ["M9", 187.06, 50.00],
+  ["M9", 187.06, 54.00],
+  ["M9", 187.06, 58.00],
+  ["M9", 230.26, 50.00],
+  ["M9", 230.26, 54.00],
+  ["M9", 230.26, 58.00],
+  ["M9", 273.46, 50.00],
+  ["M9", 273.46, 54.00],
+  ["M9", 273.46, 58.00],
+  ["M9", 316.66, 50.00],
+  ["M9", 316.66, 54.00],
+  ["M9", 316.66, 58.00],
+  ["M9", 359.86, 50.00],
+  ["M9", 359.86, 54.00],
+  ["M9", 359.86, 58.00],
+  ["M9", 403.06, 50.00],
+  ["M9", 403.06, 54.00],
+  ["M9", 403.06, 58.00],
+  ["M9", 446.26, 50.00],
+  ["M9", 446.26, 54.00],
+  ["M9", 446.26, 58.00],
+  ["M9", 489.46, 50.00],
+  ["M9", 489.46, 54.00],
+  ["M9", 489.46, 58.00],
+  ["M9", 35.86, 71.60],
+  ["M9", 35.86, 75.60],
+  ["M9", 35.86, 79.60],
+  ["M9", 79.06, 71.60],
+  ["M9", 79.06, 75.60],
+  ["M9", 79.06, 79.60],
+  ["M9", 122.26, 71.60],
+  ["M9", 122.26, 75.60],
+  ["M9", 122.26, 79.60],
+  ["M9", 165.46, 71.60],
+  ["M9", 165.46, 75.60],
+  ["M9", 165.46, 79.60],
+  ["M9", 208.66, 71.60],
+  ["M9", 208.66, 75.60],
+  ["M9", 208.66, 79.60],
+  ["M9", 251.86, 71.60],
+  ["M9", 251.86, 75.60],
+  ["M9", 251.86, 79.60],
+  ["M9", 295.06, 71.60],
+  ["M9", 295.06, 75.60],
+  ["M9", 295.06, 79.60],
+  ["M9", 338.26, 71.60],
+  ["M9", 338.26, 75.60],
+  ["M9", 338.26, 79.60],
+  ["M9", 381.46, 71.60],
+  ["M9", 381.46, 75.60],
+  ["M9", 381.46, 79.60],
+  ["M9", 424.66, 71.60],
+  ["M9", 424.66, 75.60],
+  ["M9", 424.66, 79.60],
+  ["M9", 467.86, 71.60],
+  ["M9", 467.86, 75.60],
+  ["M9", 467.86, 79.60],
+  ["M9", 14.26, 93.20],
+  ["M9", 14.26, 97.20],
+  ["M9", 14.26, 101.20],
+  ["M9", 57.46, 93.20],
+  ["M9", 57.46, 97.20],
+  ["M9", 57.46, 101.20],
+  ["M9", 100.66, 93.20],
+  ["M9", 100.66, 97.20],
+  ["M9", 100.66, 101.20],
+  ["M9", 143.86, 93.20],
+  ["M9", 143.86, 97.20],
+  ["M9", 143.86, 101.20],
+  ["M9", 187.06, 93.20],
+  ["M9", 187.06, 97.20],
+  ["M9", 187.06, 101.20],
+  ["M9", 230.26, 93.20],
+  ["M9", 230.26, 97.20],
+  ["M9", 230.26, 101.20],
+  ["M9", 273.46, 93.20],
+  ["M9", 273.46, 97.20],
+  ["M9", 273.46, 101.20],
+  ["M9", 316.66, 93.20],
+  ["M9", 316.66, 97.20],
+  ["M9", 316.66, 101.20],
+  ["M9", 359.86, 93.20],
+  ["M9", 359.86, 97.20],
+  ["M9", 359.86, 101.20],
+  ["M9", 403.06, 93.20],
+  ["M9", 403.06, 97.20],
+  ["M9", 403.06, 101.20],
+  ["M9", 446.26, 93.20],
+  ["M9", 446.26, 97.20],
+  ["M9", 446.26, 101.20],
+  ["M9", 489.46, 93.20],
+  ["M9", 489.46, 97.20],
+  ["M9", 489.46, 101.20],
+  ["M9", 35.86, 114.80],
+  ["M9", 35.86, 118.80],
+  ["M9", 35.86, 122.80],
+  ["M9", 79.06, 114.80],
+  ["M9", 79.06, 118.80],
+  ["M9", 79.06, 122.80],
+  ["M9", 122.26, 114.80],
+  ["M9", 122.26, 118.80],
+  ["M9", 122.26, 122.80],
+  ["M9", 165.46, 114.80],
+  ["M9", 165.46, 118.80],
+  ["M9", 165.46, 122.80],
+  ["M9", 208.66, 114.80],
+  ["M9", 208.66, 118.80],
+  ["M9", 208.66, 122.80],
+  ["M9", 251.86, 114.80],
+  ["M9", 251.86, 118.80],
+  ["M9", 251.86, 122.80],
+  ["M9", 295.06, 114.80],
+  ["M9", 295.06, 118.80],
+  ["M9", 295.06, 122.80],
+  ["M9", 338.26, 114.80],
+  ["M9", 338.26, 118.80],
+  ["M9", 338.26, 122.80],
+  ["M9", 381.46, 114.80],
+  ["M9", 381.46, 118.80],
+  ["M9", 381.46, 122.80],
+  ["M9", 424.66, 114.80],
+  ["M9", 424.66, 118.80],
+  ["M9", 424.66, 122.80],
+  ["M9", 467.86, 114.80],
+  ["M9", 467.86, 118.80],
+  ["M9", 467.86, 122.80],
+  ["M9", 14.26, 136.40],
+  ["M9", 14.26, 140.40],
+  ["M9", 14.26, 144.40],
+  ["M9", 57.46, 136.40],
+  ["M9", 57.46, 140.40],
+  ["M9", 57.46, 144.40],
+  ["M9", 100.66, 136.40],
+  ["M9", 100.66, 140.40],
+  ["M9", 100.66, 144.40],
+  ["M9", 143.86, 136.40],
+  ["M9", 143.86, 140.40],
+  ["M9", 143.86, 144.40],
+  ["M9", 187.06, 136.40],
+  ["M9", 187.06, 140.40],
+  ["M9", 187.06, 144.40],
+  ["M9", 230.26, 136.40],
+  ["M9", 230.26, 140.40],
+  ["M9", 230.26, 144.40],
+  ["M9", 273.46, 136.40],
+  ["M9", 273.46, 140.40],
+  ["M9", 273.46, 144.40],
+  ["M9", 316.66, 136.40],
+  ["M9", 316.66, 140.40],
+  ["M9", 316.66, 144.40],
+  ["M9", 359.86, 136.40],
+  ["M9", 359.86, 140.40],
+  ["M9", 359.86, 144.40],
+  ["M9", 403.06, 136.40],
+  ["M9", 403.06, 140.40],
+  ["M9", 403.06, 144.40],
+  ["M9", 446.26, 136.40],
+  ["M9", 446.26, 140.40],
+  ["M9", 446.26, 144.40],
+  ["M9", 489.46, 136.40],
+  ["M9", 489.46, 140.40],
+  ["M9", 489.46, 144.40],
+  ["M9", 35.86, 158.00],
+  ["M9", 35.86, 162.00],
+  ["M9", 35.86, 166.00],
+  ["M9", 79.06, 158.00],
+  ["M9", 79.06, 162.00],
+  ["M9", 79.06, 166.00],
+  ["M9", 122.26, 158.00],
+  ["M9", 122.26, 162.00],
+  ["M9", 122.26, 166.00],
+  ["M9", 165.46, 158.00],
+  ["M9", 165.46, 162.00],
+  ["M9", 165.46, 166.00],
+  ["M9", 208.66, 158.00],
+  ["M9", 208.66, 162.00],
+  ["M9", 208.66, 166.00],
+  ["M9", 251.86, 158.00],
+  ["M9", 251.86, 162.00],
+  ["M9", 251.86, 166.00],
+  ["M9", 295.06, 158.00],
+  ["M9", 295.06, 162.00],
+  ["M9", 295.06, 166.00],
+  ["M9", 338.26, 158.00],
+  ["M9", 338.26, 162.00],
+  ["M9", 338.26, 166.00],
+  ["M9", 381.46, 158.00],
+  ["M9", 381.46, 162.00],
+  ["M9", 381.46, 166.00],
+  ["M9", 424.66, 158.00],
+  ["M9", 424.66, 162.00],
+  ["M9", 424.66, 166.00],
+  ["M9", 467.86, 158.00],
+  ["M9", 467.86, 162.00],
+  ["M9", 467.86, 166.00],
+  ["M9", 14.26, 179.60],
+  ["M9", 14.26, 183.60],
+  ["M9", 14.26, 187.60],
+  ["M9", 57.46, 179.60],
+  ["M9", 57.46, 183.60],
+  ["M9", 57.46, 187.60],
+  ["M9", 100.66, 179.60],
+  ["M9", 100.66, 183.60],
+  ["M9", 100.66, 187.60],
+  ["M9", 143.86, 179.60],
+  ["M9", 143.86, 183.60],
+  ["M9", 143.86, 187.60],
+  ["M9", 187.06, 179.60],
+  ["M9", 187.06, 183.60],
+  ["M9", 187.06, 187.60],
+  ["M9", 230.26, 179.60],
+  ["M9", 230.26, 183.60],
+  ["M9", 230.26, 187.60],
+  ["M9", 273.46, 179.60],
+  ["M9", 273.46, 183.60],
+  ["M9", 273.46, 187.60],
+  ["M9", 316.66, 179.60],
+  ["M9", 316.66, 183.60],
+  ["M9", 316.66, 187.60],
+  ["M9", 359.86, 179.60],
+  ["M9", 359.86, 183.60],
+  ["M9", 359.86, 187.60],
+  ["M9", 403.06, 179.60],
+  ["M9", 403.06, 183.60],
+  ["M9", 403.06, 187.60],
+  ["M9", 446.26, 179.60],
+  ["M9", 446.26, 183.60],
+  ["M9", 446.26, 187.60],
+  ["M9", 489.46, 179.60],
+  ["M9", 489.46, 183.60],
+  ["M9", 489.46, 187.60],
+  ["M9", 35.86, 201.20],
+  ["M9", 35.86, 205.20],
+  ["M9", 35.86, 209.20],
+  ["M9", 79.06, 201.20],
+  ["M9", 79.06, 205.20],
+  ["M9", 79.06, 209.20],
+  ["M9", 122.26, 201.20],
+  ["M9", 122.26, 205.20],
+  ["M9", 122.26, 209.20],
+  ["M9", 165.46, 201.20],
+  ["M9", 165.46, 205.20],
+  ["M9", 165.46, 209.20],
+  ["M9", 208.66, 201.20],
+  ["M9", 208.66, 205.20],
+  ["M9", 208.66, 209.20],
+  ["M9", 251.86, 201.20],
+  ["M9", 251.86, 205.20],
+  ["M9", 251.86, 209.20],
+  ["M9", 295.06, 201.20],
+  ["M9", 295.06, 205.20],
+  ["M9", 295.06, 209.20],
+  ["M9", 338.26, 201.20],
+  ["M9", 338.26, 205.20],
+  ["M9", 338.26, 209.20],
+  ["M9", 381.46, 201.20],
+  ["M9", 381.46, 205.20],
+  ["M9", 381.46, 209.20],
+  ["M9", 424.66, 201.20],
+  ["M9", 424.66, 205.20],
+  ["M9", 424.66, 209.20],
+  ["M9", 467.86, 201.20],
+  ["M9", 467.86, 205.20],
+  ["M9", 467.86, 209.20],
+  ["M9", 14.26, 222.80],
+  ["M9", 14.26, 226.80],
+  ["M9", 14.26, 230.80],
+  ["M9", 57.46, 222.80],
+  ["M9", 57.46, 226.80],
+  ["M9", 57.46, 230.80],
+  ["M9", 100.66, 222.80],
+  ["M9", 100.66, 226.80],
+  ["M9", 100.66, 230.80],
+  ["M9", 143.86, 222.80],
+  ["M9", 143.86, 226.80],
+  ["M9", 143.86, 230.80],
+  ["M9", 187.06, 222.80],
+  ["M9", 187.06, 226.80],
+  ["M9", 187.06, 230.80],
+  ["M9", 230.26, 222.80],
+  ["M9", 230.26, 226.80],
+  ["M9", 230.26, 230.80],
+  ["M9", 273.46, 222.80],
+  ["M9", 273.46, 226.80],
+  ["M9", 273.46, 230.80],
+  ["M9", 316.66, 222.80],
+  ["M9", 316.66, 226.80],
+  ["M9", 316.66, 230.80],
+  ["M9", 359.86, 222.80],
+  ["M9", 359.86, 226.80],
+  ["M9", 359.86, 230.80],
+  ["M9", 403.06, 222.80],
+  ["M9", 403.06, 226.80],
+  ["M9", 403.06, 230.80],
+  ["M9", 446.26, 222.80],
+  ["M9", 446.26, 226.80],
+  ["M9", 446.26, 230.80],
+  ["M9", 489.46, 222.80],
+  ["M9", 489.46, 226.80],
+  ["M9", 489.46, 230.80],
+  ["M9", 35.86, 244.40],
+  ["M9", 35.86, 248.40],
+  ["M9", 35.86, 252.40],
+  ["M9", 79.06, 244.40],
+  ["M9", 79.06, 248.40],
+  ["M9", 79.06, 252.40],
+  ["M9", 122.26, 244.40],
+  ["M9", 122.26, 248.40],
+  ["M9", 122.26, 252.40],
+  ["M9", 165.46, 244.40],
+  ["M9", 165.46, 248.40],
+  ["M9", 165.46, 252.40],
+  ["M9", 208.66, 244.40],
+  ["M9", 208.66, 248.40],
+  ["M9", 208.66, 252.40],
+  ["M9", 251.86, 244.40],
+  ["M9", 251.86, 248.40],
+  ["M9", 251.86, 252.40],
+  ["M9", 295.06, 244.40],
+  ["M9", 295.06, 248.40],
+  ["M9", 295.06, 252.40],
+  ["M9", 338.26, 244.40],
+  ["M9", 338.26, 248.40],
+  ["M9", 338.26, 252.40],
+  ["M9", 381.46, 244.40],
+  ["M9", 381.46, 248.40],
+  ["M9", 381.46, 252.40],
+  ["M9", 424.66, 244.40],
+  ["M9", 424.66, 248.40],
+  ["M9", 424.66, 252.40],
+  ["M9", 467.86, 244.40],
+  ["M9", 467.86, 248.40],
+  ["M9", 467.86, 252.40],
+  ["M9", 14.26, 266.00],
+  ["M9", 14.26, 270.00],
+  ["M9", 14.26, 274.00],
+  ["M9", 57.46, 266.00],
+  ["M9", 57.46, 270.00],
+  ["M9", 57.46, 274.00],
+  ["M9", 100.66, 266.00],
+  ["M9", 100.66, 270.00],
+  ["M9", 100.66, 274.00],
+  ["M9", 143.86, 266.00],
+  ["M9", 143.86, 270.00],
+  ["M9", 143.86, 274.00],
+  ["M9", 187.06, 266.00],
+  ["M9", 187.06, 270.00],
+  ["M9", 187.06, 274.00],
+  ["M9", 230.26, 266.00],
+  ["M9", 230.26, 270.00],
+  ["M9", 230.26, 274.00],
+  ["M9", 273.46, 266.00],
+  ["M9", 273.46, 270.00],
+  ["M9", 273.46, 274.00],
+  ["M9", 316.66, 266.00],
+  ["M9", 316.66, 270.00],
+  ["M9", 316.66, 274.00],
+  ["M9", 359.86, 266.00],
+  ["M9", 359.86, 270.00],
+  ["M9", 359.86, 274.00],
+  ["M9", 403.06, 266.00],
+  ["M9", 403.06, 270.00],
+  ["M9", 403.06, 274.00],
+  ["M9", 446.26, 266.00],
+  ["M9", 446.26, 270.00],
+  ["M9", 446.26, 274.00],
+  ["M9", 489.46, 266.00],
+  ["M9", 489.46, 270.00],
+  ["M9", 489.46, 274.00],
+  ["M9", 35.86, 287.60],
+  ["M9", 35.86, 291.60],
+  ["M9", 35.86, 295.60],
+  ["M9", 79.06, 287.60],
+  ["M9", 79.06, 291.60],
+  ["M9", 79.06, 295.60],
+  ["M9", 122.26, 287.60],
+  ["M9", 122.26, 291.60],
+  ["M9", 122.26, 295.60],
+  ["M9", 165.46, 287.60],
+  ["M9", 165.46, 291.60],
+  ["M9", 165.46, 295.60],
+  ["M9", 208.66, 287.60],
+  ["M9", 208.66, 291.60],
+  ["M9", 208.66, 295.60],
+  ["M9", 251.86, 287.60],
+  ["M9", 251.86, 291.60],
+  ["M9", 251.86, 295.60],
+  ["M9", 295.06, 287.60],
+  ["M9", 295.06, 291.60],
+  ["M9", 295.06, 295.60],
+  ["M9", 338.26, 287.60],
+  ["M9", 338.26, 291.60],
+  ["M9", 338.26, 295.60],
+  ["M9", 381.46, 287.60],
+  ["M9", 381.46, 291.60],
+  ["M9", 381.46, 295.60],
+  ["M9", 424.66, 287.60],
+  ["M9", 424.66, 291.60],
+  ["M9", 424.66, 295.60],
+  ["M9", 467.86, 287.60],
+  ["M9", 467.86, 291.60],
+  ["M9", 467.86, 295.60]
 ]
 VSS = [
-  ["M9", 5.08, 28.40],
-  ["M9", 5.08, 32.40],
-  ["M9", 5.08, 36.40],
-  ["M9", 48.28, 28.40],
-  ["M9", 48.28, 32.40],
-  ["M9", 48.28, 36.40],
-  ["M9", 91.48, 28.40],
-  ["M9", 91.48, 32.40],
-  ["M9", 91.48, 36.40],
-  ["M9", 134.68, 28.40],
-  ["M9", 134.68, 32.40],
-  ["M9", 134.68, 36.40],
-  ["M9", 177.88, 28.40],
-  ["M9", 177.88, 32.40],
-  ["M9", 177.88, 36.40],
-  ["M9", 221.08, 28.40],
-  ["M9", 221.08, 32.40],
-  ["M9", 221.08, 36.40],
-  ["M9", 264.28, 28.40],
-  ["M9", 264.28, 32.40],
-  ["M9", 264.28, 36.40],
-  ["M9", 307.48, 28.40],
-  ["M9", 307.48, 32.40],
-  ["M9", 307.48, 36.40],
-  ["M9", 350.68, 28.40],
-  ["M9", 350.68, 32.40],
-  ["M9", 350.68, 36.40],
-  ["M9", 393.88, 28.40],
-  ["M9", 393.88, 32.40],
-  ["M9", 393.88, 36.40],
-  ["M9", 437.08, 28.40],
-  ["M9", 437.08, 32.40],
-  ["M9", 437.08, 36.40],
-  ["M9", 480.28, 28.40],
-  ["M9", 480.28, 32.40],
-  ["M9", 480.28, 36.40],
-  ["M9", 26.68, 50.00],
-  ["M9", 26.68, 54.00],
-  ["M9", 26.68, 58.00],
-  ["M9", 69.88, 50.00],
-  ["M9", 69.88, 54.00],
-  ["M9", 69.88, 58.00],
-  ["M9", 113.08, 50.00],
-  ["M9", 113.08, 54.00],
-  ["M9", 113.08, 58.00],
-  ["M9", 156.28, 50.00],
-  ["M9", 156.28, 54.00],
-  ["M9", 156.28, 58.00],
-  ["M9", 199.48, 50.00],
-  ["M9", 199.48, 54.00],
-  ["M9", 199.48, 58.00],
-  ["M9", 242.68, 50.00],
-  ["M9", 242.68, 54.00],
-  ["M9", 242.68, 58.00],
-  ["M9", 285.88, 50.00],
-  ["M9", 285.88, 54.00],
-  ["M9", 285.88, 58.00],
-  ["M9", 329.08, 50.00],
-  ["M9", 329.08, 54.00],
-  ["M9", 329.08, 58.00],
-  ["M9", 372.28, 50.00],
-  ["M9", 372.28, 54.00],
-  ["M9", 372.28, 58.00],
-  ["M9", 415.48, 50.00],
-  ["M9", 415.48, 54.00],
-  ["M9", 415.48, 58.00],
-  ["M9", 458.68, 50.00],
-  ["M9", 458.68, 54.00],
-  ["M9", 458.68, 58.00],
-  ["M9", 5.08, 71.60],
-  ["M9", 5.08, 75.60],
-  ["M9", 5.08, 79.60],
-  ["M9", 48.28, 71.60],
-  ["M9", 48.28, 75.60],
-  ["M9", 48.28, 79.60],
-  ["M9", 91.48, 71.60],
-  ["M9", 91.48, 75.60],
-  ["M9", 91.48, 79.60],
-  ["M9", 134.68, 71.60],
-  ["M9", 134.68, 75.60],
-  ["M9", 134.68, 79.60],
-  ["M9", 177.88, 71.60],
-  ["M9", 177.88, 75.60],
-  ["M9", 177.88, 79.60],
-  ["M9", 221.08, 71.60],
-  ["M9", 221.08, 75.60],
-  ["M9", 221.08, 79.60],
-  ["M9", 264.28, 71.60],
-  ["M9", 264.28, 75.60],
-  ["M9", 264.28, 79.60],
-  ["M9", 307.48, 71.60],
-  ["M9", 307.48, 75.60],
-  ["M9", 307.48, 79.60],
-  ["M9", 350.68, 71.60],
-  ["M9", 350.68, 75.60],
-  ["M9", 350.68, 79.60],
-  ["M9", 393.88, 71.60],
-  ["M9", 393.88, 75.60],
-  ["M9", 393.88, 79.60],
-  ["M9", 437.08, 71.60],
-  ["M9", 437.08, 75.60],
-  ["M9", 437.08, 79.60],
-  ["M9", 480.28, 71.60],
-  ["M9", 480.28, 75.60],
-  ["M9", 480.28, 79.60],
-  ["M9", 26.68, 93.20],
-  ["M9", 26.68, 97.20],
-  ["M9", 26.68, 101.20],
-  ["M9", 69.88, 93.20],
-  ["M9", 69.88, 97.20],
-  ["M9", 69.88, 101.20],
-  ["M9", 113.08, 93.20],
-  ["M9", 113.08, 97.20],
-  ["M9", 113.08, 101.20],
-  ["M9", 156.28, 93.20],
-  ["M9", 156.28, 97.20],
-  ["M9", 156.28, 101.20],
-  ["M9", 199.48, 93.20],
-  ["M9", 199.48, 97.20],
-  ["M9", 199.48, 101.20],
-  ["M9", 242.68, 93.20],
-  ["M9", 242.68, 97.20],
-  ["M9", 242.68, 101.20],
-  ["M9", 285.88, 93.20],
-  ["M9", 285.88, 97.20],
-  ["M9", 285.88, 101.20],
-  ["M9", 329.08, 93.20],
-  ["M9", 329.08, 97.20],
-  ["M9", 329.08, 101.20],
-  ["M9", 372.28, 93.20],
-  ["M9", 372.28, 97.20],
-  ["M9", 372.28, 101.20],
-  ["M9", 415.48, 93.20],
-  ["M9", 415.48, 97.20],
-  ["M9", 415.48, 101.20],
-  ["M9", 458.68, 93.20],
-  ["M9", 458.68, 97.20],
-  ["M9", 458.68, 101.20],
-  ["M9", 5.08, 114.80],
-  ["M9", 5.08, 118.80],
-  ["M9", 5.08, 122.80],
-  ["M9", 48.28, 114.80],
-  ["M9", 48.28, 118.80],
-  ["M9", 48.28, 122.80],
-  ["M9", 91.48, 114.80],
-  ["M9", 91.48, 118.80],
-  ["M9", 91.48, 122.80],
-  ["M9", 134.68, 114.80],
-  ["M9", 134.68, 118.80],
-  ["M9", 134.68, 122.80],
-  ["M9", 177.88, 114.80],
-  ["M9", 177.88, 118.80],
-  ["M9", 177.88, 122.80],
-  ["M9", 221.08, 114.80],
-  ["M9", 221.08, 118.80],
-  ["M9", 221.08, 122.80],
-  ["M9", 264.28, 114.80],
-  ["M9", 264.28, 118.80],
-  ["M9", 264.28, 122.80],
-  ["M9", 307.48, 114.80],
-  ["M9", 307.48, 118.80],
-  ["M9", 307.48, 122.80],
-  ["M9", 350.68, 114.80],
-  ["M9", 350.68, 118.80],
-  ["M9", 350.68, 122.80],
-  ["M9", 393.88, 114.80],
-  ["M9", 393.88, 118.80],
-  ["M9", 393.88, 122.80],
-  ["M9", 437.08, 114.80],
-  ["M9", 437.08, 118.80],
-  ["M9", 437.08, 122.80],
-  ["M9", 480.28, 114.80],
-  ["M9", 480.28, 118.80],
-  ["M9", 480.28, 122.80],
-  ["M9", 26.68, 136.40],
-  ["M9", 26.68, 140.40],
-  ["M9", 26.68, 144.40],
-  ["M9", 69.88, 136.40],
-  ["M9", 69.88, 140.40],
-  ["M9", 69.88, 144.40],
-  ["M9", 113.08, 136.40],
-  ["M9", 113.08, 140.40],
-  ["M9", 113.08, 144.40],
-  ["M9", 156.28, 136.40],
-  ["M9", 156.28, 140.40],
-  ["M9", 156.28, 144.40],
-  ["M9", 199.48, 136.40],
-  ["M9", 199.48, 140.40],
-  ["M9", 199.48, 144.40],
-  ["M9", 242.68, 136.40],
-  ["M9", 242.68, 140.40],
-  ["M9", 242.68, 144.40],
-  ["M9", 285.88, 136.40],
-  ["M9", 285.88, 140.40],
-  ["M9", 285.88, 144.40],
-  ["M9", 329.08, 136.40],
-  ["M9", 329.08, 140.40],
-  ["M9", 329.08, 144.40],
-  ["M9", 372.28, 136.40],
-  ["M9", 372.28, 140.40],
-  ["M9", 372.28, 144.40],
-  ["M9", 415.48, 136.40],
-  ["M9", 415.48, 140.40],
-  ["M9", 415.48, 144.40],
-  ["M9", 458.68, 136.40],
-  ["M9", 458.68, 140.40],
-  ["M9", 458.68, 144.40],
-  ["M9", 5.08, 158.00],
-  ["M9", 5.08, 162.00],
-  ["M9", 5.08, 166.00],
-  ["M9", 48.28, 158.00],
-  ["M9", 48.28, 162.00],
-  ["M9", 48.28, 166.00],
-  ["M9", 91.48, 158.00],
-  ["M9", 91.48, 162.00],
-  ["M9", 91.48, 166.00],
-  ["M9", 134.68, 158.00],
-  ["M9", 134.68, 162.00],
-  ["M9", 134.68, 166.00],
-  ["M9", 177.88, 158.00],
-  ["M9", 177.88, 162.00],
-  ["M9", 177.88, 166.00],
-  ["M9", 221.08, 158.00],
-  ["M9", 221.08, 162.00],
-  ["M9", 221.08, 166.00],
-  ["M9", 264.28, 158.00],
-  ["M9", 264.28, 162.00],
-  ["M9", 264.28, 166.00],
-  ["M9", 307.48, 158.00],
-  ["M9", 307.48, 162.00],
-  ["M9", 307.48, 166.00],
-  ["M9", 350.68, 158.00],
-  ["M9", 350.68, 162.00],
-  ["M9", 350.68, 166.00],
-  ["M9", 393.88, 158.00],
-  ["M9", 393.88, 162.00],
-  ["M9", 393.88, 166.00],
-  ["M9", 437.08, 158.00],
-  ["M9", 437.08, 162.00],
-  ["M9", 437.08, 166.00],
-  ["M9", 480.28, 158.00],
-  ["M9", 480.28, 162.00],
-  ["M9", 480.28, 166.00],
-  ["M9", 26.68, 179.60],
-  ["M9", 26.68, 183.60],
-  ["M9", 26.68, 187.60],
-  ["M9", 69.88, 179.60],
-  ["M9", 69.88, 183.60],
-  ["M9", 69.88, 187.60],
-  ["M9", 113.08, 179.60],
-  ["M9", 113.08, 183.60],
-  ["M9", 113.08, 187.60],
-  ["M9", 156.28, 179.60],
-  ["M9", 156.28, 183.60],
-  ["M9", 156.28, 187.60],
-  ["M9", 199.48, 179.60],
-  ["M9", 199.48, 183.60],
-  ["M9", 199.48, 187.60],
-  ["M9", 242.68, 179.60],
-  ["M9", 242.68, 183.60],
-  ["M9", 242.68, 187.60],
-  ["M9", 285.88, 179.60],
-  ["M9", 285.88, 183.60],
-  ["M9", 285.88, 187.60],
-  ["M9", 329.08, 179.60],
-  ["M9", 329.08, 183.60],
-  ["M9", 329.08, 187.60],
-  ["M9", 372.28, 179.60],
-  ["M9", 372.28, 183.60],
-  ["M9", 372.28, 187.60],
-  ["M9", 415.48, 179.60],
-  ["M9", 415.48, 183.60],
-  ["M9", 415.48, 187.60],
-  ["M9", 458.68, 179.60],
-  ["M9", 458.68, 183.60],
-  ["M9", 458.68, 187.60],
-  ["M9", 5.08, 201.20],
-  ["M9", 5.08, 205.20],
-  ["M9", 5.08, 209.20],
-  ["M9", 48.28, 201.20],
-  ["M9", 48.28, 205.20],
-  ["M9", 48.28, 209.20],
-  ["M9", 91.48, 201.20],
-  ["M9", 91.48, 205.20],
-  ["M9", 91.48, 209.20],
-  ["M9", 134.68, 201.20],
-  ["M9", 134.68, 205.20],
-  ["M9", 134.68, 209.20],
-  ["M9", 177.88, 201.20],
-  ["M9", 177.88, 205.20],
-  ["M9", 177.88, 209.20],
-  ["M9", 221.08, 201.20],
-  ["M9", 221.08, 205.20],
-  ["M9", 221.08, 209.20],
-  ["M9", 264.28, 201.20],
-  ["M9", 264.28, 205.20],
-  ["M9", 264.28, 209.20],
-  ["M9", 307.48, 201.20],
-  ["M9", 307.48, 205.20],
-  ["M9", 307.48, 209.20],
-  ["M9", 350.68, 201.20],
-  ["M9", 350.68, 205.20],
-  ["M9", 350.68, 209.20],
-  ["M9", 393.88, 201.20],
-  ["M9", 393.88, 205.20],
-  ["M9", 393.88, 209.20],
-  ["M9", 437.08, 201.20],
-  ["M9", 437.08, 205.20],
-  ["M9", 437.08, 209.20],
-  ["M9", 480.28, 201.20],
-  ["M9", 480.28, 205.20],
-  ["M9", 480.28, 209.20],
-  ["M9", 26.68, 222.80],
-  ["M9", 26.68, 226.80],
-  ["M9", 26.68, 230.80],
-  ["M9", 69.88, 222.80],
-  ["M9", 69.88, 226.80],
-  ["M9", 69.88, 230.80],
-  ["M9", 113.08, 222.80],
-  ["M9", 113.08, 226.80],
-  ["M9", 113.08, 230.80],
-  ["M9", 156.28, 222.80],
-  ["M9", 156.28, 226.80],
-  ["M9", 156.28, 230.80],
-  ["M9", 199.48, 222.80],
-  ["M9", 199.48, 226.80],
-  ["M9", 199.48, 230.80],
-  ["M9", 242.68, 222.80],
-  ["M9", 242.68, 226.80],
-  ["M9", 242.68, 230.80],
-  ["M9", 285.88, 222.80],
-  ["M9", 285.88, 226.80],
-  ["M9", 285.88, 230.80],
-  ["M9", 329.08, 222.80],
-  ["M9", 329.08, 226.80],
-  ["M9", 329.08, 230.80],
-  ["M9", 372.28, 222.80],
-  ["M9", 372.28, 226.80],
-  ["M9", 372.28, 230.80],
-  ["M9", 415.48, 222.80],
-  ["M9", 415.48, 226.80],
-  ["M9", 415.48, 230.80],
-  ["M9", 458.68, 222.80],
-  ["M9", 458.68, 226.80],
-  ["M9", 458.68, 230.80],
-  ["M9", 5.08, 244.40],
-  ["M9", 5.08, 248.40],
-  ["M9", 5.08, 252.40],
-  ["M9", 48.28, 244.40],
-  ["M9", 48.28, 248.40],
-  ["M9", 48.28, 252.40],
-  ["M9", 91.48, 244.40],
-  ["M9", 91.48, 248.40],
-  ["M9", 91.48, 252.40],
-  ["M9", 134.68, 244.40],
-  ["M9", 134.68, 248.40],
-  ["M9", 134.68, 252.40],
-  ["M9", 177.88, 244.40],
-  ["M9", 177.88, 248.40],
-  ["M9", 177.88, 252.40],
-  ["M9", 221.08, 244.40],
-  ["M9", 221.08, 248.40],
-  ["M9", 221.08, 252.40],
-  ["M9", 264.28, 244.40],
-  ["M9", 264.28, 248.40],
-  ["M9", 264.28, 252.40],
-  ["M9", 307.48, 244.40],
-  ["M9", 307.48, 248.40],
-  ["M9", 307.48, 252.40],
-  ["M9", 350.68, 244.40],
-  ["M9", 350.68, 248.40],
-  ["M9", 350.68, 252.40],
-  ["M9", 393.88, 244.40],
-  ["M9", 393.88, 248.40],
-  ["M9", 393.88, 252.40],
-  ["M9", 437.08, 244.40],
-  ["M9", 437.08, 248.40],
-  ["M9", 437.08, 252.40],
-  ["M9", 480.28, 244.40],
-  ["M9", 480.28, 248.40],
-  ["M9", 480.28, 252.40],
-  ["M9", 26.68, 266.00],
-  ["M9", 26.68, 270.00],
-  ["M9", 26.68, 274.00],
-  ["M9", 69.88, 266.00],
-  ["M9", 69.88, 270.00],
-  ["M9", 69.88, 274.00],
-  ["M9", 113.08, 266.00],
-  ["M9", 113.08, 270.00],
-  ["M9", 113.08, 274.00],
-  ["M9", 156.28, 266.00],
-  ["M9", 156.28, 270.00],
-  ["M9", 156.28, 274.00],
-  ["M9", 199.48, 266.00],
-  ["M9", 199.48, 270.00],
-  ["M9", 199.48, 274.00],
-  ["M9", 242.68, 266.00],
-  ["M9", 242.68, 270.00],
-  ["M9", 242.68, 274.00],
-  ["M9", 285.88, 266.00],
-  ["M9", 285.88, 270.00],
-  ["M9", 285.88, 274.00],
-  ["M9", 329.08, 266.00],
-  ["M9", 329.08, 270.00],
-  ["M9", 329.08, 274.00],
-  ["M9", 372.28, 266.00],
-  ["M9", 372.28, 270.00],
-  ["M9", 372.28, 274.00],
-  ["M9", 415.48, 266.00],
-  ["M9", 415.48, 270.00],
-  ["M9", 415.48, 274.00],
-  ["M9", 458.68, 266.00],
-  ["M9", 458.68, 270.00],
-  ["M9", 458.68, 274.00],
-  ["M9", 5.08, 287.60],
-  ["M9", 5.08, 291.60],
-  ["M9", 5.08, 295.60],
-  ["M9", 48.28, 287.60],
-  ["M9", 48.28, 291.60],
-  ["M9", 48.28, 295.60],
-  ["M9", 91.48, 287.60],
-  ["M9", 91.48, 291.60],
-  ["M9", 91.48, 295.60],
-  ["M9", 134.68, 287.60],
-  ["M9", 134.68, 291.60],
-  ["M9", 134.68, 295.60],
-  ["M9", 177.88, 287.60],
-  ["M9", 177.88, 291.60],
-  ["M9", 177.88, 295.60],
-  ["M9", 221.08, 287.60],
-  ["M9", 221.08, 291.60],
-  ["M9", 221.08, 295.60],
-  ["M9", 264.28, 287.60],
-  ["M9", 264.28, 291.60],
-  ["M9", 264.28, 295.60],
-  ["M9", 307.48, 287.60],
-  ["M9", 307.48, 291.60],
-  ["M9", 307.48, 295.60],
-  ["M9", 350.68, 287.60],
-  ["M9", 350.68, 291.60],
-  ["M9", 350.68, 295.60],
-  ["M9", 393.88, 287.60],
-  ["M9", 393.88, 291.60],
-  ["M9", 393.88, 295.60],
-  ["M9", 437.08, 287.60],
-  ["M9", 437.08, 291.60],
-  ["M9", 437.08, 295.60],
-  ["M9", 480.28, 287.60],
-  ["M9", 480.28, 291.60],
-  ["M9", 480.28, 295.60]
+  ["M9", 11.66, 28.40],
+  ["M9", 11.66, 32.40],
+  ["M9", 11.66, 36.40],
+  ["M9", 54.86, 28.40],
+  ["M9", 54.86, 32.40],
+  ["M9", 54.86, 36.40],
+  ["M9", 98.06, 28.40],
+  ["M9", 98.06, 32.40],
+  ["M9", 98.06, 36.40],
+  ["M9", 141.26, 28.40],
+  ["M9", 141.26, 32.40],
+  ["M9", 141.26, 36.40],
+  ["M9", 184.46, 28.40],
+  ["M9", 184.46, 32.40],
+  ["M9", 184.46, 36.40],
+  ["M9", 227.66, 28.40],
+  ["M9", 227.66, 32.40],
+  ["M9", 227.66, 36.40],
+  ["M9", 270.86, 28.40],
+  ["M9", 270.86, 32.40],
+  ["M9", 270.86, 36.40],
+  ["M9", 314.06, 28.40],
+  ["M9", 314.06, 32.40],
+  ["M9", 314.06, 36.40],
+  ["M9", 357.26, 28.40],
+  ["M9", 357.26, 32.40],
+  ["M9", 357.26, 36.40],
+  ["M9", 400.46, 28.40],
+  ["M9", 400.46, 32.40],
+  ["M9", 400.46, 36.40],
+  ["M9", 443.66, 28.40],
+  ["M9", 443.66, 32.40],
+  ["M9", 443.66, 36.40],
+  ["M9", 486.86, 28.40],
+  ["M9", 486.86, 32.40],
+  ["M9", 486.86, 36.40],
+  ["M9", 33.26, 50.00],
+  ["M9", 33.26, 54.00],
+  ["M9", 33.26, 58.00],
+  ["M9", 76.46, 50.00],
+  ["M9", 76.46, 54.00],
+  ["M9", 76.46, 58.00],
+  ["M9", 119.66, 50.00],
+  ["M9", 119.66, 54.00],
+  ["M9", 119.66, 58.00],
+  ["M9", 162.86, 50.00],
+  ["M9", 162.86, 54.00],
+  ["M9", 162.86, 58.00],
+  ["M9", 206.06, 50.00],
+  ["M9", 206.06, 54.00],
+  ["M9", 206.06, 58.00],
+  ["M9", 249.26, 50.00],
+  ["M9", 249.26, 54.00],
+  ["M9", 249.26, 58.00],
+  ["M9", 292.46, 50.00],
+  ["M9", 292.46, 54.00],
+  ["M9", 292.46, 58.00],
+  ["M9", 335.66, 50.00],
+  ["M9", 335.66, 54.00],
+  ["M9", 335.66, 58.00],
+  ["M9", 378.86, 50.00],
+  ["M9", 378.86, 54.00],
+  ["M9", 378.86, 58.00],
+  ["M9", 422.06, 50.00],
+  ["M9", 422.06, 54.00],
+  ["M9", 422.06, 58.00],
+  ["M9", 465.26, 50.00],
+  ["M9", 465.26, 54.00],
+  ["M9", 465.26, 58.00],
+  ["M9", 11.66, 71.60],
+  ["M9", 11.66, 75.60],
+  ["M9", 11.66, 79.60],
+  ["M9", 54.86, 71.60],
+  ["M9", 54.86, 75.60],
+  ["M9", 54.86, 79.60],
+  ["M9", 98.06, 71.60],
+  ["M9", 98.06, 75.60],
+  ["M9", 98.06, 79.60],
+  ["M9", 141.26, 71.60],
+  ["M9", 141.26, 75.60],
+  ["M9", 141.26, 79.60],
+  ["M9", 184.46, 71.60],
+  ["M9", 184.46, 75.60],
+  ["M9", 184.46, 79.60],
+  ["M9", 227.66, 71.60],
+  ["M9", 227.66, 75.60],
+  ["M9", 227.66, 79.60],
+  ["M9", 270.86, 71.60],
+  ["M9", 270.86, 75.60],
+  ["M9", 270.86, 79.60],
+  ["M9", 314.06, 71.60],
+  ["M9", 314.06, 75.60],
+  ["M9", 314.06, 79.60],
+  ["M9", 357.26, 71.60],
+  ["M9", 357.26, 75.60],
+  ["M9", 357.26, 79.60],
+  ["M9", 400.46, 71.60],
+  ["M9", 400.46, 75.60],
+  ["M9", 400.46, 79.60],
+  ["M9", 443.66, 71.60],
+  ["M9", 443.66, 75.60],
+  ["M9", 443.66, 79.60],
+  ["M9", 486.86, 71.60],
+  ["M9", 486.86, 75.60],
+  ["M9", 486.86, 79.60],
+  ["M9", 33.26, 93.20],
+  ["M9", 33.26, 97.20],
+  ["M9", 33.26, 101.20],
+  ["M9", 76.46, 93.20],
+  ["M9", 76.46, 97.20],
+  ["M9", 76.46, 101.20],
+  ["M9", 119.66, 93.20],
+  ["M9", 119.66, 97.20],
+  ["M9", 119.66, 101.20],
+  ["M9", 162.86, 93.20],
+  ["M9", 162.86, 97.20],
+  ["M9", 162.86, 101.20],
+  ["M9", 206.06, 93.20],
+  ["M9", 206.06, 97.20],
+  ["M9", 206.06, 101.20],
+  ["M9", 249.26, 93.20],
+  ["M9", 249.26, 97.20],
+  ["M9", 249.26, 101.20],
+  ["M9", 292.46, 93.20],
+  ["M9", 292.46, 97.20],
+  ["M9", 292.46, 101.20],
+  ["M9", 335.66, 93.20],
+  ["M9", 335.66, 97.20],
+  ["M9", 335.66, 101.20],
+  ["M9", 378.86, 93.20],
+  ["M9", 378.86, 97.20],
+  ["M9", 378.86, 101.20],
+  ["M9", 422.06, 93.20],
+  ["M9", 422.06, 97.20],
+  ["M9", 422.06, 101.20],
+  ["M9", 465.26, 93.20],
+  ["M9", 465.26, 97.20],
+  ["M9", 465.26, 101.20],
+  ["M9", 11.66, 114.80],
+  ["M9", 11.66, 118.80],
+  ["M9", 11.66, 122.80],
+  ["M9", 54.86, 114.80],
+  ["M9", 54.86, 118.80],
+  ["M9", 54.86, 122.80],
+  ["M9", 98.06, 114.80],
+  ["M9", 98.06, 118.80],
+  ["M9", 98.06, 122.80],
+  ["M9", 141.26, 114.80],
+  ["M9", 141.26, 118.80],
+  ["M9", 141.26, 122.80],
+  ["M9", 184.46, 114.80],
+  ["M9", 184.46, 118.80],
+  ["M9", 184.46, 122.80],
+  ["M9", 227.66, 114.80],
+  ["M9", 227.66, 118.80],
+  ["M9", 227.66, 122.80],
+  ["M9", 270.86, 114.80],
+  ["M9", 270.86, 118.80],
+  ["M9", 270.86, 122.80],
+  ["M9", 314.06, 114.80],
+  ["M9", 314.06, 118.80],
+  ["M9", 314.06, 122.80],
+  ["M9", 357.26, 114.80],
+  ["M9", 357.26, 118.80],
+  ["M9", 357.26, 122.80],
+  ["M9", 400.46, 114.80],
+  ["M9", 400.46, 118.80],
+  ["M9", 400.46, 122.80],
+  ["M9", 443.66, 114.80],
+  ["M9", 443.66, 118.80],
+  ["M9", 443.66, 122.80],
+  ["M9", 486.86, 114.80],
+  ["M9", 486.86, 118.80],
+  ["M9", 486.86, 122.80],
+  ["M9", 33.26, 136.40],
+  ["M9", 33.26, 140.40],
+  ["M9", 33.26, 144.40],
+  ["M9", 76.46, 136.40],
+  ["M9", 76.46, 140.40],
+  ["M9", 76.46, 144.40],
+  ["M9", 119.66, 136.40],
+  ["M9", 119.66, 140.40],
+  ["M9", 119.66, 144.40],
+  ["M9", 162.86, 136.40],
+  ["M9", 162.86, 140.40],
+  ["M9", 162.86, 144.40],
+  ["M9", 206.06, 136.40],
+  ["M9", 206.06, 140.40],
+  ["M9", 206.06, 144.40],
+  ["M9", 249.26, 136.40],
+  ["M9", 249.26, 140.40],
+  ["M9", 249.26, 144.40],
+  ["M9", 292.46, 136.40],
+  ["M9", 292.46, 140.40],
+  ["M9", 292.46, 144.40],
+  ["M9", 335.66, 136.40],
+  ["M9", 335.66, 140.40],
+  ["M9", 335.66, 144.40],
+  ["M9", 378.86, 136.40],
+  ["M9", 378.86, 140.40],
+  ["M9", 378.86, 144.40],
+  ["M9", 422.06, 136.40],
+  ["M9", 422.06, 140.40],
+  ["M9", 422.06, 144.40],
+  ["M9", 465.26, 136.40],
+  ["M9", 465.26, 140.40],
+  ["M9", 465.26, 144.40],
+  ["M9", 11.66, 158.00],
+  ["M9", 11.66, 162.00],
+  ["M9", 11.66, 166.00],
+  ["M9", 54.86, 158.00],
+  ["M9", 54.86, 162.00],
+  ["M9", 54.86, 166.00],
+  ["M9", 98.06, 158.00],
+  ["M9", 98.06, 162.00],
+  ["M9", 98.06, 166.00],
+  ["M9", 141.26, 158.00],
+  ["M9", 141.26, 162.00],
+  ["M9", 141.26, 166.00],
+  ["M9", 184.46, 158.00],
+  ["M9", 184.46, 162.00],
+  ["M9", 184.46, 166.00],
+  ["M9", 227.66, 158.00],
+  ["M9", 227.66, 162.00],
+  ["M9", 227.66, 166.00],
+  ["M9", 270.86, 158.00],
+  ["M9", 270.86, 162.00],
+  ["M9", 270.86, 166.00],
+  ["M9", 314.06, 158.00],
+  ["M9", 314.06, 162.00],
+  ["M9", 314.06, 166.00],
+  ["M9", 357.26, 158.00],
+  ["M9", 357.26, 162.00],
+  ["M9", 357.26, 166.00],
+  ["M9", 400.46, 158.00],
+  ["M9", 400.46, 162.00],
+  ["M9", 400.46, 166.00],
+  ["M9", 443.66, 158.00],
+  ["M9", 443.66, 162.00],
+  ["M9", 443.66, 166.00],
+  ["M9", 486.86, 158.00],
+  ["M9", 486.86, 162.00],
+  ["M9", 486.86, 166.00],
+  ["M9", 33.26, 179.60],
+  ["M9", 33.26, 183.60],
+  ["M9", 33.26, 187.60],
+  ["M9", 76.46, 179.60],
+  ["M9", 76.46, 183.60],
+  ["M9", 76.46, 187.60],
+  ["M9", 119.66, 179.60],
+  ["M9", 119.66, 183.60],
+  ["M9", 119.66, 187.60],
+  ["M9", 162.86, 179.60],
+  ["M9", 162.86, 183.60],
+  ["M9", 162.86, 187.60],
+  ["M9", 206.06, 179.60],
+  ["M9", 206.06, 183.60],
+  ["M9", 206.06, 187.60],
+  ["M9", 249.26, 179.60],
+  ["M9", 249.26, 183.60],
+  ["M9", 249.26, 187.60],
+  ["M9", 292.46, 179.60],
+  ["M9", 292.46, 183.60],
+  ["M9", 292.46, 187.60],
+  ["M9", 335.66, 179.60],
+  ["M9", 335.66, 183.60],
+  ["M9", 335.66, 187.60],
+  ["M9", 378.86, 179.60],
+  ["M9", 378.86, 183.60],
+  ["M9", 378.86, 187.60],
+  ["M9", 422.06, 179.60],
+  ["M9", 422.06, 183.60],
+  ["M9", 422.06, 187.60],
+  ["M9", 465.26, 179.60],
+  ["M9", 465.26, 183.60],
+  ["M9", 465.26, 187.60],
+  ["M9", 11.66, 201.20],
+  ["M9", 11.66, 205.20],
+  ["M9", 11.66, 209.20],
+  ["M9", 54.86, 201.20],
+  ["M9", 54.86, 205.20],
+  ["M9", 54.86, 209.20],
+  ["M9", 98.06, 201.20],
+  ["M9", 98.06, 205.20],
+  ["M9", 98.06, 209.20],
+  ["M9", 141.26, 201.20],
+  ["M9", 141.26, 205.20],
+  ["M9", 141.26, 209.20],
+  ["M9", 184.46, 201.20],
+  ["M9", 184.46, 205.20],
+  ["M9", 184.46, 209.20],
+  ["M9", 227.66, 201.20],
+  ["M9", 227.66, 205.20],
+  ["M9", 227.66, 209.20],
+  ["M9", 270.86, 201.20],
+  ["M9", 270.86, 205.20],
+  ["M9", 270.86, 209.20],
+  ["M9", 314.06, 201.20],
+  ["M9", 314.06, 205.20],
+  ["M9", 314.06, 209.20],
+  ["M9", 357.26, 201.20],
+  ["M9", 357.26, 205.20],
+  ["M9", 357.26, 209.20],
+  ["M9", 400.46, 201.20],
+  ["M9", 400.46, 205.20],
+  ["M9", 400.46, 209.20],
+  ["M9", 443.66, 201.20],
+  ["M9", 443.66, 205.20],
+  ["M9", 443.66, 209.20],
+  ["M9", 486.86, 201.20],
+  ["M9", 486.86, 205.20],
+  ["M9", 486.86, 209.20],
+  ["M9", 33.26, 222.80],
+  ["M9", 33.26, 226.80],
+  ["M9", 33.26, 230.80],
+  ["M9", 76.46, 222.80],
+  ["M9", 76.46, 226.80],
+  ["M9", 76.46, 230.80],
+  ["M9", 119.66, 222.80],
+  ["M9", 119.66, 226.80],
+  ["M9", 119.66, 230.80],
+  ["M9", 162.86, 222.80],
+  ["M9", 162.86, 226.80],
+  ["M9", 162.86, 230.80],
+  ["M9", 206.06, 222.80],
+  ["M9", 206.06, 226.80],
+  ["M9", 206.06, 230.80],
+  ["M9", 249.26, 222.80],
+  ["M9", 249.26, 226.80],
+  ["M9", 249.26, 230.80],
+  ["M9", 292.46, 222.80],
+  ["M9", 292.46, 226.80],
+  ["M9", 292.46, 230.80],
+  ["M9", 335.66, 222.80],
+  ["M9", 335.66, 226.80],
+  ["M9", 335.66, 230.80],
+  ["M9", 378.86, 222.80],
+  ["M9", 378.86, 226.80],
+  ["M9", 378.86, 230.80],
+  ["M9", 422.06, 222.80],
+  ["M9", 422.06, 226.80],
+  ["M9", 422.06, 230.80],
+  ["M9", 465.26, 222.80],
+  ["M9", 465.26, 226.80],
+  ["M9", 465.26, 230.80],
+  ["M9", 11.66, 244.40],
+  ["M9", 11.66, 248.40],
+  ["M9", 11.66, 252.40],
+  ["M9", 54.86, 244.40],
+  ["M9", 54.86, 248.40],
+  ["M9", 54.86, 252.40],
+  ["M9", 98.06, 244.40],
+  ["M9", 98.06, 248.40],
+  ["M9", 98.06, 252.40],
+  ["M9", 141.26, 244.40],
+  ["M9", 141.26, 248.40],
+  ["M9", 141.26, 252.40],
+  ["M9", 184.46, 244.40],
+  ["M9", 184.46, 248.40],
+  ["M9", 184.46, 252.40],
+  ["M9", 227.66, 244.40],
+  ["M9", 227.66, 248.40],
+  ["M9", 227.66, 252.40],
+  ["M9", 270.86, 244.40],
+  ["M9", 270.86, 248.40],
+  ["M9", 270.86, 252.40],
+  ["M9", 314.06, 244.40],
+  ["M9", 314.06, 248.40],
+  ["M9", 314.06, 252.40],
+  ["M9", 357.26, 244.40],
+  ["M9", 357.26, 248.40],
+  ["M9", 357.26, 252.40],
+  ["M9", 400.46, 244.40],
+  ["M9", 400.46, 248.40],
+  ["M9", 400.46, 252.40],
+  ["M9", 443.66, 244.40],
+  ["M9", 443.66, 248.40],
+  ["M9", 443.66, 252.40],
+  ["M9", 486.86, 244.40],
+  ["M9", 486.86, 248.40],
+  ["M9", 486.86, 252.40],
+  ["M9", 33.26, 266.00],
+  ["M9", 33.26, 270.00],
+  ["M9", 33.26, 274.00],
+  ["M9", 76.46, 266.00],
+  ["M9", 76.46, 270.00],
+  ["M9", 76.46, 274.00],
+  ["M9", 119.66, 266.00],
+  ["M9", 119.66, 270.00],
+  ["M9", 119.66, 274.00],
+  ["M9", 162.86, 266.00],
+  ["M9", 162.86, 270.00],
+  ["M9", 162.86, 274.00],
+  ["M9", 206.06, 266.00],
+  ["M9", 206.06, 270.00],
+  ["M9", 206.06, 274.00],
+  ["M9", 249.26, 266.00],
+  ["M9", 249.26, 270.00],
+  ["M9", 249.26, 274.00],
+  ["M9", 292.46, 266.00],
+  ["M9", 292.46, 270.00],
+  ["M9", 292.46, 274.00],
+  ["M9", 335.66, 266.00],
+  ["M9", 335.66, 270.00],
+  ["M9", 335.66, 274.00],
+  ["M9", 378.86, 266.00],
+  ["M9", 378.86, 270.00],
+  ["M9", 378.86, 274.00],
+  ["M9", 422.06, 266.00],
+  ["M9", 422.06, 270.00],
+  ["M9", 422.06, 274.00],
+  ["M9", 465.26, 266.00],
+  ["M9", 465.26, 270.00],
+  ["M9", 465.26, 274.00],
+  ["M9", 11.66, 287.60],
+  ["M9", 11.66, 291.60],
+  ["M9", 11.66, 295.60],
+  ["M9", 54.86, 287.60],
+  ["M9", 54.86, 291.60],
+  ["M9", 54.86, 295.60],
+  ["M9", 98.06, 287.60],
+  ["M9", 98.06, 291.60],
+  ["M9", 98.06, 295.60],
+  ["M9", 141.26, 287.60],
+  ["M9", 141.26, 291.60],
+  ["M9", 141.26, 295.60],
+  ["M9", 184.46, 287.60],
+  ["M9", 184.46, 291.60],
+  ["M9", 184.46, 295.60],
+  ["M9", 227.66, 287.60],
+  ["M9", 227.66, 291.60],
+  ["M9", 227.66, 295.60],
+  ["M9", 270.86, 287.60],
+  ["M9", 270.86, 291.60],
+  ["M9", 270.86, 295.60],
+  ["M9", 314.06, 287.60],
+  ["M9", 314.06, 291.60],
+  ["M9", 314.06, 295.60],
+  ["M9", 357.26, 287.60],
+  ["M9", 357.26, 291.60],
+  ["M9", 357.26, 295.60],
+  ["M9", 400.46, 287.60],
+  ["M9", 400.46, 291.60],
+  ["M9", 400.46, 295.60],
+  ["M9", 443.66, 287.60],
+  ["M9", 443.66, 291.60],
+  ["M9", 443.66, 295.60],
+  ["M9", 486.86, 287.60],
+  ["M9", 486.86, 291.60],
+  ["M9", 486.86, 295.60]
 ]

@@ -289,7 +289,12 @@ report_clock_skew -digits 1
 # ===========================================================================
 # Hold repair may use the kit's delay cells, which give the most delay for
 # their area; they are barred again for every other step.
-repair_design
+# Slew and load are repaired here with 30% in hand: the router leads the
+# band's nets under the partitions' pin rows round their escapes, and in
+# route-27 (revision A) and route-2 of revision B scan flip-flops' QN nets of
+# 35 to 40 um ended at 190 to 270 ps of slew, with 1.5 to 3 times their
+# placed length in wire, which the repair on extracted wires did not mend.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
