@@ -82,6 +82,6 @@ route-1,wbe_top,b,detailed route (1583 violations),,,,0,1583,,,,,runs/top_clock_
 route-9,wbe_lane,a,finish (GDS),18.8,0.0,,0,0,,,59.93,,runs/flat_timing_views.rst
 route-4,wbe_lane,b,finish (GDS),20.3,0.0,,0,0,,,65.58,,runs/flat_timing_views.rst
 route-4,wbe_tracker,a,finish (GDS),20.9,0.0,,0,0,,,59.50,,runs/flat_timing_views.rst
-route-3,wbe_tracker,b,finish (GDS),23.8,0.0,,0,0,,,64.40,,runs/flat_timing_views.rst
+route-4,wbe_tracker,b,finish (GDS),23.8,0.0,,0,0,,,64.40,,runs/flat_timing_views.rst
 route-27,wbe_top,a,finish (GDS; 9 pins over the slew limit),5.5,0.0,6.0,0,0,9375.8,61511,62.85,2.54,runs/flat_timing_views.rst
 route-2,wbe_top,b,detailed route (94 pins over the slew limit),19.6,0.0,9.6,0,0,8943.1,56534,63.25,2.41,runs/flat_timing_views.rst
