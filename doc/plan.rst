@@ -210,7 +210,129 @@ Each partition's grid has M1 rails, M5 straps north to south, M6 straps east
 to west that carry its supply pins, and M5 straps over each macro's M4 supply
 pins. The top's grid has M1 rails and M5 and M6 straps for its own cells and
 macros, M7 straps, and a mesh on M8 and M9, with vias down to each
-partition's M6 pins.
+partition's M6 pins. Its derivation follows.
+
+The static drop budget is 3% of the 0.7 V supply per rail, shared between the
+levels because their drops add. The top has 2.0% (14 mV) and each partition
+1.0%. Sign-off measures the top with every partition and register file at its
+own workload power, fed only at the bump landings on M9, with the kit's
+resistances (0.401 ohm per square on M7 to M9, 6.3 to 17.2 ohm per via cut).
+
+8.1 Current by region
+---------------------
+
+Each region draws the following current at sign-off's workload (power from
+each level's own sign-off run).
+
+=========================  =========  ==========  =========================================
+Region                     Power mW   Current mA  Where it enters the top's grid
+=========================  =========  ==========  =========================================
+wbe_lane, each of four     39.8       56.9        41 M6 pin pairs, 5.4 um apart, under M7
+wbe_tracker                29.3       41.9        41 M6 pin pairs, 5.4 um apart, under M7
+fakeregfile_64x64, nine    8.0 each   11.4 each   M4 pins every 1.536 um over its height
+Top cells                  52.0       74.3        M1 rails, M2 copy
+Total                      312.6      447         161 bumps per net, 2.8 mA each on average
+=========================  =========  ==========  =========================================
+
+Note that the register files' M4 supply pins cover the whole macro height (19
+VSS and 18 VDD stripes), not the south edge alone. The nine register files put
+103 mA into the east column (x 442 to 501 um, y 160 to 305 um), about 17 mA
+for each bump of a net there, six times the die's average. The south band's
+west end draws about 5 mW per 1,000 um2, twice a lane's density.
+
+8.2 Mesh resistance
+-------------------
+
+M8 and M9 are limited to 2 um width by the kit, and a 1.6 um strap is 0.25
+ohm/um. With one strap per net every 21.6 um the mesh is 5.4 ohm per square
+for each net. A bump that carries 17 mA then drops about 40 mV in spreading
+alone, which is what sign-off saw at the east column. With a strap per net
+every 5.4 um (four to a bump pitch, 1.0 um spacing for wide metal) the mesh is
+1.35 ohm per square, a quarter.
+
+8.3 Budget
+----------
+
+The budget below applies to the worst path, from a bump to a register file's
+M4 pin in the east column, and for cells to their rails.
+
+===========================  ==========  ===================================================
+Layer                        Budget mV   Structure
+===========================  ==========  ===================================================
+M9 and M8 mesh               4.0         1.6 um straps every 5.4 um per net, on both layers
+M7                           1.0         register files: three 0.544 um pairs over each
+M6 and M5                    1.5         register files: M6 every 2.7 um, M5 every 1.08 um
+Via stacks                   2.0         M4 to M8 over each register file, M2 to M5 for cells
+Rails                        0.5         M1 and M2 at 0.54 um
+Total                        9.0         1.3% of 0.7 V, against 14 mV (2.0%)
+===========================  ==========  ===================================================
+
+8.4 Grid
+--------
+
+The grid keeps the rails, the M6 straps every 5.4 um and the M7 straps every
+10.8 um over the whole die. M5 goes from every 5.4 um to every 2.7 um for the
+south band. M8 and M9 go from one strap per net every 21.6 um to every 5.4 um,
+so M9 now reaches over the east column (the last pair was at x 480 to 483 um,
+6 um short of the east register files). Each register file gets its own stack:
+M5 every 1.08 um, M6 every 2.7 um and three M7 pairs, joined by vias from M4
+up to the M8 mesh (126 VDD and 152 VSS M4 vias per register file, against 54
+and 57 before). The cut pitches stay at 0.078 um from M6 to M7 and 0.114 um
+from M8 to M9. The bump map's first column moves from x 6.38 um to 12.96 um,
+which centres the 23 columns on the die and puts the last one at x 488.16 um,
+beside the east register file column, and the M9 offset follows it (5.18 um
+from the core's corner). Every offset counts from the die or from a register
+file's own outline, so the partitions' widths can change under the grid.
+
+8.5 Steps
+---------
+
+The trials below ran the drop analysis on the top's route-26 database of
+revision A with the grid rebuilt on it; their scripts were not kept in the
+repository, and the sign-off run of the rebuilt top gives the figure that
+stands (``runs/signoff/``).
+
+Each step was estimated with the router's drop analysis at sign-off's
+instance powers, resistances and bump landings.
+The first and the last were repeated with the sign-off's own analysis engine;
+on the grid as built it gives exactly sign-off's figures.
+
+========================================================  =================  =================
+Step (trial)                                              Router VSS / VDD   Sign-off engine
+========================================================  =================  =================
+Grid as built (trial 0)                                   37.6 / 44.2        60.4 / 36.9
+M8, M9 every 5.4 um, register file stacks (trial 1)       14.2 / 13.7        13.2 / 12.0
+As trial 1, M7 every 5.4 um (trial 2)                     13.2 / 13.4        not run
+As trial 1, M6 every 2.7 um (trial 3)                     11.2 / 13.0        not run
+As trial 1, M5 every 2.7 um (trial 4)                     9.3 / 11.1         not run
+As trial 1, M5 and M6 every 2.7 um (trial 5)              9.2 / 10.9         not run
+As trial 5, bumps from x 12.96 um (trial 6)               6.5 / 8.8          not run
+As trial 5, bumps from x 18.38 um (trial 7)               6.6 / 8.2          not run
+As trial 4, bumps from x 12.96 um (trial 8)               8.3 / 8.9          9.3 / 8.3
+========================================================  =================  =================
+
+The sign-off engine puts the worst point of the new grid at register file bank
+7 for VSS (9.3 mV, 1.33%) and bank 5 for VDD (8.3 mV, 1.19%), with the south
+band's west end at 8.3 and 7.0 mV and the lanes at up to 6.8 mV. The router
+gives the lanes 2.5 mV. M6 every 2.7 um would gain a further 1.8 mV on VSS but
+takes a quarter of M6's tracks, and is left out. Revision B's routed database,
+with revision A's powers, gives 36.1 / 40.3 mV on the grid as built and 7.2 / 8.6 mV on the new grid with the moved bumps.
+
+8.6 Why VSS was worse
+---------------------
+
+On the grid as built the east register file column (x 489.5 to 497.8 um) had
+no M9 above it. Each M9 pair starts with VSS, so the last VSS strap (x 480.3
+um) lay 2.6 um further west than the last VDD strap, and the column's current
+crossed 9 to 17 um of M8 at 0.25 ohm/um to reach it. Only one M7 strap per net
+stood over each register file, VSS on the macro's west boundary. In the last
+bump column the VSS bumps fall at y 205.2, 248.4 and 291.6 um, at the edges of
+banks 7 and 6, while the VDD bumps at 226.8 and 270.0 um fall in their
+middles. So VSS was worst at bank 7 and VDD at bank 5, north of the last VDD
+bump row. The sign-off engine also gave VSS about twice VDD away from the east
+column (18.6 against 9.6 mV at the lanes), where the router gave the two nets
+alike; this difference between the two analyses was not traced. On the new
+grid the two analyses agree within 1.2 mV at the worst point of each net.
 
 9. Scan and clock gating
 ========================
