@@ -2,18 +2,18 @@ name,figure,value
 wbe_lane-a,bench_lane_bits,128
 wbe_lane-a,bench_page_cycles,64
 wbe_lane-a,bench_refault_cycles,6
-wbe_lane-a,cell_area_um2,4311.6
-wbe_lane-a,core_area_um2,16554.1
-wbe_lane-a,die_area_um2,17195.1
+wbe_lane-a,cell_area_um2,4238.2
+wbe_lane-a,core_area_um2,16554
+wbe_lane-a,die_area_um2,17195
 wbe_lane-a,excepted_endpoints,0
 wbe_lane-a,exceptions,2
-wbe_lane-a,hold_slack_ns,0.007279
+wbe_lane-a,hold_slack_ns,0.006416
 wbe_lane-a,period_ns,0.74
-wbe_lane-a,power_mw,39.804
-wbe_lane-a,setup_slack_ns,0.003575
+wbe_lane-a,power_mw,39.536
+wbe_lane-a,setup_slack_ns,0.032472
 wbe_lane-a,synth_cells,15932
 wbe_lane-a,timed_endpoints,33932
-wbe_lane-a,wire_length_um,240169
+wbe_lane-a,wire_length_um,238540
 wbe_lane-b,bench_lane_bits,128
 wbe_lane-b,bench_page_cycles,64
 wbe_lane-b,bench_refault_cycles,6
