@@ -85,3 +85,7 @@ route-4,wbe_tracker,a,finish (GDS),20.9,0.0,,0,0,,,59.50,,runs/flat_timing_views
 route-4,wbe_tracker,b,finish (GDS),23.8,0.0,,0,0,,,64.40,,runs/flat_timing_views.rst
 route-27,wbe_top,a,finish (GDS; 9 pins over the slew limit),5.5,0.0,6.0,0,0,9375.8,61511,62.85,2.54,runs/flat_timing_views.rst
 route-2,wbe_top,b,detailed route (94 pins over the slew limit),19.6,0.0,9.6,0,0,8943.1,56534,63.25,2.41,runs/flat_timing_views.rst
+signoff-6,wbe_lane,a,sign-off FAIL (record only),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run6.txt
+signoff-4,wbe_tracker,a,sign-off FAIL (record only),29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run4.txt
+signoff-7,wbe_lane,a,sign-off PASS,32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run7.txt
+signoff-5,wbe_tracker,a,sign-off PASS,29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run5.txt

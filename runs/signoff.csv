@@ -49,18 +49,18 @@ wbe_top,wire_length_um,1.38909e+06
 wbe_tracker-a,bench_lane_bits,128
 wbe_tracker-a,bench_page_cycles,64
 wbe_tracker-a,bench_refault_cycles,6
-wbe_tracker-a,cell_area_um2,8656.29
-wbe_tracker-a,core_area_um2,16175.8
-wbe_tracker-a,die_area_um2,16813
+wbe_tracker-a,cell_area_um2,8576.6
+wbe_tracker-a,core_area_um2,15419
+wbe_tracker-a,die_area_um2,16049
 wbe_tracker-a,excepted_endpoints,0
 wbe_tracker-a,exceptions,2
-wbe_tracker-a,hold_slack_ns,0.006175
+wbe_tracker-a,hold_slack_ns,0.00813
 wbe_tracker-a,period_ns,0.74
-wbe_tracker-a,power_mw,29.3318
-wbe_tracker-a,setup_slack_ns,0.044279
+wbe_tracker-a,power_mw,29.016
+wbe_tracker-a,setup_slack_ns,0.029203
 wbe_tracker-a,synth_cells,50401
 wbe_tracker-a,timed_endpoints,43352
-wbe_tracker-a,wire_length_um,426871
+wbe_tracker-a,wire_length_um,427700
 wbe_tracker-b,bench_lane_bits,128
 wbe_tracker-b,bench_page_cycles,64
 wbe_tracker-b,bench_refault_cycles,6
