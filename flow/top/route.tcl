@@ -5,6 +5,9 @@
 
 source [file join [file dirname [info script]] .. settings.tcl]
 source $flow_dir/read.tcl
+
+# Repairs take no BUFx2 (clock tree stage).
+set_dont_use {BUFx2_ASAP7_75t_*}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 set out $::env(FLOW_OUT)
 unset_case_analysis [get_ports scan_en]
