@@ -89,3 +89,6 @@ signoff-6,wbe_lane,a,sign-off FAIL (record only),32.5,0.0,6.4,0,0,4238.2,,,,runs
 signoff-4,wbe_tracker,a,sign-off FAIL (record only),29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run4.txt
 signoff-7,wbe_lane,a,sign-off PASS,32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run7.txt
 signoff-5,wbe_tracker,a,sign-off PASS,29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run5.txt
+route-28,wbe_top,a,routing ECO (66 pins over the slew limit; M5 every 2.7 um),9.5,0.0,8.6,0,0,9083.3,58722,62.66,2.80,runs/top_closure.rst
+route-3,wbe_top,b,detailed route (109 pins over the slew limit; M5 every 2.7 um),0.6,0.0,7.1,0,0,,,63.49,,runs/top_closure.rst
+route-29,wbe_top,a,detailed route trial (26 pins over the slew limit; M5 every 5.4 um),18.7,0.0,6.3,0,0,,,,,runs/top_closure.rst

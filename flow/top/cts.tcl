@@ -8,8 +8,8 @@ source $flow_dir/read.tcl
 
 # Repairs take no BUFx2: the router leads the south band's nets under the
 # partitions' pin rows round their escapes, at two to three times their
-# placed length, and in the trial of route-28 with the core's M5 straps at
-# 5.4 um every one of the 26 pins left over the slew limit on the routed
+# placed length, and in route-29 (the core's M5 straps back at
+# 5.4 um) every one of the 26 pins left over the slew limit on the routed
 # repair was a BUFx2's net of 85 to 105 um.
 set_dont_use {BUFx2_ASAP7_75t_*}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
