@@ -92,3 +92,7 @@ signoff-5,wbe_tracker,a,sign-off PASS,29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wb
 route-28,wbe_top,a,routing ECO (66 pins over the slew limit; M5 every 2.7 um),9.5,0.0,8.6,0,0,9083.3,58722,62.66,2.80,runs/top_closure.rst
 route-3,wbe_top,b,detailed route (109 pins over the slew limit; M5 every 2.7 um),0.6,0.0,7.1,0,0,,,63.49,,runs/top_closure.rst
 route-29,wbe_top,a,detailed route trial (26 pins over the slew limit; M5 every 5.4 um),18.7,0.0,6.3,0,0,,,,,runs/top_closure.rst
+signoff-4,wbe_lane,b,sign-off PASS,20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run4.txt
+signoff-3,wbe_tracker,b,sign-off PASS,26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run3.txt
+route-30,wbe_top,a,global route (stopped: 1 edge over after the repair),,,,1,,,,,,runs/top_closure.rst
+route-4,wbe_top,b,global route (stopped: setup -40.1 ps beyond the gate),-40.1,,,0,,,,,,runs/top_closure.rst

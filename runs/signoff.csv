@@ -17,18 +17,18 @@ wbe_lane-a,wire_length_um,238540
 wbe_lane-b,bench_lane_bits,128
 wbe_lane-b,bench_page_cycles,64
 wbe_lane-b,bench_refault_cycles,6
-wbe_lane-b,cell_area_um2,4277.12
+wbe_lane-b,cell_area_um2,4298.23
 wbe_lane-b,core_area_um2,15206.9
 wbe_lane-b,die_area_um2,15809.4
 wbe_lane-b,excepted_endpoints,0
 wbe_lane-b,exceptions,2
-wbe_lane-b,hold_slack_ns,0.007121
+wbe_lane-b,hold_slack_ns,0.006654
 wbe_lane-b,period_ns,0.74
-wbe_lane-b,power_mw,39.6841
-wbe_lane-b,setup_slack_ns,0.036347
+wbe_lane-b,power_mw,39.8348
+wbe_lane-b,setup_slack_ns,0.020371
 wbe_lane-b,synth_cells,15932
 wbe_lane-b,timed_endpoints,33932
-wbe_lane-b,wire_length_um,238319
+wbe_lane-b,wire_length_um,238242
 wbe_top,bench_lane_bits,128
 wbe_top,bench_page_cycles,64
 wbe_top,bench_refault_cycles,6
@@ -64,15 +64,15 @@ wbe_tracker-a,wire_length_um,427700
 wbe_tracker-b,bench_lane_bits,128
 wbe_tracker-b,bench_page_cycles,64
 wbe_tracker-b,bench_refault_cycles,6
-wbe_tracker-b,cell_area_um2,8592.1
-wbe_tracker-b,core_area_um2,14859.4
-wbe_tracker-b,die_area_um2,15458.1
+wbe_tracker-b,cell_area_um2,8530.29
+wbe_tracker-b,core_area_um2,14164.2
+wbe_tracker-b,die_area_um2,14755.4
 wbe_tracker-b,excepted_endpoints,0
 wbe_tracker-b,exceptions,2
-wbe_tracker-b,hold_slack_ns,0.007803
+wbe_tracker-b,hold_slack_ns,0.008847
 wbe_tracker-b,period_ns,0.74
-wbe_tracker-b,power_mw,29.389
-wbe_tracker-b,setup_slack_ns,0.039851
+wbe_tracker-b,power_mw,28.7759
+wbe_tracker-b,setup_slack_ns,0.026623
 wbe_tracker-b,synth_cells,50401
 wbe_tracker-b,timed_endpoints,43352
-wbe_tracker-b,wire_length_um,432413
+wbe_tracker-b,wire_length_um,401569
