@@ -5,13 +5,6 @@
 
 source [file join [file dirname [info script]] .. settings.tcl]
 source $flow_dir/read.tcl
-
-# Repairs take no BUFx2: the router leads the south band's nets under the
-# partitions' pin rows round their escapes, at two to three times their
-# placed length, and in route-29 (the core's M5 straps back at
-# 5.4 um) every one of the 26 pins left over the slew limit on the routed
-# repair was a BUFx2's net of 85 to 105 um.
-set_dont_use {BUFx2_ASAP7_75t_*}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 set block [ord::get_db_block]
 set out   $::env(FLOW_OUT)

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] .. settings.tcl]
 source $flow_dir/read.tcl
 
-# Repairs take no BUFx2 (clock tree stage).
+# The repair takes no BUFx2 (routing stage).
 set_dont_use {BUFx2_ASAP7_75t_*}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 set out $::env(FLOW_OUT)

@@ -5,9 +5,6 @@
 
 source [file join [file dirname [info script]] .. settings.tcl]
 source $flow_dir/read.tcl
-
-# Repairs take no BUFx2 (clock tree stage).
-set_dont_use {BUFx2_ASAP7_75t_*}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 set out $::env(FLOW_OUT)
 unset_case_analysis [get_ports scan_en]
@@ -111,6 +108,15 @@ if {$worst_setup < -$route_gate || $worst_hold < -$route_gate} {
 # ===========================================================================
 set_extraction_rules_file $platform/rcx_patterns.rules
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# The repair on extracted wires takes no BUFx2. The router leads the south
+# band's nets under the partitions' pin rows round their escapes, at two to
+# three times their placed length, and in route-29 every one of the 26 pins
+# left over the slew limit after this repair was a BUFx2's net of 85 to
+# 105 um. Barred from the tree stage on (route-30 and route-31), the cell
+# changed the repairs on global routes, which left the south band at 154%
+# of what detailed routing can fill and 121,994 violations.
+set_dont_use {BUFx2_ASAP7_75t_*}
 unset_dont_use $hold_cells
 repair_routed_timing \
   -setup_margin $routed_setup_margin \
