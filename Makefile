@@ -184,12 +184,13 @@ $$($(1)_rev_dir)/final.odb: $$($(1)_rev_dir)/finish.key
 # views for the level above, from the final layout: LEF, netlist, parasitics,
 # and Liberty one corner a session
 $$($(1)_rev_dir)/views.key: $$($(1)_rev_dir)/final.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/final.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/views.tcl flow/read.tcl,views $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/final.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/views.tcl flow/read.tcl $(if $(filter top,$(1)),scripts/lef_outline.py),views $(REV))
 
 $$($(1)_rev_dir)/views.done: $$($(1)_rev_dir)/views.key
 	@echo "views: $(1) revision $(REV)"
 	$$(foreach corner,SS TT FF,$(call flow_env,$(1)) FLOW_TREE_BUILT=1 FLOW_IN=$$($(1)_rev_dir)/final.odb FLOW_OUT=$$($(1)_rev_dir)/views FLOW_CORNER=$$(corner) FLOW_STAGE=views \
 	$$(call run_layout,flow/views.tcl,$$($(1)_rev_dir)/views_$$(corner).log) || { tail -20 $$($(1)_rev_dir)/views_$$(corner).log; exit 1; };)
+	$(if $(filter top,$(1)),python3 scripts/lef_outline.py $$($(1)_rev_dir)/views/$($(1)_top).lef $$($(1)_rev_dir)/final.def)
 	@touch $$@
 
 # whole sign-off run of the level, one at a time for each level (the top's

@@ -96,3 +96,4 @@ signoff-4,wbe_lane,b,sign-off PASS,20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_l
 signoff-3,wbe_tracker,b,sign-off PASS,26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run3.txt
 route-30,wbe_top,a,global route (stopped: 1 edge over after the repair),,,,1,,,,,,runs/top_closure.rst
 route-4,wbe_top,b,global route (stopped: setup -40.1 ps beyond the gate),-40.1,,,0,,,,,,runs/top_closure.rst
+route-31,wbe_top,a,routing ECO (detailed route did not converge: 106390 violations),18.9,,5.6,1,106390,,,,,runs/top_closure.rst

@@ -83,6 +83,8 @@ def read_lef(path):
     """Size and pins of the top's abstract, in its own frame (um)."""
     text = path.read_text()
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", text, re.M)
+    shift_x, shift_y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
     pins = {}
     for found in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\s*$", text, re.M | re.S):
         name, body = found.groups()
@@ -95,7 +97,8 @@ def read_lef(path):
             if words[:1] == ["LAYER"]:
                 layer = words[1]
             elif words[:1] == ["RECT"]:
-                shapes.append((layer, tuple(float(v) for v in words[1:5])))
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                shapes.append((layer, (x0 + shift_x, y0 + shift_y, x1 + shift_x, y1 + shift_y)))
         pins[name] = {"direction": direction.group(1) if direction else "", "use": use.group(1) if use else "SIGNAL",
                       "shapes": shapes}
     return (float(size.group(1)), float(size.group(2))), pins
