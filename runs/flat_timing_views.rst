@@ -74,3 +74,31 @@ The new tracker view gives 342 to 574 ps from the clock pin to
 * The hand-off Liberty views of revision A were wrong in the same way.
 * The partitions' own sign-off runs read their own parasitics and were
   not affected.
+
+4. After the change
+===================
+
+With the views written from extracted wires, all four partitions rebuilt
+(lane A route-9, tracker A route-4) and the top rebuilt on the new views
+(route-32), the flat check (``make check-flat``, each level's netlist and
+its sign-off parasitics) passes at the slow and the fast corner in both
+modes on revision A. The worst slack on each side of each partition is
+listed below (func mode, ps; the flat run against the views run).
+
+=========  ======  ===========================  ===========================
+Partition  Side    Setup at SS, flat / views    Hold at FF, flat / views
+=========  ======  ===========================  ===========================
+lane 0     input   86.6 / 83.9                  18.0 / 25.3
+lane 0     output  62.2 / 63.1                  21.0 / 19.0
+lane 1     output  61.3 / 62.0                  19.6 / 17.0
+lane 2     output  28.7 / 29.1                  18.4 / 16.8
+lane 3     output  33.7 / 34.3                  26.9 / 25.0
+tracker    input   64.9 / 60.4                  24.3 / 33.5
+tracker    output  36.5 / 38.6                  24.1 / 20.9
+=========  ======  ===========================  ===========================
+
+At the slow corner the two runs now agree within 5 ps on every side. At
+the fast corner hold on the partitions' scan inputs reads 7 to 9 ps worse
+flat than by the views, and setup on the lanes' outputs up to 19 ps worse;
+both stay positive. Hold inside a partition is tighter flat, since the
+view's clock tree path is a single arc for all its registers.
