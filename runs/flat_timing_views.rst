@@ -100,5 +100,5 @@ tracker    output  36.5 / 38.6                  24.1 / 20.9
 At the slow corner the two runs now agree within 5 ps on every side. At
 the fast corner hold on the partitions' scan inputs reads 7 to 9 ps worse
 flat than by the views, and setup on the lanes' outputs up to 19 ps worse;
-both stay positive. Hold inside a partition is tighter flat, since the
-view's clock tree path is a single arc for all its registers.
+both stay positive. The cause of those fast-corner differences was not
+traced.
