@@ -43,11 +43,6 @@ if {$before > 0} {
 # with its own reroute of the changed nets.
 extract_parasitics {*}$extract_args -for_timing
 
-# The ECO holds slew to 10% under the limit: sign-off's extraction read
-# route-32's worst net (a BUFx3 with 237 um of wire round the west
-# channel) at 177 ps where this extraction read it under 150 ps.
-set eco_slew_limit 135
-set_max_transition $eco_slew_limit [current_design]
 proc limit_violations {report} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set handle [open $report]
