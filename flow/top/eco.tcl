@@ -42,7 +42,6 @@ if {$before > 0} {
 # Rerouted wires can move slack; a miss is repaired on the routed layout,
 # with its own reroute of the changed nets.
 extract_parasitics {*}$extract_args -for_timing
-
 proc limit_violations {report} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set handle [open $report]
