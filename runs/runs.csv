@@ -97,3 +97,7 @@ signoff-3,wbe_tracker,b,sign-off PASS,26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wb
 route-30,wbe_top,a,global route (stopped: 1 edge over after the repair),,,,1,,,,,,runs/top_closure.rst
 route-4,wbe_top,b,global route (stopped: setup -40.1 ps beyond the gate),-40.1,,,0,,,,,,runs/top_closure.rst
 route-31,wbe_top,a,routing ECO (detailed route did not converge: 106390 violations),18.9,,5.6,1,106390,,,,,runs/top_closure.rst
+route-32,wbe_top,a,finish (GDS),19.3,0.0,6.3,0,0,9103.5,59586,62.67,2.47,runs/top_closure.rst
+signoff-3,wbe_top,a,sign-off FAIL (clocks: port skew 41.2 ps; electrical: 1 pin 177 ps),13.7,0.0,6.9,0,0,9103.5,,62.67,2.47,runs/signoff/wbe_top_a_run3.txt
+route-5,wbe_top,b,detailed route (stopped by hand after route-31's result),,,,,,,,,,runs/top_closure.rst
+route-6,wbe_top,b,finish (GDS; 45 pins over the slew limit),9.8,0.0,8.2,0,0,,59418,63.47,2.81,runs/top_closure.rst

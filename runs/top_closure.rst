@@ -1,0 +1,152 @@
+==========================================
+Closure of both revisions, class by class
+==========================================
+
+This record gives, for each class of violation that the whole sign-off
+runs of revision A and the routing of revision B left open, the diagnosis,
+the change and the figures before and after. Run names are those of
+``runs/runs.csv``. Partition runs are at 8 threads, sign-off runs as named.
+
+1. Flat timing against the views
+================================
+
+The cause was in the views: they were written without wires. The
+comparison, the cause and the change are in ``runs/flat_timing_views.rst``.
+All four partitions were rebuilt on the change (lane A route-9, lane B
+route-4, tracker A route-4, tracker B route-4; the synthesized netlists
+came out byte for byte the same as before), and the tops were rebuilt on
+their views.
+
+2. Tracker utilization
+======================
+
+The tracker ended revision A at 57.21% against the specification's 60%,
+since its growth from synthesis to routing was smaller than the floorplan
+sizing allowed. Its outline went from 76.032 to 72.576 um wide (two
+placement-grid steps of 1.728 um), the west column took the 3.456 um, and
+the die outline stayed as it was (501.12 x 310.77 um, inside the goal of
+155,734 um2).
+
+==========  ==============  ==============  ==========================
+Revision    Before          After           Run
+==========  ==============  ==============  ==========================
+A           57.21%          59.50%          tracker A route-4, run 5
+B           61.81%          64.40%          tracker B route-4, run 3
+==========  ==============  ==============  ==========================
+
+3. Revision B's detailed route
+==============================
+
+Revision B's route-1 ended its detailed route with 1,583 violations under
+lane 0's pin row, where the plan had scaled the south band with the
+strip to 38.61 um, 3.51 um lower than in revision A. Those violations
+were not classified by layer and rule before the change below; the
+layout of route-1 was not kept, so that classification is missing from
+this record.
+
+The south band carries the spine's 1,024 data bits and the escapes of the
+lanes' south pin rows; the north band had 40% of its tracks spare in
+revision A. In revision B the south band now keeps revision A's 42.12 um
+and the north band gives up the rest (45.36 to 38.07 um; the monitor
+keep-out still lies inside it). Route-2 and route-3 of revision B then
+ended their detailed routes with no violation.
+
+4. Static drop of the top
+=========================
+
+The derivation of the grid from the current of each region, the budget by
+layer and the trials are in the plan (section 8). Route-28 took the grid
+with core M5 straps every 2.7 um; its detailed route was clean, but the
+denser M5 took tracks from the lanes' pin escapes on M5 (section 5), and
+the core M5 went back to 5.4 um from route-29 on. The sign-off figure of
+the rebuilt top is in section 7.
+
+5. Slew limit of the top
+========================
+
+Every pin left over the 150 ps limit lies on a net that the router led
+round under the partitions' pin rows in the south band (y of 31 to 46 um,
+under lane 0 and lane 2), routed at two to eight times its placed length;
+the drivers were repair buffers of the smallest size (BUFx2) and scan
+flip-flops' QN. The figures are listed below (slow corner, pins over the
+limit by the flow's own report).
+
+==========  ==============================================  ===========  ======
+Run         Change                                          Routed       After
+                                                            repair       ECO
+==========  ==============================================  ===========  ======
+route-27    views with wires, new floorplan, old grid        18           9
+route-28    new grid (core M5 every 2.7 um), repair of slew  137          66
+            with 30% in hand at the tree stage
+route-29    as route-28, core M5 every 5.4 um (trial)        26           not run
+route-31    as route-29, BUFx2 barred from the tree stage    121,994      478
+            on (detailed route did not converge)             violations
+route-32    as route-29, BUFx2 barred in the repairs on      0            0
+            extracted wires
+B route-6   as route-32, revision B                          209          45
+==========  ==============================================  ===========  ======
+
+The sign-off run of route-32 (section 7) read one pin over the limit
+(177 ps at the slow corner), a BUFx3 whose net of 88 um placed was routed
+at 237 um round the west channel; the flow's own extraction read it under
+150 ps. In route-29 all 26 pins were on BUFx2 nets of 85 to 105 um. Barring the
+cell from the tree stage on changed the repairs on global routes (setup
+-43.6 ps after them, against +18.7 in route-29) and filled the south band
+to 154% of what detailed routing can take; it is barred now only in the
+repairs on extracted wires. Route-30 (with the cell barred from the tree
+stage) stopped at global route with one edge over by one wire after the
+repair, at lane 0's south-east corner; up to three such edges now go on to
+detailed routing. Revision B's route-4 (the same change) stopped at the
+timing gate (-40.1 ps, section 6), and route-5 was stopped by hand once
+route-31's result was known.
+
+Two more attempts on revision B's 45 pins did not help. Global-route
+capacity cut on M2 to M5 in a 6 um strip under each partition (by half,
+then by a quarter) left the first global route with 184 and 471 edges
+over; an ECO held to 135 ps in place of 150 ended with 131 pins over
+150 ps. Both were taken back.
+
+6. Thin margins
+===============
+
+* The lane's port ``in_valid`` into the arrival clock gate's enable: +3.6 ps
+  in lane A run 5, +32.5 ps in lane A run 7 (route-9, with the views and
+  scan changes); still the lane's worst path in both revisions.
+* Scan chain heads: each chain now starts at the clock-leaf cluster nearest
+  its scan_in pin (lane 4.0 and 1.0 um, tracker 6.0 and 2.0 um from the
+  pin, route-9 and route-4), and the partitions' scan port budgets follow
+  from the top's (481 ps outside, 237 ps inside, as the data ports).
+* The top's clock tree: 6 to 15 stages to a sink, latency 192 to 462 ps by
+  the tree builder's estimate (route-28's tree stage). It is deep because
+  the top's registers are balanced against the partitions' clock pins plus
+  their own trees (234 ps in the lane's view). On revision B's route-4 the
+  tree put two registers of the west column's skid buffers 107 ps apart
+  and the path between them missed by 40.1 ps at global route. The trunk
+  was not planned anew; this margin stays open.
+
+7. Sign-off of the tops
+=======================
+
+Top A run 3 (``make top-signoff REV=a``, route-32, excerpt
+``runs/signoff/wbe_top_a_run3.txt``) passed 27 of its 29 checks: timing
+in both modes at every corner (setup +13.7 ps, hold +6.9 ps), the static
+drop (12.8 mV on VSS, 12.5 mV on VDD, 1.83% and 1.78% against 2.0%, worst
+in the south band's west end at x 58 um), DRC, LVS, routing, equivalence,
+crossings, bench, coverage, mutants and gate-level simulation. It failed
+
+* electrical: one pin over the slew limit, ``_57058_/A`` at 177 ps (slow
+  corner) and 154 ps (typical), the net of a BUFx3 routed at 237 um round
+  the west channel for a placed length of 88 um;
+* clocks: the port registers' skew, 41.2 ps from the mean arrival against
+  37 ps (5% of the period), 76 of 2,219 port registers over, the worst
+  ``u_ingress.u_shadow_skid.entry0[263]`` at 489.6 ps against a mean of
+  448.4 ps.
+
+Two trials on the port skew were run on scratch copies of route-32's tree
+stage and not kept: the tree builder's ``-max_skew`` at 20 ps in place of
+30 built the same tree (its own skew figure 65.6 ps, which it let pass);
+and of the 99 port registers later than the mean by more than 28 ps by
+the tree stage's estimate, every one hung on one of four leaf buffers
+that were already the largest (BUFx16f), so making leaf buffers stronger
+has nothing to work on. The late registers need a tree whose branches to
+the skid buffers start earlier; that was not built.
