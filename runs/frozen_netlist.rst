@@ -30,7 +30,7 @@ Level        Revision A                           Revision B
 ===========  ===================================  ===================================
 wbe_lane     PASS, 6 of 6 items (run 7)           PASS, 6 of 6 items (run 4)
 wbe_tracker  PASS, 6 of 6 items (run 5)           PASS, 6 of 6 items (run 3)
-wbe_top      PASS, 6 of 6 items (run 3)           see ``runs/signoff/wbe_top_b_run1.txt``
+wbe_top      PASS, 6 of 6 items (run 3)           PASS, 6 of 6 items (run 1)
 ===========  ===================================  ===================================
 
 The sign-off command's own ``frozen`` check compares a final layout with

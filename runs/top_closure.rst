@@ -150,3 +150,27 @@ the tree stage's estimate, every one hung on one of four leaf buffers
 that were already the largest (BUFx16f), so making leaf buffers stronger
 has nothing to work on. The late registers need a tree whose branches to
 the skid buffers start earlier; that was not built.
+
+Top B run 1 (``make top-signoff REV=b``, route-6, excerpt
+``runs/signoff/wbe_top_b_run1.txt``) passed 27 of its 29 checks: timing in
+both modes at every corner (setup +24.7 ps, hold +8.3 ps), the clocks with
+the port registers' skew, the static drop (12.3 mV on VSS, 11.6 mV on VDD,
+1.76% and 1.65%), DRC, LVS, routing and equivalence with the same
+synthesized netlist as revision A. It failed
+
+* electrical: 27 pins over the slew limit at the slow corner (worst
+  ``load_slew44137/A`` at 215 ps), the nets of section 5;
+* gatesim: on the final netlist, from one of the three random starts
+  (seed 2) in every run of the bench, the lane packer's assertion
+  ``a_abort_in_page`` fired in lane 2 at 4 ns, within the first six
+  cycles; the other starts, all ones and the synthesized netlist passed.
+  The assertion arms on the first cycle at which the lane's reset reads 1,
+  which a random power-up value of the top's reset stages can give ahead
+  of the real reset; that this is what happened here was not traced.
+
+The sum of the drops over the levels is 2.50% on VSS and 2.39% on VDD in
+revision B, 2.65% and 2.63% in revision A (``make check-ir``), under 3%.
+Flat timing passes in both revisions (``make check-flat``); in revision B
+the flat run reads the lanes' outputs up to 45 ps worse than the views
+(lane 1 to ``scan_out[2]`` at the fast corner: 136.6 against 181.3 ps of
+setup slack), a difference that was not traced.
