@@ -13,102 +13,120 @@ placed four times, and the tracker) with 28 SRAM macros, in two outline
 revisions (revision B gives a south strip of 8% of the height to a
 neighbour).
 
-![Top of revision A: the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the bands and their unit regions, the monitor keep-out at the north-west and the two register-file stacks at the north-east](runs/readme_top.png)
+![Top of revision A as routed (route-32): the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the bands, the monitor keep-out at the north-west and the two register-file stacks at the east](runs/top_rev_a_route.png)
 
-**The design is not signed off.** Both partitions pass sign-off in both
-revisions. The top of revision A reaches GDS and passes every check of a
-whole sign-off run except two, the slew limit and the static drop; the top
-of revision B stops in detailed routing. Every open item stands in
-`signoff/pending` with its figure and cause. The figures below were
-recorded at commit 7f924f7 or earlier, as each row says.
+**Release 1.0 is not made, and the design is not signed off.** All four
+partition runs (lane and tracker, revisions A and B) end in SIGNOFF PASS.
+The top of revision A passes 27 of its 29 sign-off checks, and fails two
+by small margins: one pin over the slew limit (177 ps against 150 at the
+slow corner) and the skew of its port registers (41.2 ps from the mean
+against 37). The top of revision B passes 27 of 29: it fails the slew limit
+(27 pins, worst 215 ps) and, from one of three random power-up states, the
+gate-level bench, where an assertion in lane 2 fires within the first six
+cycles. Every open item stands below and, where the
+sign-off command judges it, in `signoff/pending`. The figures below come
+from the runs that each row names, at commit 9815baa or earlier; no run of
+`make signoff` from a clean checkout has been made yet.
 
 ## Targets and results
 
 The targets of the requirements are listed against the measured results
-below. Each figure names the run that produced it (records under `runs/`)
-and the commit at which it was recorded.
+below. Each figure names the run that produced it (records under `runs/`,
+rows in `runs/runs.csv`) and the commit at which it was recorded.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | bench `test=workload`, 82316a8 |
-| Lane datapath width | 64 to 128 bits | 128 | bench `test=workload`, 82316a8 |
-| Refault answer | at most 7 cycles | 6 cycles | bench `test=refault`, 82316a8 |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +3.6 ps (A), +32.3 ps (B); tracker +44.3 ps (A), +39.9 ps (B); top A +9.4 ps | sign-off lane A run 5 (2c63448), lane B run 3 (84e4d38), tracker A run 3 (9ce9eda), tracker B run 2 (84e4d38), top A run 2 (7f924f7) |
-| Hold (fast corner) | 0 ps | lane +7.3 ps (A), +5.0 ps (B); tracker +6.2 ps (A), +7.8 ps (B); top A +5.4 ps | the same runs |
+| Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | sign-off bench of every run below (`bench_page_cycles`) |
+| Lane datapath width | 64 to 128 bits | 128 | the same (`bench_lane_bits`) |
+| Refault answer | at most 7 cycles | 6 cycles | the same (`bench_refault_cycles`) |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +29.2 ps (A), +26.6 ps (B); top A +13.7 ps; top B +24.7 ps | sign-off lane A run 7 (a73f183), tracker A run 5 (378f0c6), lane B run 4 and tracker B run 3 (851c009), top A run 3 (896608d), top B run 1 (9815baa) |
+| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +8.1 ps (A), +8.8 ps (B); top A +6.9 ps; top B +8.3 ps | the same runs |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port budgets (west, north, south, east) | section 4 of the requirements | met at the top's sign-off in both modes | top A run 2 (7f924f7) |
-| SLVT share of cells | at most 25% | lane 0.76% (A), 0.07% (B); tracker 13.01% (A), 13.10% (B); top 2.23% (A) | lane route-8 and B route-3, tracker route-3, top route-26 |
-| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.44% (A), 0.38% (B); tracker 0.74% (A and B); top A 8.62% on VSS and 5.27% on VDD, over its share | the sign-off runs above |
-| Slew limit | 150 ps | partitions met; top A 21 pins over at the slow corner (worst 224 ps), 3 at typical, 1 at fast | the sign-off runs above |
-| Partition utilization, revision A | 60% | lane 60.37%, tracker 57.21% | sign-off lane A run 5, tracker A run 3 |
-| Partition utilization, revision B | at most 66% | lane 65.64%, tracker 61.81% | sign-off lane B run 3, tracker B run 2 |
-| Channels between partitions | at most 12 um | 6.912 um | `runs/floorplan_sizing.rst` |
-| Outline at 60% partition utilization | about 1.6:1 | 501.12 x 310.77 um (1.613:1); B 501.12 x 285.66 um | `runs/floorplan_sizing.rst` |
-| Sign-off, every level, both revisions | SIGNOFF PASS | lane A, lane B, tracker A and tracker B pass; top A SIGNOFF OPEN (ir, electrical); top B not routed | `runs/signoff/` |
+| Port budgets (west, north, south, east) | section 4 of the requirements | met at the top's sign-off in both modes | top A run 3 |
+| SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 12.72% (A), 11.25% (B); top 2.47% (A), 2.81% (B) | lane route-9 and route-4 (B), tracker route-4 (A and B), top route-32 and route-6 (B) |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.84% (A), 0.74% (B); top A 1.83% (VSS) and 1.78% (VDD); top B 1.76% (VSS) and 1.65% (VDD) | the sign-off runs above |
+| Slew limit | 150 ps | partitions met; top A one pin at 177 ps (slow corner); top B 27 pins over at the slow corner (worst 215 ps) | the sign-off runs above |
+| Port registers' clock skew | 37 ps from the mean (5% of the period) | partitions met; top A 41.2 ps (76 of 2,219 port registers over); top B met | the sign-off runs above |
+| Partition utilization, revision A | 60% | lane 59.93%, tracker 59.50% | sign-off lane A run 7, tracker A run 5 |
+| Partition utilization, revision B | at most 66% | lane 65.58%, tracker 64.40% | sign-off lane B run 4, tracker B run 3 |
+| Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl`, `runs/floorplan_sizing.rst` |
+| Outline at 60% partition utilization | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (1.613:1, 155,733 um2); B 501.12 x 285.66 um | the goal check of top A run 3 |
+| Sign-off, every level, both revisions | SIGNOFF PASS | lane A, lane B, tracker A and tracker B pass; top A SIGNOFF FAIL (clocks, electrical); top B SIGNOFF FAIL (electrical, gatesim) | `runs/signoff/` |
 
-The RTL ready to freeze is that of commit 82316a8 (no RTL file has changed
-since). Cells as placed, revision A: lane 18,509 (23,353 after routing),
-tracker 56,522 (58,724), top 49,071 (66,375); with four lanes, 179,629
-placed and 218,511 routed cells in all.
+The RTL is frozen at commit 82316a8 (no RTL file has changed since), and
+both revisions of each level are laid out from one synthesized netlist
+(`runs/frozen_netlist.rst`). Cells after routing, revision A: lane 22,486,
+tracker 58,200, top 59,586; with four lanes, 207,730 in all.
 
 ## State
 
 Closed:
-- the specification (`doc/interface.rst`, `doc/plan.rst`), the integration
-  notes and the review table, with every finding of both reviews of the
-  plan fixed and shown by a test or run except two that wait on the top's
-  final layout (`doc/design_review.rst`);
+- the specification (`doc/interface.rst`, `doc/plan.rst` with the top's
+  power grid derived in section 8), the integration notes
+  (`doc/integration.rst`, tables generated from the layouts by
+  `scripts/integration_tables.py`) and the review table
+  (`doc/design_review.rst`; DR-15 stays open);
 - the RTL of every unit at full size, all 28 macros;
-- the testbench and reference model: 12 runs pass in the sign-off command's
-  bench check; coverage and the mutant checks pass at every level (top
-  26 of 30 and 17 of 20 in control logic, lane 29 and 20, tracker 26 and 19);
-- the protocol models of the frame protocol and the refault pipeline
-  (`make model`, outside CI);
-- constraints of every level in both modes, and early sign-off of each level
-  (SIGNOFF PARTIAL, the best an early run gives);
-- the lane and the tracker of both revisions: whole sign-off runs end in
-  SIGNOFF PASS (lane A run 5, lane B run 3, tracker A run 3, tracker B
-  run 2);
-- the top of revision A from floorplan to GDS (`make top-finish`): the core
-  clock enters under the tracker, the detailed route has no router
-  violation, and a whole sign-off run passes timing in both modes, DRC,
-  LVS, clocks, constraints, equivalence and crossings
-  (`runs/top_clock_entry_rev_a.rst`, `runs/signoff/wbe_top_a_run2.txt`);
-- the hand-off views of revision A (`make handoff REV=a`): GDS, LEF,
-  Liberty at SS, TT and FF (each corner written in a session of its own),
-  netlist, SPEF and SDC of each level;
-- the pin comparison between the revisions, the scan shift through all 13
-  chains of the routed netlists of revision A (the top with both
-  partitions), the top's clock report, the four-state reset check,
-  equivalence of the partitions' final netlists with the RTL and the
-  floorplan check (`make checks`).
+- the testbench and reference model, coverage and the mutant checks, which
+  pass in every sign-off run above;
+- the partitions' timing views: they were written without wires, which put
+  every partition output 70 to 134 ps early in the top's timing; they now
+  carry the extracted wires, and flat timing across the hierarchy passes
+  at both corners in both modes on revision A, within 5 ps of the views at
+  the slow corner (`runs/flat_timing_views.rst`);
+- the lane and the tracker of both revisions: SIGNOFF PASS (lane A run 7,
+  tracker A run 5 at 59.50%, lane B run 4, tracker B run 3 at 64.40%);
+- the top of revision A: GDS with no router violation (route-32); sign-off
+  run 3 passes 27 of 29 checks, with the static drop at 1.83% on its new
+  grid;
+- the top of revision B: GDS with no router violation (route-6), since the
+  south band keeps revision A's height; sign-off run 1 passes 27 of 29
+  checks, among them the clocks and the static drop (1.76%);
+- the hand-off views of both revisions (`make handoff REV=a`, `REV=b`):
+  GDS, LEF (revision B's abstract with the die as its outline), Liberty at
+  SS, TT and FF, netlist, SPEF at each corner and SDC of each mode and
+  corner for every level, with `MANIFEST.txt` (SHA-256 of each file) and
+  `SIGNOFF.txt` (each level's verdict and figures); the tops' databases
+  they come from are not signed off;
+- the project's own checks on the final layouts: scan shift through all 13
+  chains in both revisions, the four-state reset check, the clock reports,
+  the pin comparison between the revisions (pass; it fails on a moved pin
+  and on a swapped order), flat timing of both revisions (pass) and the
+  static drop summed over the levels (2.65% in revision A, 2.50% in B, on
+  VSS, under 3%).
 
 Open:
-- the top of revision A at sign-off: 21 pins over the 150 ps slew
-  limit at the slow corner, on nets that the router led far round (the
-  repair on extracted wires ends short of the limit on them, and a scripted
-  round of stronger drivers left over 1,300 router violations), and a
-  static drop of 8.62% on VSS against its 2.0% share, worst at the east stack's
-  register files, which stand east of the last bump column;
-- the top of revision B: its detailed route ends with 1,583 violations
-  under lane 0's pin row, where the south band is 3.5 um lower than in
-  revision A; it has no GDS and no sign-off run, and so no hand-off views;
-- the lane's worst path is its port `in_valid` into the arrival clock gate's
-  enable, +3.6 ps at sign-off in revision A: thin, and best mended by
-  registering that enable in the RTL;
-- the scan input of each lane's second chain takes most of the cycle inside
-  the lane (a setup of 39 ps at the lane's clock pin against the top's
-  port budget of half the period): the top met it only after the repair on
-  extracted wires, and the lane's own budget for that port should be
-  tighter;
-- flat timing across the hierarchy (`make check-flat`) fails on every
-  partition's outputs by up to 121 ps at the slow corner where the top's
-  timing by the partitions' views passes (lane 3 to `scan_out[7]`, the
-  tracker's `ra_valid` to `u_refault.q_ready_q`); whether the views leave
-  out part of the partitions' clock latency or the flat run counts it
-  twice is not settled (`runs/top_clock_entry_rev_a.rst`, section 3);
-- the static drop summed over the levels (`make check-ir`) fails with the
-  top's own drop; the top's clock report and the pin comparison pass.
+- top A, clocks: port registers 41.2 ps from the mean arrival against
+  37 ps (76 of 2,219 over, the worst in the shadow skid buffer); the late
+  registers hang on leaf buffers that are already the largest, and a tree
+  whose branches to the skid buffers start earlier was not built
+  (`runs/top_closure.rst`, section 7);
+- top A, electrical: one pin at 177 ps (slow corner), the net of a BUFx3
+  routed at 237 um round the west channel for 88 um placed; the flow's own
+  extraction read it under 150 ps;
+- top B, electrical: 27 pins over the slew limit at the slow corner (worst
+  215 ps), on nets in the south band under lane 0 and lane 2's pin rows that
+  the router leads round at two to eight times their placed length; the
+  attempts are listed in `signoff/pending` and `runs/top_closure.rst`,
+  section 5;
+- top B, gatesim: from one of the three random starts (seed 2), every bench
+  run on the final netlist stops on the lane packer's assertion
+  `a_abort_in_page` in lane 2 at 4 ns; the assertion arms on the first cycle
+  at which the lane's reset reads 1, which a power-up value can give before
+  the real reset; not traced further, and not fixed (the assertion is in the
+  frozen RTL);
+- revision B's flat timing reads the lanes' outputs up to 45 ps worse than
+  the views (it passes); the difference was not traced;
+- the lane's worst path is still its port `in_valid` into the arrival clock
+  gate's enable, +32.5 ps in revision A (lane A run 7);
+- the top's clock tree of 6 to 15 stages (latency 232 to 507 ps by the
+  tree builder's estimate), deep because the top's registers are balanced
+  against the partitions' clock pins plus their own trees; on revision B's
+  route-4 it put two registers of the west column 107 ps apart;
+- release 1.0: no run of `make signoff` from a clean checkout has been
+  made, and both hand-offs come from tops that are not signed off;
+- CI (`.ci/run`, `make ci`) passed 20 of 20 on a clean clone of commit
+  4906e4e with an empty HOME, in about 35 minutes.
 
 ## Building
 
