@@ -224,15 +224,13 @@ the slow corner.
 ==============================  ==============  ===============================================
 Figure                          Value           Run
 ==============================  ==============  ===============================================
-``clk_core`` to top registers   487 to 562 ps,  route-26, placement estimate
-                                mean 538 ps     (``runs/top_clock_entry_rev_a.rst``, section 2)
-``clk_core`` to partition pins  301 to 341 ps   top clock report on the routed layout of
-                                                route-26 (same record, section 3)
-``clk_tx`` to top registers     175 to 194 ps,  cts-3 (``runs/top_route_rev_a.rst``,
-                                mean 195 ps     section 1)
-Lane, pin to registers          227 to 250 ps   lane, revision A
-                                                (``runs/route_partitions.rst``, section 1)
-Tracker, pin to registers       240 to 263 ps   tracker, revision A (same record)
+``clk_core`` to top registers   231 to 364 ps   top clock report on route-32 of revision A
+                                                (``make check-clocks``); sign-off run 3 puts
+                                                the registers' mean arrival at 448 ps
+``clk_core`` to partition pins  119 to 168 ps   the same clock report
+``clk_tx`` to top registers     96 to 165 ps    the same clock report
+Lane, pin to registers          168 to 259 ps   lane clock report, route-9 of revision A
+Tracker, pin to registers       177 to 270 ps   tracker clock report, route-4 of revision A
 ==============================  ==============  ===============================================
 
 The constraints take every input, clock pins included, as driven by a
@@ -374,7 +372,27 @@ Input            Output            Registers of   Flip-flops  Bits out
 ``scan_in[12]``  ``scan_out[12]``  top, clk_tx    1,207       complemented
 ===============  ================  =============  ==========  =============
 
-Revision B: the scan check has traced no chain of this revision yet.
+The chains of revision B as the scan check traced them on its netlists
+(``make check-scan``, ``build/checks/scan/top_rev_b/chains.json``) are listed below. Every scan flip-flop
+inverts, so a chain of odd length gives its bits out complemented.
+
+===============  ================  =============  ==========  =============
+Input            Output            Registers of   Flip-flops  Bits out
+===============  ================  =============  ==========  =============
+``scan_in[0]``   ``scan_out[0]``   lane 0         3,928       as shifted in
+``scan_in[1]``   ``scan_out[1]``   lane 0         3,928       as shifted in
+``scan_in[2]``   ``scan_out[2]``   lane 1         3,928       as shifted in
+``scan_in[3]``   ``scan_out[3]``   lane 1         3,928       as shifted in
+``scan_in[4]``   ``scan_out[4]``   lane 2         3,928       as shifted in
+``scan_in[5]``   ``scan_out[5]``   lane 2         3,928       as shifted in
+``scan_in[6]``   ``scan_out[6]``   lane 3         3,928       as shifted in
+``scan_in[7]``   ``scan_out[7]``   lane 3         3,928       as shifted in
+``scan_in[8]``   ``scan_out[8]``   tracker        5,309       complemented
+``scan_in[9]``   ``scan_out[9]``   tracker        5,310       as shifted in
+``scan_in[10]``  ``scan_out[10]``  top, clk_core  6,387       complemented
+``scan_in[11]``  ``scan_out[11]``  top, clk_core  6,388       as shifted in
+``scan_in[12]``  ``scan_out[12]``  top, clk_tx    1,207       complemented
+===============  ================  =============  ==========  =============
 
 .. end of generated chains
 
