@@ -77,8 +77,8 @@ synth_dont_use  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* 
 # its key file is rewritten only then, and the stage's outputs follow it.
 define write_key
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs changed: $@"; fi
 endef
 
 FORCE:

@@ -46,12 +46,21 @@ module wbe_top_framer
   output logic                 fifo_last
 );
 
-  // Assertions are armed once the reset has acted: state is arbitrary before.
-  logic reset_seen = 1'b0;
+  // Assertions are armed once a reset has been held for 8 cycles: state is
+  // arbitrary before. From a random start, the registers between a reset pin
+  // and this unit (at most four) can give a shorter reset of arbitrary state;
+  // a reset pin is held for at least 64 cycles.
+  logic       reset_seen = 1'b0;
+  logic [2:0] reset_held = 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset === 1'b1) begin
-      reset_seen <= 1'b1;
+      reset_held <= reset_held + 3'(reset_held != 3'd7);
+      if (reset_held == 3'd7) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_held <= 3'd0;
     end
   end
 

@@ -29,23 +29,6 @@ wbe_lane-b,setup_slack_ns,0.020371
 wbe_lane-b,synth_cells,15932
 wbe_lane-b,timed_endpoints,33932
 wbe_lane-b,wire_length_um,238242
-wbe_top,bench_lane_bits,128
-wbe_top,bench_page_cycles,64
-wbe_top,bench_refault_cycles,6
-wbe_top,cell_area_um2,9259.26
-wbe_top,core_area_um2,141455
-wbe_top,die_area_um2,143150
-wbe_top,excepted_endpoints,140
-wbe_top,exceptions,12
-wbe_top,hold_slack_ns,0.008346
-wbe_top,max_delays_ns,1.34
-wbe_top,page_bit_cycles,8192
-wbe_top,period_ns,0.74
-wbe_top,power_mw,312.283
-wbe_top,setup_slack_ns,0.024727
-wbe_top,synth_cells,34651
-wbe_top,timed_endpoints,68090
-wbe_top,wire_length_um,1.33318e+06
 wbe_tracker-a,bench_lane_bits,128
 wbe_tracker-a,bench_page_cycles,64
 wbe_tracker-a,bench_refault_cycles,6

@@ -7,6 +7,7 @@
 # writes the feed points of each revision.
 include = ["signoff/wbe_top.limits.toml", "signoff/wbe_top.bumps_$rev.toml"]
 design  = "design.json"
+name    = "wbe_top-$rev"
 patience = 3
 
 # Layout revision: a (full outline) or b (south strip removed), -D rev=b.
