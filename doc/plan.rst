@@ -381,8 +381,13 @@ Both partitions are sized for 60% final utilization from the first
 synthesis, with an allowance of 15% for clock tree, repair and hold buffers
 and the exact area of scan flip-flops; the derivation is in
 ``runs/floorplan_sizing.rst``. The partitions stand as five columns of equal
-height, and the outline is chosen for a ratio of 1.6. The figures of both
-revisions are listed below (um).
+height, and the outline is chosen for a ratio of 1.6. The tracker's width
+was then set in whole placement-grid steps (1.728 um) from its routed
+utilization, to 72.576 um for 59.50%, and the west column widened by the
+width that this freed, so that the die keeps its width. The figures of both
+revisions as built are listed below (um; utilization of the final layouts
+of lane A route-9, lane B route-4 and the trackers' route-4, at their
+sign-off runs).
 
 ===============  ==========================  ==========================
 Figure           Revision A                  Revision B
@@ -390,12 +395,14 @@ Figure           Revision A                  Revision B
 Die              501.120 x 310.770 (1.613)   501.120 x 285.660
 Strip            none                        25.11 (93 rows, 8.08%)
 Lane             77.760 x 221.130            77.760 x 203.310
-Tracker          76.032 x 221.130            76.032 x 203.310
-South band       42.12                       38.61
-North band       45.36                       41.58
-West column      20.736                      20.736
+Tracker          72.576 x 221.130            72.576 x 203.310
+South band       42.12                       42.12
+North band       45.36                       38.07
+West column      24.192                      24.192
 East column      51.84                       51.84
 Channels         6.912                       6.912
+Lane use         59.93%                      65.58%
+Tracker use      59.50%                      64.40%
 ===============  ==========================  ==========================
 
 11.2 Regions
@@ -446,8 +453,13 @@ Revision B removes a strip of 25.11 um from the south edge. The die keeps
 revision A's frame and track origins and runs from y = 25.11 um to
 y = 310.77 um. West, north and east pins and the monitor keep their
 coordinates; south pins keep their x and move to the new edge. Every band
-and partition keeps its width and scales its height by 0.9192, rounded to
-rows, so a partition at 60% in revision A comes to about 65.3%.
+and partition keeps its width. The partitions scale their height by 0.9192,
+rounded to rows, so a partition at 60% in revision A comes to about 65.3%
+(65.58% and 64.40% as built). The south band keeps revision A's height of
+42.12 um and the north band takes what is left, 38.07 um: with the south
+band scaled like the rest (38.61 um), the top's detailed route of revision
+B ended with 1,583 violations under lane 0's pin row, where the spine's
+trunks leave the band's west end (``runs/top_closure.rst``, section 3).
 
 12. Timing budgets
 ==================
