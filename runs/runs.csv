@@ -102,3 +102,4 @@ signoff-3,wbe_top,a,sign-off FAIL (clocks: port skew 41.2 ps; electrical: 1 pin 
 route-5,wbe_top,b,detailed route (stopped by hand after route-31's result),,,,,,,,,,runs/top_closure.rst
 route-6,wbe_top,b,finish (GDS; 45 pins over the slew limit),9.8,0.0,8.2,0,0,,59418,63.47,2.81,runs/top_closure.rst
 signoff-1,wbe_top,b,sign-off FAIL (gatesim: lane 2 assertion from one random start; electrical: 27 pins),24.7,0.0,8.3,0,0,9259.3,,63.47,2.81,runs/signoff/wbe_top_b_run1.txt
+route-33,wbe_top,a,finish (GDS; clock gate of the shadow skid's port registers re-hung),32.2,0.0,6.5,0,0,9022.0,57838,62.62,2.60,runs/top_closure.rst

@@ -174,3 +174,88 @@ Flat timing passes in both revisions (``make check-flat``); in revision B
 the flat run reads the lanes' outputs up to 45 ps worse than the views
 (lane 1 to ``scan_out[2]`` at the fast corner: 136.6 against 181.3 ps of
 setup slack), a difference that was not traced.
+
+8. Gate-level simulation from a random start
+=============================================
+
+Top B run 1 failed gatesim on the final netlist from one random start
+(seed 2) in every bench run: the lane packer's assertion
+``a_abort_in_page`` fired in lane 2 at 4 ns. Every unit's assertions were
+armed on the first cycle at which its reset read 1. Between a reset pin
+and a lane's units stand the pin's synchronizer (two registers), the top's
+reset stage and the lane's own reset register; from a random start these
+four registers can hand a unit a reset of one to three cycles over state
+that is still arbitrary, ahead of the real reset, which the bench holds
+for at least 64 cycles (the interface's reset sequence). The assertions
+then judged state that no reset had cleared.
+
+Each unit's assertions now arm once its reset has been held for 8
+cycles, more than the four registers can give and less than the reset
+sequence's 64 (commit 1ae3055; the FIFO pointers' assertions, which arm on
+the reset sequence's clear, are as they were). The change is in assertion
+code alone: the synthesized netlists of all three levels are byte for
+byte the same as before (``runs/frozen_netlist.rst``), so the layouts of
+both revisions stand. Bench, coverage and mutants passed on RTL for all
+three levels before the release run (``signoff run --only
+bench,coverage,mutants``). The release run's gatesim results of both tops
+are in section 10.
+
+9. Port registers' clock skew of revision A
+============================================
+
+Top A run 3 failed the port registers' skew: 41.2 ps from the mean against
+37 ps, 76 of 2,219 port registers over, all in the shadow skid buffer. A
+report of the tree stage's estimate on the rebuilt route-32 (the release
+run's layout, the same as route-32) grouped the port registers by leaf
+net: clk_core's 2,220 port registers had a mean of 485.2 ps (slow corner)
+and ran from 465.1 to 535.6 ps. The only leaves more than 25 ps from the
+mean were the five of one clock gate copy,
+``u_ingress.u_shadow_skid.u_entry0_gate.u_icg_copy_2``: three at 533.6 to
+535.1 ps and two at 518.4 and 521.0 ps. The gate copy stands at (51.6,
+36.2) um, its first tree buffer at (88.2, 4.9) um, between its two groups
+of registers at x of 49 to 56 um and of 88 um, and the copy's leaves came
+52 ps after that buffer's input, against 33 to 38 ps for the other copies.
+The gate copies split a gate's registers into groups of equal count by
+halving the longer side of their spread, so one group can hold two
+distant clusters. The same late capture set the hold requirement of the
+shadow inputs into these registers (-131.6 ps before hold repair at the
+tree stage).
+
+The top's tree stage now checks the port registers behind clock gates
+(``flow/top/cts.tcl``, section "Port registers behind clock gates"): a
+gate whose latest port register comes more than 25 ps after the mean has
+its clock pin hung on the tree net of its own clock whose arrival, less
+0.2 ps for each micron away, brings that register to 10 ps after the
+mean. In revision A one gate qualified: the entry gate's copy 2 moved from
+``clknet_leaf_15_clk_core`` (375.2 ps at its pin) to
+``clknet_leaf_5_clk_core`` (driver at 339.4 ps, 1.8 um away), and the port
+registers came to 464.2 to 507.8 ps about a mean of 483.1 ps (estimate of
+the tree stage). In revision B no gate qualified (latest port register
+20.8 ps after the mean), and its tree stage wrote the same database as
+before, byte for byte.
+
+The rebuilt layout of revision A (route-33) finished with setup +32.2 ps
+(route-32: +19.3 ps) and hold +6.5 ps, 57,838 cells against 59,586, and no
+router violation. Two partial sign-off runs on it gave: clocks passed, 16
+of 16 items (``--only clocks``), with the port registers' skew at 17.5 ps
+against 37 at the slow corner (0 of 2,219 over; mean 449.8 ps, the
+farthest ``u_ingress.u_shadow_skid.entry1[38]`` at 432.3 ps), 16.2 ps at
+the typical and 15.6 ps at the fast corner; slack passed in both modes at
+every corner (``--only clocks,electrical,slack``, whose clocks check was
+stopped before it ended so that the release run's top sign-off could
+start); and electrical found five pins over the slew limit at the slow
+corner in place of one:
+``_57058_/A`` at 185 ps, as before, and four of 153 to 156 ps on nets of
+INVx1 and BUFx3 drivers in the south band under lane 0's pin row (y of 37
+to 41 um), which the router led down to y of 26 um and back. The flow's
+own final report lists the same four (163 to 169 ps) among nine pins
+over; the routed repair's rounds could not route their new cells and took
+them back (RCX-0953).
+
+``_57058_/A`` is a different case. Its net runs from a BUFx3 in the west
+column to a NOR2 in the channel east of lane 0 (88 um placed) and goes
+round lane 0 through the north band on M6 and M7 (237 um, 3.2 kohm,
+29.5 fF). With sign-off's own SS parasitics read into the flow's timer,
+the flow reads 119.6 ps at the pin where sign-off reads 185.3 ps: the two
+timers degrade a slew along a resistive wire differently, and the flow's
+repairs, which judge slew by the flow's timer, leave such nets alone.

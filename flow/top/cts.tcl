@@ -121,7 +121,7 @@ proc tree_nets {clock_net} {
 # ===========================================================================
 # Skew is bounded so that the port registers stay near the mean arrival
 # that the port budgets count from. The tree's upper levels are chains of
-# one or two loads from the west-edge port across the die; with BUFx4 and
+# one or two loads from the clock port across the die; with BUFx4 and
 # BUFx6f among its cells such stages took 35 to 56 ps each, and on one
 # placement the registers were clocked at 612 to 646 ps (slow) against 553
 # to 592 with the larger buffers alone. Tree cells stand at most 80 um
@@ -225,6 +225,131 @@ foreach entry $regfile_clocks {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# ===========================================================================
+# Port registers behind clock gates
+# ===========================================================================
+# The port budgets count from the mean clock arrival at the port registers,
+# and each port register may stand at most 37 ps (5% of the period) from
+# that mean. The tree builder balances a gate's branch against the free
+# ones coarsely. In top A run 3 the 76 port registers over that bound all
+# hung on one copy of the shadow skid buffer's entry gate, whose registers
+# lie in two groups 40 um apart: the copy's first buffer stood between
+# them, and by this stage's estimate its registers came at 518 to 536 ps
+# against a mean of 485 ps; hold repair then delayed the shadow inputs
+# into them. A gate whose latest port register comes more than
+# port_gate_late after the mean has its clock pin hung on the tree net of
+# its own clock whose arrival, less a cost of 0.2 ps for each micron away,
+# brings that register to port_gate_aim after the mean.
+set port_gate_late 25.0
+set port_gate_aim  10.0
+
+# the clock gate ahead of a clock pin, through tree buffers
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# clock pins of the registers next to a data port, by register name; the
+# scan enable and the test mode are static in functional mode
+proc port_register_pins {clock} {
+  set data_inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk_core clk_tx scan_en test_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  set found [dict create]
+  foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -flat -only_cells] \
+                       [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]] {
+    set name [get_full_name $cell]
+    if {$name eq "" || [dict exists $found $name] || [get_property $cell is_macro]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      if {[get_property [lindex [get_property $pin clocks] 0] full_name] eq $clock} {
+        dict set found $name $pin
+      }
+    }
+  }
+  return $found
+}
+
+proc report_port_registers {clock} {
+  set values [lmap pin [dict values [port_register_pins $clock]] {get_property $pin arrival_max_rise}]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "%s port registers: %d, mean %.1f ps, from %.1f to %.1f ps (slow)" $clock \
+    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  return $mean
+}
+
+foreach clock {clk_core clk_tx} {
+  set mean    [report_port_registers $clock]
+  set by_gate [dict create]
+  dict for {name pin} [port_register_pins $clock] {
+    set iterm [[$block findInst $name] findITerm [lindex [split [get_full_name $pin] /] end]]
+    set gate  [clock_gate_of $iterm]
+    if {$gate ne ""} {
+      dict lappend by_gate [$gate getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  dict for {gate_name arrivals} $by_gate {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$latest - $mean <= $port_gate_late} {
+      continue
+    }
+    set gate      [$block findInst $gate_name]
+    set clock_pin [$gate findITerm CLK]
+    set old_net   [$clock_pin getNet]
+    set old_pin   [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    set target    [expr {$old_pin - ($latest - $mean - $port_gate_aim)}]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set best ""
+    foreach net [tree_nets [[$block findBTerm $clock] getNet]] {
+      lassign [net_arrival $net] arrival location
+      if {$arrival eq "" || $net eq $old_net} {
+        continue
+      }
+      lassign $location x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+      set cost     [expr {abs($arrival - $target) + 0.2 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best          $net
+        set best_cost     $cost
+        set best_arrival  $arrival
+        set best_distance $distance
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "clock gate %s: %d port registers up to %.1f ps; clock pin from %s (%.1f ps) to %s (driver at %.1f ps, %.1f um away)" \
+      $gate_name [llength $arrivals] $latest [$old_net getName] $old_pin [$best getName] $best_arrival $best_distance]
+  }
+}
+estimate_parasitics -placement
+foreach clock {clk_core clk_tx} {
+  report_port_registers $clock
+}
 
 # clock arrival at each register file and partition against its domain's mean
 foreach entry $regfile_clocks {
