@@ -416,25 +416,21 @@ which the interface specification states in full.
 11. Open items
 ==============
 
-The items below are open at this draft. Figures are those of the named runs.
+The items below are open at release 1.0 (commit 1ae3055, ``runs/release_1.0.rst``).
+Figures are those of the named runs.
 
-* The top of revision A is not signed off: its sign-off run 2
-  (``runs/signoff/wbe_top_a_run2.txt``) ends in SIGNOFF OPEN with 21 pins
-  over the 150 ps slew limit at the slow corner (worst 224 ps) and a static
-  drop of 8.62% on VSS and 5.27% on VDD against the top's 2.0%.
-* The top of revision B stops in detailed routing with 1,583 violations
-  (``runs/top_clock_entry_rev_a.rst``, section 4). It has no GDS, no
-  abstract and no sign-off run, so ``make handoff REV=b`` cannot complete,
-  and its pins and supply pins above come from its routed layout.
-* Flat timing across the hierarchy fails on the partitions' outputs by up to
-  121 ps where the partitions' timing views pass (same record, section 3).
-  Until that is settled, the views' output arcs are to be taken as
-  optimistic by that much.
-* The floorplan script now makes the tracker column 3.456 um narrower and
-  the west column 3.456 um wider, with the die unchanged. The outline tables
-  follow the script; the pin and supply tables follow the layouts, and are
-  written again by ``scripts/integration_tables.py`` once the layouts are
-  rebuilt on it.
+* The top of revision A is not signed off. Its release run (sign-off run 4,
+  ``runs/signoff/wbe_top_a_run4.txt``) fails the port registers' clock skew
+  (41.2 ps from the mean against 37 ps) and has one pin over the 150 ps slew
+  limit (``_57058_/A``, 177 ps at the slow corner), which stands in the
+  pending list. The tree stage was changed after the release (commit
+  bccd9fb, layout route-33); the state of that layout is in the README.
+* The top of revision B is not signed off: its release run (sign-off run 2,
+  ``runs/signoff/wbe_top_b_run2.txt``) has 27 pins over the slew limit at
+  the slow corner, on nets in the south band under the lanes' pin rows,
+  which stand in the pending list.
+* The hand-offs of both revisions (``make handoff REV=a``, ``REV=b``) are
+  built from these tops, which are not signed off.
 * The slew at the block's clock pins is not recorded by any run.
 * The kit's memory macros have no layout, so the GDS holds them as empty
   cells, and their timing comes from abstract views: figures that rest on

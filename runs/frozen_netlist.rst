@@ -23,15 +23,21 @@ wbe_tracker  e94e214f93a88d4ebad26456a56232bb812ba85984f42b9afa8046eca41b0e45
 wbe_top      f2363e23bbc75f5000d71ae32f0634d27ed8768c9c849792e5ad6a2c057d1904
 ===========  ================================================================
 
-The ``equiv`` results of the sign-off runs are listed below.
+The ``equiv`` results of the release 1.0 run are listed below. The
+assertions' arming changed at commit 1ae3055 (assertion code alone), and
+the three synthesized netlists above came out byte for byte the same.
 
 ===========  ===================================  ===================================
 Level        Revision A                           Revision B
 ===========  ===================================  ===================================
-wbe_lane     PASS, 6 of 6 items (run 7)           PASS, 6 of 6 items (run 4)
-wbe_tracker  PASS, 6 of 6 items (run 5)           PASS, 6 of 6 items (run 3)
-wbe_top      PASS, 6 of 6 items (run 3)           PASS, 6 of 6 items (run 1)
+wbe_lane     PASS, 6 of 6 items (run 8)           PASS, 6 of 6 items (run 5)
+wbe_tracker  PASS, 6 of 6 items (run 6)           PASS, 6 of 6 items (run 4)
+wbe_top      PASS, 6 of 6 items (run 4)           PASS, 6 of 6 items (run 2)
 ===========  ===================================  ===================================
+
+The project's own equivalence check (``make check-equivalence``, eqcheck
+on each level's last netlist against its RTL) passed on both revisions in
+the same run.
 
 The sign-off command's own ``frozen`` check compares a final layout with
 the start of an ECO; it does not apply to two layouts of one netlist and

@@ -103,3 +103,9 @@ route-5,wbe_top,b,detailed route (stopped by hand after route-31's result),,,,,,
 route-6,wbe_top,b,finish (GDS; 45 pins over the slew limit),9.8,0.0,8.2,0,0,,59418,63.47,2.81,runs/top_closure.rst
 signoff-1,wbe_top,b,sign-off FAIL (gatesim: lane 2 assertion from one random start; electrical: 27 pins),24.7,0.0,8.3,0,0,9259.3,,63.47,2.81,runs/signoff/wbe_top_b_run1.txt
 route-33,wbe_top,a,finish (GDS; clock gate of the shadow skid's port registers re-hung),32.2,0.0,6.5,0,0,9022.0,57838,62.62,2.60,runs/top_closure.rst
+signoff-8,wbe_lane,a,sign-off PASS (release 1.0 run),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run8.txt
+signoff-5,wbe_lane,b,sign-off PASS (release 1.0 run),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run5.txt
+signoff-6,wbe_tracker,a,sign-off PASS (release 1.0 run),29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run6.txt
+signoff-4,wbe_tracker,b,sign-off PASS (release 1.0 run),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run4.txt
+signoff-4,wbe_top,a,sign-off FAIL (release 1.0 run; clocks: port skew 41.2 ps; electrical open: 1 pin 177 ps),13.7,0.0,6.9,0,0,9103.5,,62.67,2.47,runs/signoff/wbe_top_a_run4.txt
+signoff-2,wbe_top,b,sign-off OPEN (release 1.0 run; electrical open: 27 pins),24.7,0.0,8.3,0,0,9259.3,,63.47,2.81,runs/signoff/wbe_top_b_run2.txt

@@ -2,9 +2,9 @@ name,figure,value
 wbe_lane-a,bench_lane_bits,128
 wbe_lane-a,bench_page_cycles,64
 wbe_lane-a,bench_refault_cycles,6
-wbe_lane-a,cell_area_um2,4238.2
-wbe_lane-a,core_area_um2,16554
-wbe_lane-a,die_area_um2,17195
+wbe_lane-a,cell_area_um2,4238.17
+wbe_lane-a,core_area_um2,16554.1
+wbe_lane-a,die_area_um2,17195.1
 wbe_lane-a,excepted_endpoints,0
 wbe_lane-a,exceptions,2
 wbe_lane-a,hold_slack_ns,0.006416
@@ -13,7 +13,7 @@ wbe_lane-a,power_mw,39.536
 wbe_lane-a,setup_slack_ns,0.032472
 wbe_lane-a,synth_cells,15932
 wbe_lane-a,timed_endpoints,33932
-wbe_lane-a,wire_length_um,238540
+wbe_lane-a,wire_length_um,238541
 wbe_lane-b,bench_lane_bits,128
 wbe_lane-b,bench_page_cycles,64
 wbe_lane-b,bench_refault_cycles,6
@@ -29,21 +29,55 @@ wbe_lane-b,setup_slack_ns,0.020371
 wbe_lane-b,synth_cells,15932
 wbe_lane-b,timed_endpoints,33932
 wbe_lane-b,wire_length_um,238242
+wbe_top-a,bench_lane_bits,128
+wbe_top-a,bench_page_cycles,64
+wbe_top-a,bench_refault_cycles,6
+wbe_top-a,cell_area_um2,9103.47
+wbe_top-a,core_area_um2,153984
+wbe_top-a,die_area_um2,155733
+wbe_top-a,excepted_endpoints,140
+wbe_top-a,exceptions,12
+wbe_top-a,hold_slack_ns,0.006857
+wbe_top-a,max_delays_ns,1.34
+wbe_top-a,page_bit_cycles,8192
+wbe_top-a,period_ns,0.74
+wbe_top-a,power_mw,311.143
+wbe_top-a,setup_slack_ns,0.013725
+wbe_top-a,synth_cells,34651
+wbe_top-a,timed_endpoints,68090
+wbe_top-a,wire_length_um,1.36203e+06
+wbe_top-b,bench_lane_bits,128
+wbe_top-b,bench_page_cycles,64
+wbe_top-b,bench_refault_cycles,6
+wbe_top-b,cell_area_um2,9259.26
+wbe_top-b,core_area_um2,141455
+wbe_top-b,die_area_um2,143150
+wbe_top-b,excepted_endpoints,140
+wbe_top-b,exceptions,12
+wbe_top-b,hold_slack_ns,0.008346
+wbe_top-b,max_delays_ns,1.34
+wbe_top-b,page_bit_cycles,8192
+wbe_top-b,period_ns,0.74
+wbe_top-b,power_mw,312.283
+wbe_top-b,setup_slack_ns,0.024727
+wbe_top-b,synth_cells,34651
+wbe_top-b,timed_endpoints,68090
+wbe_top-b,wire_length_um,1.33318e+06
 wbe_tracker-a,bench_lane_bits,128
 wbe_tracker-a,bench_page_cycles,64
 wbe_tracker-a,bench_refault_cycles,6
-wbe_tracker-a,cell_area_um2,8576.6
+wbe_tracker-a,cell_area_um2,8576.58
 wbe_tracker-a,core_area_um2,15419
-wbe_tracker-a,die_area_um2,16049
+wbe_tracker-a,die_area_um2,16048.7
 wbe_tracker-a,excepted_endpoints,0
 wbe_tracker-a,exceptions,2
 wbe_tracker-a,hold_slack_ns,0.00813
 wbe_tracker-a,period_ns,0.74
-wbe_tracker-a,power_mw,29.016
+wbe_tracker-a,power_mw,29.0159
 wbe_tracker-a,setup_slack_ns,0.029203
 wbe_tracker-a,synth_cells,50401
 wbe_tracker-a,timed_endpoints,43352
-wbe_tracker-a,wire_length_um,427700
+wbe_tracker-a,wire_length_um,427701
 wbe_tracker-b,bench_lane_bits,128
 wbe_tracker-b,bench_page_cycles,64
 wbe_tracker-b,bench_refault_cycles,6

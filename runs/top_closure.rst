@@ -259,3 +259,16 @@ round lane 0 through the north band on M6 and M7 (237 um, 3.2 kohm,
 the flow reads 119.6 ps at the pin where sign-off reads 185.3 ps: the two
 timers degrade a slew along a resistive wire differently, and the flow's
 repairs, which judge slew by the flow's timer, leave such nets alone.
+
+10. Release 1.0 run
+===================
+
+The release run (``runs/release_1.0.rst``, commit 1ae3055) rebuilt every
+level of both revisions from an empty build folder. The tops' layouts came
+out the same as route-32 and route-6 (setup, hold and cell figures equal),
+and their sign-off runs gave the same figures as top A run 3 and top B
+run 1. Top A run 4 failed the port registers' skew (41.2 ps, section 9)
+and left the one slew pin open; top B run 2 passed 28 checks, the
+gate-level simulation among them (24 of 24 items, every random start,
+after the change of section 8), and left its 27 slew pins open: SIGNOFF
+OPEN. The own checks passed on both revisions.
