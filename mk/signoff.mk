@@ -11,7 +11,8 @@ SIGNOFF_RECORD ?= --record
 # TOOL_THREADS each), then both tops together. The top's sign-off takes most
 # of the memory: the two tops' runs go one after the other, while the
 # partitions' runs go beside them, two at a time at half the threads.
-# Every run goes on when another fails; the target fails if any one did.
+# The own checks and the floorplan and scan targets of the placed layouts
+# follow. Every run goes on when another fails; the target fails if any one did.
 signoff:
 	$(MAKE) --no-print-directory -j 3 lane-views tracker-views top-synth REV=a
 	$(MAKE) --no-print-directory -j 2 lane-views tracker-views REV=b
@@ -23,6 +24,8 @@ signoff:
 	cat build/signoff-partitions.log; \
 	$(MAKE) --no-print-directory -k checks REV=a || status=1; \
 	$(MAKE) --no-print-directory -k checks REV=b || status=1; \
+	$(MAKE) --no-print-directory check-floorplan REV=a || status=1; \
+	$(MAKE) --no-print-directory check-floorplan REV=b || status=1; \
 	exit $$status
 
 signoff-partitions:

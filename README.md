@@ -71,7 +71,7 @@ figures (commit 1ae3055, sign-off runs named below; excerpts under
 | Partition utilization, revision A | 60% | lane 59.93%, tracker 59.50% | lane route-9, tracker route-4 |
 | Partition utilization, revision B | at most 66% | lane 65.58%, tracker 64.40% | lane route-4, tracker route-4 |
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl`, `make check-floorplan` |
-| Outline at 60% partition utilization | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (1.613:1, 155,734 um2); B 501.12 x 285.66 um | goal check of top A run 4 |
+| Outline at 60% partition utilization | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (1.613:1, 155,733 um2); B 501.12 x 285.66 um | goal check of top A run 4 |
 | Sign-off, every level, both revisions | SIGNOFF PASS | lane and tracker pass in both revisions; top A SIGNOFF FAIL; top B SIGNOFF OPEN (electrical pending) | `runs/release_1.0.rst` |
 
 The RTL is frozen at commit 82316a8 but for the assertions' arming
@@ -123,7 +123,9 @@ Open:
   (`runs/top_closure.rst`, section 5);
 - the lane's worst path is still its port `in_valid` into the arrival
   clock gate's enable, +32.5 ps in revision A;
-- `make check-floorplan` is not part of `make signoff` at release 1.0.
+- `make check-floorplan` was not part of `make signoff` at release 1.0 (it
+  passed on the release build when run afterwards); `make signoff` runs it
+  on both revisions since the commit after the release record.
 
 ## Building
 
