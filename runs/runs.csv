@@ -109,3 +109,5 @@ signoff-6,wbe_tracker,a,sign-off PASS (release 1.0 run),29.2,0.0,8.1,0,0,8576.6,
 signoff-4,wbe_tracker,b,sign-off PASS (release 1.0 run),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run4.txt
 signoff-4,wbe_top,a,sign-off FAIL (release 1.0 run; clocks: port skew 41.2 ps; electrical open: 1 pin 177 ps),13.7,0.0,6.9,0,0,9103.5,,62.67,2.47,runs/signoff/wbe_top_a_run4.txt
 signoff-2,wbe_top,b,sign-off OPEN (release 1.0 run; electrical open: 27 pins),24.7,0.0,8.3,0,0,9259.3,,63.47,2.81,runs/signoff/wbe_top_b_run2.txt
+signoff-5,wbe_top,a,sign-off FAIL (route-33; levels: no partition runs in the build folder; electrical open: 5 pins; clocks pass),47.5,0.0,4.5,0,0,9022.0,,62.62,2.60,runs/signoff/wbe_top_a_run5.txt
+route-34,wbe_top,a,finish (GDS; routed repair with 30% slew margin; scratch copy; not kept),32.2,0.0,6.5,0,0,9031.5,57943,62.62,2.62,runs/top_closure.rst

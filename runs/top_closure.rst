@@ -272,3 +272,42 @@ and left the one slew pin open; top B run 2 passed 28 checks, the
 gate-level simulation among them (24 of 24 items, every random start,
 after the change of section 8), and left its 27 slew pins open: SIGNOFF
 OPEN. The own checks passed on both revisions.
+
+11. Revision A after the release
+================================
+
+Top A run 5 (excerpt ``runs/signoff/wbe_top_a_run5.txt``) is a whole
+sign-off run of route-33 (commit bccd9fb's flow) in a build folder whose
+partitions are the release run's layouts, copied, without the partitions'
+sign-off runs. It ended in SIGNOFF FAIL with 27 checks passed: clocks pass
+(port registers' skew 17.5 ps at the slow corner against 37, 0 of 2,219
+over), slack passes in both modes at every corner (setup +47.5 ps, hold
++4.5 ps), and the gate-level runs, DRC, LVS, routing, grid and equivalence
+pass. It failed:
+
+* levels: "no run of its own has judged this GDS" for both partitions,
+  since that build folder held no partition sign-off run. With the release
+  run's partition runs copied in (lane A run 8, tracker A run 6, which
+  judged the same GDS), a run of ``--only levels`` passed 2 of 2.
+* Without the partitions' runs the power check took the partitions'
+  power from their Liberty alone: 123.9 mW in place of the release run's
+  311.1 mW (macros 71.8 mW against 259.0 mW). Run 5's power and static
+  drop figures (1.80% on VSS) therefore count too little current and are
+  not taken as results; its rows are not kept in ``runs/signoff.csv``.
+
+and left electrical open with five pins (section 9).
+
+One attempt on those pins was run on a scratch copy and not kept: the
+routed repair (``flow/top/route.tcl``) with 30% of the slew limit in hand
+in place of 5%, the share by which the two timers can differ on a
+resistive net (section 9). Its layout (route-34, revision A only) finished
+with setup +32.2 ps and hold +6.5 ps and 57,943 cells; a partial sign-off
+run (``--only electrical,slack``) passed slack and found one pin over:
+the four pins under lane 0's pin row were mended, and ``_57058_/A`` stayed
+at 185 ps. That net belongs to the core reset's tree, which is kept to M6
+and M7 (``flow/top/cts.tcl``); the partitions block M1 to M6 and M7 runs
+north to south, so a net of the top crosses no partition east to west and
+goes round through a band. Its driver, a repair buffer, stands in the west
+column and its load in the channel east of lane 0. The margin change was
+not kept, since it changes both revisions' layouts, and neither a whole
+run of route-34 nor a rebuild of revision B fitted in the time left.

@@ -47,7 +47,16 @@ After the release, commit bccd9fb changed the top's clock tree stage: a
 clock gate whose port registers come late is hung on an earlier tree net
 (section 9 of the same record). Revision B's layout is unchanged by it
 (its tree stage writes the same database). Revision A's top was rebuilt as
-route-33: two partial sign-off runs on it pass the clocks (port registers' skew 17.5 ps at the slow corner, 0 of 2,219 over) and the slack in both modes at every corner (setup +47.5 ps, hold +4.5 ps), and find five pins over the slew limit (worst `_57058_/A` at 185 ps), which the pending row of revision A now states. No whole sign-off run of route-33 is recorded at this commit, so revision A's top stands at the release run's FAIL.
+route-33, and its whole sign-off run 5 (`runs/signoff/wbe_top_a_run5.txt`)
+passes 27 checks, the clocks among them (port registers' skew 17.5 ps at
+the slow corner, 0 of 2,219 over; setup +47.5 ps, hold +4.5 ps), and ends
+in SIGNOFF FAIL: its build folder held no sign-off runs of the partitions,
+so `levels` failed (a run of `--only levels` with the release's partition
+runs passes it) and its power and drop figures lack the partitions'
+current and are not taken; electrical stays open with five pins (worst
+`_57058_/A` at 185 ps). A routed repair with 30% of the slew limit in hand
+mended four of the five on a scratch layout (route-34, not kept;
+`runs/top_closure.rst`, section 11).
 
 ## Targets and results
 
@@ -112,13 +121,19 @@ Closed:
 
 Open:
 - top A, clocks, in the release run: fixed after it by the tree stage's
-  clock-gate step (commit bccd9fb), measured on route-33 as stated above;
+  clock-gate step (commit bccd9fb), passed in route-33's run 5;
+- top A: no whole run of route-33 with the partitions' runs beside it, so
+  revision A's top has no run that passes `levels` and measures power and
+  drop on the rebuilt layout;
 - top A, electrical: `_57058_/A` (177 ps in the release run, 185 ps on
   route-33) and, on route-33, four pins of 153 to 156 ps under lane 0's
-  pin row; the first is a net round lane 0 whose slew the flow's timer
-  reads about a third lower than sign-off's, the others nets that the
-  router leads down and back under the pin row; the attempts are in
-  `signoff/pending` and `runs/top_closure.rst`, sections 5 and 9;
+  pin row; the first is a core reset net kept to M6 and M7 that goes
+  round lane 0 (no top net crosses a partition east to west), whose slew
+  the flow's timer reads about a third lower than sign-off's; the others
+  are nets that the router leads down and back under the pin row, which a
+  routed repair with 30% in hand mended on route-34 (not kept); the
+  attempts are in `signoff/pending` and `runs/top_closure.rst`, sections
+  5, 9 and 11;
 - top B, electrical: 27 pins over the slew limit, the same class
   (`runs/top_closure.rst`, section 5);
 - the lane's worst path is still its port `in_valid` into the arrival
