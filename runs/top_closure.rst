@@ -294,8 +294,14 @@ pass. It failed:
   311.1 mW (macros 71.8 mW against 259.0 mW). Run 5's power and static
   drop figures (1.80% on VSS) therefore count too little current and are
   not taken as results; its rows are not kept in ``runs/signoff.csv``.
+  A partial run on route-33 with the partitions' runs copied in
+  (``--only power,ir,levels``) passed all three: 311.0 mW (macros
+  259.0 mW), static drop 1.84% on VSS and 1.72% on VDD against 2.0%,
+  levels 2 of 2.
 
-and left electrical open with five pins (section 9).
+and left electrical open with five pins (section 9). Taken together, run 5
+and the partial runs leave route-33 with electrical as its only open
+check; no single whole run shows that.
 
 One attempt on those pins was run on a scratch copy and not kept: the
 routed repair (``flow/top/route.tcl``) with 30% of the slew limit in hand

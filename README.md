@@ -51,10 +51,12 @@ route-33, and its whole sign-off run 5 (`runs/signoff/wbe_top_a_run5.txt`)
 passes 27 checks, the clocks among them (port registers' skew 17.5 ps at
 the slow corner, 0 of 2,219 over; setup +47.5 ps, hold +4.5 ps), and ends
 in SIGNOFF FAIL: its build folder held no sign-off runs of the partitions,
-so `levels` failed (a run of `--only levels` with the release's partition
-runs passes it) and its power and drop figures lack the partitions'
-current and are not taken; electrical stays open with five pins (worst
-`_57058_/A` at 185 ps). A routed repair with 30% of the slew limit in hand
+so `levels` failed and its power and drop figures lack the partitions'
+current. A partial run with the release's partition runs copied in
+passes levels, power (311.0 mW) and the static drop (1.84% on VSS against
+2.0%). Electrical stays open with five pins (worst `_57058_/A` at
+185 ps): route-33 has no other open check, though no single whole run
+shows that. A routed repair with 30% of the slew limit in hand
 mended four of the five on a scratch layout (route-34, not kept;
 `runs/top_closure.rst`, section 11).
 
@@ -122,9 +124,9 @@ Closed:
 Open:
 - top A, clocks, in the release run: fixed after it by the tree stage's
   clock-gate step (commit bccd9fb), passed in route-33's run 5;
-- top A: no whole run of route-33 with the partitions' runs beside it, so
-  revision A's top has no run that passes `levels` and measures power and
-  drop on the rebuilt layout;
+- top A: no single whole run of route-33 with the partitions' runs
+  beside it (run 5 lacked them; levels, power and drop passed in a
+  partial run that had them);
 - top A, electrical: `_57058_/A` (177 ps in the release run, 185 ps on
   route-33) and, on route-33, four pins of 153 to 156 ps under lane 0's
   pin row; the first is a core reset net kept to M6 and M7 that goes
