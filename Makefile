@@ -37,8 +37,9 @@ top_route_script  := flow/top/route.tcl
 top_eco_script    := flow/top/eco.tcl
 top_finish_script := flow/top/finish.tcl
 top_place_files   := flow/top/scan_order.tcl
+top_route_files   := flow/top/detours.tcl
 top_cts_files     := flow/top/scan_order.tcl flow/top/reset_tree.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl
-top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_eco_script) $(top_finish_script) $(top_place_files) $(top_cts_files)
+top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_eco_script) $(top_finish_script) $(top_place_files) $(top_cts_files) $(top_route_files)
 top_route_picture := scripts/route_picture_top.tcl
 top_finish_files   = flow/port_cells.tcl $(BUILD)/lane/rev_$(REV)/final.gds $(BUILD)/tracker/rev_$(REV)/final.gds
 
@@ -155,7 +156,7 @@ $$($(1)_rev_dir)/cts.odb: $$($(1)_rev_dir)/cts.key
 
 # routing: global route and repair, then detailed route where timing allows
 $$($(1)_rev_dir)/route.key: $$($(1)_rev_dir)/cts.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/cts.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_route_script),flow/route.tcl) flow/reports.tcl flow/corner_reports.tcl,route $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/cts.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$(or $$($(1)_route_script),flow/route.tcl) $$($(1)_route_files) flow/reports.tcl flow/corner_reports.tcl,route $(REV))
 
 $$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
 	@echo "routing: $(1) revision $(REV)"

@@ -111,3 +111,9 @@ signoff-4,wbe_top,a,sign-off FAIL (release 1.0 run; clocks: port skew 41.2 ps; e
 signoff-2,wbe_top,b,sign-off OPEN (release 1.0 run; electrical open: 27 pins),24.7,0.0,8.3,0,0,9259.3,,63.47,2.81,runs/signoff/wbe_top_b_run2.txt
 signoff-5,wbe_top,a,sign-off FAIL (route-33; levels: no partition runs in the build folder; electrical open: 5 pins; clocks pass),47.5,0.0,4.5,0,0,9022.0,,62.62,2.60,runs/signoff/wbe_top_a_run5.txt
 route-34,wbe_top,a,finish (GDS; routed repair with 30% slew margin; scratch copy; not kept),32.2,0.0,6.5,0,0,9031.5,57943,62.62,2.62,runs/top_closure.rst
+route-35,wbe_top,a,finish (GDS; test mode free from the tree stage on; routed repair at 30%; not kept),15.3,0.0,6.9,0,0,,,,,runs/top_closure.rst
+route-7,wbe_top,b,ECO (as route-35; 639 pins over the slew limit after routing; stopped by hand),-4.6,,9.0,0,0,,,,,runs/top_closure.rst
+route-36,wbe_top,a,finish (GDS; detour buffers; test mode free from the routing stage on; ECO at 30% with every gain routed; 10 pins over the slew limit; not kept),38.0,0.0,6.1,0,0,9054.0,57881,62.64,2.14,runs/top_closure.rst
+route-8,wbe_top,b,finish (GDS; as route-36; 6 pins over the slew limit; not kept),13.7,0.0,9.9,0,0,9218.8,59435,63.45,2.27,runs/top_closure.rst
+route-37,wbe_top,a,global route (slew repaired on global routes; timing at global route; the detailed route left 112200 router violations; stopped),27.2,,7.9,0,112200,,,,,runs/top_closure.rst
+route-9,wbe_top,b,global route (as route-37; timing at global route; the detailed route left 104961 router violations; stopped),-18.8,,8.0,0,104961,,,,,runs/top_closure.rst

@@ -317,3 +317,105 @@ goes round through a band. Its driver, a repair buffer, stands in the west
 column and its load in the channel east of lane 0. The margin change was
 not kept, since it changes both revisions' layouts, and neither a whole
 run of route-34 nor a rebuild of revision B fitted in the time left.
+
+12. Slew pins of both revisions after the release
+=================================================
+
+Diagnosis. With sign-off's own SS parasitics of top B's release layout
+read into the flow's timer, the flow read the same slew as sign-off
+(within 0.5 ps) on 24 of the 27 pins that the release run found over the
+limit. The other three (``load_slew44137/A`` 215 ps, ``wire43146/Y``
+214 ps, ``_57058_/A`` 157 ps) are on nets of the ``test_mode`` port,
+which both the flow and sign-off hold by case analysis in the functional
+mode: the flow's timer read them at 19.6, 0.0 and 82.1 ps. With
+``test_mode`` and ``scan_en`` left free in the same session it read
+215.1, 214.0 and 157.8 ps. The difference that sections 9 and 11 put down to
+the two timers' handling of a resistive wire is this case analysis: the
+flow's repairs did not see those nets at all. ``_57058_/A`` in revision A
+is such a net too: its driver chain starts at the ``test_mode`` port (two
+repair buffers in the west column), and its NOR2 load, in the channel
+east of lane 0, takes the core reset synchronizer's early output on its
+other input; section 11 called it a net of the core reset's tree.
+
+The other 24 pins are of the class of section 5: nets in the south band
+under the lanes' pin rows (y of 52 to 66 um in revision B, just below the
+partitions). The nets of the 45 pins over the limit in the flow's final
+report of that layout run two to five times their placed length
+(scan flip-flops' QN nets of 11 to 19 um placed and 44 to 68 um routed,
+inverters' and repair buffers' nets of 35 to 90 um placed and 87 to
+131 um routed). The routed repair's rounds there put most of their new cells
+back (RCX-0953: the route of a round left up to 3,701 violations). A
+count on the tree stage's layout of revision A found 13,898 nets with a pin in
+the 15 um under a partition's south edge, 5,056 of them with a driver of
+the smallest size (3,044 scan flip-flops SDFHx1, 1,928 INVx1).
+
+Changes (``flow/top/route.tcl``, ``flow/top/eco.tcl``,
+``flow/top/detours.tcl``, ``flow/top/finish.tcl``):
+
+* Nets round a partition: before global routing and again behind the
+  repair on global routes, every load that a partition separates from its
+  driver (both within the partition's height, the partition between them)
+  gets a BUFx4f on the way round, at the middle of the detour, just
+  outside the partition's nearer end. In revision A this is the one net
+  of ``_57058_/A`` (a buffer at 68.3, 265.3 um, north of lane 0); in
+  revision B none. The stage's log counts the nets left with a detour
+  after the routed repair (0 in both).
+* ``test_mode`` is left free in the routing and ECO stages and in the
+  finishing stage's reports. It gates only the resets (reset and
+  ``~test_mode``), selects no clock, and has no input delay, so it starts
+  no timed path. Left free in the tree stage as well (route-35, and
+  revision B's route-7), the tree stage's repair changed the south band's
+  placement, and revision B came out of the routing stage with 639 pins
+  over the limit in place of 209; the tree stage keeps it held.
+* The routing stage's repair on extracted wires keeps 30% of the slew
+  limit in hand in place of 5%.
+* The ECO stage's repair routes every round that gains anything
+  (``-all_gains``) and keeps 5% in hand: with 30% (route-36), revision
+  A's ECO rounds were undone and 10 pins stayed over.
+* The routing stage's timing gate before detailed routing is 60 ps in
+  place of 45: revision B's route-7 read -45.5 ps at global route on
+  ``scan_in[5]`` to lane 2, the path class of section 6, which the
+  release layout of revision B had brought to +24.7 ps at sign-off.
+
+Runs (slow corner, pins over 150 ps by the flow's final report, with
+``test_mode`` free from route-35 and B route-7 on; setup and hold from the
+same report):
+
+==========  ==================================================  =====  ======  ======
+Run         Change                                              Pins   Setup   Hold
+==========  ==================================================  =====  ======  ======
+route-33    release flow and the tree stage's gate step (A)     9      +32.2   +6.5
+route-35    test mode free from the tree stage on, routed       10     +15.3   +6.9
+            repair at 30% (A)
+route-36    test mode free from the routing stage on, detour    10     +38.0   +6.1
+            buffers, routed repair at 30%, ECO at 30% with
+            every gain routed (A)
+route-37    as route-36, slew repaired on global routes (A;     stopped: 112,200
+            3,804 buffers)                                      router violations
+route-38    as route-36, ECO at 5% with every gain routed (A)   1      +38.0   +6.1
+B route-6   release layout of revision B                        45     +9.8    +8.2
+B route-7   as route-35 (B; stopped by hand in the ECO stage,   639    -4.6    +9.0
+            the count is the routing stage's)
+B route-8   as route-36 (B)                                     6      +13.7   +9.9
+B route-9   as route-37 (B; 4,124 buffers)                      stopped: 104,961
+                                                                router violations
+B route-10  as route-38 (B)                                     4      +8.5    +9.9
+==========  ==================================================  =====  ======  ======
+
+Route-33's and B route-6's counts are from their reports with
+``test_mode`` held, and miss the nets of that port. Route-37 and B
+route-9 repaired slew on the global routes (``repair_design`` with 10% in
+hand, BUFx2 barred, ahead of the repair of setup and hold): the global
+route's own estimate then had 104 and 82 pins over in place of about
+2,600, and setup +27.2 and -18.8 ps, but the detailed route of the south
+band did not converge, as with route-31 (section 5). Both were stopped
+and not kept.
+
+Route-38 and B route-10 are the layouts of this flow (commit noted in
+the run table). Their pins left over, by the flow's report:
+``load_slew39179/A`` at 182.1 ps (A; an INVx1 net of 14 um placed and
+57 um routed under lane 0's pin row, x of 60 um); in B
+``load_slew43619/A`` at 162.0 ps, a scan flip-flop's QN net
+(``u_spine.u_stage1.shadow_out[381]``, 160.9 ps at both ends) and
+``load_slew42701/A`` at 151.8 ps. No resizing of drivers on the routed
+layout was made for them.

@@ -11,6 +11,8 @@ set_dont_use {BUFx2_ASAP7_75t_*}
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 set out $::env(FLOW_OUT)
 unset_case_analysis [get_ports scan_en]
+# Test mode is left free as well (routing stage).
+unset_case_analysis [get_ports test_mode]
 set_extraction_rules_file $platform/rcx_patterns.rules
 set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_signoff_parts -noise_cures 0
@@ -40,7 +42,14 @@ if {$before > 0} {
 # Timing on extracted wires
 # ===========================================================================
 # Rerouted wires can move slack; a miss is repaired on the routed layout,
-# with its own reroute of the changed nets.
+# with its own reroute of the changed nets. Here every round that gains
+# anything is routed (-all_gains): the routing stage's repair ends its
+# rounds where one gains too little, and in route-35 it stopped so at
+# round 48 with 37 pins over the slew limit. This repair keeps 5% of the
+# slew limit in hand, not the routing stage's 30%, so that it works on the
+# few pins over the limit itself: with 30%, revision A's rounds in route-36
+# were undone, each leaving more pins within the margin than before (13
+# before, 45 and 40 after), and 10 pins stayed over 150 ps; with 5%, 2.
 extract_parasitics {*}$extract_args -for_timing
 proc limit_violations {report} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
@@ -61,7 +70,8 @@ if {$worst_setup < 0 || $worst_hold < 0 || $over_limits > 0} {
     -extract_args $extract_args \
     -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
     -design_args  [list -slew_margin 5] \
-    -route_args   [list -output_drc $out/eco_route.rpt]
+    -route_args   [list -output_drc $out/eco_route.rpt] \
+    -all_gains
   set_dont_use $hold_cells
 }
 

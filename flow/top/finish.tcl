@@ -62,6 +62,8 @@ puts "nets renamed off a port's name: $renamed"
 # ===========================================================================
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::env(FLOW_STAGE) finish
+# test mode free, so that the limits report covers its nets (routing stage)
+unset_case_analysis [get_ports test_mode]
 source $flow_dir/reports.tcl
 source $flow_dir/corner_reports.tcl
 source $flow_dir/gate_figures.tcl

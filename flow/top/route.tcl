@@ -8,7 +8,19 @@ source $flow_dir/read.tcl
 set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $clock_layers $level]
 set out $::env(FLOW_OUT)
 unset_case_analysis [get_ports scan_en]
+# Test mode is static too, but sign-off times the slew of its nets under
+# the case analysis, where the flow's timer leaves them out: in top B's
+# release run three of the 27 pins over the slew limit (load_slew44137/A
+# at 215 ps) were on test-mode nets that the flow read at 0 to 82 ps. The
+# repairs on routed wires see those nets with test mode left free: it
+# selects no clock, and with no input delay it starts no timed path. The
+# tree stage keeps it held: left free there (route-35, route-7 of revision
+# B), its repairs changed the placement of the south band, and revision B
+# came out of the routing stage with 639 pins over the limit in place of
+# 209.
+unset_case_analysis [get_ports test_mode]
 set_wire_rc -clock -layer M5
+source $flow_dir/top/detours.tcl
 
 # ===========================================================================
 # Global route
@@ -36,6 +48,14 @@ set top_route_adjustments {M2-M7 0.0}
 foreach {layers adjustment} $top_route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
+
+# Loads that a partition separates from their drivers get a buffer on the
+# way round (detours.tcl), here and again behind the repair below.
+set detour_count [detour_buffers]
+if {$detour_count > 0} {
+  detailed_placement
+}
+puts "detour buffers before global route: $detour_count"
 file delete $out/congestion.rpt
 global_route -congestion_report_file $out/congestion.rpt -verbose
 check_overflow $out/congestion.rpt
@@ -59,6 +79,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
+puts "detour buffers behind the repair: [detour_buffers]"
 detailed_placement
 global_route -end_incremental
 
@@ -94,8 +115,11 @@ write_db $out/groute.odb
 # +6.7 ps after that repair; revision B's route-3 read -16.3 ps on global
 # routes and +0.6 ps after that repair, and its route-4 -40.1 ps, on a
 # path between the two skid buffers of the west column whose clocks the
-# tree puts 107 ps apart.
-set route_gate 45
+# tree puts 107 ps apart. Revision B's route-7 read -45.5 ps there on
+# global routes (scan_in[5] to lane 2, the port budget against lane 2's
+# early clock pin), where its release layout had come to +24.7 ps at
+# sign-off.
+set route_gate 60
 set worst_setup [sta::worst_slack -max]
 set worst_hold  [sta::worst_slack -min]
 if {$worst_setup < -$route_gate || $worst_hold < -$route_gate} {
@@ -108,6 +132,16 @@ if {$worst_setup < -$route_gate || $worst_hold < -$route_gate} {
 # ===========================================================================
 set_extraction_rules_file $platform/rcx_patterns.rules
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# The repair on extracted wires keeps 30% of the slew limit in hand (5%
+# until route-33): the router's later rounds and the ECO stage lengthen
+# some nets again, and route-33 left four pins under lane 0's pin row at
+# 153 to 156 ps in sign-off, which route-34 at 30% brought under the
+# limit. On sign-off's own parasitics of top B's release layout the flow's
+# timer read the same slew as sign-off (within 0.5 ps) on 24 of the 27
+# pins over the limit; the other three were on test-mode nets (clock tree
+# stage).
+set routed_slew_margin 30
 
 # The repair on extracted wires takes no BUFx2. The router leads the south
 # band's nets under the partitions' pin rows round their escapes, at two to
@@ -123,7 +157,7 @@ repair_routed_timing \
   -hold_margin  $hold_margin \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -hold_args    [list -max_buffer_percent $hold_buffer_percent] \
-  -design_args  [list -slew_margin 5] \
+  -design_args  [list -slew_margin $routed_slew_margin] \
   -route_args   [list -output_drc $out/route_drc.rpt]
 set_dont_use $hold_cells
 
@@ -132,6 +166,7 @@ set_dont_use $hold_cells
 # ===========================================================================
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::env(FLOW_STAGE) route
+puts "nets that go round a partition: [detour_count]"
 source $flow_dir/reports.tcl
 source $flow_dir/corner_reports.tcl
 detailed_route -check_only -output_drc $out/route_check.rpt

@@ -45,20 +45,19 @@ The misses of the release run, each with its figure and cause:
 
 After the release, commit bccd9fb changed the top's clock tree stage: a
 clock gate whose port registers come late is hung on an earlier tree net
-(section 9 of the same record). Revision B's layout is unchanged by it
-(its tree stage writes the same database). Revision A's top was rebuilt as
-route-33, and its whole sign-off run 5 (`runs/signoff/wbe_top_a_run5.txt`)
-passes 27 checks, the clocks among them (port registers' skew 17.5 ps at
-the slow corner, 0 of 2,219 over; setup +47.5 ps, hold +4.5 ps), and ends
-in SIGNOFF FAIL: its build folder held no sign-off runs of the partitions,
-so `levels` failed and its power and drop figures lack the partitions'
-current. A partial run with the release's partition runs copied in
-passes levels, power (311.0 mW) and the static drop (1.84% on VSS against
-2.0%). Electrical stays open with five pins (worst `_57058_/A` at
-185 ps): route-33 has no other open check, though no single whole run
-shows that. A routed repair with 30% of the slew limit in hand
-mended four of the five on a scratch layout (route-34, not kept;
-`runs/top_closure.rst`, section 11).
+(`runs/top_closure.rst`, section 9); route-33's whole sign-off run 5
+(`runs/signoff/wbe_top_a_run5.txt`) passed the clocks check with the port
+registers' skew at 17.5 ps. The flow of the tops' routing and ECO stages
+then changed (`runs/top_closure.rst`, section 12): the nets of the
+`test_mode` port, which the flow's timer had left out under the case
+analysis (three of top B's 27 pins, and `_57058_/A` of top A), are
+repaired; a net that a partition separates from its driver gets a buffer
+on the way round; the routed repairs keep more in hand and the ECO stage
+routes every round that gains. By the flow's own final reports the pins
+over the slew limit fell from 9 to 1 in revision A (route-38, worst
+182 ps) and from 45 to 4 in revision B (route-10, worst 162 ps). At
+this commit these two layouts have no whole sign-off run yet; the tables
+below are the release run's.
 
 ## Targets and results
 
@@ -124,20 +123,16 @@ Closed:
 Open:
 - top A, clocks, in the release run: fixed after it by the tree stage's
   clock-gate step (commit bccd9fb), passed in route-33's run 5;
-- top A: no single whole run of route-33 with the partitions' runs
-  beside it (run 5 lacked them; levels, power and drop passed in a
-  partial run that had them);
-- top A, electrical: `_57058_/A` (177 ps in the release run, 185 ps on
-  route-33) and, on route-33, four pins of 153 to 156 ps under lane 0's
-  pin row; the first is a core reset net kept to M6 and M7 that goes
-  round lane 0 (no top net crosses a partition east to west), whose slew
-  the flow's timer reads about a third lower than sign-off's; the others
-  are nets that the router leads down and back under the pin row, which a
-  routed repair with 30% in hand mended on route-34 (not kept); the
-  attempts are in `signoff/pending` and `runs/top_closure.rst`, sections
-  5, 9 and 11;
-- top B, electrical: 27 pins over the slew limit, the same class
-  (`runs/top_closure.rst`, section 5);
+- top A, electrical (pending): route-38 has one pin over the slew limit
+  by the flow's report, `load_slew39179/A` at 182 ps, an INVx1 net of
+  14 um placed and 57 um routed under lane 0's pin row, where the routed
+  repair's new cells do not route and are taken back;
+- top B, electrical (pending): route-10 has four pins on three nets over
+  the limit by the flow's report (worst 162 ps), the same class in the
+  south band;
+- the attempts on both, one of them a slew repair on global routes whose
+  detailed route did not converge, are in `signoff/pending` and
+  `runs/top_closure.rst`, sections 5, 11 and 12;
 - the lane's worst path is still its port `in_valid` into the arrival
   clock gate's enable, +32.5 ps in revision A;
 - `make check-floorplan` was not part of `make signoff` at release 1.0 (it
