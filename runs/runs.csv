@@ -117,3 +117,10 @@ route-36,wbe_top,a,finish (GDS; detour buffers; test mode free from the routing 
 route-8,wbe_top,b,finish (GDS; as route-36; 6 pins over the slew limit; not kept),13.7,0.0,9.9,0,0,9218.8,59435,63.45,2.27,runs/top_closure.rst
 route-37,wbe_top,a,global route (slew repaired on global routes; timing at global route; the detailed route left 112200 router violations; stopped),27.2,,7.9,0,112200,,,,,runs/top_closure.rst
 route-9,wbe_top,b,global route (as route-37; timing at global route; the detailed route left 104961 router violations; stopped),-18.8,,8.0,0,104961,,,,,runs/top_closure.rst
+route-38,wbe_top,a,finish (GDS; ECO at 5% with every gain routed; 1 net over the slew limit),38.0,0.0,6.1,0,0,9054.9,57892,62.64,2.14,runs/top_closure.rst
+route-10,wbe_top,b,finish (GDS; as route-38; 3 nets over the slew limit),8.5,0.0,9.9,0,0,9216.6,59398,63.44,2.27,runs/top_closure.rst
+signoff-9,wbe_lane,a,sign-off PASS (make signoff of commit 03acb6a),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run9.txt
+signoff-7,wbe_tracker,a,sign-off PASS (make signoff of commit 03acb6a),29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run7.txt
+signoff-6,wbe_lane,b,sign-off PASS (make signoff of commit 03acb6a),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run6.txt
+signoff-5,wbe_tracker,b,sign-off PASS (make signoff of commit 03acb6a),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run5.txt
+signoff-6,wbe_top,a,sign-off OPEN (route-38; make signoff of commit 03acb6a; electrical open: 1 net at 170.6 ps),61.0,0.0,5.5,0,0,9054.9,,62.64,2.14,runs/signoff/wbe_top_a_run6.txt

@@ -419,3 +419,23 @@ the run table). Their pins left over, by the flow's report:
 (``u_spine.u_stage1.shadow_out[381]``, 160.9 ps at both ends) and
 ``load_slew42701/A`` at 151.8 ps. No resizing of drivers on the routed
 layout was made for them.
+
+13. Sign-off of route-38 and B route-10
+=======================================
+
+``make signoff`` of commit 03acb6a in the build folder of the release run
+(every stage keyed by the content of its inputs: the partitions' layouts
+and views and the tops' layouts were taken as built, the tops' being
+route-38 and B route-10; every sign-off run ran again, since the pending
+list is among their inputs). It started at 20:47 UTC on 2026-12-26.
+
+* Lane A run 9, tracker A run 7, lane B run 6, tracker B run 5: SIGNOFF
+  PASS, 28 checks each, with the release run's figures.
+* Top A run 6 (``runs/signoff/wbe_top_a_run6.txt``): SIGNOFF OPEN, 28
+  checks passed, electrical open. One net is over the slew limit at the
+  slow corner: ``load_slew39179/A`` at 170.6 ps and its driver
+  ``_38736_/Y`` (INVx1) at 169.3 ps, the net that the flow's report
+  read at 182.1 ps. Setup +61.0 ps, hold +5.5 ps; clocks pass with the
+  port registers' skew at 19.9 ps against 37 (slow corner, 0 of 2,219
+  over); static drop 1.81% (12.68 mV) against 2.0%; power 311.3 mW;
+  levels pass 2 of 2 with the partition runs of this make.

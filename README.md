@@ -55,9 +55,16 @@ repaired; a net that a partition separates from its driver gets a buffer
 on the way round; the routed repairs keep more in hand and the ECO stage
 routes every round that gains. By the flow's own final reports the pins
 over the slew limit fell from 9 to 1 in revision A (route-38, worst
-182 ps) and from 45 to 4 in revision B (route-10, worst 162 ps). At
-this commit these two layouts have no whole sign-off run yet; the tables
-below are the release run's.
+182 ps) and from 45 to 4 in revision B (route-10, worst 162 ps).
+`make signoff` of commit 03acb6a, run in the release build folder with
+every stage keyed by content (`runs/top_closure.rst`, section 13), gave
+SIGNOFF PASS for lane A run 9, tracker A run 7, lane B run 6 and tracker
+B run 5, and SIGNOFF OPEN for top A run 6
+(`runs/signoff/wbe_top_a_run6.txt`): 28 checks pass, clocks among them
+(port registers' skew 19.9 ps), setup +61.0 ps, hold +5.5 ps, static drop
+1.81%; electrical stays open on one net, `load_slew39179/A` at 170.6 ps
+against 150. Top B's run of the same make had not ended at this commit.
+The tables below are the release run's.
 
 ## Targets and results
 
