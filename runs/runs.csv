@@ -124,3 +124,4 @@ signoff-7,wbe_tracker,a,sign-off PASS (make signoff of commit 03acb6a),29.2,0.0,
 signoff-6,wbe_lane,b,sign-off PASS (make signoff of commit 03acb6a),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run6.txt
 signoff-5,wbe_tracker,b,sign-off PASS (make signoff of commit 03acb6a),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run5.txt
 signoff-6,wbe_top,a,sign-off OPEN (route-38; make signoff of commit 03acb6a; electrical open: 1 net at 170.6 ps),61.0,0.0,5.5,0,0,9054.9,,62.64,2.14,runs/signoff/wbe_top_a_run6.txt
+signoff-3,wbe_top,b,sign-off OPEN (route-10; make signoff of commit 03acb6a; electrical open: 2 nets; worst 156.2 ps),23.6,0.0,9.2,0,0,9216.6,,63.44,2.27,runs/signoff/wbe_top_b_run3.txt

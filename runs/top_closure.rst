@@ -439,3 +439,19 @@ list is among their inputs). It started at 20:47 UTC on 2026-12-26.
   port registers' skew at 19.9 ps against 37 (slow corner, 0 of 2,219
   over); static drop 1.81% (12.68 mV) against 2.0%; power 311.3 mW;
   levels pass 2 of 2 with the partition runs of this make.
+* Top B run 3 (``runs/signoff/wbe_top_b_run3.txt``): SIGNOFF OPEN, 28
+  checks passed, electrical open. Two nets are over the slew limit at the
+  slow corner: ``load_slew43619/A`` at 156.2 ps, and the net from
+  ``u_spine.u_stage1.shadow_out[381]``'s QN to
+  ``u_spine.u_stage1.shadow_out[442]``'s SI at 155.0 ps at both ends
+  (the release layout's run 2: 27 pins, worst 215.3 ps). Setup +23.6 ps
+  (``scan_in[5]`` to lane 2, section 6), hold +9.2 ps; clocks pass with the
+  port registers' skew at 21.5 ps (slow corner, 0 of 2,219 over); static
+  drop 1.74% (12.16 mV); power 311.9 mW; levels pass 2 of 2.
+
+The slew class of sections 5 and 12 is thus down to one net in revision
+A (170.6 ps) and two in revision B (156.2 and 155.0 ps), all in the south
+band under the lanes' pin rows, where the routed repairs' new cells do
+not route. They stay in ``signoff/pending`` with the attempts listed
+there. The rule of the closure work, no upsizing on the routed layout for
+this class, was kept.

@@ -63,8 +63,11 @@ B run 5, and SIGNOFF OPEN for top A run 6
 (`runs/signoff/wbe_top_a_run6.txt`): 28 checks pass, clocks among them
 (port registers' skew 19.9 ps), setup +61.0 ps, hold +5.5 ps, static drop
 1.81%; electrical stays open on one net, `load_slew39179/A` at 170.6 ps
-against 150. Top B's run of the same make had not ended at this commit.
-The tables below are the release run's.
+against 150. Top B run 3 (`runs/signoff/wbe_top_b_run3.txt`) is SIGNOFF
+OPEN as well: 28 checks pass (port registers' skew 21.5 ps, setup
++23.6 ps, hold +9.2 ps, static drop 1.74%), and electrical stays open on
+two nets, worst `load_slew43619/A` at 156.2 ps (27 pins, worst 215 ps,
+in the release run). The tables below are the release run's.
 
 ## Targets and results
 
@@ -124,19 +127,18 @@ Closed:
   netlist, SPEF at each corner and SDC of each mode and corner for every
   level, with `MANIFEST.txt` and `SIGNOFF.txt`; the tops they come from are
   not signed off;
-- CI (`.ci/run`, `make ci`): 20 of 20 on a clean clone of commit bccd9fb
-  with an empty HOME.
+- CI (`.ci/run`, `make ci`): 20 of 20 on a clean clone of commit 9459b12
+  with an empty HOME (22:31 to 23:15 UTC on 2026-12-26).
 
 Open:
 - top A, clocks, in the release run: fixed after it by the tree stage's
   clock-gate step (commit bccd9fb), passed in route-33's run 5;
-- top A, electrical (pending): route-38 has one pin over the slew limit
-  by the flow's report, `load_slew39179/A` at 182 ps, an INVx1 net of
-  14 um placed and 57 um routed under lane 0's pin row, where the routed
-  repair's new cells do not route and are taken back;
-- top B, electrical (pending): route-10 has four pins on three nets over
-  the limit by the flow's report (worst 162 ps), the same class in the
-  south band;
+- top A, electrical (pending): one net over the slew limit in run 6,
+  `load_slew39179/A` at 170.6 ps, an INVx1 net of 14 um placed and 57 um
+  routed under lane 0's pin row, where the routed repair's new cells do
+  not route and are taken back;
+- top B, electrical (pending): two nets over the limit in run 3 (worst
+  156.2 ps), the same class in the south band;
 - the attempts on both, one of them a slew repair on global routes whose
   detailed route did not converge, are in `signoff/pending` and
   `runs/top_closure.rst`, sections 5, 11 and 12;
