@@ -455,3 +455,17 @@ band under the lanes' pin rows, where the routed repairs' new cells do
 not route. They stay in ``signoff/pending`` with the attempts listed
 there. The rule of the closure work, no upsizing on the routed layout for
 this class, was kept.
+
+The project's own checks of the same make: revision A passed all of them
+(scan shift through every chain, four-state reset, flat timing, clock
+reports, pin comparison, IR sum, equivalence, floorplan and scan checks).
+Revision B passed all but flat timing: at the fast corner, in both modes,
+the hold of ``scan_in[2]`` into lane 1's chain head
+(``u_lane1/u_reader.arrival[18]``, SI) reads -0.56 ps flat against
++38.35 ps through the views, a gap of 38.9 ps that the other lanes' and
+the tracker's scan inputs of revision B share (38.9 to 39.4 ps); in
+revision A the same comparison differs by 3.4 ps, with another chain head
+(``u_packer.fe_tag[1]``). Sign-off, which reads the views, passes hold
+there (top B run 3, +9.2 ps worst). The cause of the gap was not found in
+this session; the miss is open (make signoff of commit 03acb6a, log of
+that make).

@@ -67,7 +67,10 @@ against 150. Top B run 3 (`runs/signoff/wbe_top_b_run3.txt`) is SIGNOFF
 OPEN as well: 28 checks pass (port registers' skew 21.5 ps, setup
 +23.6 ps, hold +9.2 ps, static drop 1.74%), and electrical stays open on
 two nets, worst `load_slew43619/A` at 156.2 ps (27 pins, worst 215 ps,
-in the release run). The tables below are the release run's.
+in the release run). The project's own checks of that make pass on
+revision A and on revision B but for flat timing (a hold miss of 0.56 ps
+on a scan input, see Open below). The tables below are the release
+run's.
 
 ## Targets and results
 
@@ -139,6 +142,13 @@ Open:
   not route and are taken back;
 - top B, electrical (pending): two nets over the limit in run 3 (worst
   156.2 ps), the same class in the south band;
+- own check, flat timing of revision B (make signoff of commit 03acb6a):
+  fast-corner hold of `scan_in[2]` into lane 1's chain head reads -0.56 ps
+  flat against +38.35 ps through the views; every scan input of revision
+  B's partitions reads 38.9 to 39.4 ps worse flat than through the views,
+  against 3.4 ps in revision A; the cause is not yet found
+  (`runs/top_closure.rst`, section 13). All other own checks pass on both
+  revisions, and `make check-floorplan` passes on both;
 - the attempts on both, one of them a slew repair on global routes whose
   detailed route did not converge, are in `signoff/pending` and
   `runs/top_closure.rst`, sections 5, 11 and 12;
