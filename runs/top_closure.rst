@@ -466,6 +466,9 @@ the hold of ``scan_in[2]`` into lane 1's chain head
 the tracker's scan inputs of revision B share (38.9 to 39.4 ps); in
 revision A the same comparison differs by 3.4 ps, with another chain head
 (``u_packer.fe_tag[1]``). Sign-off, which reads the views, passes hold
-there (top B run 3, +9.2 ps worst). The cause of the gap was not found in
-this session; the miss is open (make signoff of commit 03acb6a, log of
-that make).
+there (top B run 3, +9.2 ps worst). The lane's fast-corner view gives
+``scan_in[0]`` a hold requirement of 85.3 ps in revision B against
+100.0 ps in revision A (first entry of each table), so the gap sits in
+revision B's view or in what the flat run reads inside that lane; which
+one is not settled, and the miss is open (make signoff of commit
+03acb6a, log of that make).
