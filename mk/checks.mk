@@ -176,6 +176,7 @@ flat_corner_fast := FF
 # $(1): mode, $(2): corner (SS or FF), $(3): view
 define flat_session
 	FLAT_VIEW=$(3) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR) FLAT_TREE=$(if $(flat_routed),1,0) \
+	FLAT_REFERENCE_SDC=$(call signoff_dir,top)/timing/$(1)/$(2)/effective.sdc \
 	FLAT_THREADS=$(CHECK_THREADS) FLAT_CLOCK_PINS=clk FLAT_SDC=constraints/wbe_top.sdc \
 	FLAT_TOP_NETLIST=$(call flat_netlist,top) \
 	FLAT_TOP_PARASITICS=$(call flat_spef,top,$(if $(filter SS,$(2)),$(flat_corner_slow),$(flat_corner_fast))) \
@@ -209,10 +210,17 @@ check-flat-fails: flat-estimates
 	@sed -n 's/^# expect: //p' tests/cases/flat_partial_parasitics.txt > $(CHECKS)/check-flat-fails.expect
 	@FLAT_VIEW=flat FLAT_MODE=func FLAT_CORNER=SS FLAT_OUT=$(CHECKS)/flat/damaged FLAT_TREE=0 FLAT_THREADS=$(CHECK_THREADS) \
 	  FLAT_CLOCK_PINS=clk FLAT_SDC=constraints/wbe_top.sdc FLAT_TOP_NETLIST=$(call level_dir,top)/place.v \
-	  FLAT_TOP_PARASITICS=$(FLAT_DIR)/top.spef FLAT_BLOCKS="$(call flat_blocks,$(flat_read_only),)" \
+	  FLAT_TOP_PARASITICS=$(FLAT_DIR)/top.spef FLAT_BLOCKS="$(call flat_blocks,$(flat_read_only),SS)" \
 	  $(call run_check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat/damaged/check.log); status=$$?; \
 	grep -E "^FAIL|Error" $(CHECKS)/flat/damaged/check.log; \
 	$(call expect_failure,check-flat-fails,$(CHECKS)/flat/damaged/check.log)
+	@mkdir -p $(CHECKS)/flat/unreferenced
+	@sed -n 's/^# expect: //p' tests/cases/flat_reference_unreferenced.sdc > $(CHECKS)/check-flat-reference-fails.expect
+	@FLAT_VIEW=flat FLAT_MODE=func FLAT_CORNER=FF FLAT_OUT=$(CHECKS)/flat/unreferenced FLAT_TREE=1 FLAT_THREADS=$(CHECK_THREADS) \
+	  FLAT_REFERENCE_SDC=tests/cases/flat_reference_unreferenced.sdc \
+	  $(call run_check_layout,scripts/flat_timing.tcl,$(CHECKS)/flat/unreferenced/check.log); status=$$?; \
+	grep -E "^FAIL" $(CHECKS)/flat/unreferenced/check.log; \
+	$(call expect_failure,check-flat-reference-fails,$(CHECKS)/flat/unreferenced/check.log)
 
 # ===========================================================================
 # 4. Clock report

@@ -102,3 +102,17 @@ the fast corner hold on the partitions' scan inputs reads 7 to 9 ps worse
 flat than by the views, and setup on the lanes' outputs up to 19 ps worse;
 both stay positive. The cause of those fast-corner differences was not
 traced.
+
+5. The ports' reference register
+================================
+
+Port budgets count from the register nearest the mean clock arrival, and
+the flat session, which sees every partition register, chose another
+register than sign-off, which sees the top's. In revision B the two lay
+about 35 ps apart at the fast corner, and every port path through a
+partition moved by that much. Both sessions now take sign-off's
+registers of the mode and corner (``runs/top_closure.rst``, section 14).
+With that, on the layouts of make signoff of commit 03acb6a, the flat
+runs of both revisions pass, and flat reads 2.4 to 8.1 ps worse than the
+views on each partition side (input hold, output setup), the views being
+the optimistic side.

@@ -472,3 +472,79 @@ there (top B run 3, +9.2 ps worst). The lane's fast-corner view gives
 revision B's view or in what the flat run reads inside that lane; which
 one is not settled, and the miss is open (make signoff of commit
 03acb6a, log of that make).
+
+14. Flat timing of revision B: the ports' reference register
+=============================================================
+
+The miss of section 13 was compared stage by stage on one path,
+``scan_in[2]`` to ``u_lane1/u_reader.arrival[18]`` (SI), func mode, fast
+corner, in the flat session and in the views session of the flat check,
+on the layouts of that make (top B route-10, lane B run 6, tracker B run
+5). Figures in ps:
+
+=============================================  ========  ========
+Stage                                          Flat      Views
+=============================================  ========  ========
+Input delay's reference (clock at a register)  247.42    282.28
+Port to lane 1's ``scan_in[0]`` pin             19.66     19.51
+Capture clock at lane 1's clock pin            165.75    165.57
+Slew at lane 1's clock pin                      36.8      36.4
+Inside the lane: hold requirement at the pin    93.88     89.87
+Slack                                           -0.56    +38.35
+=============================================  ========  ========
+
+(Inside the lane, flat: the clock pin to the register's CLK, 159.73, plus
+the library hold time, 6.83, less the three hold buffers, 72.68; views:
+the view's hold arc at those slews.) Up to the lane's pins the two
+sessions agree within 0.2 ps; inside the lane they differ by 4.0 ps.
+The remaining 34.9 ps is the reference of the port budgets. The SDC
+counts every port budget from the register nearest the mean clock
+arrival (``at_mean_arrival``, from sign-off's SDC helpers). Through the
+views, as in sign-off, the partitions' registers are inside Liberty cells
+and the mean is over the top's registers; read flat, every partition
+register joins the mean, and the session chose a register of lane 2,
+``u_lane2/u_ingress.g_entry[1].entry[178]`` (247.42:283.89 early:late),
+where sign-off had chosen ``u_ingress.u_shadow_skid.entry0[195]``
+(277.60:317.12). Every input and output budget of the flat session moved
+by the distance between the two, which is why every scan input of revision
+B read about 39 ps worse flat (and every output about 40 ps worse for
+setup), while revision A's two choices lie 0.1 ps apart (254.92 against
+255.04). Neither the views nor the partitions' clock entries were at
+fault: the net from a lane's clock pin to its first tree buffer is the
+same in both sessions.
+
+The fix is in the flat check (``scripts/flat_timing.tcl``): both sessions
+take the reference registers that sign-off chose for the mode and corner,
+read from sign-off's constraints as read
+(``build/signoff/wbe_top-REV/timing/MODE/CORNER/effective.sdc``), so that
+both time one set of budgets and differ only where the views do. The
+check stops without that file, on a port delay with no reference pin, and
+on a clock with two; ``make check-flat-fails`` shows it failing on such a
+file (``tests/cases/flat_reference_unreferenced.sdc``). The log of each
+session names sign-off's register, the one the session would have chosen
+itself, and the clock arrival at both.
+
+After the change, on the same layouts (``make check-flat``, 00:38 UTC on
+2026-12-27), both revisions pass at the slow and the fast corner in both
+modes. The same path reads +29.62 ps flat against +33.67 ps through the
+views. Over all partition sides, flat less views:
+
+========  ===================  ===================  ===================
+Revision  Input hold           Output setup         Worst flat slack
+========  ===================  ===================  ===================
+A         -2.7 to -5.8 ps      -3.8 to -6.5 ps      +17.15 ps (hold, FF)
+B         -4.1 to -6.1 ps      -2.4 to -8.1 ps      +19.76 ps (hold, FF)
+========  ===================  ===================  ===================
+
+The views are thus optimistic by up to 6.1 ps on input hold and 8.1 ps on
+output setup; the cause of that remainder was not traced, and the top's
+margins on those paths (at least +17 ps flat) cover it.
+
+A finding that stays: in revision B, the mean clock arrival over every
+register (partitions included) lies about 32 ps before the mean over the
+top's own registers at the fast corner (265.7 against 297.4 ps, the
+mid-points of the two registers above), against 0.1 ps in revision A.
+Counted from the mean over every register, revision B's port budgets
+would start 32 ps earlier, and the hold of its partitions' scan inputs
+would read -0.56 ps at the worst (``scan_in[2]``, above). Sign-off counts
+from the top's registers, and the check now follows it.

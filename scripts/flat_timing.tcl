@@ -13,6 +13,76 @@ set_thread_count $::env(FLAT_THREADS)
 file mkdir $out_dir
 
 # ===========================================================================
+# Reference of the port budgets
+# ===========================================================================
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival (at_mean_arrival). Sign-off times the top with the partitions as
+# their timing views, so its mean is over the top's own registers; read flat,
+# every partition register joins the mean and moves the reference, which
+# shifts every port path by the distance between the two registers. Both
+# sessions here take the reference registers that sign-off's own reading of
+# this mode and corner chose (FLAT_REFERENCE_SDC, its constraints as read),
+# so that they time one budget and differ only where the views do.
+set references {}
+if {$tree} {
+  if {![info exists ::env(FLAT_REFERENCE_SDC)] || ![file isfile $::env(FLAT_REFERENCE_SDC)]} {
+    puts "FAIL no port reference: sign-off's constraints as read ([expr {[info exists ::env(FLAT_REFERENCE_SDC)] ? $::env(FLAT_REFERENCE_SDC) : {FLAT_REFERENCE_SDC unset}}]) are missing"
+    exit 1
+  }
+  set stream [open $::env(FLAT_REFERENCE_SDC)]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+      puts "FAIL port reference: unparsed line in $::env(FLAT_REFERENCE_SDC): $line"
+      exit 1
+    }
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      puts "FAIL port reference: a port delay of $clock without a reference pin in $::env(FLAT_REFERENCE_SDC): $line"
+      exit 1
+    }
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      puts "FAIL port reference: $clock has two reference pins, [dict get $references $clock] and $pin"
+      exit 1
+    }
+    dict set references $clock $pin
+  }
+  close $stream
+  if {[dict size $references] == 0} {
+    puts "FAIL port reference: no port delay in $::env(FLAT_REFERENCE_SDC)"
+    exit 1
+  }
+  dict for {clock pin} $references {
+    puts "port reference $clock: $pin (sign-off's)"
+  }
+}
+
+# While the SDC is read, at_mean_arrival from sign-off's SDC helpers answers
+# with sign-off's register; the session's own choice is kept for the log.
+proc flat_reference_source {args} {
+  set code [catch {uplevel 1 [list ::flat_plain_source {*}$args]} result options]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::at_mean_arrival] ne ""} {
+    rename ::at_mean_arrival ::flat_own_mean_arrival
+    proc ::at_mean_arrival {clock} {
+      global references own_references
+      if {![dict exists $references $clock]} {
+        error "no port reference of $clock in sign-off's constraints"
+      }
+      set own [::flat_own_mean_arrival $clock]
+      set at [lsearch -exact $own -reference_pin]
+      dict set own_references $clock [expr {$at >= 0 ? [get_full_name [lindex $own [expr {$at + 1}]]] : "none"}]
+      set pin [get_pins [dict get $references $clock]]
+      if {[llength $pin] != 1} {
+        error "port reference [dict get $references $clock] of $clock names [llength $pin] pins"
+      }
+      return [list -clock $clock -reference_pin $pin]
+    }
+  }
+  return -options $options $result
+}
+
+# ===========================================================================
 # Libraries of the corner
 # ===========================================================================
 set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
@@ -52,7 +122,29 @@ if {$tree} {
   set ::clock_tree_built 1
 }
 set ::sdc_mode $mode
-read_sdc $::env(FLAT_SDC)
+set own_references {}
+if {$tree} {
+  rename ::source ::flat_plain_source
+  rename flat_reference_source ::source
+}
+set sdc_status [catch {read_sdc $::env(FLAT_SDC)} sdc_result]
+if {$tree} {
+  rename ::source flat_reference_source
+  rename ::flat_plain_source ::source
+}
+if {$sdc_status} {
+  puts "FAIL the constraints did not read: $sdc_result"
+  exit 1
+}
+if {$tree} {
+  dict for {clock pin} $references {
+    if {![dict exists $own_references $clock]} {
+      puts "FAIL port reference: the SDC never asked for the reference of $clock"
+      exit 1
+    }
+    puts "port reference $clock: this session's own mean register would be [dict get $own_references $clock]"
+  }
+}
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
@@ -64,6 +156,19 @@ if {$view eq "flat"} {
     read_spef -path $instance $parasitics
   }
 }
+# clock arrivals at the port reference that sign-off chose and at this
+# session's own choice
+if {$tree} {
+  dict for {clock pin} $references {
+    foreach name [lsort -unique [list $pin [dict get $own_references $clock]]] {
+      if {$name ne "none"} {
+        puts "port reference $clock, clock arrival at $name:"
+        report_arrival [get_pins $name]
+      }
+    }
+  }
+}
+
 # Every net with a load must carry parasitics. Ports, tie cells and unread
 # macro outputs may have none.
 report_parasitic_annotation -report_unannotated > $out_dir/${mode}_${corner}_${view}_unannotated.txt

@@ -69,8 +69,12 @@ OPEN as well: 28 checks pass (port registers' skew 21.5 ps, setup
 two nets, worst `load_slew43619/A` at 156.2 ps (27 pins, worst 215 ps,
 in the release run). The project's own checks of that make pass on
 revision A and on revision B but for flat timing (a hold miss of 0.56 ps
-on a scan input, see Open below). The tables below are the release
-run's.
+on a scan input). Its cause was the flat session's own choice of the
+register from which the port budgets count (`runs/top_closure.rst`,
+section 14): the flat check now takes sign-off's, and on the same
+layouts it passes on both revisions, with flat 2.4 to 8.1 ps worse than
+the views on each partition side (`make check-flat`, 00:38 UTC on
+2026-12-27). The tables below are the release run's.
 
 ## Targets and results
 
@@ -118,8 +122,12 @@ Closed:
   top B's from all random starts since the assertions arm after a reset of
   8 cycles;
 - the partitions' timing views, written one corner a session from the
-  extracted layouts; flat timing across the hierarchy passes
-  (`runs/flat_timing_views.rst`);
+  extracted layouts; flat timing across the hierarchy passes on both
+  revisions, both sessions counting the port budgets from sign-off's
+  reference registers (`runs/flat_timing_views.rst`,
+  `runs/top_closure.rst` section 14; the views read up to 6.1 ps
+  optimistic on input hold and 8.1 ps on output setup, a remainder whose
+  cause was not traced);
 - the lane and the tracker of both revisions: SIGNOFF PASS in the release
   run;
 - the tops of both revisions: GDS with no router violation, timing met in
@@ -142,13 +150,11 @@ Open:
   not route and are taken back;
 - top B, electrical (pending): two nets over the limit in run 3 (worst
   156.2 ps), the same class in the south band;
-- own check, flat timing of revision B (make signoff of commit 03acb6a):
-  fast-corner hold of `scan_in[2]` into lane 1's chain head reads -0.56 ps
-  flat against +38.35 ps through the views; every scan input of revision
-  B's partitions reads 38.9 to 39.4 ps worse flat than through the views,
-  against 3.4 ps in revision A; the cause is not yet found
-  (`runs/top_closure.rst`, section 13). All other own checks pass on both
-  revisions, and `make check-floorplan` passes on both;
+- revision B's mean clock arrival over every register lies about 32 ps
+  before the mean over the top's own registers, from which sign-off
+  counts the port budgets (0.1 ps in revision A); counted from the former,
+  the hold of `scan_in[2]` into lane 1 would read -0.56 ps
+  (`runs/top_closure.rst`, section 14);
 - the attempts on both, one of them a slew repair on global routes whose
   detailed route did not converge, are in `signoff/pending` and
   `runs/top_closure.rst`, sections 5, 11 and 12;
