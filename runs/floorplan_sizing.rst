@@ -26,13 +26,13 @@ core = (cells + scan + growth + macros) / (0.60 - 0.005)
 
 The partitions' figures are listed below (areas in um2).
 
-=========  ======  ======  ======  ======  ======  ======  ======  ========
-Level      Cells   Flops   Cells   Scan    Growth  Macros  Core    Core as
-                           area                            needed  built
-=========  ======  ======  ======  ======  ======  ======  ======  ========
-lane       15,923  7,856   3,115.7 572.7   553.3   5,617.9 16,571  16,554
-tracker    50,768  10,619  7,045.5 774.1   1,172.9 526.7   15,999  16,176
-=========  ======  ======  ======  ======  ======  ======  ======  ========
+=========  ======  ======  =======  =====  =======  =======  ======  ========
+Level      Cells   Flops   Cells    Scan   Growth   Macros   Core    Core as
+                           area                              needed  built
+=========  ======  ======  =======  =====  =======  =======  ======  ========
+lane       15,923  7,856   3,115.7  572.7  553.3    5,617.9  16,571  16,554
+tracker    50,768  10,619  7,045.5  774.1  1,172.9  526.7    15,999  16,176
+=========  ======  ======  =======  =====  =======  =======  ======  ========
 
 The lane's core as built is 0.1% under the need, which puts its forecast
 final utilization at 60.06%, inside the 60.5% bound that leaves revision B
@@ -71,7 +71,8 @@ Tracker die      76.032 x 221.130            76.032 x 203.310
 Lane row origin  y = 43.20                   y = 64.80
 South band       42.12                       38.61
 North band       45.36                       41.58
-Monitor          (8.64, 276.45) to (38.64, 306.45), both revisions
+Monitor          (8.64, 276.45) to           the same
+                 (38.64, 306.45)
 ===============  ==========================  ==========================
 
 Revision B scales each partition and band height by (H - S)/H = 0.9192,

@@ -92,7 +92,7 @@ Times
 =================================  =============================
 Step                               Time (UTC)
 =================================  =============================
-layouts of all levels             11:39 to 12:39
+layouts of all levels              11:39 to 12:39
 lane and tracker sign-offs         12:39 to 13:58
 top A sign-off                     12:39 to 14:53 (waiting until 12:49)
 top B sign-off                     14:53 to 16:36

@@ -71,20 +71,20 @@ the drivers were repair buffers of the smallest size (BUFx2) and scan
 flip-flops' QN. The figures are listed below (slow corner, pins over the
 limit by the flow's own report).
 
-==========  ==============================================  ===========  ======
-Run         Change                                          Routed       After
-                                                            repair       ECO
-==========  ==============================================  ===========  ======
-route-27    views with wires, new floorplan, old grid        18           9
-route-28    new grid (core M5 every 2.7 um), repair of slew  137          66
+==========  ================================================  ===========  ======
+Run         Change                                            Routed       After
+                                                              repair       ECO
+==========  ================================================  ===========  ======
+route-27    views with wires, new floorplan, old grid          18           9
+route-28    new grid (core M5 every 2.7 um), repair of slew    137          66
             with 30% in hand at the tree stage
-route-29    as route-28, core M5 every 5.4 um (trial)        26           not run
-route-31    as route-29, BUFx2 barred from the tree stage    121,994      478
-            on (detailed route did not converge)             violations
-route-32    as route-29, BUFx2 barred in the repairs on      0            0
+route-29    as route-28, core M5 every 5.4 um (trial)          26           not run
+route-31    as route-29, BUFx2 barred from the tree stage      121,994      478
+            on (detailed route did not converge)               violations
+route-32    as route-29, BUFx2 barred in the repairs on        0            0
             extracted wires
-B route-6   as route-32, revision B                          209          45
-==========  ==============================================  ===========  ======
+B route-6   as route-32, revision B                            209          45
+==========  ================================================  ===========  ======
 
 The sign-off run of route-32 (section 7) read one pin over the limit
 (177 ps at the slow corner), a BUFx3 whose net of 88 um placed was routed
@@ -390,15 +390,16 @@ route-35    test mode free from the tree stage on, routed       10     +15.3   +
 route-36    test mode free from the routing stage on, detour    10     +38.0   +6.1
             buffers, routed repair at 30%, ECO at 30% with
             every gain routed (A)
-route-37    as route-36, slew repaired on global routes (A;     stopped: 112,200
-            3,804 buffers)                                      router violations
+route-37    as route-36, slew repaired on global routes (A;     none   none    none
+            3,804 buffers; stopped at 112,200 router
+            violations)
 route-38    as route-36, ECO at 5% with every gain routed (A)   1      +38.0   +6.1
 B route-6   release layout of revision B                        45     +9.8    +8.2
 B route-7   as route-35 (B; stopped by hand in the ECO stage,   639    -4.6    +9.0
             the count is the routing stage's)
 B route-8   as route-36 (B)                                     6      +13.7   +9.9
-B route-9   as route-37 (B; 4,124 buffers)                      stopped: 104,961
-                                                                router violations
+B route-9   as route-37 (B; 4,124 buffers; stopped at 104,961   none   none    none
+            router violations)
 B route-10  as route-38 (B)                                     4      +8.5    +9.9
 ==========  ==================================================  =====  ======  ======
 

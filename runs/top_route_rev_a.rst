@@ -24,10 +24,13 @@ Figure                      clk_core      clk_tx
 ==========================  ============  =============================
 Register arrival            563 to 595    175 to 194 (tree), mean 195
 Partition clock pins        386 to 399    (none)
-Register-file clock pins    about 26 ahead of the mean, both domains
-Reset trees                 83 loads (6 buffers), 224 loads (14 and 3)
+Register-file clock pins    about 26      about 26 ahead of the mean
+                            ahead of the
+                            mean
 Hold buffers after repair   5,582         (with clk_core)
 ==========================  ============  =============================
+
+The reset trees: 83 loads (6 buffers) and 224 loads (14 and 3).
 
 The clk_core tree is 14 buffers deep and reaches the registers at a mean of
 572 ps: the partitions' clock pins must lead the registers by their
