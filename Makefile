@@ -38,8 +38,9 @@ top_eco_script    := flow/top/eco.tcl
 top_finish_script := flow/top/finish.tcl
 top_place_files   := flow/top/scan_order.tcl
 top_route_files   := flow/top/detours.tcl
+top_eco_files     := flow/top/slew_eco.tcl
 top_cts_files     := flow/top/scan_order.tcl flow/top/reset_tree.tcl flow/scan_enable_tree.tcl flow/cluster_procs.tcl flow/gate_copies.tcl flow/port_cells.tcl
-top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_eco_script) $(top_finish_script) $(top_place_files) $(top_cts_files) $(top_route_files)
+top_later_files   := $(top_place_script) $(top_cts_script) $(top_route_script) $(top_eco_script) $(top_finish_script) $(top_place_files) $(top_cts_files) $(top_route_files) $(top_eco_files)
 top_route_picture := scripts/route_picture_top.tcl
 top_finish_files   = flow/port_cells.tcl $(BUILD)/lane/rev_$(REV)/final.gds $(BUILD)/tracker/rev_$(REV)/final.gds
 
@@ -166,7 +167,7 @@ $$($(1)_rev_dir)/route.odb: $$($(1)_rev_dir)/route.key
 # routing ECO of a level that has one: router markers and timing on the
 # routed layout
 $$($(1)_rev_dir)/eco.key: $$($(1)_rev_dir)/route.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$($(1)_eco_script) flow/reports.tcl flow/corner_reports.tcl,eco $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/route.odb $$(call level_sdc,$($(1)_top)) flow/settings.tcl flow/read.tcl $$($(1)_eco_script) $$($(1)_eco_files) flow/reports.tcl flow/corner_reports.tcl,eco $(REV))
 
 $$($(1)_rev_dir)/eco.odb: $$($(1)_rev_dir)/eco.key
 	@echo "routing ECO: $(1) revision $(REV)"

@@ -549,3 +549,94 @@ Counted from the mean over every register, revision B's port budgets
 would start 32 ps earlier, and the hold of its partitions' scan inputs
 would read -0.56 ps at the worst (``scan_in[2]``, above). Sign-off counts
 from the top's registers, and the check now follows it.
+
+15. Slew at the slow corner after the ECO stage: the population
+================================================================
+
+To judge where a next attempt on the slew class could act, the slew of
+every pin of the tops' final layouts (route-38, B route-10) was read in
+the flow's timer at the slow corner, once with sign-off's SS parasitics
+(``build/signoff/wbe_top-REV/parasitics/SS.spef`` of the make of section
+13) and once with the flow's own extraction, ``scan_en`` and
+``test_mode`` left free. Nets with a pin over 120 ps (one count a net):
+
+==========================  ======  ======  ======  ======  =====
+Reading                     120s    130s    140s    150+    All
+==========================  ======  ======  ======  ======  =====
+top A, sign-off's SPEF      892     314     21      1       1,228
+top A, flow's extraction    1,173   698     221     1       2,093
+top B, sign-off's SPEF      874     379     28      1       1,282
+==========================  ======  ======  ======  ======  =====
+
+The flow's extraction reads these pins 0.4 to 8.8 ps over sign-off's
+(one pin of the 40 worst read 4 ps under), so the flow's reports are the
+pessimistic side here, as for ``load_slew39179/A`` (182.1 against
+170.5 ps). The repairs leave a shelf of pins just under the ECO stage's
+target of 142.5 ps (5% in hand) rather than under the routing stage's
+105 ps (30%): the routing stage's repair takes back the cells that do not
+route, and the ECO stage mends only what lies over its own target. Most
+of the shelf's nets lie in the south band within 15 um of the partitions'
+south edges, where their routed length is two to four times their placed
+length (top A: 14.4 um placed and 57.4 um routed for the one net over
+150 ps; top B: 6.4 and 58.8 um, a scan flop's QN).
+
+Within 15 um of the partitions' south edges, 13,882 nets of top A have a
+pin (13,883 in B), and 8,775 of them are driven by BUFx2, SDFHx1 or INVx1
+cells (8,874 in B), so that a rule on drive strength there before routing
+would resize about 60% of the band's cells; it was not tried. What the
+records so far point to is the capacity under the pin rows (each lane has
+1,078 pins on its south edge, on M3 and M5, about every second track):
+placement density there, or the band heights of revision B, which the
+plan's rules allow to be divided again. Neither was run in this session;
+both change every later stage of the top, and the second both partitions
+of revision B too.
+
+16. A buffer beside the driver of each net left over the slew limit
+===================================================================
+
+Cause. The one net of top A over the limit, ``_18072_``, runs from an
+INVx1 (``_38736_``, at 60.1, 37.3 um, 6 um under lane 0's south edge) to a
+BUFx4 at 79.0, 38.6 um. Its global route was 22 um; the detailed router
+laid it at 57 um, on M5, M6 and M7. The ECO stage's repair saw the slew
+and put its buffer (``load_slew39179``, an HB1xp67) by the load, as
+``repair_design`` does by the net's placed Steiner tree, which knows
+nothing of the router's detour: the INVx1 still drove the whole detour to
+the new buffer (182.1 ps in the flow's report, 170.6 ps in sign-off run
+6). Top B's nets are of the same kind: a scan flip-flop's QN
+(``u_spine.u_stage1.shadow_out[381]``, SDFHx1) with 6.4 um placed and
+58.8 um routed, and an INVx2 net of 19.4 um placed and 75.0 um routed.
+The routing stage's and the ECO stage's repairs add dozens of buffers a
+round in the south band, and most of them do not route there and are
+taken back with their round (section 15).
+
+Change (``flow/top/slew_eco.tcl``, the last step of the ECO stage): each
+net that still has a pin over its slew limit (flow's extraction, slow and
+fast corners, ``scan_en`` and ``test_mode`` free) gets a BUFx4f beside its
+driver (``insert_buffer -net``), so that the weak driver sees a short net
+and the buffer drives the wire that the router laid. The buffers are
+placed and routed as one trial a round (``follow_edits -detailed``), which
+is kept only if it leaves no router violation, fewer pins over the limits
+and no new miss of setup or hold; rounds go on while pins stay over the
+limit, three at most. No cell is resized.
+
+Result (flow): route-39 (top A) took one buffer, on ``_18072_``; B
+route-11 took two in its first round, which lengthened one neighbour,
+``_01167_`` (a scan flip-flop's QN, 152.6 ps), and one more in its second.
+Both end with no pin over a limit and no router violation, setup and hold
+as before (A +38.0 and +6.1 ps, B +8.5 and +9.9 ps, flow's figures).
+
+Result (sign-off, ``signoff run --only slack,electrical``, each with its
+own output folder, on route-39 and B route-11 with the pending list of
+the commit before): electrical passes on every slew, capacitance and
+fanout item in both revisions; its one failing item was the pending list's
+row, under which nothing failed any more. The worst slew at the slow
+corner is 146.5 ps in revision A (``rebuffer13230/A``) and 145.2 ps in B
+(``_39015_/A``), against 150. Slack passes: setup +61.0 ps and hold
++5.5 ps (A), +21.5 and +9.0 ps (B). The two electrical rows are taken out
+of ``signoff/pending``.
+
+What stays: the router's detours under the partitions' pin rows
+(section 15) are not removed, only buffered where they break the limit;
+about 40 pins of each top read 138 to 147 ps at the slow corner in
+sign-off, so a later change of the band or its placement can bring the
+class back, and this step is then the first to look at.
