@@ -67,7 +67,17 @@ against 150. Top B run 3 (`runs/signoff/wbe_top_b_run3.txt`) is SIGNOFF
 OPEN as well: 28 checks pass (port registers' skew 21.5 ps, setup
 +23.6 ps, hold +9.2 ps, static drop 1.74%), and electrical stays open on
 two nets, worst `load_slew43619/A` at 156.2 ps (27 pins, worst 215 ps,
-in the release run). The project's own checks of that make pass on
+in the release run). Commit 5cebd35 ends the slew class: the ECO stage puts a buffer beside
+the driver of each net still over the limit (`flow/top/slew_eco.tcl`,
+`runs/top_closure.rst` section 16), one in top A (route-39) and three in
+top B (route-11). On those layouts `signoff run --only slack,electrical`
+passed every slew, capacitance and fanout item of both tops (worst slew
+146.5 ps in A and 145.2 ps in B at the slow corner; setup +61.0 and
++21.5 ps, hold +5.5 and +9.0 ps), and the two electrical rows left the
+pending list. A whole `make signoff` of commit 5cebd35 was started on
+2026-12-27 at 01:33 UTC; until its runs are recorded here, the tops'
+whole sign-off figures are those of commit 03acb6a below.
+The project's own checks of that make pass on
 revision A and on revision B but for flat timing (a hold miss of 0.56 ps
 on a scan input). Its cause was the flat session's own choice of the
 register from which the port budgets count (`runs/top_closure.rst`,
@@ -144,20 +154,21 @@ Closed:
 Open:
 - top A, clocks, in the release run: fixed after it by the tree stage's
   clock-gate step (commit bccd9fb), passed in route-33's run 5;
-- top A, electrical (pending): one net over the slew limit in run 6,
-  `load_slew39179/A` at 170.6 ps, an INVx1 net of 14 um placed and 57 um
-  routed under lane 0's pin row, where the routed repair's new cells do
-  not route and are taken back;
-- top B, electrical (pending): two nets over the limit in run 3 (worst
-  156.2 ps), the same class in the south band;
+- top A and top B, whole sign-off on route-39 and B route-11 (commit
+  5cebd35): running; their electrical and slack checks passed alone
+  (`signoff run --only slack,electrical`), and the slew class of runs 6
+  and 3 (one and two nets over 150 ps) is closed there by a buffer beside
+  each driver, not by removing the router's detours under the lanes' pin
+  rows, which leave about 40 pins of each top at 138 to 147 ps
+  (`runs/top_closure.rst`, sections 15 and 16);
 - revision B's mean clock arrival over every register lies about 32 ps
   before the mean over the top's own registers, from which sign-off
   counts the port budgets (0.1 ps in revision A); counted from the former,
   the hold of `scan_in[2]` into lane 1 would read -0.56 ps
   (`runs/top_closure.rst`, section 14);
-- the attempts on both, one of them a slew repair on global routes whose
-  detailed route did not converge, are in `signoff/pending` and
-  `runs/top_closure.rst`, sections 5, 11 and 12;
+- the attempts on the slew class before the driver-side buffers, one of
+  them a slew repair on global routes whose detailed route did not
+  converge, are in `runs/top_closure.rst`, sections 5, 11 and 12;
 - the lane's worst path is still its port `in_valid` into the arrival
   clock gate's enable, +32.5 ps in revision A;
 - `make check-floorplan` was not part of `make signoff` at release 1.0 (it
