@@ -127,3 +127,8 @@ signoff-6,wbe_top,a,sign-off OPEN (route-38; make signoff of commit 03acb6a; ele
 signoff-3,wbe_top,b,sign-off OPEN (route-10; make signoff of commit 03acb6a; electrical open: 2 nets; worst 156.2 ps),23.6,0.0,9.2,0,0,9216.6,,63.44,2.27,runs/signoff/wbe_top_b_run3.txt
 route-39,wbe_top,a,finish (GDS; as route-38 with a buffer beside the driver of each net left over the slew limit after the ECO stage's repair: 1 buffer; 0 pins over the limit),38.0,0.0,6.1,0,0,9055.0,57893,62.64,2.14,runs/top_closure.rst
 route-11,wbe_top,b,finish (GDS; as route-39: 3 buffers in two rounds; 0 pins over the slew limit),8.5,0.0,9.9,0,0,9217.0,59401,63.44,2.27,runs/top_closure.rst
+signoff-10,wbe_lane,a,sign-off PASS (make signoff of commit 5cebd35),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run10.txt
+signoff-8,wbe_tracker,a,sign-off PASS (make signoff of commit 5cebd35),29.2,0.0,8.1,0,0,8576.6,,,,runs/signoff/wbe_tracker_a_run8.txt
+signoff-7,wbe_lane,b,sign-off PASS (make signoff of commit 5cebd35),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run7.txt
+signoff-6,wbe_tracker,b,sign-off PASS (make signoff of commit 5cebd35),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run6.txt
+signoff-7,wbe_top,a,sign-off PASS (route-39; make signoff of commit 5cebd35),61.0,0.0,5.5,0,0,9055.0,,62.64,2.14,runs/signoff/wbe_top_a_run7.txt
