@@ -15,6 +15,27 @@ neighbour).
 
 ![Floorplan of the top, revision A: west column, the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the north and south bands, the monitor keep-out at the north-west and the two register-file stacks at the east](runs/readme_top.png)
 
+## Sign-off of commit 5cebd35
+
+`make signoff` of commit 5cebd35, in the build folder of the release run
+with every stage keyed by the content of its inputs (the partitions'
+layouts and views taken as built; the tops' ECO and finishing stages run
+again with the driver-side buffers; every sign-off run run again, since
+the pending list changed), started on 2026-12-27 at 01:33 UTC:
+
+| Level | Revision A | Revision B |
+|---|---|---|
+| `wbe_lane` | SIGNOFF PASS (run 10) | SIGNOFF PASS (run 7) |
+| `wbe_tracker` | SIGNOFF PASS (run 8) | SIGNOFF PASS (run 6) |
+| `wbe_top` | SIGNOFF PASS (run 7, route-39) | running (run 4, route-11) |
+
+Top A run 7 (`runs/signoff/wbe_top_a_run7.txt`): 29 checks pass; setup
++61.0 ps, hold +5.5 ps, worst slew 146.5 ps at the slow corner, port
+registers' skew 19.9 ps, static drop 1.81%, power 311.3 mW. The partition
+runs give the figures of their runs of commit 03acb6a. This make did not
+start from a clean checkout; the last run from one is the release run
+below.
+
 ## Release 1.0
 
 **Release 1.0 is commit 1ae3055, and the design is not signed off.** The
