@@ -132,3 +132,4 @@ signoff-8,wbe_tracker,a,sign-off PASS (make signoff of commit 5cebd35),29.2,0.0,
 signoff-7,wbe_lane,b,sign-off PASS (make signoff of commit 5cebd35),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run7.txt
 signoff-6,wbe_tracker,b,sign-off PASS (make signoff of commit 5cebd35),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run6.txt
 signoff-7,wbe_top,a,sign-off PASS (route-39; make signoff of commit 5cebd35),61.0,0.0,5.5,0,0,9055.0,,62.64,2.14,runs/signoff/wbe_top_a_run7.txt
+signoff-4,wbe_top,b,sign-off PASS (route-11; make signoff of commit 5cebd35),21.5,0.0,9.0,0,0,9217.0,,63.44,2.27,runs/signoff/wbe_top_b_run4.txt
