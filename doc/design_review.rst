@@ -123,7 +123,7 @@ DR-12        closed  refault pipeline model (``murphi/README.rst``); the model p
                      with a hold of 0, so the three cycles are margin
 DR-13        closed  ``refault`` (6 cycles under load)
 DR-14        closed  ``workload``
-DR-15        open    revision B keeps revision A's south band (42.12 um) and routes with no router violation (route-2 to route-10); its release run (sign-off run 2, SIGNOFF OPEN) read 27 pins over the slew limit on nets that the router leads round under the lanes' pin rows, and route-10's run 3 (SIGNOFF OPEN) two nets, worst 156.2 ps (``runs/top_closure.rst``, sections 3, 5, 7, 12 and 13)
+DR-15        closed  revision B keeps revision A's south band (42.12 um) and routes with no router violation (route-2 to route-11); the slew misses of its earlier runs, on nets that the router leads round under the lanes' pin rows, are closed by the ECO stage's driver-side buffers; top B run 4 on route-11 (make signoff of commit 5cebd35): SIGNOFF PASS (``runs/top_closure.rst``, sections 3, 5, 7, 12, 15 and 16)
 DR-16        closed  the top's grid is derived from the current of each region (plan, section 8); top sign-off runs of the release run: 1.83% (revision A, run 4) and 1.76% (revision B, run 2) on VSS against the top's 2.0%
 DR-17        closed  ``retransmit``
 DR-18        closed  no test needed; figures in the interface specification, section 9

@@ -640,3 +640,34 @@ What stays: the router's detours under the partitions' pin rows
 about 40 pins of each top read 138 to 147 ps at the slow corner in
 sign-off, so a later change of the band or its placement can bring the
 class back, and this step is then the first to look at.
+
+17. Sign-off of route-39 and B route-11
+=======================================
+
+``make signoff`` of commit 5cebd35 in the build folder of the release run
+(every stage keyed by the content of its inputs: the partitions' layouts
+and views were taken as built, the tops' ECO and finishing stages ran
+again with the step of section 16, and every sign-off run ran again, since
+the pending list had changed). It ran from 01:33 to 04:51 UTC on
+2026-12-27 and ended with exit status 0.
+
+* Lane A run 10, tracker A run 8, lane B run 7, tracker B run 6: SIGNOFF
+  PASS, 28 checks each, with the figures of their runs of commit 03acb6a.
+* Top A run 7 on route-39 (``runs/signoff/wbe_top_a_run7.txt``): SIGNOFF
+  PASS, 29 checks. Setup +61.0 ps, hold +5.5 ps; worst slew 146.5 ps at
+  the slow corner (``rebuffer13230/A``); port registers' skew 19.9 ps
+  against 37; static drop 1.81% (VSS) against 2.0%; power 311.3 mW; levels
+  pass 2 of 2 with the partition runs of this make.
+* Top B run 4 on route-11 (``runs/signoff/wbe_top_b_run4.txt``): SIGNOFF
+  PASS, 29 checks. Setup +21.5 ps (``scan_in[5]`` to lane 2), hold
+  +9.0 ps; worst slew 145.2 ps (``_39015_/A``); port registers' skew
+  21.5 ps; static drop 1.74% (VSS); power 311.9 mW.
+
+The project's own checks of the same make pass on both revisions: scan
+shift through every chain of every level, the four-state reset check,
+flat timing across the hierarchy (worst flat slack +17.07 ps in revision
+A, +19.76 ps in B; flat less views from -6.5 to +4.3 ps in A and -8.1 to
++4.6 ps in B), the clock reports, the pin comparison, the static drop
+summed over the levels (revision A: VDD 2.56%, VSS 2.63%; B: VDD 2.34%,
+VSS 2.48%; against 3%), equivalence of each level's last netlist with
+its RTL, and the floorplan and scan checks of every placed level.
