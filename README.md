@@ -17,24 +17,31 @@ neighbour).
 
 ## Sign-off of commit 5cebd35
 
-`make signoff` of commit 5cebd35, in the build folder of the release run
-with every stage keyed by the content of its inputs (the partitions'
-layouts and views taken as built; the tops' ECO and finishing stages run
-again with the driver-side buffers; every sign-off run run again, since
-the pending list changed), started on 2026-12-27 at 01:33 UTC:
+**Every level of both revisions is SIGNOFF PASS in `make signoff` of
+commit 5cebd35**, run in the build folder of the release run with every
+stage keyed by the content of its inputs: the partitions' layouts and
+views were taken as built, the tops' ECO and finishing stages ran again
+with the driver-side buffers (route-39 and B route-11), and every
+sign-off run ran again, since the pending list changed. It started on
+2026-12-27 at 01:33 UTC. This make did not start from a clean checkout;
+the last run that did is the release run below.
 
 | Level | Revision A | Revision B |
 |---|---|---|
 | `wbe_lane` | SIGNOFF PASS (run 10) | SIGNOFF PASS (run 7) |
 | `wbe_tracker` | SIGNOFF PASS (run 8) | SIGNOFF PASS (run 6) |
-| `wbe_top` | SIGNOFF PASS (run 7, route-39) | running (run 4, route-11) |
+| `wbe_top` | SIGNOFF PASS (run 7, route-39), 29 checks | SIGNOFF PASS (run 4, route-11), 29 checks |
+| own checks (`make checks`, `make check-floorplan`) | PASS | PASS |
 
-Top A run 7 (`runs/signoff/wbe_top_a_run7.txt`): 29 checks pass; setup
-+61.0 ps, hold +5.5 ps, worst slew 146.5 ps at the slow corner, port
-registers' skew 19.9 ps, static drop 1.81%, power 311.3 mW. The partition
-runs give the figures of their runs of commit 03acb6a. This make did not
-start from a clean checkout; the last run from one is the release run
-below.
+The pending list (`signoff/pending`) holds no row. Excerpts of every run
+are under `runs/signoff/` (`wbe_top_a_run7.txt`, `wbe_top_b_run4.txt`
+and the partitions' runs named above), the figures in `runs/signoff.csv`
+and the rows in `runs/runs.csv`. The make ran from 01:33 to 04:51 UTC and
+ended with exit status 0; its record is `runs/top_closure.rst`, section
+17. The own checks cover scan shift through every chain, the four-state
+reset check, flat timing across the hierarchy, the clock reports, the pin
+comparison, the static drop summed over the levels (A: 2.63% on VSS, B:
+2.48%, against 3%) and equivalence of every level with its RTL.
 
 ## Release 1.0
 
@@ -91,13 +98,7 @@ two nets, worst `load_slew43619/A` at 156.2 ps (27 pins, worst 215 ps,
 in the release run). Commit 5cebd35 ends the slew class: the ECO stage puts a buffer beside
 the driver of each net still over the limit (`flow/top/slew_eco.tcl`,
 `runs/top_closure.rst` section 16), one in top A (route-39) and three in
-top B (route-11). On those layouts `signoff run --only slack,electrical`
-passed every slew, capacitance and fanout item of both tops (worst slew
-146.5 ps in A and 145.2 ps in B at the slow corner; setup +61.0 and
-+21.5 ps, hold +5.5 and +9.0 ps), and the two electrical rows left the
-pending list. A whole `make signoff` of commit 5cebd35 was started on
-2026-12-27 at 01:33 UTC; until its runs are recorded here, the tops'
-whole sign-off figures are those of commit 03acb6a below.
+top B (route-11), and the sign-off runs above pass electrical.
 The project's own checks of that make pass on
 revision A and on revision B but for flat timing (a hold miss of 0.56 ps
 on a scan input). Its cause was the flat session's own choice of the
@@ -105,32 +106,32 @@ register from which the port budgets count (`runs/top_closure.rst`,
 section 14): the flat check now takes sign-off's, and on the same
 layouts it passes on both revisions, with flat 2.4 to 8.1 ps worse than
 the views on each partition side (`make check-flat`, 00:38 UTC on
-2026-12-27). The tables below are the release run's.
+2026-12-27).
 
 ## Targets and results
 
-The targets of the requirements are listed against the release run's
-figures (commit 1ae3055, sign-off runs named below; excerpts under
+The targets of the requirements are listed against the figures of `make
+signoff` of commit 5cebd35 (sign-off runs named below; excerpts under
 `runs/signoff/`, rows in `runs/signoff.csv` and `runs/runs.csv`).
 
-| Target | Limit | Result, release run | Run |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | bench of every release run (`bench_page_cycles`) |
+| Page rate at 128 bits a lane | 64 cycles a page | 64.00 cycles a page | bench of every run below (`bench_page_cycles`) |
 | Lane datapath width | 64 to 128 bits | 128 | the same (`bench_lane_bits`, the parameter the RTL was built with) |
 | Refault answer | at most 7 cycles | 6 cycles | the same (`bench_refault_cycles`) |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +29.2 ps (A), +26.6 ps (B); top A +13.7 ps; top B +24.7 ps | lane A run 8, lane B run 5, tracker A run 6, tracker B run 4, top A run 4, top B run 2 |
-| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +8.1 ps (A), +8.8 ps (B); top A +6.9 ps; top B +8.3 ps | the same runs |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +29.2 ps (A), +26.6 ps (B); top A +61.0 ps; top B +21.5 ps | lane A run 10, lane B run 7, tracker A run 8, tracker B run 6, top A run 7, top B run 4 |
+| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +8.1 ps (A), +8.8 ps (B); top A +5.5 ps; top B +9.0 ps | the same runs |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port budgets (west, north, south, east) | section 4 of the requirements | met in both modes at every corner | top A run 4, top B run 2 |
-| SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 12.72% (A), 11.25% (B); top 2.47% (A), 2.81% (B) | lane route-9 and route-4 (B), tracker route-4 (A and B), top route-32 and route-6 (B), rebuilt by the release run |
-| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.84% (A), 0.74% (B); top A 1.83%; top B 1.76% | the release runs |
-| Slew limit | 150 ps | partitions met; top A one pin at 177 ps; top B 27 pins over (worst 215 ps), slow corner | the release runs |
-| Port registers' clock skew | 37 ps from the mean (5% of the period) | partitions met; top A 41.2 ps (76 of 2,219 over); top B met | the release runs |
+| Port budgets (west, north, south, east) | section 4 of the requirements | met in both modes at every corner | top A run 7, top B run 4 |
+| SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 12.72% (A), 11.25% (B); top 2.14% (A), 2.27% (B) | lane route-9 and route-4 (B), tracker route-4 (A and B), top route-39 and route-11 (B) |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.84% (A), 0.74% (B); top A 1.81%; top B 1.74% | the runs above |
+| Slew limit | 150 ps | met at every level; worst at the tops 146.5 ps (A) and 145.2 ps (B), slow corner | the runs above |
+| Port registers' clock skew | 37 ps from the mean (5% of the period) | met at every level; top A 19.9 ps, top B 21.5 ps | the runs above |
 | Partition utilization, revision A | 60% | lane 59.93%, tracker 59.50% | lane route-9, tracker route-4 |
 | Partition utilization, revision B | at most 66% | lane 65.58%, tracker 64.40% | lane route-4, tracker route-4 |
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl`, `make check-floorplan` |
-| Outline at 60% partition utilization | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (1.613:1, 155,733 um2); B 501.12 x 285.66 um | goal check of top A run 4 |
-| Sign-off, every level, both revisions | SIGNOFF PASS | lane and tracker pass in both revisions; top A SIGNOFF FAIL; top B SIGNOFF OPEN (electrical pending) | `runs/release_1.0.rst` |
+| Outline at 60% partition utilization | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (1.613:1, 155,733 um2); B 501.12 x 285.66 um | goal check of top A run 7 |
+| Sign-off, every level, both revisions | SIGNOFF PASS | SIGNOFF PASS at every level of both revisions | the runs above |
 
 The RTL is frozen at commit 82316a8 but for the assertions' arming
 (commit 1ae3055, reason in its message: a failing gate-level run of top B),
@@ -146,55 +147,51 @@ Closed:
   floorplan of both revisions as built and the top's power grid derived in
   section 8), the integration notes (`doc/integration.rst`, tables
   generated from the layouts by `scripts/integration_tables.py`) and the
-  review table (`doc/design_review.rst`; DR-15 stays open);
+  review table (`doc/design_review.rst`, every finding closed with its
+  test or run);
 - the RTL of every unit at full size, all 28 macros;
-- the testbench and reference model, coverage and the mutant checks, which
-  pass in every release run; the gate-level runs pass in every release run,
-  top B's from all random starts since the assertions arm after a reset of
-  8 cycles;
+- the testbench and reference model, coverage, the mutant checks and the
+  gate-level runs, which pass in every sign-off run above;
 - the partitions' timing views, written one corner a session from the
   extracted layouts; flat timing across the hierarchy passes on both
   revisions, both sessions counting the port budgets from sign-off's
   reference registers (`runs/flat_timing_views.rst`,
-  `runs/top_closure.rst` section 14; the views read up to 6.1 ps
-  optimistic on input hold and 8.1 ps on output setup, a remainder whose
-  cause was not traced);
-- the lane and the tracker of both revisions: SIGNOFF PASS in the release
-  run;
-- the tops of both revisions: GDS with no router violation, timing met in
-  both modes at every corner, static drop within the top's 2.0% (release
-  runs);
-- the hand-off views of both revisions (`make handoff REV=a`, `REV=b`)
-  from the release's layouts: GDS, LEF, Liberty at SS, TT and FF,
-  netlist, SPEF at each corner and SDC of each mode and corner for every
-  level, with `MANIFEST.txt` and `SIGNOFF.txt`; the tops they come from are
-  not signed off;
+  `runs/top_closure.rst` section 14);
+- every level of both revisions: SIGNOFF PASS in `make signoff` of commit
+  5cebd35 (above);
+- the hand-off views of both revisions (`make handoff REV=a`, `REV=b`,
+  into `build/handoff/`, not committed), written after that make from its
+  layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each
+  corner and SDC of each mode and corner for every level, with
+  `MANIFEST.txt` and `SIGNOFF.txt`, which lists SIGNOFF PASS for every
+  level;
 - CI (`.ci/run`, `make ci`): 20 of 20 on a clean clone of commit 9459b12
   with an empty HOME (22:31 to 23:15 UTC on 2026-12-26).
 
 Open:
-- top A, clocks, in the release run: fixed after it by the tree stage's
-  clock-gate step (commit bccd9fb), passed in route-33's run 5;
-- top A and top B, whole sign-off on route-39 and B route-11 (commit
-  5cebd35): running; their electrical and slack checks passed alone
-  (`signoff run --only slack,electrical`), and the slew class of runs 6
-  and 3 (one and two nets over 150 ps) is closed there by a buffer beside
-  each driver, not by removing the router's detours under the lanes' pin
-  rows, which leave about 40 pins of each top at 138 to 147 ps
-  (`runs/top_closure.rst`, sections 15 and 16);
+- `make signoff` from a clean checkout of the signed-off commit has not
+  been run: the make above reused the release build's stages where their
+  inputs' content was unchanged (the partitions' layouts and the tops'
+  layouts up to the routing stage);
+- the slew class of the tops is closed by a buffer beside each driver
+  whose net breaks the limit after the repairs, not by removing the
+  router's detours under the lanes' pin rows, which leave about 40 pins of
+  each top at 138 to 147 ps at the slow corner (`runs/top_closure.rst`,
+  sections 15 and 16); the attempts before, one of them a slew repair on
+  global routes whose detailed route did not converge, are in sections 5,
+  11 and 12;
+- the views read up to 6.1 ps optimistic on input hold and 8.1 ps on
+  output setup against the flat run, a remainder whose cause was not
+  traced;
 - revision B's mean clock arrival over every register lies about 32 ps
   before the mean over the top's own registers, from which sign-off
   counts the port budgets (0.1 ps in revision A); counted from the former,
   the hold of `scan_in[2]` into lane 1 would read -0.56 ps
   (`runs/top_closure.rst`, section 14);
-- the attempts on the slew class before the driver-side buffers, one of
-  them a slew repair on global routes whose detailed route did not
-  converge, are in `runs/top_closure.rst`, sections 5, 11 and 12;
-- the lane's worst path is still its port `in_valid` into the arrival
-  clock gate's enable, +32.5 ps in revision A;
-- `make check-floorplan` was not part of `make signoff` at release 1.0 (it
-  passed on the release build when run afterwards); `make signoff` runs it
-  on both revisions since the commit after the release record.
+- thin margins: top A's hold +5.5 ps and top B's setup +21.5 ps
+  (`scan_in[5]` into lane 2, against lane 2's early clock pin); the
+  lane's worst path is still its port `in_valid` into the arrival clock
+  gate's enable, +32.5 ps in revision A.
 
 ## Building
 
