@@ -671,3 +671,12 @@ A, +19.76 ps in B; flat less views from -6.5 to +4.3 ps in A and -8.1 to
 summed over the levels (revision A: VDD 2.56%, VSS 2.63%; B: VDD 2.34%,
 VSS 2.48%; against 3%), equivalence of each level's last netlist with
 its RTL, and the floorplan and scan checks of every placed level.
+
+A clean clone of commit 5896378 (whose flow is that of 5cebd35), with an
+empty build folder, rebuilt the layouts from their RTL: CI (``.ci/run``
+with an empty HOME, 04:57 to 05:25 UTC, 20 passed, 0 failed) built
+revision A, and ``make lane-views tracker-views REV=b`` then ``make
+top-finish REV=b`` built revision B (05:30 to 06:02 UTC). Every final DEF
+and GDS of the six levels, and top B's netlist, came out byte for byte
+equal (SHA-256) to those that the sign-off runs above read. The sign-off
+runs themselves were not run again from that clone.

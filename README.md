@@ -165,14 +165,19 @@ Closed:
   corner and SDC of each mode and corner for every level, with
   `MANIFEST.txt` and `SIGNOFF.txt`, which lists SIGNOFF PASS for every
   level;
-- CI (`.ci/run`, `make ci`): 20 of 20 on a clean clone of commit 9459b12
-  with an empty HOME (22:31 to 23:15 UTC on 2026-12-26).
+- CI (`.ci/run`, `make ci`): 20 of 20 on a clean clone of commit 5896378
+  with an empty HOME (04:57 to 05:25 UTC on 2026-12-27).
 
 Open:
 - `make signoff` from a clean checkout of the signed-off commit has not
   been run: the make above reused the release build's stages where their
   inputs' content was unchanged (the partitions' layouts and the tops'
-  layouts up to the routing stage);
+  layouts up to the routing stage). A clean clone of commit 5896378 with
+  an empty build folder rebuilt all six layouts (revision A in CI,
+  revision B by `make top-finish REV=b`), and every final DEF and GDS came
+  out byte for byte equal to those that the sign-off runs read
+  (`runs/top_closure.rst`, section 17); the sign-off runs were not run
+  again from that clone;
 - the slew class of the tops is closed by a buffer beside each driver
   whose net breaks the limit after the repairs, not by removing the
   router's detours under the lanes' pin rows, which leave about 40 pins of
