@@ -177,10 +177,13 @@ set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to $tx_firs
 set_false_path -hold -from [get_clocks clk_tx]   -to $core_first_stages
 set_false_path -hold -from [get_clocks clk_core] -to $tx_first_stages
 
-# A last flag is written one write cycle before the Gray pointer that shows
-# its entry, and that pointer takes two read edges through its synchronizer,
-# so a flag path within one core period has settled before it is read. It is
-# bounded so, clock latency aside, and has no hold check.
+# A last flag is written at the same write edge at which the Gray write
+# pointer moves past its entry. The read side sees that pointer after its
+# two synchronizer stages, reads the entry in the next cycle, and the flag
+# register takes the flag at the third read edge after the pointer moved, at
+# least two read periods after the write. A flag path within one core period
+# has therefore settled before it is taken. It is bounded so, clock latency
+# aside, and has no hold check.
 set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_tx]   -to $core_flag_reads
 set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to $tx_flag_reads
 set_false_path -hold -from [get_clocks clk_tx]   -to $core_flag_reads
