@@ -227,6 +227,8 @@ module wbe_tracker
   logic [5:0]            complete_tag;
   logic [6:0]            complete_rows;
   logic [1:0]            complete_last;
+  logic                  order_valid;
+  logic [5:0]            order_tag;
 
   logic [TAGS-1:0]       pin_select;
   logic                  answer_pin;
@@ -272,7 +274,11 @@ module wbe_tracker
     .bind_select     (bind_stage_select),
     .bind_tag        (bind_stage_tag),
     .bind_page       (bind_stage_page),
-    .bind_next_page  (bind_page_number_q),
+    .end_valid       (complete_valid),
+    .end_tag         (complete_tag),
+    .filling         (filling),
+    .order_valid     (order_valid),
+    .order_tag       (order_tag),
     .remove_valid    (remove_valid),
     .remove_tag      (remove_tag),
     .supersede_valid (acked_valid),
@@ -297,6 +303,8 @@ module wbe_tracker
     .complete_tag       (complete_tag),
     .complete_rows      (complete_rows),
     .complete_last      (complete_last),
+    .order_valid        (order_valid),
+    .order_tag          (order_tag),
     .acked_valid        (acked_valid),
     .acked_tag          (acked_tag),
     .abort_request      (abort_request),

@@ -21,7 +21,13 @@ module wbe_tracker_cam
   input  logic [TAGS-1:0]       bind_select,
   input  logic [5:0]            bind_tag,
   input  logic [29:0]           bind_page,
-  input  logic [29:0]           bind_next_page,
+
+  // frame end (record written), and the frame placed in its page's order
+  input  logic                  end_valid,
+  input  logic [5:0]            end_tag,
+  input  logic [TAGS-1:0]       filling,
+  output logic                  order_valid,
+  output logic [5:0]            order_tag,
 
   // removal and superseding
   input  logic                  remove_valid,
@@ -58,8 +64,12 @@ module wbe_tracker_cam
   // ==========================================================================
   // Entries
   // ==========================================================================
-  // An entry matches while valid and enabled. The tail flag marks the newest
-  // frame of a page, pred links a frame to the newest older frame of its page.
+  // An entry matches while valid and enabled. The frames of one page are
+  // ordered by frame end: a frame that is still being written is newer than
+  // every frame of its page that has reached frame end. The tail flag marks
+  // the frame of a page that reached frame end last; pred links a frame, at
+  // its frame end, to the tail it found, the newest older frame of its page.
+  // A frame being written has no tail flag and no link.
   logic [TAGS-1:0][29:0] page;
   logic [TAGS-1:0]       valid;
   logic [TAGS-1:0]       enabled;
@@ -68,9 +78,6 @@ module wbe_tracker_cam
   logic [TAGS-1:0]       link;
 
   logic [TAGS-1:0]       remove_select;
-  logic [TAGS-1:0]       bind_match;
-  logic [5:0]            bind_pred;
-  logic                  bind_link;
 
   assign entry_valid = valid;
 
@@ -101,38 +108,82 @@ module wbe_tracker_cam
   end
 
   // ==========================================================================
-  // Binding compare
+  // Frame end order
   // ==========================================================================
-  // The second compare of a binding finds the tail of the page among the
-  // enabled entries: the newest older frame that the new one must wait for.
-  // The page equality is taken a cycle early, from the input register; the
-  // entry written in that cycle is compared with the binding being written.
-  logic [TAGS-1:0] bind_equal;
-  logic            bind_forward;
-
-  assign bind_forward = bind_page == bind_next_page;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < TAGS; i++) begin
-      bind_equal[i] <= bind_select[i] ? bind_forward : (page[i] == bind_next_page);
-    end
-  end
+  // Three cycles from the record write: the ended frame's page is read from
+  // its entry, compared with every entry, and in the third cycle the frame
+  // takes the tail flag of its page and links to the old tail. The frame
+  // becomes complete in that third cycle, so it is never sent, nor answered
+  // as complete, before it has its place in the order. Frame ends follow one
+  // another by one cycle or more; each compare is independent of the chain
+  // state, and the third cycle reads the tail flags as the frame end of the
+  // cycle before left them.
+  //
+  // What may meet the third cycle:
+  // - a binding: the bound entry has no tail flag, so a compare against its
+  //   old page never matches;
+  // - a removal: only a frame that reached frame end and was acknowledged is
+  //   removed from a chain (an aborted frame never reached frame end). If the
+  //   removed frame is the tail found, the new frame links to it and the
+  //   relink of the next cycle moves the link to its predecessor;
+  // - a supersede: the acknowledged frame's predecessor is never a tail, and
+  //   the frame that ends is not yet complete, so it is not acknowledged;
+  // - a refault compare: the newest match reads the tail flags and the frame
+  //   states of one cycle, both changed at the same edge.
+  logic [TAGS-1:0] end_select;
+  logic [29:0]     end_page;
+  logic            read_stage_valid;
+  logic [5:0]      read_stage_tag;
+  logic [29:0]     read_stage_page;
+  logic            compare_stage_valid;
+  logic [5:0]      compare_stage_tag;
+  logic [TAGS-1:0] compare_stage_equal;
+  logic [TAGS-1:0] order_select;
+  logic [TAGS-1:0] order_match;
+  logic [5:0]      order_pred;
+  logic            order_link;
 
   always_comb begin
-    bind_pred = '0;
+    end_page = '0;
     for (int i = 0; i < TAGS; i++) begin
-      bind_match[i] = valid[i] & enabled[i] & tail[i] & bind_equal[i];
-      bind_pred     = bind_pred | ({6{bind_match[i]}} & 6'(i));
+      end_select[i] = end_valid & (end_tag == 6'(i));
+      end_page      = end_page | ({30{end_select[i]}} & page[i]);
     end
   end
 
-  assign bind_link = |bind_match;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_stage_valid    <= 1'b0;
+      compare_stage_valid <= 1'b0;
+    end else begin
+      read_stage_valid    <= end_valid;
+      compare_stage_valid <= read_stage_valid;
+    end
+    read_stage_tag    <= end_tag;
+    read_stage_page   <= end_page;
+    compare_stage_tag <= read_stage_tag;
+    for (int i = 0; i < TAGS; i++) begin
+      compare_stage_equal[i] <= page[i] == read_stage_page;
+    end
+  end
+
+  assign order_valid = compare_stage_valid;
+  assign order_tag   = compare_stage_tag;
+
+  always_comb begin
+    order_pred = '0;
+    for (int i = 0; i < TAGS; i++) begin
+      order_select[i] = order_valid & (order_tag == 6'(i));
+      order_match[i]  = order_valid & valid[i] & enabled[i] & tail[i] & compare_stage_equal[i];
+      order_pred      = order_pred | ({6{order_match[i]}} & 6'(i));
+    end
+  end
+
+  assign order_link = |order_match;
 
   // ==========================================================================
-  // Removal, tail restore and relinking
+  // Removal and relinking
   // ==========================================================================
-  logic       restore_valid;
-  logic [5:0] restore_tag;
   logic       relink_valid;
   logic [5:0] relink_tag;
   logic [5:0] relink_pred;
@@ -140,13 +191,11 @@ module wbe_tracker_cam
   logic       supersede_hit;
   logic [5:0] supersede_target;
 
-  // the removed tail hands the tail flag back to its predecessor (abort)
-  assign restore_valid = remove_valid & tail[remove_tag] & link[remove_tag];
-  assign restore_tag   = pred[remove_tag];
-
   // Frames that waited for a removed frame wait for its predecessor instead.
   // This runs one cycle after the removal; removals are at least two cycles
-  // apart, so the removed frame's own link is still current then.
+  // apart, so the removed frame's own link is still current then. A removed
+  // tail leaves its page without one: its predecessors were disabled when it
+  // was acknowledged, so no later frame of the page has to wait for them.
   always_ff @(posedge clk) begin
     if (reset) begin
       relink_valid <= 1'b0;
@@ -177,9 +226,8 @@ module wbe_tracker_cam
         if (bind_select[i]) begin
           valid[i]   <= 1'b1;
           enabled[i] <= 1'b1;
-          tail[i]    <= 1'b1;
-          pred[i]    <= bind_pred;
-          link[i]    <= bind_link;
+          tail[i]    <= 1'b0;
+          link[i]    <= 1'b0;
         end else begin
           if (remove_select[i]) begin
             valid[i] <= 1'b0;
@@ -189,13 +237,16 @@ module wbe_tracker_cam
             enabled[i] <= 1'b0;
           end
 
-          if (remove_select[i] || (bind_valid && bind_match[i])) begin
+          if (remove_select[i] || order_match[i]) begin
             tail[i] <= 1'b0;
-          end else if (restore_valid && restore_tag == 6'(i)) begin
+          end else if (order_select[i]) begin
             tail[i] <= 1'b1;
           end
 
-          if (relink_valid && link[i] && pred[i] == relink_tag) begin
+          if (order_select[i]) begin
+            pred[i] <= order_pred;
+            link[i] <= order_link;
+          end else if (relink_valid && link[i] && pred[i] == relink_tag) begin
             pred[i] <= relink_pred;
             link[i] <= relink_link;
           end
@@ -207,9 +258,10 @@ module wbe_tracker_cam
   // ==========================================================================
   // Order matrix
   // ==========================================================================
-  // Only the upper triangle is stored: bit (i, j), i < j, is set when entry j
-  // is younger than entry i, and the lower triangle is its complement. A
-  // binding of entry n sets column n and clears row n.
+  // Binding order, used among frames that are being written. Only the upper
+  // triangle is stored: bit (i, j), i < j, is set when entry j was bound
+  // after entry i, and the lower triangle is its complement. A binding of
+  // entry n sets column n and clears row n.
   logic [7:0] order_clk;
 
   for (genvar g = 0; g < 8; g++) begin : g_order_gate
@@ -260,17 +312,25 @@ module wbe_tracker_cam
     end
   end
 
-  // A tag freed since the compare no longer takes part; the newest match is
-  // a match with no younger match.
+  // A tag freed since the compare no longer takes part. Frames being written
+  // are the newest, the one bound last first; without one, the newest match
+  // is the tail, the frame of the page that reached frame end last. A tail
+  // removed since the compare was acknowledged before it, so its older
+  // frames no longer matched at the compare.
   logic [TAGS-1:0] candidate;
+  logic [TAGS-1:0] candidate_filling;
+  logic [TAGS-1:0] newest_filling;
 
-  assign candidate = match & valid;
+  assign candidate         = match & valid;
+  assign candidate_filling = candidate & filling;
 
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
-      newest[i] = candidate[i] & ~|(candidate & younger[i]);
+      newest_filling[i] = candidate_filling[i] & ~|(candidate_filling & younger[i]);
     end
   end
+
+  assign newest = (|candidate_filling) ? newest_filling : (candidate & tail);
 
   // ==========================================================================
   // Same-page chain lookup
@@ -285,8 +345,14 @@ module wbe_tracker_cam
     else $error("binding select does not match the binding tag");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) bind_valid |-> !valid[bind_tag])
     else $error("binding of a tag that holds a CAM entry");
-  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(bind_match))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) $onehot0(order_match))
     else $error("two enabled tails of one page");
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) order_valid |-> valid[order_tag] && !tail[order_tag] && !link[order_tag])
+    else $error("frame end of a tag without a CAM entry, or already in its page's order");
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) order_valid |-> (bind_select & order_select) == '0 && !(remove_valid && remove_tag == order_tag))
+    else $error("binding or removal of a frame at its frame end");
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) supersede_hit |-> !tail[supersede_target])
+    else $error("superseded frame is the tail of its page");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) !(bind_valid && remove_valid))
     else $error("binding and removal in one cycle");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) remove_valid |-> valid[remove_tag])

@@ -23,6 +23,10 @@ module wbe_tracker_frames
   input  logic [6:0]             complete_rows,
   input  logic [1:0]             complete_last,
 
+  // the frame placed in its page's order: it is complete from here
+  input  logic                   order_valid,
+  input  logic [5:0]             order_tag,
+
   // last segment acknowledged
   input  logic                   acked_valid,
   input  logic [5:0]             acked_tag,
@@ -93,6 +97,7 @@ module wbe_tracker_frames
   logic [TAGS-1:0][5:0] pin;
 
   logic [TAGS-1:0] complete_select;
+  logic [TAGS-1:0] order_select;
   logic [TAGS-1:0] acked_select;
   logic [TAGS-1:0] remove_select;
   logic            removal_is_release;
@@ -101,6 +106,7 @@ module wbe_tracker_frames
   always_comb begin
     for (int i = 0; i < TAGS; i++) begin
       complete_select[i] = complete_valid & (complete_tag == 6'(i));
+      order_select[i]    = order_valid & (order_tag == 6'(i));
       acked_select[i]    = acked_valid & (acked_tag == 6'(i));
       remove_select[i]   = remove_valid & (remove_tag == 6'(i));
       unpin_select[i]    = unpin_valid & (unpin_tag == 6'(i));
@@ -122,7 +128,7 @@ module wbe_tracker_frames
           state[i] <= STATE_FREE;
         end else if (bind_select[i]) begin
           state[i] <= STATE_FILLING;
-        end else if (complete_select[i]) begin
+        end else if (order_select[i]) begin
           state[i] <= STATE_COMPLETE;
         end else if (acked_select[i]) begin
           state[i] <= STATE_ACKED;
@@ -144,7 +150,8 @@ module wbe_tracker_frames
     end
   end
 
-  // rows and segment count, set at frame end; sequence number, at removal
+  // rows and segment count, set at the record write; sequence number, at
+  // removal
   for (genvar i = 0; i < TAGS; i++) begin : g_tag
     logic record_clk;
     logic seq_clk;
@@ -403,6 +410,8 @@ module wbe_tracker_frames
     else $error("binding of a tag that is in use");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) complete_valid |-> state[complete_tag] == STATE_FILLING)
     else $error("frame end of a tag that is not filling");
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) order_valid |-> state[order_tag] == STATE_FILLING)
+    else $error("frame order of a tag that is not filling");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) acked_valid |-> state[acked_tag] == STATE_COMPLETE)
     else $error("acknowledgment of a frame that is not complete");
   assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0) abort_stage_valid |-> state[abort_stage_tag] == STATE_FILLING)

@@ -19,6 +19,11 @@ package wbe_model_pkg;
   // its effect in the tracker, so the model takes this many core cycles.
   localparam int     EFFECT_BOUND    = 200;
 
+  // Two frames of one page are ordered by the acceptance of their last pairs;
+  // for last pairs accepted fewer than this many cycles apart the order is
+  // free (interface specification, section 5.3).
+  localparam int     ORDER_BOUND     = 64;
+
   // packet kinds
   localparam bit [3:0] KIND_SEGMENT  = 4'd1;
   localparam bit [3:0] KIND_STATUS   = 4'd2;
@@ -588,14 +593,38 @@ package wbe_model_pkg;
       end
     endfunction
 
-    // a newer frame of the page that is acknowledged ends the match
+    // ------------------------------------------------------------------------
+    // Order of the frames of one page, section 5.3: by the acceptance of the
+    // last pair, free within ORDER_BOUND cycles; a frame still being written
+    // is newer than every frame of its page that has reached frame end.
+    // ------------------------------------------------------------------------
+    function bit has_ended(wbe_frame f);
+      return f.ended && !f.aborted && f.end_early != NEVER;
+    endfunction
+
+    // a is surely older than b
+    function bit surely_older(wbe_frame a, wbe_frame b);
+      if (!has_ended(a)) return 0;
+      if (!has_ended(b)) return 1;
+      return a.end_early + ORDER_BOUND <= b.end_early;
+    endfunction
+
+    // a may be older than b
+    function bit maybe_older(wbe_frame a, wbe_frame b);
+      if (!has_ended(a)) return 0;
+      if (!has_ended(b)) return 1;
+      return a.end_early < b.end_early + ORDER_BOUND;
+    endfunction
+
+    // a newer frame of the page that is acknowledged ends the match of a
+    // frame that has reached frame end
     function longint override_early(wbe_frame f);
       wbe_frame list [$];
       longint   t;
       t    = NEVER;
       list = by_page[f.page_number];
       foreach (list[i]) begin
-        if (list[i].id > f.id && !list[i].aborted && list[i].ended) t = min2(t, list[i].acked_early());
+        if (list[i] != f && has_ended(list[i]) && maybe_older(f, list[i])) t = min2(t, list[i].acked_early());
       end
       return t;
     endfunction
@@ -608,7 +637,7 @@ package wbe_model_pkg;
       foreach (list[i]) begin
         wbe_frame n;
         n = list[i];
-        if (n.id > f.id && !n.aborted && n.ended && n.acks_certain() && n.acked_early() != NEVER) begin
+        if (n != f && has_ended(n) && surely_older(f, n) && n.acks_certain() && n.acked_early() != NEVER) begin
           t = min2(t, n.acked_early() + EFFECT_BOUND);
         end
       end
@@ -646,22 +675,54 @@ package wbe_model_pkg;
       return 0;
     endfunction
 
+    // The frames of a page at time t, newest first: those whose last pair
+    // was not yet accepted in binding order, then the others by last pair.
+    function void newest_first(wbe_frame list [$], longint t, ref wbe_frame order [$], ref bit ended_at [$]);
+      wbe_frame done [$];
+      for (int i = list.size() - 1; i >= 0; i--) begin
+        if (has_ended(list[i]) && t >= list[i].end_early) begin
+          int k;
+          k = 0;
+          while (k < done.size() && done[k].end_early > list[i].end_early) k++;
+          done.insert(k, list[i]);
+        end else begin
+          order.push_back(list[i]);
+          ended_at.push_back(0);
+        end
+      end
+      foreach (done[k]) begin
+        order.push_back(done[k]);
+        ended_at.push_back(1);
+      end
+    endfunction
+
+    // A frame may answer when every newer frame may be unbound or gone, or
+    // may be older than it.
     function void collect(wbe_frame list [$], longint t, ref wbe_outcome outcomes [$]);
-      bit older_allowed;
+      wbe_frame order [$];
+      bit       ended_at [$];
+      bit       skippable [$];
+      bit       older_allowed;
+      newest_first(list, t, order, ended_at);
+      foreach (order[i]) skippable.push_back((t < order[i].bind_late) || can_be_gone(order[i], t));
       older_allowed = 1;
-      for (int i = list.size() - 1; i >= 0 && older_allowed; i--) begin
+      for (int i = 0; i < order.size(); i++) begin
         wbe_frame f;
         bit       bound;
-        bit       unbound;
         bit       present;
-        bit       gone;
         bit       filling;
         bit       complete;
-        f        = list[i];
+        bit       allowed;
+        f       = order[i];
+        allowed = 1;
+        for (int j = 0; j < i; j++) begin
+          bit close;
+          close = ended_at[j] && ended_at[i] && (order[j].end_early < f.end_early + ORDER_BOUND);
+          if (!(skippable[j] || close)) allowed = 0;
+        end
+        if (!allowed) continue;
         bound    = (t >= f.bind_early);
-        unbound  = (t < f.bind_late);
         present  = (t < gone_late_of(f)) && bound;
-        gone     = can_be_gone(f, t);
         filling  = present && (t < f.end_late);
         complete = present && f.ended && !f.aborted && (t >= f.end_early);
         if (filling) begin
@@ -678,8 +739,8 @@ package wbe_model_pkg;
           o.filling = 0;
           outcomes.push_back(o);
         end
-        older_allowed = unbound || gone;
       end
+      foreach (skippable[j]) if (!skippable[j]) older_allowed = 0;
       if (older_allowed) begin
         wbe_outcome o;
         o = new();
@@ -928,11 +989,11 @@ package wbe_model_pkg;
             wbe_frame other;
             other = list[i];
             if (other == f || other.aborted) continue;
-            if (other.id < f.id && (other.acked_early() == NEVER || other.acked_early() > first_seen)) begin
-              error($sformatf("%s sent at %0d before older %s was acknowledged", f.name(), first_seen, other.name()));
-            end
-            if (other.id > f.id && other.first_seen < first_seen) begin
+            if (surely_older(f, other) && other.first_seen < first_seen) begin
               error($sformatf("%s sent at %0d after newer %s was sent at %0d", f.name(), first_seen, other.name(), other.first_seen));
+            end else if ((surely_older(other, f) || other.first_seen < first_seen)
+                         && (other.acked_early() == NEVER || other.acked_early() > first_seen)) begin
+              error($sformatf("%s sent at %0d before older %s was acknowledged", f.name(), first_seen, other.name()));
             end
           end
         end

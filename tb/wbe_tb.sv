@@ -1861,6 +1861,139 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // same_page_interleave: frames of one page that end out of binding order
+  // ==========================================================================
+  function automatic void push_lines(wbe_page p, int first, int last);
+    for (int line = first; line <= last; line++) begin
+      evict_list.push_back(page_beat(p, line, 0));
+      shadow_list.push_back(page_beat(p, line, 1));
+    end
+  endfunction
+
+  // lines 1 to 63 of the pages, beat by beat
+  function automatic void push_rest(wbe_page list [$]);
+    for (int line = 1; line < 64; line++) foreach (list[i]) push_lines(list[i], line, line);
+  endfunction
+
+  // Every frame of the pages was sent and acknowledged; the copy that the
+  // remote node keeps of a page is from its frame whose last pair was
+  // accepted last.
+  task automatic check_last_ended(wbe_page list [$]);
+    foreach (list[i]) begin
+      wbe_frame last;
+      wbe_frame latest;
+      bit       missing;
+      last   = null;
+      latest = null;
+      missing = 0;
+      foreach (model.frames[k]) begin
+        wbe_frame f;
+        f = model.frames[k];
+        if (f.page_number != list[i].number || f.aborted) continue;
+        if (!f.ended || f.first_seen == NEVER || f.acked_early() == NEVER) begin
+          fail($sformatf("%s was not sent and acknowledged", f.name()));
+          missing = 1;
+          continue;
+        end
+        if (last == null || f.end_early > last.end_early) last = f;
+        if (latest == null || f.first_seen > latest.first_seen) latest = f;
+      end
+      if (missing) continue;
+      if (last == null) begin
+        fail($sformatf("page %h has no frame", list[i].number));
+      end else if (latest != last) begin
+        fail($sformatf("page %h: the remote node keeps %s, sent last, not %s, ended last", list[i].number,
+                       latest.name(), last.name()));
+      end
+    end
+  endtask
+
+  // Pages X, Y and Z start with one pair each on the given TIDs; the filler
+  // TID sends all of the newer frames of those pages, then eight pages
+  // with half their lines changed; then the older frames' other lines
+  // follow, beat by beat. Queries of the pages run throughout.
+  task automatic interleave_round(int older_tids [$], int filler_tid, int newer_count [$], bit sequential);
+    wbe_page older [$];
+    wbe_page newer [$];
+    wbe_page checked [$];
+    for (int i = 0; i < older_tids.size(); i++) begin
+      older.push_back(make_page(older_tids[i], CHANGE_HALF));
+      checked.push_back(older[i]);
+      push_lines(older[i], 0, 0);
+    end
+    for (int i = 0; i < older_tids.size(); i++) begin
+      for (int n = 0; n < newer_count[i]; n++) begin
+        newer.push_back(make_page(filler_tid, CHANGE_HALF, older[i].number));
+        push_lines(newer[$], 0, 63);
+      end
+    end
+    for (int k = 0; k < 8; k++) push_lines(make_page(filler_tid, CHANGE_HALF), 0, 63);
+    if (sequential) begin
+      foreach (older[i]) push_lines(older[i], 1, 63);
+    end else begin
+      push_rest(older);
+    end
+    for (int k = 0; k < 12; k++) begin
+      cycles(150);
+      foreach (older[i]) void'(refault_async(older[i].number));
+    end
+    drain(40.0);
+    check_last_ended(checked);
+    foreach (older[i]) void'(refault_async(older[i].number));
+    while (query_requests.size() != 0 || query_offered || query_pending.size() != 0) @(posedge clk_core);
+  endtask
+
+  // Three frames of one page: the first pair of the oldest by binding,
+  // then that of the next, then the whole newest, eight pages, and the
+  // rest of the two older frames one after the other.
+  task automatic three_frames_round();
+    wbe_page first;
+    wbe_page second;
+    wbe_page third;
+    wbe_page checked [$];
+    first  = make_page(0, CHANGE_HALF);
+    second = make_page(1, CHANGE_HALF, first.number);
+    third  = make_page(2, CHANGE_HALF, first.number);
+    checked.push_back(first);
+    push_lines(first, 0, 0);
+    push_lines(second, 0, 0);
+    push_lines(third, 0, 63);
+    for (int k = 0; k < 8; k++) push_lines(make_page(2, CHANGE_HALF), 0, 63);
+    push_lines(second, 1, 63);
+    push_lines(first, 1, 63);
+    for (int k = 0; k < 12; k++) begin
+      cycles(150);
+      void'(refault_async(first.number));
+    end
+    drain(40.0);
+    check_last_ended(checked);
+  endtask
+
+  task automatic test_same_page_interleave();
+    configure();
+    auto_release_delay = 30;
+
+    // the input of the report: X, Y, Z on TIDs 0, 2, 3, TID 1 sends all of X
+    interleave_round('{0, 2, 3}, 1, '{1, 0, 0}, 0);
+    if (model.errors != 0) return;
+
+    // the older frame by binding on another TID, each page with a newer frame
+    interleave_round('{2, 0, 1}, 3, '{1, 1, 1}, 0);
+    if (model.errors != 0) return;
+
+    // two pages with newer frames, the older frames' rest one after the other
+    interleave_round('{3, 1}, 0, '{1, 1}, 1);
+    if (model.errors != 0) return;
+
+    // three frames of one page
+    three_frames_round();
+    if (model.errors != 0) return;
+
+    check_status();
+    check_all_released(64);
+  endtask
+
+  // ==========================================================================
   // Per-tag steps
   // ==========================================================================
   // Queries of frames that are being written, one every 16 cycles; pins
@@ -2371,6 +2504,7 @@ module wbe_tb;
       "reset_tx":   test_reset_tx();
       "reset_both": test_reset_both();
       "random":     test_random();
+      "same_page_interleave": test_same_page_interleave();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
