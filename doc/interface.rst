@@ -237,6 +237,10 @@ valid (section 6.3). The order of segments of different pages is free. For
 one page, the engine sends no segment of a frame while an older frame of the
 same page is unacknowledged or has a send that has not yet passed the merge
 chain, so the remote node receives a page's frames in the order of eviction.
+Of two frames of one page, the older is the one whose last pair was accepted
+first; for last pairs accepted fewer than 64 cycles apart the order is free.
+A frame whose last pair has not been accepted is newer than every frame of
+its page whose last pair has.
 A segment is sent again when it is not acknowledged within the retransmit
 timeout (section 6.5).
 
@@ -387,9 +391,11 @@ Each accepted query gets exactly one answer, in query order, with
 sampled high at most 7 rising edges after the edge at which the query was
 accepted; the engine has no contention on this path, so the bound always
 holds. The answer depends on the newest frame of the page that still
-matches, as the table below states. A frame matches from its binding until
-its release, except that once a frame is acknowledged, every older frame of
-the same page stops matching.
+matches, as the table below states, with frames of one page ordered as in
+section 5.3; of two frames that are both being written, the one bound later
+is the newer. A frame matches from its binding until its release, except
+that once a frame is acknowledged, every older frame of the same page stops
+matching.
 
 ===================================  ===  ====  ===  ====  ===  ===
 Newest matching frame                hit  lane  row  rows  tag  pin
@@ -428,7 +434,7 @@ tag that take effect in the same cycle cancel, and the count is unchanged.
 -----------------
 
 A frame is released when it is acknowledged, has no pin, has no send that
-has not yet passed the merge chain, and every older frame in its lane has been
+has not yet passed the merge chain, and every frame bound before it in its lane has been
 released. Its ring rows then become free, its CAM entry is cleared, and its
 tag returns to the free list. A tag is not bound again until at least three
 cycles after its return.
@@ -466,9 +472,10 @@ Acknowledgment and timeout of one segment         the acknowledgment wins if it 
                                                   repeat, dropped without a count
 Late acknowledgment while a retransmission waits  the segment is acknowledged; the frame is not released until
                                                   the waiting send has passed the merge chain
-Two frames of one page                            the newer is not sent before the older is acknowledged with no
-                                                  send outstanding; a query answers from the newer; once the
-                                                  newer is acknowledged, the older no longer matches
+Two frames of one page                            older is the one whose last pair was accepted first (section
+                                                  5.3); the newer is not sent before the older is acknowledged
+                                                  with no send outstanding; a query answers from the newer; once
+                                                  the newer is acknowledged, the older no longer matches
 Tag reuse                                         a tag is bound again at least three cycles after its release;
                                                   a query resolved on the old frame never returns the new one
 Abort after a pairing error                       the frame is removed as in section 7.6; beats are dropped as in

@@ -144,7 +144,11 @@ counts, the page CAM with its 64 x 64 order matrix, the frame records in two
 ``fakeram7_64x28``, and the segment scoreboard in one ``fakeram7_256x32``. Its
 scheduler sends new segments and due retransmissions, its scanner visits the
 256 scoreboard entries in turn for timeouts, and it releases each lane's
-frames in binding order.
+frames in binding order. The frames of one page are ordered by frame end:
+three cycles after a frame's record is written, its page is compared with
+every CAM entry, the frame links to the frame of its page that ended last,
+and it becomes complete. The order matrix keeps the binding order, which
+ranks the frames still being written, the newest of a page.
 
 5.4 Egress and acknowledgments
 ------------------------------
