@@ -2491,9 +2491,24 @@ module wbe_tb;
   // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // test_name holds one test, or several separated by commas that run in
+  // turn on one engine
   task automatic run_test();
+    string names [$];
+    int    start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     power_up();
-    case (test_name)
+    foreach (names[i]) run_one(names[i]);
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload":   test_workload();
       "refault":    test_refault();
       "errors":     test_errors();
@@ -2505,7 +2520,7 @@ module wbe_tb;
       "reset_both": test_reset_both();
       "random":     test_random();
       "same_page_interleave": test_same_page_interleave();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
