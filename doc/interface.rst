@@ -104,8 +104,11 @@ including the next beat of that TID with ``tlast``. An aborted page produces
 no frame and no packet. Its tag, CAM entry and ring rows are returned
 (section 7.6). The next beat of that TID after the discard starts a new page.
 A TID that is aborted without a page in progress (the shadow head's TID when
-it differs) has its next page discarded whole in both streams. The pairing
-error counter counts one cycle after the error pair.
+it differs) has its next page discarded whole in the eviction stream, and in
+the shadow stream too unless the shadow head carries ``tlast``.
+The pairing error counter counts the error within 8 cycles after both beats
+of the error pair are accepted, unless a pair ahead of it waits for a tag or
+a lane (section 3.3).
 
 The streams are in step again once each has passed the discarded beats. When
 the fault is in ``tlast`` itself (a ``tlast`` on one stream only, or on a beat
@@ -113,6 +116,8 @@ other than the 64th), the beats after the discard may be out of step, and
 further pairs are then errors under the same rules until both streams reach a
 ``tlast`` of the same TID together. Only a core reset brings the streams back
 in step at once.
+A pair whose TIDs differ while both beats carry ``tlast`` is a fault in
+``tlast`` for both TIDs, and the streams may stay out of step after it.
 
 3.3 Binding and backpressure
 ----------------------------
@@ -224,7 +229,7 @@ Bits     Field         Meaning
 [67:64]  retry         earlier sends of this segment, saturating at 15
 =======  ============  ===============================================
 
-A status packet carries kind 2, engine and node, and the event counters of
+A status packet is zero except for kind 2, engine, node and the event counters of
 section 6.4 in bits [143:64]. An abort marker carries kind 3 and nothing
 else. It ends a packet that a core reset cut short (section 8.2), and the
 remote node discards the packet that it ends.
@@ -239,6 +244,7 @@ same page is unacknowledged or has a send that has not yet passed the merge
 chain, so the remote node receives a page's frames in the order of eviction.
 A segment is sent again when it is not acknowledged within the retransmit
 timeout (section 6.5).
+The order of the segments of one frame is free.
 
 6. Acknowledgments and configuration
 ====================================
@@ -263,6 +269,7 @@ Every valid packet is one beat with ``ack_tlast`` high. A beat with
 including the next beat with ``ack_tlast`` are dropped, and one malformed
 packet is counted. A one-beat packet of an unknown kind, or a configuration
 write to an unassigned address, is dropped and counted as malformed too.
+A reset of either domain ends a malformed packet.
 
 6.2 Acknowledgment
 ------------------
@@ -284,6 +291,10 @@ not the session register's, when the tag's current frame is not complete or
 has another sequence number, or when the segment index is not below the
 frame's segment count. A repeated acknowledgment of a segment that is already
 acknowledged is dropped without a count.
+An acknowledgment of a tag that has no frame is stale.
+An acknowledgment takes effect within 11 cycles after its beat is accepted
+(a fresh one has acknowledged its segment, a stale one has been counted),
+unless it follows a status request that waits in the decoder (section 6.3).
 
 The remote node takes a segment whose sequence number is its tag's current one
 as part of the current frame, the next number modulo 256 as a new frame, and
@@ -298,6 +309,7 @@ lifetime of packets under 48 us is enough.
 A configuration beat holds kind 2 in bits [3:0], the register address in
 bits [7:4] and the value in bits [39:8]. The registers are listed below. All
 of them take their reset values on a core reset.
+Bits [63:40] are ignored.
 
 =======  ========  ====  =======  ===========================================
 Address  Register  Bits  Reset    Function
@@ -309,6 +321,7 @@ Address  Register  Bits  Reset    Function
 15       status    none  none     a write requests one status packet
 =======  ========  ====  =======  ===========================================
 
+The session register is written only after a core reset, before any frame is sent.
 No segment is sent while the session register is invalid. After a core reset
 it stays invalid until a configuration write supplies a session number, so
 that acknowledgments still in the network from before the reset, which carry
@@ -423,6 +436,10 @@ A release names a tag and removes one of its pins. ``refault_u_ready`` is
 high whenever the core domain is out of reset. A release of a tag that has no
 pin is ignored and counted as a bad release. A pin and a release of the same
 tag that take effect in the same cycle cancel, and the count is unchanged.
+A pin also holds every later frame of its lane (section 7.5), so a pin held
+long enough can stop both streams until it is released: the frames behind it
+keep their tags and ring rows, and a page waits when no tag or no lane with 66
+free rows is left (section 3.3).
 
 7.5 Frame release
 -----------------
@@ -432,6 +449,11 @@ has not yet passed the merge chain, and every older frame in its lane has been
 released. Its ring rows then become free, its CAM entry is cleared, and its
 tag returns to the free list. A tag is not bound again until at least three
 cycles after its return.
+Once every send of the frame has passed the merge chain, the release follows
+within 16 cycles the last of these events: the acceptance of the frame's last
+acknowledgment, the acceptance of the release of its last pin, and the release
+of the older frames of its lane. A query accepted after the release misses
+the frame.
 
 7.6 Abort
 ---------
@@ -442,6 +464,9 @@ CAM entry is cleared at once, its tag returns to the free list, and all 66
 ring rows reserved for it become free again, so that any number of aborts
 leave the lane usable. Between the pairing error and that point, a query for
 the page answers "being written".
+The removal follows within 27 cycles after both beats of the error pair are
+accepted, unless a pair ahead of it waits for a tag or a lane (section 3.3),
+and a query accepted after it misses the frame.
 
 7.7 Requests that meet
 ----------------------
@@ -463,7 +488,8 @@ Pin and release of one tag in the same cycle      they cancel
 Release with no pin                               ignored, counted
 Acknowledgment and timeout of one segment         the acknowledgment wins if it arrives first; a retransmission
                                                   already queued is still sent, and its acknowledgment is a
-                                                  repeat, dropped without a count
+                                                  repeat, dropped without a count, while the frame is held,
+                                                  and stale after the frame's release
 Late acknowledgment while a retransmission waits  the segment is acknowledged; the frame is not released until
                                                   the waiting send has passed the merge chain
 Two frames of one page                            the newer is not sent before the older is acknowledged with no
@@ -536,6 +562,7 @@ the reset starts with a header beat. A segment whose first row reaches the
 framer during the reset waits, and holds back the merge chain, until the
 FIFO is out of reset. The ingress and refault ports keep working during a
 transport reset.
+``tx_tvalid`` falls within 5 ``clk_tx`` cycles after ``rst_tx_n`` falls.
 
 8.4 Both resets
 ---------------
@@ -630,7 +657,9 @@ write pointer back to the frame's start row, then report ``fe_abort`` with the
 tag and start row and 0 rows. ``fe_valid`` of a complete frame is set at the
 edge that writes its header row, after all its other rows. The ring has one port: a row waiting in the packer wins it, and
 the reader takes the other cycles, at least 0.742 row per cycle with fully
-changed pages at 128 bits.
+changed pages at either width.
+``in_first`` and ``in_last`` are low with an abort token.
+The write pointer is row 0 after a core reset.
 
 10.3 Tracker
 ------------

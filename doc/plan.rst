@@ -186,7 +186,7 @@ page in 256 cycles, and four lanes take one page every 64 cycles (47.4 ns). A
 page with half its lines fully changed makes a frame of 2 + 32 rows, sent as
 two segments with a header beat each: 36 beats, or 36 ns at one beat per
 ``clk_tx`` cycle. A fully changed page makes 66 rows and 70 beats, so pages
-of that kind are limited by the egress to one every 94.5 cycles.
+of that kind take at least 94.5 cycles each, limited by the egress.
 
 A lane's ring holds 256 rows. With 66 rows reserved for the page being
 filled and 34-row frames, five complete frames fit, and a lane completes one
