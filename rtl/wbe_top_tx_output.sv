@@ -42,8 +42,14 @@ module wbe_top_tx_output
   end
 
   // The output register takes a beat from the skid entry, from the FIFO read
-  // that lands in this cycle, or the abort marker. At most two beats are held
-  // or in flight, so a read is issued only when a place is sure to be free.
+  // that lands in this cycle, a zero beat or the abort marker. At most two
+  // beats are held or in flight, so a read is issued only when a place is sure
+  // to be free.
+  //
+  // A segment packet of N rows is N + 1 beats. When a FIFO reset cuts one
+  // after k rows reached the output register, a zero beat takes the place of
+  // each of the N - k rows left and the abort marker follows: an aborted
+  // segment packet is N + 2 beats, with tx_tlast only on the marker.
 
   // ==========================================================================
   // Occupancy
@@ -57,8 +63,10 @@ module wbe_top_tx_output
   logic                in_flight;
   logic                packet_open;
   logic                cut;
+  logic [4:0]          rows_left;
 
   logic take;
+  logic filling;
   logic out_free;
   logic arriving;
   logic load_abort;
@@ -68,6 +76,7 @@ module wbe_top_tx_output
   logic skid_load;
 
   assign take          = out_valid & tx_tready;
+  assign filling       = cut & (rows_left != 5'd0);
   assign out_free      = ~out_valid | take;
   assign arriving      = in_flight & ~fifo_hold;
   assign load_abort    = out_free & cut;
@@ -76,14 +85,15 @@ module wbe_top_tx_output
   assign out_load      = load_abort | load_skid | load_arriving;
   assign skid_load     = arriving & ~load_arriving;
 
-  assign fifo_read = ~fifo_hold & fifo_available
+  assign fifo_read = ~fifo_hold & ~cut & fifo_available
                      & (~out_valid | (~skid_valid & ~in_flight) | take);
 
   // ==========================================================================
   // Control
   // ==========================================================================
   // A FIFO reset without a transport reset leaves the offered beat in place.
-  // When the packet that it belongs to is then cut, an abort marker follows.
+  // When the packet that it belongs to is then cut, zero beats and an abort
+  // marker follow, and no FIFO read is issued until the marker is loaded.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid   <= 1'b0;
@@ -96,7 +106,7 @@ module wbe_top_tx_output
         out_valid <= out_load;
       end
       if (out_load) begin
-        packet_open <= cut ? 1'b0 : (skid_valid ? ~skid_last : ~fifo_last);
+        packet_open <= cut ? filling : (skid_valid ? ~skid_last : ~fifo_last);
       end
       if (fifo_hold) begin
         skid_valid <= 1'b0;
@@ -106,7 +116,7 @@ module wbe_top_tx_output
         skid_valid <= 1'b0;
       end
       in_flight <= fifo_read;
-      cut       <= (cut & ~load_abort) | (fifo_hold & packet_open & ~load_abort);
+      cut       <= (cut | (fifo_hold & packet_open)) & ~(load_abort & ~filling);
     end
   end
 
@@ -134,7 +144,9 @@ module wbe_top_tx_output
   // selected by registered state only, so that tx_tready reaches the clock
   // gate's enable and not the select
   always_ff @(posedge out_clk) begin
-    if (cut) begin
+    if (filling) begin
+      out_data <= '0;
+    end else if (cut) begin
       out_data <= ROW_BITS'(KIND_ABORT);
     end else if (skid_valid) begin
       out_data <= skid_data;
@@ -147,11 +159,25 @@ module wbe_top_tx_output
     if (reset) begin
       out_last <= 1'b0;
     end else if (cut) begin
-      out_last <= 1'b1;
+      out_last <= ~filling;
     end else if (skid_valid) begin
       out_last <= skid_last;
     end else begin
       out_last <= fifo_last;
+    end
+  end
+
+  // rows of the open segment packet not yet loaded: set from the segment rows
+  // field of a packet's first beat, less one for each row or zero beat
+  always_ff @(posedge out_clk) begin
+    if (reset) begin
+      rows_left <= 5'd0;
+    end else if (~cut & ~packet_open & skid_valid) begin
+      rows_left <= skid_last ? 5'd0 : skid_data[TH_SEGMENT_ROWS_LSB +: 5];
+    end else if (~cut & ~packet_open) begin
+      rows_left <= fifo_last ? 5'd0 : fifo_data[TH_SEGMENT_ROWS_LSB +: 5];
+    end else if (rows_left != 5'd0) begin
+      rows_left <= rows_left - 5'd1;
     end
   end
 
@@ -172,6 +198,10 @@ module wbe_top_tx_output
 
   skid_room : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     skid_load |-> (!skid_valid || load_skid));
+
+  // the framer's last flag and the header's segment rows agree
+  last_row_counted : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    (out_load && !cut && packet_open) |=> (out_last == (rows_left == 5'd0)));
 
   skid_behind_output : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     skid_valid |-> out_valid);

@@ -100,6 +100,102 @@ package wbe_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Packet framing at the remote node, section 5.2
+  // ==========================================================================
+  // A segment packet whose header gives N segment rows is complete when
+  // tx_tlast comes on beat N + 1, and aborted when tx_tlast comes on beat
+  // N + 2, which is then the abort marker. The position of tx_tlast alone
+  // tells the two apart; the content of the beats is not looked at for it.
+  typedef enum {
+    PACKET_OPEN,        // a beat within a segment packet
+    PACKET_SEGMENT,     // a complete segment packet: header and rows
+    PACKET_ABORTED,     // a segment packet ended by an abort marker
+    PACKET_STATUS,      // a status packet
+    PACKET_MALFORMED    // a framing error, described by the receiver's reason
+  } packet_end_t;
+
+  class wbe_receiver;
+    bit     open;
+    row_t   header;
+    int     rows;        // segment rows from the header
+    row_t   beats [$];   // beats after the header
+    string  reason;
+
+    function new();
+      reset();
+    endfunction
+
+    // a transport reset resets the receiver with the engine's output
+    function void reset();
+      open   = 0;
+      header = '0;
+      rows   = 0;
+      beats  = {};
+      reason = "";
+    endfunction
+
+    function packet_end_t take(row_t beat, bit last);
+      if (!open) begin
+        beats = {};
+        case (beat[3:0])
+          KIND_SEGMENT: begin
+            header = beat;
+            rows   = int'(beat[56:52]);
+            if (last) begin
+              reason = "segment header beat carries tx_tlast";
+              return PACKET_MALFORMED;
+            end
+            if (rows < 1 || rows > SEGMENT_ROWS) begin
+              reason = $sformatf("segment header gives %0d segment rows", rows);
+              return PACKET_MALFORMED;
+            end
+            open = 1;
+            return PACKET_OPEN;
+          end
+          KIND_STATUS: begin
+            if (!last) begin
+              reason = "status packet without tx_tlast";
+              return PACKET_MALFORMED;
+            end
+            return PACKET_STATUS;
+          end
+          KIND_ABORT: begin
+            reason = "abort marker outside a packet";
+            return PACKET_MALFORMED;
+          end
+          default: begin
+            reason = $sformatf("egress beat of kind %0d outside a packet", beat[3:0]);
+            return PACKET_MALFORMED;
+          end
+        endcase
+      end
+
+      beats.push_back(beat);
+      if (beats.size() <= rows) begin
+        if (!last) return PACKET_OPEN;
+        if (beats.size() == rows) begin
+          open = 0;
+          return PACKET_SEGMENT;
+        end
+        open   = 0;
+        reason = $sformatf("tx_tlast on beat %0d of a segment packet of %0d rows", beats.size() + 1, rows);
+        return PACKET_MALFORMED;
+      end
+      open = 0;
+      if (!last) begin
+        reason = $sformatf("no tx_tlast on beat %0d of a segment packet of %0d rows", beats.size() + 1, rows);
+        return PACKET_MALFORMED;
+      end
+      return PACKET_ABORTED;
+    endfunction
+
+    // an abort marker is kind 3 and nothing else
+    function bit marker_well_formed();
+      return beats.size() > 0 && beats[$] == row_t'(KIND_ABORT);
+    endfunction
+  endclass
+
+  // ==========================================================================
   // One beat of an ingress stream
   // ==========================================================================
   class wbe_beat;

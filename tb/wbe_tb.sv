@@ -321,6 +321,8 @@ module wbe_tb;
 
   int        tready_pct = 0;            // chance of tx_tready in each clk_tx cycle
   realtime   tready_low_until = 0.0;
+  longint    tx_beats_taken   = 0;
+  longint    tx_beats_allowed = -1;     // tx_tready stays low once this many beats are taken; -1: no limit
   longint    tready_low_cycles = 0;
   longint    last_tready_low_tx = 0;
   real       rtt_ns = 0.0;
@@ -339,7 +341,8 @@ module wbe_tb;
   row_t      last_status = '0;
   longint    packets_seen = 0;
 
-  // packet under way on the egress
+  // packet under way on the egress, framed by the remote node's rule
+  wbe_receiver receiver = new();
   bit        in_packet = 0;
   row_t      packet_header = '0;
   row_t      packet_rows [$];
@@ -347,6 +350,9 @@ module wbe_tb;
   bit        packet_cut_allowed = 0;     // a core reset came while it was under way
   longint    packet_serial = 0;
   longint    cut_serial = -1;        // packet under way when a core reset fell
+  int        aborted_seen = 0;
+  row_t      aborted_header = '0;
+  row_t      aborted_beats [$];      // beats after the header, marker last
   bit        tx_hold_pending = 0;
   row_t      tx_hold_data = '0;
   bit        tx_hold_last = 0;
@@ -690,6 +696,7 @@ module wbe_tb;
       // a packet cut by the reset is gone with the receiver
       in_packet = 0;
       packet_rows = {};
+      receiver.reset();
     end
     if (rst_core_n && core_release_tx == tx_cycle) ack_ready_up = 1'b0;
 
@@ -707,6 +714,7 @@ module wbe_tb;
     // and are not judged.
     if (tx_tvalid === 1'b1 && tx_tready) begin
       if (tx_release_tx >= 0) egress_beat(tx_tdata, tx_tlast);
+      tx_beats_taken++;
       tx_hold_pending = 0;
     end else if (tx_tvalid === 1'b1) begin
       tx_hold_pending = 1;
@@ -787,7 +795,8 @@ module wbe_tb;
     bit ready;
 
     // transport sink readiness
-    ready = ($urandom_range(99) < tready_pct) && ($realtime >= tready_low_until);
+    ready = ($urandom_range(99) < tready_pct) && ($realtime >= tready_low_until) &&
+            (tx_beats_allowed < 0 || tx_beats_taken < tx_beats_allowed);
     if (!ready) begin
       tready_low_cycles++;
       last_tready_low_tx = tx_cycle;
@@ -815,20 +824,19 @@ module wbe_tb;
   // ==========================================================================
   // Egress packets, sections 5.2 and 8.2
   // ==========================================================================
-  function automatic bit abort_marker(row_t beat);
-    return beat[3:0] == KIND_ABORT && beat[511:4] == '0;
-  endfunction
-
+  // The receiver frames packets by the place of tx_tlast alone: for a header
+  // of N segment rows, beat N + 1 ends a complete packet and beat N + 2 an
+  // aborted one.
   function automatic void egress_beat(row_t beat, bit last);
-    bit cut_allowed;
+    bit          cut_allowed;
+    bit          was_open;
+    packet_end_t packet_end;
     cut_allowed = core_cut_window();
-    if (!in_packet) begin
-      case (beat[3:0])
-        KIND_SEGMENT: begin
-          if (last) begin
-            fail("segment header beat carries tx_tlast");
-            return;
-          end
+    was_open    = receiver.open;
+    packet_end  = receiver.take(beat, last);
+    if (!was_open) begin
+      case (packet_end)
+        PACKET_OPEN: begin
           in_packet          = 1;
           packet_serial++;
           packet_header      = beat;
@@ -836,30 +844,37 @@ module wbe_tb;
           packet_first_seen  = cycle;
           packet_cut_allowed = cut_allowed;
         end
-        KIND_STATUS:  status_packet(beat, last);
-        KIND_ABORT:   fail($sformatf("abort marker outside a packet at clk_tx edge %0d", tx_cycle));
-        default:      fail($sformatf("egress beat of kind %0d outside a packet", beat[3:0]));
+        PACKET_STATUS: status_packet(beat, last);
+        default:       fail($sformatf("%s at clk_tx edge %0d", receiver.reason, tx_cycle));
       endcase
       return;
     end
 
     packet_cut_allowed = packet_cut_allowed || cut_allowed;
-    if (last && abort_marker(beat) && packet_cut_allowed) begin
-      note("abort marker ends a packet cut by a core reset");
-      in_packet = 0;
-      return;
-    end
-    if (last && abort_marker(beat)) fail("abort marker without a core reset");
-    packet_rows.push_back(beat);
-    if (packet_rows.size() > SEGMENT_ROWS) begin
-      fail($sformatf("segment packet longer than %0d rows", SEGMENT_ROWS));
-      in_packet = 0;
-      return;
-    end
-    if (last) begin
-      in_packet = 0;
-      segment_complete();
-    end
+    case (packet_end)
+      PACKET_OPEN: ;
+      PACKET_SEGMENT: begin
+        in_packet   = 0;
+        packet_rows = receiver.beats;
+        segment_complete();
+      end
+      PACKET_ABORTED: begin
+        in_packet      = 0;
+        aborted_seen++;
+        aborted_header = receiver.header;
+        aborted_beats  = receiver.beats;
+        if (!receiver.marker_well_formed()) begin
+          fail($sformatf("beat %0d of an aborted segment packet of %0d rows is not an abort marker: %h",
+                         receiver.rows + 2, receiver.rows, beat));
+        end
+        if (packet_cut_allowed) note("abort marker ends a packet cut by a core reset");
+        else fail("abort marker without a core reset");
+      end
+      default: begin
+        in_packet = 0;
+        fail($sformatf("%s at clk_tx edge %0d", receiver.reason, tx_cycle));
+      end
+    endcase
   endfunction
 
   // from a core reset's fall until its release, old frames may still leave
@@ -2323,6 +2338,141 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // abort_marker_place: complete and aborted segment packets told apart by
+  // the place of tx_tlast (sections 5.2 and 8.2)
+  // ==========================================================================
+
+  // a page whose frame is one segment of 17 rows: 15 lines fully changed
+  function automatic wbe_page full_segment_page(int tid);
+    wbe_page  p;
+    bit [7:0] changed [64];
+    p = make_page(tid, CHANGE_NONE);
+    foreach (changed[i]) changed[i] = '0;
+    for (int i = 0; i < 15; i++) changed[4 * i + 1] = 8'hff;
+    p.fill(changed);
+    return p;
+  endfunction
+
+  // Offers p's segment with the transport stopped, lets `taken` of its beats
+  // go, and asserts a core reset while the next beat is offered. The reset
+  // pin stays low until the transport side has learned of it; the transport
+  // then takes `after` more beats before it stops again (-1: no stop).
+  task automatic cut_segment(wbe_page p, int taken, int after, output wbe_frame f);
+    tx_beats_allowed = tx_beats_taken;
+    schedule_one(p);
+    while (!frame_ended(p)) @(posedge clk_core);
+    f = frame_of(p);
+    cycles(300);
+    tx_beats_allowed = tx_beats_taken + taken;
+    while (!(tx_beats_taken == tx_beats_allowed && tx_tvalid === 1'b1)) @(posedge clk_tx);
+    repeat (3) @(posedge clk_tx);
+    note($sformatf("core reset with %0d beats of the segment packet taken, %s offered", taken, (taken == 0) ? "header" : "a row"));
+    assert_reset(1, 0);
+    repeat (16) @(posedge clk_tx);
+    tx_beats_allowed = (after < 0) ? -1 : tx_beats_taken + after;
+  endtask
+
+  // The aborted packet last seen holds the k rows that reached the output,
+  // zero beats up to the place of the last row, and the marker.
+  function automatic void check_aborted(wbe_frame f, int k, int seen_before);
+    int n;
+    n = f.segment_rows[0];
+    if (aborted_seen != seen_before + 1) begin
+      fail($sformatf("a segment packet of %0d rows cut after %0d rows: %0d aborted packets seen, 1 expected", n, k,
+                     aborted_seen - seen_before));
+      return;
+    end
+    if (aborted_header[56:52] != 5'(n) || aborted_beats.size() != n + 1) begin
+      fail($sformatf("an aborted segment packet of %0d rows has %0d beats after its header", aborted_header[56:52],
+                     aborted_beats.size()));
+      return;
+    end
+    for (int i = 0; i < n; i++) begin
+      row_t want;
+      want = (i >= k) ? row_t'(0) : f.row[i];
+      if (i == 0 && k > 0) want[121:96] = aborted_beats[0][121:96];   // seq and tag, learned from the packet
+      if (aborted_beats[i] !== want) fail($sformatf("beat %0d of a segment packet cut after %0d rows is %s", i + 2, k,
+                                                    (i >= k) ? "not a zero beat" : "not its row"));
+    end
+  endfunction
+
+  task automatic test_abort_marker_place();
+    wbe_page  p;
+    wbe_frame f;
+    int       n;
+    int       seen;
+    longint   complete;
+
+    configure();
+
+    // A frame of one changed word, word 0 of line 9, of value 3: its last
+    // row is kind 3 with every other bit zero. It is a complete packet.
+    p = make_page(0, CHANGE_NONE);
+    p.evict_line[9][63:0] = 64'd3;
+    if (p.shadow_line[9][63:0] == 64'd3) p.shadow_line[9][63:0] = 64'd4;
+    seen     = aborted_seen;
+    complete = packets_seen;
+    schedule_one(p);
+    drain();
+    f = frame_of(p);
+    if (f == null || f.rows != 3 || f.row[2] != row_t'(KIND_ABORT)) fail("the frame of one word of value 3 is not 3 rows with a last row of kind 3");
+    else if (aborted_seen != seen || packets_seen != complete + 1) fail("a complete segment packet whose last row is kind 3 was not taken as complete");
+    else if (f.acked_at[0] == NEVER || f.copies[0] != 1) fail($sformatf("a segment whose last row is kind 3 was sent %0d times", f.copies[0]));
+
+    // A core reset after each number of rows of a 17-row segment packet.
+    // Every cut leaves the packet N + 2 beats long, ended by the marker;
+    // a cut after the last row leaves it complete.
+    n = 17;
+    for (int k = 0; k <= n; k++) begin
+      seen     = aborted_seen;
+      complete = packets_seen;
+      p = full_segment_page(k % 4);
+      cut_segment(p, k, -1, f);
+      if (f.segment_rows[0] != n) fail($sformatf("the test page makes %0d segment rows, not %0d", f.segment_rows[0], n));
+      finish_reset(1, 0);
+      cycles(200);
+      if (k < n) check_aborted(f, k, seen);
+      else if (aborted_seen != seen || packets_seen != complete + 1) fail("a segment packet offered in full before a core reset was not complete");
+      drain();
+    end
+
+    // A second core reset while the zero beats are sent: the packet ends as
+    // the first reset made it.
+    seen = aborted_seen;
+    p = full_segment_page(3);
+    cut_segment(p, 5, 4, f);
+    finish_reset(1, 0);
+    cycles(100);
+    note("second core reset during the zero beats");
+    assert_reset(1, 0);
+    repeat (16) @(posedge clk_tx);
+    tx_beats_allowed = -1;
+    finish_reset(1, 0);
+    cycles(200);
+    check_aborted(f, 5, seen);
+    drain();
+
+    // A transport reset while the zero beats are sent cuts the packet
+    // without tx_tlast; no marker follows.
+    seen = aborted_seen;
+    p = full_segment_page(1);
+    cut_segment(p, 9, 3, f);
+    finish_reset(1, 0);
+    cycles(100);
+    note("transport reset during the zero beats");
+    assert_reset(0, 1);
+    repeat (8) @(posedge clk_tx);
+    tx_beats_allowed = -1;
+    finish_reset(0, 1);
+    cycles(200);
+    if (aborted_seen != seen) fail("a packet cut by a transport reset was ended by an abort marker");
+    drain();
+
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
   // random: mixed traffic with errors and refaults
   // ==========================================================================
   task automatic test_random();
@@ -2370,6 +2520,7 @@ module wbe_tb;
       "reset_core": test_reset_core();
       "reset_tx":   test_reset_tx();
       "reset_both": test_reset_both();
+      "abort_marker_place": test_abort_marker_place();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
