@@ -411,7 +411,12 @@ which the interface specification states in full.
   part of the current frame, the next number as a new frame and any other as
   an old copy. The network must deliver no segment or acknowledgment more
   than 48 us after it was sent.
-* The remote node discards a packet that ends with an abort marker.
+* The remote node frames each segment packet by the place of ``tx_tlast``
+  alone. With *N* segment rows in the header, ``tx_tlast`` on beat *N* + 1
+  ends a complete packet, and on beat *N* + 2 a packet cut by a core reset,
+  whose last beat is the abort marker; the remote node discards such a
+  packet. It does not judge a packet by the value of its last beat, which a
+  row can share with the marker.
 
 11. Open items
 ==============

@@ -203,9 +203,10 @@ unchanged, until the beat is taken. Packets never interleave.
 5.2 Packets
 -----------
 
-Three kinds of packet leave on the egress. A segment packet is a header beat
-followed by the segment's rows, with ``tx_tlast`` on the last row. A status
-packet and an abort marker are one beat each, with ``tx_tlast`` high. The
+Two kinds of packet leave on the egress. A segment packet is a header beat
+followed by the segment's rows, with ``tx_tlast`` on the last row, so a
+complete segment packet whose header gives *N* segment rows is *N* + 1
+beats. A status packet is one beat, with ``tx_tlast`` high. The
 kind is in bits [3:0] of the first beat. The fields of a header beat are
 listed below; bits not listed are zero.
 
@@ -225,9 +226,17 @@ Bits     Field         Meaning
 =======  ============  ===============================================
 
 A status packet carries kind 2, engine and node, and the event counters of
-section 6.4 in bits [143:64]. An abort marker carries kind 3 and nothing
-else. It ends a packet that a core reset cut short (section 8.2), and the
-remote node discards the packet that it ends.
+section 6.4 in bits [143:64].
+
+A segment packet that a core reset cuts short (section 8.2) is aborted. In
+place of each row that it did not send, the engine sends a zero beat with
+``tx_tlast`` low, and then an abort marker: one beat that carries kind 3 and
+nothing else, with ``tx_tlast`` high. An aborted segment packet is therefore
+always *N* + 2 beats, and its marker lies after the place of the last row,
+where no row can be. The remote node tells the two apart by the place of
+``tx_tlast`` alone, whatever the beats hold: on beat *N* + 1 the packet is
+complete, on beat *N* + 2 it is aborted, and the remote node discards it.
+``tx_tlast`` comes on no other beat of a segment packet.
 
 5.3 Send order
 --------------
@@ -513,12 +522,15 @@ accepted before the reset and not yet answered. Both two-clock FIFOs are
 reset on both sides, so ``ack_tready`` is low too, and acknowledgments in the
 FIFO are lost. The transport output is not reset: a beat already offered on
 ``tx_tvalid`` stays offered until it is taken, and if a segment packet was in
-progress, the engine then ends it with an abort marker. The transport side
-learns of the core reset about 6 ``clk_tx`` cycles after the pin falls, and
-beats offered in that window are still part of the packet that the marker
-ends. After that
-``tx_tvalid`` stays low until the core domain is out of reset and has a
-packet to send. After the release, no segment is sent until a configuration
+progress, the engine then ends it as an aborted packet (section 5.2): zero
+beats in place of the rows that it has not offered, then the abort marker.
+The transport side learns of the core reset about 6 ``clk_tx`` cycles after
+the pin falls, and rows offered in that window are still rows of the packet;
+the zero beats stand for the rows after them. A further core reset while the
+zero beats or the marker are still to be sent changes neither: the packet
+ends with its marker on beat *N* + 2, and no second marker follows. After
+the marker ``tx_tvalid`` stays low until the core domain is out of reset and
+has a packet to send. After the release, no segment is sent until a configuration
 write supplies a session number (section 6.3).
 
 8.3 Transport reset alone
@@ -527,7 +539,9 @@ write supplies a session number (section 6.3).
 A transport reset clears the transport output and both two-clock FIFOs on both
 sides. ``tx_tvalid`` is low and ``ack_tready`` is low during the reset. A
 packet in progress on the egress is cut without a ``tx_tlast``, and the
-transport receiver is taken to be reset with it. Frames, tags, pins and
+transport receiver is taken to be reset with it. This holds for an aborted
+packet whose zero beats or marker are still to be sent too: they are not
+sent, and no marker follows the reset. Frames, tags, pins and
 configuration in the core domain are kept. Segments held in the egress FIFO
 or in the framer are lost and count as sent, so they are sent again on
 timeout. Rows of a segment that reach the framer after the reset without the
