@@ -2508,22 +2508,37 @@ module wbe_tb;
   // ==========================================================================
   // Dispatch
   // ==========================================================================
-  task automatic run_test();
-    power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "refault":    test_refault();
-      "errors":     test_errors();
-      "egress":     test_egress();
-      "ring_full":  test_ring_full();
-      "retransmit": test_retransmit();
-      "reset_core": test_reset_core();
-      "reset_tx":   test_reset_tx();
-      "reset_both": test_reset_both();
+  // +test= names one test, or several separated by commas that run in turn
+  // after one power-up, so that a run can hold more than one test.
+  task automatic run_one(string name);
+    case (name)
+      "workload":           test_workload();
+      "refault":            test_refault();
+      "errors":             test_errors();
+      "egress":             test_egress();
+      "ring_full":          test_ring_full();
+      "retransmit":         test_retransmit();
+      "reset_core":         test_reset_core();
+      "reset_tx":           test_reset_tx();
+      "reset_both":         test_reset_both();
       "abort_marker_place": test_abort_marker_place();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "random":             test_random();
+      default:              fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic run_test();
+    int start;
+    power_up();
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > start) note($sformatf("test %s", test_name.substr(start, i - 1)));
+        if (i > start) run_one(test_name.substr(start, i - 1));
+        else fail($sformatf("empty test name in %s", test_name));
+        start = i + 1;
+      end
+    end
   endtask
 
   // ==========================================================================
