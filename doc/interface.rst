@@ -316,8 +316,10 @@ the old session, are dropped. The session written after a core reset must
 differ from every session whose packets can still arrive, for example the
 previous session plus one. The remote node drops segments of other sessions
 and starts a new session with no frames. A status request is answered by one status
-packet, sent between two other packets. Its counters are taken when the
-request is decoded, so they count every event up to the beat before it. A
+packet, sent between two other packets. Its counters are taken as of the
+cycle in which the request is decoded, so they count every event of the
+acknowledgment stream up to the beat before it and none of the request beat
+or a later beat; section 6.4 states the boundary for the other events. A
 second request waits in the decoder, and holds back the acknowledgment stream,
 until the first packet has been written. Value bits above a register's width
 are ignored. An acknowledgment that arrives while the session register is
@@ -339,6 +341,23 @@ Bits       Counter      Counts
 [127:112]  malformed    malformed packets on the acknowledgment stream
 [143:128]  retransmit   segments sent again after a timeout
 =========  ===========  ==============================================
+
+The acknowledgment stream's beats are decoded one at a time, in order, each
+in one ``clk_core`` cycle a few cycles after it is accepted. A status packet
+takes the counters at the end of the third ``clk_core`` cycle after the
+cycle in which its request is decoded. Each counter follows its events at a
+fixed delay, so that the packet counts:
+
+* stale acknowledgments and malformed packets of every beat before the
+  request, and of none of the request beat or a later beat;
+* pairing errors whose pair is formed at the heads of the two streams no
+  later than the cycle after the request's decode cycle;
+* bad releases accepted at a rising edge of ``clk_core`` no later than the
+  one that starts the request's decode cycle;
+* retransmissions commanded no later than the second cycle after the
+  request's decode cycle.
+
+An event after its boundary is counted in the next status packet.
 
 6.5 Retransmission
 ------------------

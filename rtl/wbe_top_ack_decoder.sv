@@ -306,22 +306,40 @@ module wbe_top_ack_decoder
   // ==========================================================================
   // Event counters
   // ==========================================================================
-  logic malformed_event;
-  logic malformed_clk;
-  logic miss_clk;
+  // An event passes two registers before it is counted, so that a count
+  // shows a beat's event from the third cycle after its decode cycle, and
+  // the tracker's stale acknowledgment count from the fourth. The framer
+  // takes the counters in the third cycle after a status request's decode
+  // cycle: beats are decoded one a cycle at most, so that cycle shows the
+  // events of every beat before the request and of none after it.
+  logic       malformed_event;
+  logic [1:0] malformed_delay;
+  logic [1:0] miss_delay;
+  logic       malformed_clk;
+  logic       miss_clk;
 
   assign malformed_event = start_malformed | bad_kind | bad_address;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      malformed_delay <= '0;
+      miss_delay      <= '0;
+    end else begin
+      malformed_delay <= {malformed_delay[0], malformed_event};
+      miss_delay      <= {miss_delay[0], ack_miss};
+    end
+  end
+
   wbe_clock_gate u_malformed_gate (
     .clk         (clk),
-    .enable      (malformed_event | reset),
+    .enable      (malformed_delay[1] | reset),
     .test_enable (scan_en),
     .gated_clk   (malformed_clk)
   );
 
   wbe_clock_gate u_miss_gate (
     .clk         (clk),
-    .enable      (ack_miss | reset),
+    .enable      (miss_delay[1] | reset),
     .test_enable (scan_en),
     .gated_clk   (miss_clk)
   );

@@ -160,6 +160,7 @@ module wbe_top_framer
   // reset cuts the segment in progress, so its remaining rows are dropped.
   logic in_segment;
   logic status_pending;
+  logic status_ready;
   logic writable;
   logic write_status;
   logic write_header;
@@ -167,16 +168,23 @@ module wbe_top_framer
   logic drop_row;
 
   assign writable     = ~fifo_hold & fifo_space;
-  assign write_status = status_pending & ~in_segment & writable;
+  assign write_status = status_ready & ~in_segment & writable;
   assign write_header = ~write_status & head_valid & head_first & ~in_segment & writable;
   assign write_row    = head_valid & in_segment & writable;
   assign drop_row     = head_valid & ~in_segment & ~head_first;
   assign pop          = write_row | drop_row;
 
+  // The request arrives in the cycle after its decode cycle; the packet is
+  // written once the counters have been taken, and the decoder holds a
+  // second request until then.
+  logic [1:0] request_delay;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       in_segment     <= 1'b0;
       status_pending <= 1'b0;
+      status_ready   <= 1'b0;
+      request_delay  <= '0;
     end else begin
       if (fifo_hold) begin
         in_segment <= 1'b0;
@@ -185,10 +193,16 @@ module wbe_top_framer
       end else if (write_row && head_last) begin
         in_segment <= 1'b0;
       end
+      request_delay <= {request_delay[0], status_request};
       if (status_request) begin
         status_pending <= 1'b1;
       end else if (write_status) begin
         status_pending <= 1'b0;
+      end
+      if (request_delay[1]) begin
+        status_ready <= 1'b1;
+      end else if (write_status) begin
+        status_ready <= 1'b0;
       end
     end
   end
@@ -198,13 +212,22 @@ module wbe_top_framer
   // ==========================================================================
   // Status counters
   // ==========================================================================
-  // taken at the request, so that the packet carries one consistent set
+  // Taken at the end of the third cycle after the request's decode cycle, so
+  // that the packet carries one consistent set. The decoder's counts show an
+  // event of a beat from the third cycle after the beat's decode cycle and
+  // the tracker's stale acknowledgment count from the fourth; beats are
+  // decoded one a cycle at most, so the set holds the events of every beat
+  // before the request and of none after it. The other counters are taken
+  // at the same edge: a pairing error whose pair is taken up to the cycle
+  // after the decode cycle, a release accepted up to the edge that starts
+  // the decode cycle, and a retransmission commanded up to the second cycle
+  // after it.
   logic [79:0] status_counters;
   logic        status_clk;
 
   wbe_clock_gate u_status_gate (
     .clk         (clk),
-    .enable      (status_request),
+    .enable      (request_delay[1]),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );

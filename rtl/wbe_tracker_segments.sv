@@ -161,7 +161,10 @@ module wbe_tracker_segments
   // Acknowledgment check
   // ==========================================================================
   // A stale acknowledgment is counted; a repeat of an acknowledged segment
-  // is applied again, which changes nothing.
+  // is applied again, which changes nothing. The count shows an
+  // acknowledgment two cycles after it arrives here, four cycles after its
+  // beat's decode cycle, and the framer takes the status counters with that
+  // delay.
   logic ack_fresh;
   logic apply_stale;
 

@@ -284,6 +284,7 @@ module wbe_tb;
   int       release_requests [$];
   int       release_offer = 0;
   bit       release_offered = 0;
+  longint   release_accept_cycle = -1;
   int       refault_latency_max = 0;
   int       auto_release_delay = 0;     // release every pin this long after its answer, or never (<0)
   int       background_query_period = 0;
@@ -334,6 +335,8 @@ module wbe_tb;
   ack_item_t ack_offer = '{default: 0};
   bit        ack_offered = 0;
   bit        ack_malformed_state = 0;
+  int        ack_idle_pct = 0;              // chance of an idle clk_tx cycle before an offer
+  longint    status_accept_cycle = -1;      // core edge count when the last status request was accepted
   int        status_seen = 0;
   longint    ack_accepts = 0;
   row_t      last_status = '0;
@@ -527,6 +530,7 @@ module wbe_tb;
     end
     if (refault_u_valid && refault_u_ready) begin
       if (!ignore) model.release_pin(release_offer, cycle);
+      release_accept_cycle = cycle;
       release_offered = 0;
     end
     while (auto_release_due.size() > 0 && auto_release_due[0] <= cycle) begin
@@ -720,6 +724,7 @@ module wbe_tb;
     ack_ignore = (!rst_core_n && tx_cycle - core_fall_tx_cycle < 4) || (!rst_tx_n && tx_cycle - tx_fall_tx_cycle < 4);
     if (ack_tvalid && ack_tready === 1'b1) begin
       ack_accepts++;
+      if (ack_offer.last && ack_offer.beat[3:0] == KIND_CONFIG && ack_offer.beat[7:4] == 4'(REG_STATUS)) status_accept_cycle = cycle;
       if (trace) note($sformatf("ack port beat %h last %0d%s", ack_offer.beat, ack_offer.last, ack_ignore ? " (in reset)" : ""));
       // taken as a transport reset falls: the engine may keep it or lose it
       if (!ack_ignore) begin
@@ -798,7 +803,7 @@ module wbe_tb;
     if ((!rst_core_n && tx_cycle - core_fall_tx_cycle < 5) || (!rst_tx_n && tx_cycle - tx_fall_tx_cycle < 5)) begin
       if (ack_offered && ack_offer.beat[3:0] == KIND_ACK && ack_offer.last) ack_queue.push_front(ack_offer);
       ack_offered = 0;
-    end else if (!ack_offered) begin
+    end else if (!ack_offered && (ack_idle_pct == 0 || $urandom_range(99) >= ack_idle_pct)) begin
       if (config_queue.size() > 0) begin
         ack_offer   = config_queue.pop_front();
         ack_offered = 1;
@@ -1549,6 +1554,9 @@ module wbe_tb;
 
     check_status();
     check_all_released();
+
+    // the events that a status packet counts, near its request
+    status_boundary_steps();
   endtask
 
   // ==========================================================================
@@ -2356,6 +2364,168 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // status_boundary: the events that a status packet counts
+  // ==========================================================================
+  // Interface specification, sections 6.3 and 6.4: a status packet counts
+  // every event of the acknowledgment stream up to the beat before its
+  // request and none of the request beat or a later beat. Each kind of
+  // counted beat stands 0 to 3 beats before a request and again as the beat
+  // after it, on a stream without idle cycles and on one with them, with
+  // the frame of the stale acknowledgments complete and unacknowledged.
+  // Bad releases near a request are counted in its packet when accepted no
+  // later than the request on the acknowledgment port, and once in all.
+  function automatic string boundary_name(int kind);
+    case (kind)
+      0:       return "stale acknowledgment (sequence number)";
+      1:       return "stale acknowledgment (session)";
+      2:       return "malformed packet (unknown kind)";
+      3:       return "malformed packet (unassigned address)";
+      default: return "malformed packet (two beats)";
+    endcase
+  endfunction
+
+  // the beats of one event; a two-beat packet ends with its second
+  function automatic void boundary_event(int kind, bit [5:0] tag, bit [7:0] seq);
+    case (kind)
+      0: raw_beat(ack_beat(session_number, tag, 2'd0, seq + 8'd9), 1'b1);
+      1: raw_beat(ack_beat(session_number + 8'd1, tag, 2'd0, seq), 1'b1);
+      2: raw_beat(64'h0000_0000_0000_0007, 1'b1);
+      3: raw_beat(config_beat(9, 32'h1), 1'b1);
+      default: begin
+        raw_beat(ack_beat(session_number, tag, 2'd0, seq), 1'b0);
+        raw_beat(config_beat(REG_NODE, 32'h0000_b00c), 1'b1);
+      end
+    endcase
+  endfunction
+
+  // the next status packet, at most 8,000 cycles away
+  task automatic boundary_packet(int packets_before, output int values [5]);
+    for (int k = 0; k < 2000 && status_seen == packets_before; k++) cycles(4);
+    if (status_seen == packets_before) fail("no status packet for a status request");
+    for (int c = 0; c < 5; c++) values[c] = last_status[64 + 16 * c +: 16];
+  endtask
+
+  task automatic test_status_boundary();
+    configure(16'hffff);
+    status_boundary_steps();
+  endtask
+
+  task automatic status_boundary_steps();
+    string    names [5];
+    int       wanted [5];
+    int       values [5];
+    int       bad_low;
+    int       bad_high;
+    int       misses;
+    wbe_page  p;
+    wbe_frame f;
+    bit       ok;
+
+    names = '{"pairing", "stale ack", "bad release", "malformed", "retransmit"};
+    config_write(REG_TIMEOUT, 32'hffff);
+    auto_release_delay = -1;
+    cycles(200);
+
+    // one frame sent and held unacknowledged, so that its tag's current
+    // frame is complete with sequence number S
+    p = make_page(1, CHANGE_HALF);
+    hold_page[p.id] = 1;
+    schedule_one(p);
+    wait_sent(p);
+    f = frame_of(p);
+    while (!f.all_remote()) cycles(4);
+    cycles(50);
+    read_status(wanted, ok);
+    note($sformatf("frame %s tag %0d seq %0d held; counters %0d %0d %0d %0d %0d", f.name(), f.tag, f.seq,
+                   wanted[0], wanted[1], wanted[2], wanted[3], wanted[4]));
+
+    misses = 0;
+    for (int idle = 0; idle < 2; idle++) begin
+      for (int distance = 0; distance < 4; distance++) begin
+        for (int kind = 0; kind < 5; kind++) begin
+          for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+            int counter;
+            int packets_before;
+            counter = (kind < 2) ? CNT_STALE : CNT_MALFORMED;
+            ack_idle_pct = idle ? 40 : 0;
+            // start at a different phase of the two clocks each time
+            repeat ($urandom_range(7)) @(posedge clk_tx);
+            #($urandom_range(999) * 0.001);
+            packets_before = status_seen;
+            boundary_event(kind, 6'(f.tag), 8'(f.seq));
+            wanted[counter]++;
+            for (int k = 0; k < distance; k++) raw_beat(config_beat(REG_TIMEOUT, 32'hffff), 1'b1);
+            raw_beat(config_beat(REG_STATUS, 0), 1'b1);
+            boundary_event(kind, 6'(f.tag), 8'(f.seq));
+            boundary_packet(packets_before, values);
+            for (int c = 0; c < 5; c++) begin
+              if (values[c] != wanted[c]) begin
+                misses++;
+                fail($sformatf("status counter %s is %0d, expected %0d: %s %0d beats before the request, %s", names[c],
+                               values[c], wanted[c], boundary_name(kind), distance,
+                               idle ? "stream with idle cycles" : "stream without idle cycles"));
+              end
+            end
+            // the event after the request belongs to the next packet
+            wanted[counter]++;
+            while (config_queue.size() != 0 || ack_offered) @(posedge clk_tx);
+            cycles(40);
+          end
+        end
+      end
+    end
+    ack_idle_pct = 0;
+    note($sformatf("%0d of 120 status packets with a wrong counter", misses));
+
+    // Bad releases from 6 cycles before to 9 cycles after the request is
+    // offered, and some 60 cycles after it. One accepted no later than the
+    // request's acceptance is in the packet; one accepted 40 or more core
+    // cycles after it is not; in between either, and the next packet has it.
+    bad_low  = wanted[CNT_BAD_RELEASE];
+    bad_high = wanted[CNT_BAD_RELEASE];
+    for (int k = 0; k < 20; k++) begin
+      int     packets_before;
+      int     lead;
+      longint offset;
+      lead = (k < 16) ? k - 6 : -60;
+      packets_before = status_seen;
+      release_accept_cycle = -1;
+      if (lead >= 0) begin
+        release_async(5);
+        cycles(lead);
+        raw_beat(config_beat(REG_STATUS, 0), 1'b1);
+      end else begin
+        raw_beat(config_beat(REG_STATUS, 0), 1'b1);
+        cycles(-lead);
+        release_async(5);
+      end
+      while (release_offered || release_requests.size() != 0) @(posedge clk_core);
+      boundary_packet(packets_before, values);
+      offset = release_accept_cycle - status_accept_cycle;
+      if (offset <= 0) bad_low++;
+      if (offset < 40) bad_high++;
+      if (values[CNT_BAD_RELEASE] < bad_low || values[CNT_BAD_RELEASE] > bad_high) begin
+        fail($sformatf("status counter bad release is %0d, expected %0d to %0d: a release accepted %0d core cycles after the request",
+                       values[CNT_BAD_RELEASE], bad_low, bad_high, offset));
+      end else begin
+        note($sformatf("release accepted %0d core cycles after the request: bad release %0d (%0d to %0d)", offset,
+                       values[CNT_BAD_RELEASE], bad_low, bad_high));
+      end
+      bad_low  = bad_low + ((offset <= 0) ? 0 : 1);
+      bad_high = bad_low;
+      cycles(100);
+    end
+    read_status(values, ok);
+    if (values[CNT_BAD_RELEASE] != bad_low) begin
+      fail($sformatf("status counter bad release is %0d after %0d bad releases, expected %0d", values[CNT_BAD_RELEASE], 20, bad_low));
+    end
+
+    free_page_acks(p);
+    drain();
+    check_status();
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
   task automatic run_test();
@@ -2371,6 +2541,7 @@ module wbe_tb;
       "reset_tx":   test_reset_tx();
       "reset_both": test_reset_both();
       "random":     test_random();
+      "status_boundary":  test_status_boundary();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
