@@ -227,6 +227,7 @@ module wbe_lane
   logic         row_busy;
   logic [7:0]   row_address;
   logic [511:0] row_data;
+  logic         open_frame;
   logic [7:0]   open_first_row;
   logic [7:0]   open_last_row;
 
@@ -256,6 +257,7 @@ module wbe_lane
     .fe_tag             (fe_tag),
     .fe_start_row       (fe_start_row),
     .fe_rows            (fe_rows),
+    .open_frame         (open_frame),
     .open_first_row     (open_first_row),
     .open_last_row      (open_last_row)
   );
@@ -313,6 +315,7 @@ module wbe_lane
 
   // no read of a row of a frame that is still being written
   a_read_of_open_frame : assert property (@(posedge clk) disable iff (!reset_seen || reset_local !== 1'b0)
-    read_grant |-> 8'(read_address - open_first_row) > 8'(open_last_row - open_first_row));
+    read_grant && open_frame |-> 8'(read_address - open_first_row) > 8'(open_last_row - open_first_row))
+    else $error("read of a row of a frame that is being written");
 
 endmodule

@@ -38,6 +38,7 @@ module wbe_lane_packer
   output logic [6:0]              fe_rows,
 
   // rows not yet released to the reader, for checks
+  output logic                    open_frame,
   output logic [7:0]              open_first_row,
   output logic [7:0]              open_last_row
 );
@@ -481,7 +482,12 @@ module wbe_lane_packer
   // Rows being written
   // ==========================================================================
   // From the start of the oldest frame not yet reported to the row being
-  // filled; a read of any of them is an error of the sender.
+  // filled, while a frame closes or a page has packed a line or a word; a
+  // read of any of them is an error of the sender. Between pages the write
+  // pointer and the row pointer mark the next frame's header rows and first
+  // data row, which hold the oldest frame when the ring is full, so no row
+  // is being written then.
+  assign open_frame     = (closing != CLOSE_IDLE) || (line != 6'd0) || (word_count != 10'd0);
   assign open_first_row = (closing != CLOSE_IDLE) ? frame_start : write_pointer;
   assign open_last_row  = row_pointer;
 

@@ -1657,6 +1657,9 @@ module wbe_tb;
     same_page_chains();
     check_status();
     check_all_released();
+
+    // a full ring that sends its oldest frame again
+    full_ring_resend_steps();
   endtask
 
   // wait until each page of a list has a complete frame, and a sent one
@@ -2526,6 +2529,80 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // full_ring_resend: a full ring sends its oldest frame again
+  // ==========================================================================
+  // One TID fills lane 0 with five frames of 38 rows and one of 66, all 256
+  // rows, and no page follows, so the write pointer and the row pointer
+  // stand on the oldest frame's first rows. Nothing is acknowledged until
+  // every segment of the oldest frame has been sent twice more after the
+  // last frame ended; every row of every copy is checked against its frame
+  // (interface specification, sections 7.5 and 10.2).
+  task automatic test_full_ring_resend();
+    configure(16'd40);
+    full_ring_resend_steps();
+  endtask
+
+  task automatic full_ring_resend_steps();
+    wbe_page  list [$];
+    wbe_frame frames [$];
+    bit [7:0] changed [64];
+    int       copies [4];
+    int       rows;
+    realtime  start;
+    bit       done;
+
+    config_write(REG_TIMEOUT, 32'd40);
+    auto_release_delay = 5;
+    cycles(200);
+
+    // each page once the previous frame has been sent, so that lane 0 has
+    // its unused rows back and takes the next page
+    for (int k = 0; k < 6; k++) begin
+      wbe_page p;
+      p = make_page(0, CHANGE_NONE);
+      foreach (changed[i]) changed[i] = (k == 5 || i < 36) ? 8'hff : 8'h00;
+      p.fill(changed);
+      hold_page[p.id] = 1;
+      list.push_back(p);
+      schedule_one(p);
+      wait_sent(p);
+      cycles(20);
+    end
+
+    rows = 0;
+    foreach (list[i]) begin
+      answer_t a;
+      frames.push_back(frame_of(list[i]));
+      if (frames[i] == null) continue;
+      rows += frames[i].rows;
+      refault(list[i].number, a);
+      if (!a.hit || a.lane != 0) fail($sformatf("%s answers hit %0d lane %0d, not lane 0", frames[i].name(), a.hit, a.lane));
+    end
+    note($sformatf("six frames of %0d rows in all in lane 0", rows));
+    if (rows != 256) fail($sformatf("the six frames hold %0d rows, not the 256 of a ring", rows));
+    if (frames.size() != 6 || frames[0] == null) return;
+
+    // the oldest frame sent twice more with the ring full
+    for (int s = 0; s < 4; s++) copies[s] = frames[0].copies[s];
+    start = $realtime;
+    do begin
+      cycles(32);
+      done = 1;
+      for (int s = 0; s < frames[0].segments; s++) if (frames[0].copies[s] < copies[s] + 2) done = 0;
+    end while (!done && $realtime - start < 20000.0);
+    if (!done) fail($sformatf("%s was not sent again twice with the ring full", frames[0].name()));
+    for (int s = 0; s < frames[0].segments; s++) begin
+      note($sformatf("%s segment %0d: %0d copies, %0d with the ring full", frames[0].name(), s, frames[0].copies[s],
+                     frames[0].copies[s] - copies[s]));
+    end
+
+    foreach (list[i]) free_page_acks(list[i]);
+    drain();
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
   task automatic run_test();
@@ -2542,6 +2619,7 @@ module wbe_tb;
       "reset_both": test_reset_both();
       "random":     test_random();
       "status_boundary":  test_status_boundary();
+      "full_ring_resend": test_full_ring_resend();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
