@@ -4,7 +4,8 @@
 # Runs the testbench on designs with one known fault each
 # ---------------------------------------------------------------------------
 # Each NAME.sed names the RTL file it changes, the runs that must fail and
-# the bench's message that must show it.
+# the message that must show it: an error line of the bench or of a failed
+# assertion.
 # The changed copy is built under build/tb/faults/NAME. Exit 1 when a fault
 # escapes, or when a script no longer changes its file.
 set -u
@@ -32,12 +33,12 @@ for script in tests/cases/bench_faults/*.sed; do
   caught=0
   for run in $runs; do
     (cd "$work" && run_bench "$root/$work/run.log" $run +period_ns=0.7407)
-    if grep "ERROR bench" "$work/run.log" | grep -q "$expect"; then
+    if grep -i "error" "$work/run.log" | grep -q "$expect"; then
       caught=1
     fi
   done
   if [ $caught -eq 1 ]; then
-    echo "FAULT $name: caught by $runs ($(grep 'ERROR bench' "$work/run.log" | grep -m1 "$expect"))"
+    echo "FAULT $name: caught by $runs ($(grep -i 'error' "$work/run.log" | grep -m1 "$expect"))"
   else
     echo "FAULT $name: escaped $runs"
     status=1
