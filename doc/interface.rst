@@ -119,16 +119,22 @@ in step at once.
 
 At a page's first pair the engine takes a free frame tag and binds the TID
 to the lowest-numbered lane that has no page in progress and at least 66
-free ring rows. The binding holds until the page's last pair. When no tag or
-no such lane is available, the pair waits at the head of both streams, the
-skid buffers fill, and both ``tready`` fall. Pages of other TIDs behind the
+free ring rows. The binding holds until the page's last pair. Each stream
+has a skid buffer of two beats. A first pair binds at the head of both
+buffers, or in the second place of both while the pair at the head does not
+bind in that cycle, so it does not wait for the pair ahead of it. At most one
+pair binds in a cycle, and pages bind in the order of their first pairs.
+When no tag or no such lane is available, the first pair waits, the skid
+buffers fill, and both ``tready`` fall. Pages of other TIDs behind the
 waiting pair wait too.
 
 The lowest-numbered lane is chosen among those with free rows, whether or
-not its ingress FIFO has room, and the pair then waits for that room. A
-pairing error that aborts bound pages waits until each lane concerned has
-room for its abort token. The tag value is taken from a free list and is not
-otherwise specified. The
+not its ingress FIFO has room. Every pair, bound first pairs included, goes
+to its lane from the head of both buffers, and waits there until the lane's
+ingress FIFO has room. A pairing error that aborts bound pages waits at the
+head until each lane concerned has room for its abort token, and a first
+pair behind it binds meanwhile unless its TID is one that the error aborts.
+The tag value is taken from a free list and is not otherwise specified. The
 frame's sequence number is the number of earlier frames of the same tag that
 reached frame end since reset, modulo 256. An aborted page does not advance
 it, so the remote node can take the number after the tag's current one as its
@@ -404,8 +410,9 @@ they are 0 after a core reset. A hit with ``refault_r_rows`` of 0 means that
 the frame is still being written and the host should query again. A hit with rows pins the frame: its
 ring rows and tag stay as they are until every pin has been released. A query
 accepted 8 or more cycles after both first beats of a page were accepted,
-with a tag and a lane free for the page, sees the page's new frame. For a
-query accepted earlier the order is free.
+with a tag and a lane free for the page, sees the page's new frame, whatever
+pairs wait ahead of those beats. For a query accepted earlier the order is
+free.
 
 7.3 Query backpressure
 ----------------------

@@ -99,55 +99,68 @@ module wbe_top_ingress
   logic         evict_pop;
   logic [1:0]   evict_entry_load;
   logic         evict_read_pointer;
+  logic         evict_second_valid;
+  logic         evict_second_last;
+  logic [3:0]   evict_second_select;
 
   logic         shadow_head_valid;
   logic [511:0] shadow_head_data;
   logic         shadow_head_last;
   logic [3:0]   shadow_head_select;
   logic         shadow_pop;
+  logic         shadow_second_valid;
+  logic         shadow_second_last;
+  logic [3:0]   shadow_second_select;
 
   wbe_top_skid u_evict_skid (
-    .clk             (clk),
-    .reset           (reset),
-    .reset_early     (reset_early),
-    .scan_en         (scan_en),
-    .tdata           (evict_tdata),
-    .tvalid          (evict_tvalid),
-    .tlast           (evict_tlast),
-    .tid             (evict_tid),
-    .tready          (evict_tready),
-    .head_valid      (evict_head_valid),
-    .head_data       (evict_head_data),
-    .head_last       (evict_head_last),
-    .head_tid_select (evict_head_select),
-    .head_pop        (evict_pop),
-    .entry_load      (evict_entry_load),
-    .read_pointer    (evict_read_pointer)
+    .clk               (clk),
+    .reset             (reset),
+    .reset_early       (reset_early),
+    .scan_en           (scan_en),
+    .tdata             (evict_tdata),
+    .tvalid            (evict_tvalid),
+    .tlast             (evict_tlast),
+    .tid               (evict_tid),
+    .tready            (evict_tready),
+    .head_valid        (evict_head_valid),
+    .head_data         (evict_head_data),
+    .head_last         (evict_head_last),
+    .head_tid_select   (evict_head_select),
+    .head_pop          (evict_pop),
+    .second_valid      (evict_second_valid),
+    .second_last       (evict_second_last),
+    .second_tid_select (evict_second_select),
+    .entry_load        (evict_entry_load),
+    .read_pointer      (evict_read_pointer)
   );
 
   wbe_top_skid u_shadow_skid (
-    .clk             (clk),
-    .reset           (reset),
-    .reset_early     (reset_early),
-    .scan_en         (scan_en),
-    .tdata           (shadow_tdata),
-    .tvalid          (shadow_tvalid),
-    .tlast           (shadow_tlast),
-    .tid             (shadow_tid),
-    .tready          (shadow_tready),
-    .head_valid      (shadow_head_valid),
-    .head_data       (shadow_head_data),
-    .head_last       (shadow_head_last),
-    .head_tid_select (shadow_head_select),
-    .head_pop        (shadow_pop),
-    .entry_load      (),
-    .read_pointer    ()
+    .clk               (clk),
+    .reset             (reset),
+    .reset_early       (reset_early),
+    .scan_en           (scan_en),
+    .tdata             (shadow_tdata),
+    .tvalid            (shadow_tvalid),
+    .tlast             (shadow_tlast),
+    .tid               (shadow_tid),
+    .tready            (shadow_tready),
+    .head_valid        (shadow_head_valid),
+    .head_data         (shadow_head_data),
+    .head_last         (shadow_head_last),
+    .head_tid_select   (shadow_head_select),
+    .head_pop          (shadow_pop),
+    .second_valid      (shadow_second_valid),
+    .second_last       (shadow_second_last),
+    .second_tid_select (shadow_second_select),
+    .entry_load        (),
+    .read_pointer      ()
   );
 
   // page numbers beside the eviction entries
   logic [1:0]  page_number_clk;
   logic [29:0] page_number_entry [2];
   logic [29:0] evict_head_page_number;
+  logic [29:0] evict_second_page_number;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_page_number
     wbe_clock_gate u_page_number_gate (
@@ -166,7 +179,8 @@ module wbe_top_ingress
     assign page_number_entry[entry] = stored;
   end
 
-  assign evict_head_page_number = page_number_entry[evict_read_pointer];
+  assign evict_head_page_number   = page_number_entry[evict_read_pointer];
+  assign evict_second_page_number = page_number_entry[~evict_read_pointer];
 
   // ===========================================================================
   // Returns from the partitions, registered on arrival
@@ -347,10 +361,26 @@ module wbe_top_ingress
   logic [LANES-1:0] ring_room;
   logic [LANES-1:0] eligible;
   logic [1:0]       chosen_lane;
+  logic             bind_room;
   logic             first_pair;
   logic [1:0]       pair_lane;
   logic             pair_ready;
   logic             pair_go;
+  logic             pair_pop;
+  logic             head_bind;
+  logic             head_bound;
+  logic [5:0]       head_tag;
+  logic [7:0]       head_seq;
+  logic             second_pair;
+  logic             second_follows;
+  logic             second_new_tid;
+  logic             second_bind;
+  logic             second_bound;
+  logic             second_moves;
+  logic [1:0]       second_lane;
+  logic [1:0]       second_lane_next;
+  logic [5:0]       second_tag;
+  logic [7:0]       second_seq;
 
   assign eligible = ~lane_busy & ring_room;
 
@@ -364,11 +394,63 @@ module wbe_top_ingress
     end
   end
 
+  // A first pair at the head binds whether or not its lane's FIFO has room,
+  // and then waits there for the room as a bound pair.
+  assign bind_room  = tag_available & (|eligible);
   assign first_pair = ~(|(page_open & evict_head_select));
   assign pair_lane  = first_pair ? chosen_lane : pair_lane_bound;
-  assign pair_ready = fifo_ready[pair_lane] & (~first_pair | (tag_available & (|eligible)));
+  assign pair_ready = fifo_ready[pair_lane] & (~first_pair | bind_room);
   assign pair_go    = pair_present & ~pair_error & pair_ready;
-  assign bind_go    = pair_go & first_pair;
+  assign pair_pop   = pair_go | error_go;
+  assign head_bind  = pair_present & ~pair_error & first_pair & bind_room;
+
+  // A first pair in the second place of both buffers binds while the pair
+  // ahead of it waits, unless that pair is an unbound first pair: it binds
+  // in this cycle, or no tag or lane is free for either. An error pair ahead
+  // aborts only the TIDs of the heads. The binding is written to the TID's
+  // state when the pair reaches the head, since a last pair of the same TID
+  // ahead still reads the TID's lane.
+  assign second_pair = evict_second_valid & shadow_second_valid
+                     & (evict_second_select == shadow_second_select)
+                     & ~evict_second_last & ~shadow_second_last
+                     & ~(|(evict_second_select & (discard_evict | discard_shadow)));
+
+  assign second_follows = ~pair_error & evict_head_last & (evict_head_select == evict_second_select);
+  assign second_new_tid = ~(|(evict_second_select & (evict_head_select | shadow_head_select | page_open)));
+
+  assign second_bind = pair_present & ~(first_pair & ~pair_error) & ~second_bound
+                     & second_pair & (second_follows | second_new_tid) & bind_room;
+
+  assign bind_go          = head_bind | second_bind;
+  assign second_moves     = pair_pop & (second_bound | second_bind);
+  assign second_lane_next = second_bound ? second_lane : chosen_lane;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_bound   <= 1'b0;
+      second_bound <= 1'b0;
+    end else begin
+      if (pair_pop) begin
+        head_bound <= second_moves;
+      end else if (head_bind) begin
+        head_bound <= 1'b1;
+      end
+      second_bound <= (second_bound | second_bind) & ~pair_pop;
+    end
+  end
+
+  // tags of bound pairs, for the spine when they go
+  always_ff @(posedge clk) begin
+    if (second_bind) begin
+      second_lane <= chosen_lane;
+      second_tag  <= tag_head_id;
+      second_seq  <= tag_head_seq;
+    end
+    if (head_bind || second_moves) begin
+      head_tag <= second_bound ? second_tag : tag_head_id;
+      head_seq <= second_bound ? second_seq : tag_head_seq;
+    end
+  end
 
   assign evict_pop  = evict_drop | error_go | pair_go;
   assign shadow_pop = shadow_drop | error_go | pair_go;
@@ -406,8 +488,13 @@ module wbe_top_ingress
               last_beat[tid]  <= (beat_count[tid] == 6'(PAGE_BEATS - 2));
             end
           end
-          if (bind_go && evict_head_select[tid]) begin
-            lane_of[tid] <= chosen_lane;
+          if (head_bind && evict_head_select[tid]) begin
+            lane_of[tid]   <= chosen_lane;
+            page_open[tid] <= 1'b1;
+          end
+          if (second_moves && evict_second_select[tid]) begin
+            lane_of[tid]   <= second_lane_next;
+            page_open[tid] <= 1'b1;
           end
           if (evict_drop && evict_head_select[tid] && evict_head_last) begin
             discard_evict[tid] <= 1'b0;
@@ -487,11 +574,11 @@ module wbe_top_ingress
     end
   end
 
-  assign spine_first       = first_pair & ~pair_error;
+  assign spine_first       = head_bound | (first_pair & ~pair_error);
   assign spine_last        = evict_head_last & ~pair_error;
   assign spine_abort       = pair_error;
-  assign spine_tag         = tag_head_id;
-  assign spine_seq         = tag_head_seq;
+  assign spine_tag         = head_bound ? head_tag : tag_head_id;
+  assign spine_seq         = head_bound ? head_seq : tag_head_seq;
   assign spine_page_number = evict_head_page_number;
   assign spine_page        = evict_head_data;
   assign spine_shadow      = shadow_head_data;
@@ -511,7 +598,7 @@ module wbe_top_ingress
   always_ff @(posedge bind_clk) begin
     bind_tag         <= tag_head_id;
     bind_lane        <= chosen_lane;
-    bind_page_number <= evict_head_page_number;
+    bind_page_number <= second_bind ? evict_second_page_number : evict_head_page_number;
   end
 
   // the counter follows the error by one cycle
@@ -537,12 +624,13 @@ module wbe_top_ingress
   // Assertions
   // ===========================================================================
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
-    logic [TIDS-1:0] holders;
+    logic [TIDS:0] holders;
 
     always_comb begin
       for (int tid = 0; tid < TIDS; tid++) begin
         holders[tid] = page_open[tid] && lane_of[tid] == 2'(lane);
       end
+      holders[TIDS] = second_bound && second_lane == 2'(lane);
     end
 
     fifo_credit_range : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
@@ -557,6 +645,12 @@ module wbe_top_ingress
       $onehot0(holders) && (lane_busy[lane] == (|holders)));
   end
 
+  one_binding : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    !(head_bind && second_bind));
+  head_bound_pair : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    head_bound |-> (pair_present && !pair_error && !first_pair));
+  second_bound_pair : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    second_bound |-> (pair_present && second_pair && !(|(evict_second_select & aborted & {TIDS{pair_error}}))));
   tag_queue_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     tag_valid_q |-> (tag_count != 3'd4 || bind_go));
   tag_queue_range : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)

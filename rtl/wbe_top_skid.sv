@@ -22,6 +22,11 @@ module wbe_top_skid (
   output logic [3:0]   head_tid_select,
   input  logic         head_pop,
 
+  // second entry
+  output logic         second_valid,
+  output logic         second_last,
+  output logic [3:0]   second_tid_select,
+
   // entry loads and read pointer, for fields stored beside this buffer
   output logic [1:0]   entry_load,
   output logic         read_pointer
@@ -163,6 +168,32 @@ module wbe_top_skid (
   assign head_last       = head_last_q;
   assign head_tid_select = head_select_q;
 
+  // The second entry's tlast and decoded TID, kept the same way. A beat
+  // pushed behind a head that stays becomes the second entry; with two
+  // entries the buffer takes no beat.
+  logic       second_valid_q;
+  logic       second_last_q;
+  logic [3:0] second_select_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_valid_q <= 1'b0;
+    end else begin
+      second_valid_q <= full_unless_pop & ~head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      second_last_q   <= tlast;
+      second_select_q <= 4'b0001 << tid;
+    end
+  end
+
+  assign second_valid      = second_valid_q;
+  assign second_last       = second_last_q;
+  assign second_tid_select = second_select_q;
+
   // ===========================================================================
   // Assertions
   // ===========================================================================
@@ -172,5 +203,8 @@ module wbe_top_skid (
     (head_valid_q == (count != 2'd0))
     && (!head_valid_q || ({head_last_q, head_tid_q} == head_entry[514:512] && head_select_q == (4'b0001 << head_tid_q))));
   no_push_in_reset : assert property (@(posedge clk) reset |-> !push);
+  second_copy : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
+    (second_valid_q == (count == 2'd2))
+    && (!second_valid_q || ({second_last_q, second_select_q} == {other_fields[2], 4'b0001 << other_fields[1:0]})));
 
 endmodule

@@ -254,6 +254,8 @@ module wbe_tb;
   longint   shadow_beats = 0;
   longint   evict_beat_cycle [$];   // acceptance cycles for the rate figure
   bit       record_rate = 0;
+  longint   evict_taken [int];      // acceptance cycle by page and line
+  longint   shadow_taken [int];
 
   // ==========================================================================
   // Refault host
@@ -289,6 +291,11 @@ module wbe_tb;
   int       background_query_period = 0;
   int       auto_release_tags [$];
   longint   auto_release_due [$];
+
+  // queries timed from the acceptance of a page's first beats
+  wbe_page  timed_page = null;
+  int       timed_offsets [$];
+  int       timed_ids [$];
 
   function automatic int refault_async(bit [29:0] page);
     query_t q;
@@ -461,6 +468,7 @@ module wbe_tb;
     if (evict_tvalid && evict_tready) begin
       if (!ignore) begin
         model.push_evict(evict_offer, cycle);
+        evict_taken[evict_offer.page_id * 64 + evict_offer.line] = cycle;
         evict_beats++;
         if (record_rate) evict_beat_cycle.push_back(cycle);
       end
@@ -469,6 +477,7 @@ module wbe_tb;
     if (shadow_tvalid && shadow_tready) begin
       if (!ignore) begin
         model.push_shadow(shadow_offer, cycle);
+        shadow_taken[shadow_offer.page_id * 64 + shadow_offer.line] = cycle;
         shadow_beats++;
       end
       shadow_offer = null;
@@ -622,6 +631,18 @@ module wbe_tb;
     end else begin
       if (evict_offer == null && evict_list.size() > 0 && $urandom_range(99) >= gap_pct) evict_offer = evict_list.pop_front();
       if (shadow_offer == null && shadow_list.size() > 0 && $urandom_range(99) >= gap_pct) shadow_offer = shadow_list.pop_front();
+      if (!query_offered && timed_page != null && timed_offsets.size() > 0) begin
+        wbe_frame f;
+        f = frame_of(timed_page);
+        if (f != null && cycle + 1 == f.bind_early + timed_offsets[0]) begin
+          query_offer.id       = next_query_id++;
+          query_offer.page     = timed_page.number;
+          query_offer.accepted = 0;
+          query_offered        = 1;
+          timed_ids.push_back(query_offer.id);
+          void'(timed_offsets.pop_front());
+        end
+      end
       if (!query_offered && query_requests.size() > 0) begin
         query_offer   = query_requests.pop_front();
         query_offered = 1;
@@ -2356,23 +2377,282 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // query_after_wait: a page's frame is seen 8 cycles after its first beats
+  // while the pair ahead of them waits (specification sections 3.3 and 7.2)
+  // ==========================================================================
+  int first_hit_max = 0;
+
+  function automatic int line_key(wbe_page p, int line);
+    return p.id * 64 + line;
+  endfunction
+
+  function automatic bit pair_taken(wbe_page p, int line);
+    return evict_taken.exists(line_key(p, line)) && shadow_taken.exists(line_key(p, line));
+  endfunction
+
+  function automatic void offer_lines(wbe_page p, int first, int last, bit evict, bit shadow);
+    for (int line = first; line <= last; line++) begin
+      if (evict) evict_list.push_back(page_beat(p, line, 0));
+      if (shadow) shadow_list.push_back(page_beat(p, line, 1));
+    end
+  endfunction
+
+  // the rest of two pages, beat by beat
+  function automatic void offer_interleaved(wbe_page p, int p_first, wbe_page q, int q_first);
+    wbe_page list [$];
+    int      position [2];
+    list.push_back(p);
+    list.push_back(q);
+    position[0] = p_first;
+    position[1] = q_first;
+    while (position[0] < 64 || position[1] < 64) begin
+      for (int k = 0; k < 2; k++) begin
+        if (position[k] < 64) begin
+          evict_list.push_back(page_beat(list[k], position[k], 0));
+          shadow_list.push_back(page_beat(list[k], position[k], 1));
+          position[k]++;
+        end
+      end
+    end
+  endfunction
+
+  // a beat of page p marked with tlast, ending it early as an error
+  function automatic wbe_beat early_last(wbe_page p, int line, bit shadow);
+    wbe_beat b;
+    b      = page_beat(p, line, shadow);
+    b.last = 1;
+    return b;
+  endfunction
+
+  task automatic wait_pair(wbe_page p, int line);
+    while (!pair_taken(p, line)) @(negedge clk_core);
+  endtask
+
+  // Queries for page target at each offset from its first beats; every one
+  // from BIND_BOUND on must answer "being written" with the lane and tag
+  // that the complete frame answers later.
+  task automatic check_timed(string name, wbe_page target, int offsets [$], int lane, output int first_hit);
+    wbe_frame f;
+    answer_t  a;
+    answer_t  c;
+    int       ids [$];
+    realtime  start;
+
+    start = $realtime;
+    while (!(timed_ids.size() == offsets.size()) && $realtime - start < 20000.0) @(posedge clk_core);
+    ids = timed_ids;
+    foreach (ids[i]) while (!answers.exists(ids[i]) && $realtime - start < 20000.0) @(posedge clk_core);
+    f = frame_of(target);
+    first_hit = -1;
+    if (f == null || ids.size() != offsets.size()) begin
+      fail($sformatf("%s: page %h got %0d of %0d timed queries", name, target.number, ids.size(), offsets.size()));
+      timed_page = null;
+      timed_offsets = {};
+      timed_ids = {};
+      return;
+    end
+
+    // the complete frame's lane and tag, pinned by this query
+    wait_sent(target);
+    refault(target.number, c);
+    if (!(c.hit && c.rows != 0)) fail($sformatf("%s: the complete frame of page %h answered hit %0d rows %0d", name, target.number, c.hit, c.rows));
+    if (c.hit && c.rows != 0) release_async(c.tag);
+
+    foreach (ids[i]) begin
+      a = answers[ids[i]];
+      if (a.accepted != f.bind_early + offsets[i]) begin
+        fail($sformatf("%s: query planned %0d cycles after the first beats (cycle %0d) was accepted at %0d",
+                       name, offsets[i], f.bind_early, a.accepted));
+      end
+      if (a.hit && first_hit < 0) first_hit = offsets[i];
+      if (!a.hit) first_hit = -1;
+      if (offsets[i] >= BIND_BOUND) begin
+        if (!(a.hit && a.rows == 0 && a.row == 0)) begin
+          fail($sformatf("%s: query for page %h accepted %0d cycles after its first beats (cycle %0d) answered hit %0d rows %0d, not being written",
+                         name, target.number, offsets[i], f.bind_early, a.hit, a.rows));
+        end else if (a.lane != c.lane || a.tag != c.tag || (lane >= 0 && a.lane != lane)) begin
+          fail($sformatf("%s: query for page %h accepted %0d cycles after its first beats answered lane %0d tag %0d, the frame is in lane %0d (expected %0d) with tag %0d",
+                         name, target.number, offsets[i], a.lane, a.tag, c.lane, lane, c.tag));
+        end
+      end
+    end
+    note($sformatf("%s: page %h first beats at %0d, lane %0d, hit from %0d cycles on", name, target.number, f.bind_early, c.lane, first_hit));
+    timed_page = null;
+    timed_ids  = {};
+  endtask
+
+  // One arrangement of waiting pairs at the point where page B's first
+  // beats are taken; gap spaces B (or C) from the end of the page ahead.
+  task automatic after_wait_round(int arrangement, int gap, int offsets [$], bit query_c = 0);
+    wbe_page a;
+    wbe_page b;
+    wbe_page c;
+    wbe_page target;
+    string   name;
+    int      lane;
+    int      first_hit;
+
+    a = make_page(0, CHANGE_HALF);
+    b = make_page((arrangement == 2) ? 0 : 1, CHANGE_HALF);
+    c = null;
+    lane = -1;
+    hold_page[b.id] = 1;
+    target = b;
+
+    case (arrangement)
+      0: begin
+        // A's fifth pair waits for lane 0's first credit with B's first pair behind it
+        name = "fifo wait";
+        lane = 1;
+        offer_lines(a, 0, 4, 1, 1);
+        offer_lines(b, 0, 0, 1, 1);
+        offer_lines(a, 5, 63, 1, 1);
+        offer_lines(b, 1, 63, 1, 1);
+      end
+      1: begin
+        // B's first shadow beat comes gap cycles after its eviction beat
+        name = $sformatf("shadow %0d late", gap);
+        lane = 1;
+        offer_lines(a, 0, 4, 1, 1);
+        offer_lines(b, 0, 0, 1, 0);
+        offer_lines(a, 5, 63, 1, 0);
+        offer_lines(b, 1, 63, 1, 0);
+        while (!evict_taken.exists(line_key(b, 0))) @(negedge clk_core);
+        repeat (gap) @(negedge clk_core);
+        offer_lines(b, 0, 0, 0, 1);
+        offer_lines(a, 5, 63, 0, 1);
+        offer_lines(b, 1, 63, 0, 1);
+      end
+      2: begin
+        // A's last pair waits for FIFO room with B of the same TID behind it
+        name = $sformatf("same TID, gap %0d", gap);
+        offer_lines(a, 0, 63, 1, 1);
+        if (gap >= 0) begin
+          wait_pair(a, 63);
+          repeat (gap) @(negedge clk_core);
+        end
+        offer_lines(b, 0, 63, 1, 1);
+      end
+      3: begin
+        // C's first pair takes lane 0 as A leaves it and waits for its FIFO
+        // room, with B's first pair behind
+        name = $sformatf("first pair ahead, gap %0d", gap);
+        c = make_page(2, CHANGE_HALF);
+        hold_page[c.id] = 1;
+        if (query_c) target = c;
+        name = {name, query_c ? ", query C" : ", query B"};
+        offer_lines(a, 0, 63, 1, 1);
+        if (gap >= 0) begin
+          wait_pair(a, 63);
+          repeat (gap) @(negedge clk_core);
+        end
+        offer_interleaved(c, 0, b, 0);
+      end
+      4, 5: begin
+        // an early tlast on A aborts its page, and the abort token waits
+        // for lane 0's FIFO room with B's first pair behind; in 5 the
+        // shadow stream discards one more beat of A before B
+        name = $sformatf("%s at line %0d", (arrangement == 4) ? "abort" : "abort and discard", gap);
+        offer_lines(a, 0, gap - 1, 1, 1);
+        evict_list.push_back(early_last(a, gap, 0));
+        if (arrangement == 4) begin
+          shadow_list.push_back(early_last(a, gap, 1));
+        end else begin
+          shadow_list.push_back(page_beat(a, gap, 1));
+          shadow_list.push_back(early_last(a, gap + 1, 1));
+        end
+        offer_lines(b, 0, 63, 1, 1);
+      end
+      default: begin
+        // a core reset in mid-page; the page offered during the reset is
+        // taken in the first cycles after it
+        name = "core reset";
+        lane = 0;
+        schedule_one(a);
+        cycles(100);
+        pulse_reset(1, 0);
+        target = pages[$];
+        hold_page[target.id] = 1;
+      end
+    endcase
+
+    timed_offsets = offsets;
+    timed_page    = target;
+    check_timed(name, target, offsets, lane, first_hit);
+    if (arrangement < 6 && offsets[0] < BIND_BOUND && first_hit > first_hit_max) first_hit_max = first_hit;
+
+    // the report's timing: A's lines 0 to 4 at cycles 0 to 4, B's line 0 at 5
+    if (arrangement == 0 && evict_taken[line_key(b, 0)] - evict_taken[line_key(a, 0)] != 5) begin
+      fail($sformatf("%s: B's first beat taken %0d cycles after A's", name, evict_taken[line_key(b, 0)] - evict_taken[line_key(a, 0)]));
+    end
+
+    free_page_acks(b);
+    free_page_acks(target);
+    if (c != null) free_page_acks(c);
+    drain();
+  endtask
+
+  task automatic test_query_after_wait();
+    int single [$];
+    int train [$];
+
+    configure();
+    auto_release_delay = -1;
+    single = '{BIND_BOUND};
+    train  = {};
+    for (int n = 1; n <= BIND_BOUND + 4; n++) train.push_back(n);
+    train.push_back(BIND_BOUND + 24);
+
+    // the report's input: one query 8 cycles after B's first beats
+    after_wait_round(0, 0, single);
+    after_wait_round(0, 0, train);
+    for (int gap = 1; gap <= 7; gap += 2) after_wait_round(1, gap, train);
+    for (int gap = -1; gap <= 10; gap++) after_wait_round(2, gap, train);
+    for (int gap = -1; gap <= 10; gap++) after_wait_round(3, gap, train, 0);
+    for (int gap = -1; gap <= 10; gap++) after_wait_round(3, gap, train, 1);
+    after_wait_round(4, 5, train);
+    after_wait_round(4, 20, train);
+    after_wait_round(5, 5, train);
+    after_wait_round(5, 20, train);
+    train = {};
+    for (int n = 4; n <= BIND_BOUND + 4; n++) train.push_back(n);
+    after_wait_round(6, 0, train);
+    note($sformatf("behind a waiting pair, a query sees a new frame from %0d cycles after its first beats at the latest", first_hit_max));
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // +test takes one name, or several joined by '+' that run in turn
   task automatic run_test();
+    string names [$];
+    int    start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "refault":    test_refault();
-      "errors":     test_errors();
-      "egress":     test_egress();
-      "ring_full":  test_ring_full();
-      "retransmit": test_retransmit();
-      "reset_core": test_reset_core();
-      "reset_tx":   test_reset_tx();
-      "reset_both": test_reset_both();
-      "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[i]) begin
+      case (names[i])
+        "workload":         test_workload();
+        "refault":          test_refault();
+        "errors":           test_errors();
+        "egress":           test_egress();
+        "ring_full":        test_ring_full();
+        "retransmit":       test_retransmit();
+        "reset_core":       test_reset_core();
+        "reset_tx":         test_reset_tx();
+        "reset_both":       test_reset_both();
+        "random":           test_random();
+        "query_after_wait": test_query_after_wait();
+        default:            fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
   endtask
 
   // ==========================================================================
