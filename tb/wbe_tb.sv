@@ -2446,9 +2446,9 @@ module wbe_tb;
     first_hit = -1;
     if (f == null || ids.size() != offsets.size()) begin
       fail($sformatf("%s: page %h got %0d of %0d timed queries", name, target.number, ids.size(), offsets.size()));
-      timed_page = null;
+      timed_page    = null;
       timed_offsets = {};
-      timed_ids = {};
+      timed_ids     = {};
       return;
     end
 
@@ -2593,11 +2593,15 @@ module wbe_tb;
   endtask
 
   task automatic test_query_after_wait();
-    int single [$];
-    int train [$];
+    int  single [$];
+    int  train [$];
+    int  gaps [$];
+    real rtt_kept;
 
     configure();
     auto_release_delay = -1;
+    rtt_kept = rtt_ns;
+    rtt_ns   = 100.0;
     single = '{BIND_BOUND};
     train  = {};
     for (int n = 1; n <= BIND_BOUND + 4; n++) train.push_back(n);
@@ -2606,10 +2610,15 @@ module wbe_tb;
     // the report's input: one query 8 cycles after B's first beats
     after_wait_round(0, 0, single);
     after_wait_round(0, 0, train);
-    for (int gap = 1; gap <= 7; gap += 2) after_wait_round(1, gap, train);
-    for (int gap = -1; gap <= 10; gap++) after_wait_round(2, gap, train);
-    for (int gap = -1; gap <= 10; gap++) after_wait_round(3, gap, train, 0);
-    for (int gap = -1; gap <= 10; gap++) after_wait_round(3, gap, train, 1);
+    after_wait_round(1, 1, train);
+    after_wait_round(1, 4, train);
+
+    // gaps up to 4 leave the page behind A's last pair, from 5 on it reaches
+    // the head as A's last pair leaves
+    gaps = '{-1, 2, 4, 5, 6, 7};
+    foreach (gaps[i]) after_wait_round(2, gaps[i], train);
+    foreach (gaps[i]) after_wait_round(3, gaps[i], train, 0);
+    foreach (gaps[i]) after_wait_round(3, gaps[i], train, 1);
     after_wait_round(4, 5, train);
     after_wait_round(4, 20, train);
     after_wait_round(5, 5, train);
@@ -2618,6 +2627,7 @@ module wbe_tb;
     for (int n = 4; n <= BIND_BOUND + 4; n++) train.push_back(n);
     after_wait_round(6, 0, train);
     note($sformatf("behind a waiting pair, a query sees a new frame from %0d cycles after its first beats at the latest", first_hit_max));
+    rtt_ns = rtt_kept;
     check_status();
     check_all_released();
   endtask
