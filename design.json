@@ -15,7 +15,7 @@
     "files": ["tb/wbe_model_pkg.sv", "tb/wbe_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=refault", "+test=errors", "+test=egress", "+test=ring_full", "+test=retransmit", "+test=reset_core", "+test=reset_tx", "+test=reset_both", "+test=random +seed=1", "+test=random +seed=7", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=refault", "+test=errors,report_spacing", "+test=egress", "+test=ring_full", "+test=retransmit", "+test=reset_core", "+test=reset_tx", "+test=reset_both", "+test=random +seed=1", "+test=random +seed=7", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/wbe_model_pkg.sv",

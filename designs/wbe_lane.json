@@ -17,7 +17,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=refault", "+test=errors", "+test=egress", "+test=ring_full", "+test=retransmit", "+test=reset_core", "+test=reset_tx", "+test=reset_both", "+test=random +seed=1", "+test=random +seed=7", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=refault", "+test=errors,report_spacing", "+test=egress", "+test=ring_full", "+test=retransmit", "+test=reset_core", "+test=reset_tx", "+test=reset_both", "+test=random +seed=1", "+test=random +seed=7", "+test=random +seed=3"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/wbe_model_pkg.sv",

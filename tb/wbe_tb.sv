@@ -1552,6 +1552,172 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // report_spacing: frame end and abort reports of one lane close together,
+  // and of several lanes at once (interface specification, sections 7.6,
+  // 10.1 and 10.3)
+  // ==========================================================================
+  // Page A's last slice fills its last data row and spills one word into
+  // another, so its header row, and with it its frame end report, comes as
+  // late as a page's end allows. Page B's second pair carries tlast on both
+  // streams, so B's abort report follows A's frame end report by two cycles.
+  function automatic wbe_page spill_page(int tid);
+    wbe_page  p;
+    bit [7:0] changed [64];
+    p = make_page(tid, CHANGE_NONE);
+    foreach (changed[i]) changed[i] = '0;
+    changed[0]  = 8'h7f;
+    changed[63] = 8'hc0;
+    p.fill(changed);
+    return p;
+  endfunction
+
+  // In each of the first tids TIDs, pairs of pages A and B back to back
+  // (every third A followed by a second aborted page, so that two aborts of
+  // a lane come five cycles apart), then an idle gap once the streams have
+  // taken every beat.
+  task automatic spacing_round(int tids, int pairs, int gap, ref wbe_page kept [$], ref wbe_page dropped [$]);
+    wbe_page list [$];
+    wbe_page p;
+    for (int k = 0; k < pairs; k++) begin
+      for (int t = 0; t < tids; t++) begin
+        p = (k % 2 == 0) ? spill_page(t) : make_page(t, CHANGE_SPARSE);
+        list.push_back(p);
+        kept.push_back(p);
+        p = make_page(t, CHANGE_SPARSE);
+        p.lines = 2;
+        list.push_back(p);
+        dropped.push_back(p);
+        if (k % 3 == 2) begin
+          p = make_page(t, CHANGE_SPARSE);
+          p.lines = 2;
+          list.push_back(p);
+          dropped.push_back(p);
+        end
+      end
+    end
+    schedule(list);
+    wait_taken();
+    cycles(gap);
+  endtask
+
+  // until the streams have taken every scheduled beat
+  task automatic wait_taken(real limit_us = 20.0);
+    realtime start;
+    start = $realtime;
+    while (!(evict_list.size() == 0 && shadow_list.size() == 0 && evict_offer == null && shadow_offer == null)) begin
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("the streams did not take %0d scheduled beats within %0.0f us", evict_list.size() + (evict_offer != null), limit_us));
+        evict_list  = {};
+        shadow_list = {};
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Every tag and every ring row is free: three fully changed frames fit in
+  // each lane's ring, and 64 frames with their acknowledgments held take
+  // all 64 tags.
+  task automatic credits_back();
+    wbe_page  load [$];
+    wbe_frame held [$];
+    bit       tag_used [64];
+    int       tags_used;
+    int       ended;
+    int       first_frame;
+    longint   beats;
+    realtime  start;
+
+    hold_acks = 1;
+    first_frame = model.frames.size();
+    schedule_load(5, CHANGE_FULL);
+    do begin
+      beats = evict_beats;
+      cycles(1500);
+    end while (evict_beats != beats);
+    ended = 0;
+    for (int i = first_frame; i < model.frames.size(); i++) if (model.frames[i].ended) ended++;
+    note($sformatf("%0d fully changed frames fit in the rings", ended));
+    if (ended != 12) fail($sformatf("%0d fully changed frames fit in the rings, 12 (3 per lane) when every row is free", ended));
+    release_held_acks();
+    drain();
+
+    first_frame = model.frames.size();
+    for (int k = 0; k < 16; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        load.push_back(make_page(t, CHANGE_SPARSE));
+        hold_page[load[$].id] = 1;
+      end
+    end
+    schedule(load);
+    start = $realtime;
+    do begin
+      cycles(64);
+      held = {};
+      for (int i = first_frame; i < model.frames.size(); i++) begin
+        if (model.frames[i].ended && model.frames[i].all_remote()) held.push_back(model.frames[i]);
+      end
+    end while (held.size() < 64 && $realtime - start < 20000.0);
+    foreach (tag_used[t]) tag_used[t] = 0;
+    foreach (held[i]) if (held[i].tag >= 0) tag_used[held[i].tag] = 1;
+    tags_used = 0;
+    foreach (tag_used[t]) tags_used += tag_used[t];
+    note($sformatf("%0d frames sent with their acknowledgments held, holding %0d tags", held.size(), tags_used));
+    if (held.size() != 64 || tags_used != 64) fail($sformatf("%0d frames were sent holding %0d tags, 64 and 64 when every tag is free", held.size(), tags_used));
+    foreach (load[i]) free_page_acks(load[i]);
+    drain();
+  endtask
+
+  task automatic test_report_spacing();
+    wbe_page kept [$];
+    wbe_page dropped [$];
+    wbe_frame f;
+
+    configure(16'hffff);
+    auto_release_delay = 10;
+    for (int tids = 1; tids <= 4; tids += 3) begin
+      // one pair at every idle gap from 0 to 77 cycles
+      for (int gap = 0; gap < 78 && model.errors == 0; gap++) spacing_round(tids, 1, gap, kept, dropped);
+      // twelve pairs back to back, gaps from 0 to 77 cycles between them
+      for (int gap = 0; gap < 78 && model.errors == 0; gap += 7) spacing_round(tids, 12, gap, kept, dropped);
+      note($sformatf("pairs of pages in %0d TIDs offered", tids));
+    end
+    // only aborted pages in four TIDs: bindings as fast as the tag pool
+    // gives tags hold the removal slot, and the aborts wait for it
+    for (int round = 0; round < 3 && model.errors == 0; round++) begin
+      wbe_page list [$];
+      wbe_page p;
+      for (int k = 0; k < 48; k++) begin
+        p = make_page(k % 4, CHANGE_SPARSE);
+        p.lines = 2 + (k / 4 + round) % 3;
+        list.push_back(p);
+        dropped.push_back(p);
+      end
+      p = spill_page(round);
+      list.push_back(p);
+      kept.push_back(p);
+      schedule(list);
+      wait_taken();
+      cycles(300);
+    end
+    drain(40.0);
+
+    foreach (kept[i]) begin
+      f = frame_of(kept[i]);
+      if (f == null || f.aborted || !f.ended || f.acked_early() == NEVER) begin
+        fail($sformatf("page %h, a whole page before an aborted one, was not sent and acknowledged", kept[i].number));
+      end
+    end
+    foreach (dropped[i]) begin
+      if (!frame_aborted(dropped[i])) fail($sformatf("page %h, closed at its second pair, was not aborted", dropped[i].number));
+    end
+    note($sformatf("%0d pages sent, %0d aborted", kept.size(), dropped.size()));
+    if (model.errors == 0) credits_back();
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
   // egress: segments ready in every lane at once (DR-3)
   // ==========================================================================
   task automatic test_egress();
@@ -2358,12 +2524,33 @@ module wbe_tb;
   // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // test_name is one test or several separated by commas, run in order
   task automatic run_test();
+    string names [$];
+    string name;
     power_up();
-    case (test_name)
+    name = "";
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
+    names.push_back(name);
+    foreach (names[i]) begin
+      if (names.size() > 1) note($sformatf("test %s", names[i]));
+      run_one(names[i]);
+    end
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload":   test_workload();
       "refault":    test_refault();
       "errors":     test_errors();
+      "report_spacing": test_report_spacing();
       "egress":     test_egress();
       "ring_full":  test_ring_full();
       "retransmit": test_retransmit();
@@ -2371,7 +2558,7 @@ module wbe_tb;
       "reset_tx":   test_reset_tx();
       "reset_both": test_reset_both();
       "random":     test_random();
-      default:      fail($sformatf("unknown test %s", test_name));
+      default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
