@@ -1617,8 +1617,9 @@ module wbe_tb;
 
   // Every tag and every ring row is free: three fully changed frames fit in
   // each lane's ring, and 64 frames with their acknowledgments held take
-  // all 64 tags.
+  // all 64 tags, while pages aborted in between take tags up to the last.
   task automatic credits_back();
+    wbe_page  list [$];
     wbe_page  load [$];
     wbe_frame held [$];
     bit       tag_used [64];
@@ -1642,20 +1643,28 @@ module wbe_tb;
     release_held_acks();
     drain();
 
+    // Each held page follows an aborted page of its TID: as the held
+    // frames take the low tags, the aborted pages bind to ever higher ones,
+    // up to the last free tag.
     first_frame = model.frames.size();
     for (int k = 0; k < 16; k++) begin
       for (int t = 0; t < 4; t++) begin
+        wbe_page p;
+        p = make_page(t, CHANGE_SPARSE);
+        p.lines = 2;
+        list.push_back(p);
         load.push_back(make_page(t, CHANGE_SPARSE));
         hold_page[load[$].id] = 1;
+        list.push_back(load[$]);
       end
     end
-    schedule(load);
+    schedule(list);
     start = $realtime;
     do begin
       cycles(64);
       held = {};
       for (int i = first_frame; i < model.frames.size(); i++) begin
-        if (model.frames[i].ended && model.frames[i].all_remote()) held.push_back(model.frames[i]);
+        if (!model.frames[i].aborted && model.frames[i].ended && model.frames[i].all_remote()) held.push_back(model.frames[i]);
       end
     end while (held.size() < 64 && $realtime - start < 20000.0);
     foreach (tag_used[t]) tag_used[t] = 0;
