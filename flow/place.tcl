@@ -14,13 +14,13 @@ set_routing_layers -signal [dict get $signal_layers $level] -clock [dict get $cl
 # stitched by location, so a first placement without timing gives the
 # order; the second placement then sees the chain wires.
 remove_buffers
-global_placement -density $place_density
+global_placement -density $place_density {*}$place_options
 source $flow_dir/scan_stitch.tcl
 
 # ===========================================================================
 # Timing-driven placement and repair
 # ===========================================================================
-global_placement -density $place_density -timing_driven -incremental
+global_placement -density $place_density -timing_driven -incremental {*}$place_options
 estimate_parasitics -placement
 repair_design
 detailed_placement

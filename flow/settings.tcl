@@ -79,7 +79,13 @@ set clock_layers  [dict create lane M4-M6 tracker M4-M6 top M4-M7]
 # ===========================================================================
 # The tracker's pin rows converge on the middle of its north and south
 # edges; at 0.62 its middle band overflowed at global route (20 edges).
-set place_density  [expr {$level eq "tracker" ? 0.58 : 0.62}]
+# Its page CAM (64 entries of 30 bits, the order matrix and the 64-way
+# read of an ending frame's page) packs wide AND-OR logic into clusters
+# that overflowed M5 by one track at a uniform density of 0.58. The
+# tracker is therefore placed routability-driven, which inflates cells in
+# congested bins, with 0.61 so that the inflation has room.
+set place_density  [expr {$level eq "tracker" ? 0.61 : 0.62}]
+set place_options  [expr {$level eq "tracker" ? {-routability_driven} : {}}]
 set scan_swap_map  [dict create \
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
