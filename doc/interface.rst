@@ -493,8 +493,10 @@ cycles after its return.
 Once every send of the frame has passed the merge chain, the release follows
 within 16 cycles the last of these events: the acceptance of the frame's last
 acknowledgment, the acceptance of the release of its last pin, and the release
-of the older frames of its lane. A query accepted after the release misses
-the frame.
+of the frames bound before it in its lane. A binding, an abort that waits for
+removal (section 7.6) and a query of the frame's page that is being answered
+each come before the release, which then waits until none is left. A query
+accepted after the release misses the frame.
 
 7.6 Abort
 ---------
@@ -505,9 +507,12 @@ CAM entry is cleared at once, its tag returns to the free list, and all 66
 ring rows reserved for it become free again, so that any number of aborts
 leave the lane usable. Between the pairing error and that point, a query for
 the page answers "being written".
-The removal follows within 27 cycles after both beats of the error pair are
-accepted, unless a pair ahead of it waits for a tag or a lane (section 3.3),
-and a query accepted after it misses the frame.
+When no other aborted frame waits for removal, the removal follows within 27
+cycles after both beats of the error pair are accepted, unless a pair ahead
+of it waits for a tag or a lane (section 3.3). Aborted frames that wait
+together are removed one at a time, at most one every other cycle, in
+rotating tag order, and a binding comes before each. A query accepted after the removal misses the
+frame.
 
 7.7 Requests that meet
 ----------------------
