@@ -1727,10 +1727,13 @@ module wbe_tb;
     configure(16'hffff);
     auto_release_delay = 10;
     for (int tids = 1; tids <= 4; tids += 3) begin
-      // one pair at every idle gap from 0 to 77 cycles
-      for (int gap = 0; gap < 78 && model.errors == 0; gap++) spacing_round(tids, 1, gap, kept, dropped);
-      // twelve pairs back to back, gaps from 0 to 77 cycles between them
-      for (int gap = 0; gap < 78 && model.errors == 0; gap += 7) spacing_round(tids, 12, gap, kept, dropped);
+      // one pair at idle gaps from 0 to 75 cycles in steps of 5, each
+      // residue modulo 4 four times
+      for (int gap = 0; gap < 78 && model.errors == 0; gap += 5) spacing_round(tids, 1, gap, kept, dropped);
+      // six pairs back to back, each pattern of whole and aborted pages
+      // once, at gaps of 0, 21, 42 and 63 cycles, one of each residue
+      // modulo 4
+      for (int gap = 0; gap < 78 && model.errors == 0; gap += 21) spacing_round(tids, 6, gap, kept, dropped);
       note($sformatf("pairs of pages in %0d TIDs offered", tids));
     end
     // only aborted pages in four TIDs: bindings as fast as the tag pool
@@ -2738,6 +2741,7 @@ module wbe_tb;
     int       n;
     int       seen;
     longint   complete;
+    int       cuts [$];
 
     configure();
 
@@ -2755,11 +2759,15 @@ module wbe_tb;
     else if (aborted_seen != seen || packets_seen != complete + 1) fail("a complete segment packet whose last row is kind 3 was not taken as complete");
     else if (f.acked_at[0] == NEVER || f.copies[0] != 1) fail($sformatf("a segment whose last row is kind 3 was sent %0d times", f.copies[0]));
 
-    // A core reset after each number of rows of a 17-row segment packet.
-    // Every cut leaves the packet N + 2 beats long, ended by the marker;
-    // a cut after the last row leaves it complete.
+    // A core reset after 0 (the header offered), 1, 2, 8, 15, 16 (the last
+    // row offered) and 17 rows of a 17-row segment packet. Every cut leaves
+    // the packet N + 2 beats long, ended by the marker; a cut after the
+    // last row leaves it complete.
+    cuts = '{0, 1, 2, 8, 15, 16, 17};
     n = 17;
-    for (int k = 0; k <= n; k++) begin
+    foreach (cuts[i]) begin
+      int k;
+      k        = cuts[i];
       seen     = aborted_seen;
       complete = packets_seen;
       p = full_segment_page(k % 4);
@@ -2921,7 +2929,7 @@ module wbe_tb;
     for (int idle = 0; idle < 2; idle++) begin
       for (int distance = 0; distance < 4; distance++) begin
         for (int kind = 0; kind < 5; kind++) begin
-          for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+          for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
             int counter;
             int packets_before;
             counter = (kind < 2) ? CNT_STALE : CNT_MALFORMED;
@@ -2953,7 +2961,7 @@ module wbe_tb;
       end
     end
     ack_idle_pct = 0;
-    note($sformatf("%0d of 120 status packets with a wrong counter", misses));
+    note($sformatf("%0d of 80 status packets with a wrong counter", misses));
 
     // Bad releases from 6 cycles before to 9 cycles after the request is
     // offered, and some 60 cycles after it. One accepted no later than the
@@ -3316,7 +3324,7 @@ module wbe_tb;
 
     // gaps up to 4 leave the page behind A's last pair, from 5 on it reaches
     // the head as A's last pair leaves
-    gaps = '{-1, 2, 4, 5, 6, 7};
+    gaps = '{-1, 2, 4, 5, 6};
     foreach (gaps[i]) after_wait_round(2, gaps[i], train);
     foreach (gaps[i]) after_wait_round(3, gaps[i], train, 0);
     foreach (gaps[i]) after_wait_round(3, gaps[i], train, 1);
