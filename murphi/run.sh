@@ -44,7 +44,7 @@ check() {
   fi
   seconds=$(( $(date +%s) - start ))
   states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$out/$1.log" | tail -1)
-  first=$(grep -m1 -E "Assertion failed|invariant .* failed|liveness property .* violated|read of undefined" "$out/$1.log" | sed "s/^[[:space:]]*//")
+  first=$(grep -m1 -E "^[[:space:]]*deadlock$|Assertion failed|invariant .* failed|liveness property .* violated|read of undefined" "$out/$1.log" | sed "s/^[[:space:]]*//")
 }
 
 status=0
@@ -62,6 +62,7 @@ if [ "$1" != "--negative" ]; then
   done <<CONFIGURATIONS
 frames_network  wbe_frames        LANES=1 ROWS=4 QUERIES=false
 frames_host     wbe_frames        LANES=2 ROWS=3 EVICTIONS=2
+frames_ingress  wbe_frames        TAGS=3 LANES=2 ROWS=3 EVICTIONS=3 QUERIES=false
 refault_pipe    wbe_refault_pipe
 CONFIGURATIONS
   exit $status

@@ -30,6 +30,7 @@ const
   HOST_FORGETS     : true;   -- a core reset voids the host's pins
   SUPERSEDE        : true;   -- an acknowledged frame stops older frames matching
   SEQ_AT_COMPLETE  : true;   -- an aborted page does not advance the tag's number
+  END_ORDER        : true;   -- a page's frames are ordered by frame end, not binding
 
 -- ===========================================================================
 -- Types
@@ -43,6 +44,7 @@ type
   segment_t  : 0..SEGMENTS-1;
   count_t    : 1..SEGMENTS;
   version_t  : 0..EVICTIONS;     -- eviction order of a frame, 0 for none
+                                 -- (a frame being written has none with END_ORDER)
   seq_t      : 0..SEQ_MOD-1;
   session_t  : 0..SESSION_MOD-1;
   epoch_t    : 0..CORE_RESETS;
@@ -125,7 +127,9 @@ var
   owner          : array [lane_t] of array [row_t] of version_t;
   session        : session_t;
   session_valid  : boolean;
-  evicted        : version_t;
+  evicted        : version_t;   -- pages bound
+  ended          : version_t;   -- frames that reached frame end
+  waiting        : boolean;     -- a first pair waits at the head of the streams
   epoch          : epoch_t;
   reset_armed    : boolean;     -- runs without a core reset prove progress alone
   network        : array [net_t] of message;
@@ -172,11 +176,26 @@ begin
   return false;
 end;
 
+-- u is an older frame of the page than t, both live. With END_ORDER the
+-- older is the one that reached frame end first, and a frame being written is
+-- newer than every frame that has reached it; otherwise the one bound first.
+function older(u : tag_t; t : tag_t) : boolean;
+begin
+  if u = t | frame[u].state = Free | frame[t].state = Free then
+    return false;
+  elsif END_ORDER then
+    return frame[u].state = Complete
+           & (frame[t].state = Filling | frame[u].version < frame[t].version);
+  else
+    return frame[u].version < frame[t].version;
+  end;
+end;
+
 -- same-page rule: every older frame acknowledged with no send pending
 function older_settled(t : tag_t) : boolean;
 begin
   for u : tag_t do
-    if u != t & frame[u].state != Free & frame[u].version < frame[t].version then
+    if older(u, t) then
       if !all_acked(u) | sends_pending(u) then
         return false;
       end;
@@ -185,6 +204,7 @@ begin
   return true;
 end;
 
+-- the version of the newest frame that has one
 function newest_live() : version_t;
 var newest : version_t;
 begin
@@ -321,6 +341,8 @@ begin
   remote_session := 0;
   remote_applied := 0;
   evicted        := 0;
+  ended          := 0;
+  waiting        := false;
   epoch          := 0;
 end;
 end;
@@ -329,17 +351,52 @@ end;
 -- Binding, frame end and abort
 -- ===========================================================================
 
+-- A lane can take a page: no page in progress and RESERVE free rows.
+function lane_open(l : lane_t) : boolean;
+begin
+  return !lane[l].busy & lane[l].credit >= RESERVE;
+end;
+
+function filling_count() : 0..TAGS;
+var count : 0..TAGS;
+begin
+  count := 0;
+  for u : tag_t do
+    if frame[u].state = Filling then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- The ingress pairs the heads of the streams in order. A first pair that
+-- finds no free tag or no open lane waits at the head, and the beats behind
+-- it wait too: no frame end and no abort until it binds. There is one TID
+-- for each lane, as in the design, so a first pair arrives only while a lane
+-- has no page in progress. A first pair that can bind binds at once (rule
+-- "bind"): arriving first and binding later would only add states in which
+-- the frame ends wait while the binding is enabled.
+rule "first pair waits"
+  !waiting & evicted < EVICTIONS & filling_count() < LANES
+  & (forall u : tag_t do frame[u].state != Free end
+     | forall k : lane_t do !lane_open(k) end)
+==>
+begin
+  waiting := true;
+end;
+
 ruleset t : tag_t; l : lane_t do
   rule "bind"
     evicted < EVICTIONS & frame[t].state = Free
-    & !lane[l].busy & lane[l].credit >= RESERVE
-    & forall k : lane_t do k < l -> (lane[k].busy | lane[k].credit < RESERVE) end
+    & lane_open(l)
+    & forall k : lane_t do k < l -> !lane_open(k) end
   ==>
   begin
     for p : slot_t do
       assert !(host[p].valid & !host[p].old & host[p].tag = t) "tag bound while a host holds a pin on it";
     end;
     evicted := evicted + 1;
+    waiting := false;
     frame[t].state    := Filling;
     frame[t].seq      := next_seq[t];
     if !SEQ_AT_COMPLETE then
@@ -347,7 +404,11 @@ ruleset t : tag_t; l : lane_t do
     end;
     frame[t].lane     := l;
     frame[t].start    := lane[l].write;
-    frame[t].version  := evicted;
+    if END_ORDER then
+      frame[t].version := 0;
+    else
+      frame[t].version := evicted;
+    end;
     frame[t].pins     := 0;
     frame[t].matching := true;
     lane[l].credit := lane[l].credit - RESERVE;
@@ -359,11 +420,15 @@ end;
 
 ruleset t : tag_t; n : count_t do
   rule "frame end"
-    frame[t].state = Filling & n >= FEWEST
+    frame[t].state = Filling & n >= FEWEST & !waiting
   ==>
   var l : lane_t;
   begin
     l := frame[t].lane;
+    if END_ORDER then
+      ended := ended + 1;
+      frame[t].version := ended;
+    end;
     frame[t].state    := Complete;
     frame[t].segments := n;
     for s : segment_t do
@@ -400,7 +465,7 @@ end;
 
 ruleset t : tag_t do
   rule "abort"
-    frame[t].state = Filling
+    frame[t].state = Filling & !waiting
   ==>
   var l : lane_t;
   begin
@@ -549,7 +614,7 @@ ruleset i : net_t do
       frame[t].segment[m.segment].armed := false;
       if SUPERSEDE & all_acked(t) then
         for u : tag_t do
-          if frame[u].state != Free & frame[u].version < frame[t].version then
+          if older(u, t) then
             frame[u].matching := false;
           end;
         end;
@@ -603,14 +668,19 @@ ruleset p : slot_t do
   var found : boolean;
   var hit   : tag_t;
   begin
-    best  := 0;
     found := false;
     for u : tag_t do
-      if frame[u].state != Free & frame[u].matching & frame[u].version > best then
-        best  := frame[u].version;
-        hit   := u;
-        found := true;
+      if frame[u].state != Free & frame[u].matching then
+        if !found then
+          hit   := u;
+          found := true;
+        elsif older(hit, u) then
+          hit   := u;
+        end;
       end;
+    end;
+    if found then
+      best := frame[hit].version;
     end;
 
     if !found then
@@ -664,6 +734,7 @@ begin
   for l : lane_t do
     clear_lane(l);
   end;
+  waiting := false;
   for p : slot_t do
     if host[p].valid then
       if HOST_FORGETS then

@@ -17,7 +17,7 @@ const
 -- Design choices under check. Each one set the other way gives a
 -- counterexample (see the model's README).
   PIN_WINS      : true;    -- a pin beats a same-cycle free of its tag
-  SUPERSEDE     : true;    -- an acknowledged frame clears older entries of its page
+  SUPERSEDE     : true;    -- an acknowledged frame disables the older frame of its page
   READY_AHEAD   : true;    -- refault_q_ready is computed from the next cycle's count
   RECORD_BYPASS : true;    -- the resolve stage takes a waiting record write
 
@@ -37,9 +37,24 @@ type
   tag_state   : enum { Free, Filling, Complete, Acked };
   answer_kind : enum { Miss, Written, Pinned };
 
+  -- The frames of one page are ordered by frame end. The tail flag marks the
+  -- frame of a page that reached frame end last; pred links a frame, at its
+  -- frame end, to the tail it found. A frame being written has neither.
   cam_rec : record
     valid   : boolean;
+    enabled : boolean;           -- not superseded
     page    : page_t;
+    tail    : boolean;
+    link    : boolean;
+    pred    : tag_t;
+  end;
+
+  -- the removal of the cycle before, for the relink
+  relink_rec : record
+    valid : boolean;
+    tag   : tag_t;
+    link  : boolean;
+    pred  : tag_t;
   end;
 
   -- what the record holds: the frame that wrote it, and whether rows are in
@@ -83,7 +98,11 @@ var
   hold       : array [tag_t] of hold_t;
   gen        : array [tag_t] of gen_t;
   cam        : array [tag_t] of cam_rec;
-  younger    : array [tag_t] of array [tag_t] of boolean;   -- order matrix, written at binding
+  younger    : array [tag_t] of array [tag_t] of boolean;   -- order matrix: binding order, for frames being written
+  relink     : relink_rec;
+  -- reference order for the checks, not a table of the design: ended[u][v]
+  -- holds when u reached frame end before v
+  ended      : array [tag_t] of array [tag_t] of boolean;
   frame_record : array [tag_t] of record_rec;
   writes     : array [write_t] of write_rec;
   query      : boolean;               -- rq register
@@ -108,6 +127,45 @@ begin
   for v : tag_t do
     undefine younger[t][v];
     undefine younger[v][t];
+    undefine ended[t][v];
+    undefine ended[v][t];
+  end;
+end;
+
+procedure clear_relink();
+begin
+  undefine relink;
+  relink.valid := false;
+end;
+
+-- removal from the CAM (release or abort): the entry's link is kept for the
+-- relink of the next cycle
+procedure remove_entry(t : tag_t);
+begin
+  relink.valid := true;
+  relink.tag   := t;
+  relink.link  := cam[t].link;
+  if cam[t].link then
+    relink.pred := cam[t].pred;
+  end;
+  clear_cam(t);
+end;
+
+-- reference order of two live frames of one page: a frame being written is
+-- newer than every frame that reached frame end; two frames being written
+-- are in binding order, two that reached frame end in frame-end order
+function newer(v : tag_t; u : tag_t) : boolean;
+begin
+  if v = u then
+    return false;
+  elsif state[v] = Filling & state[u] = Filling then
+    return younger[v][u];
+  elsif state[v] = Filling then
+    return true;
+  elsif state[u] = Filling then
+    return false;
+  else
+    return ended[u][v];
   end;
 end;
 
@@ -204,6 +262,7 @@ end;
 
 startstate "reset"
 begin
+  clear_relink();
   for t : tag_t do
     state[t] := Free;
     pins[t]  := 0;
@@ -246,11 +305,12 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
        state[(event - 1) % TAGS] = Free & hold[(event - 1) % TAGS] = 0)
     -- frame end and abort of a filling frame
     & (event > TAGS*PAGES -> state[(event - TAGS*PAGES - 1) % TAGS] = Filling)
-    -- a frame is sent, so acknowledged, only after older frames of its page
+    -- a frame is sent, so acknowledged, only after the frames of its page
+    -- that reached frame end before it
     & (ack > 0 -> state[ack - 1] = Complete
                   & forall v : tag_t do
                       (v != ack - 1 & state[v] != Free & cam[v].valid & cam[ack - 1].valid) ->
-                        (cam[v].page != cam[ack - 1].page | !younger[ack - 1][v] | state[v] = Acked)
+                        (cam[v].page != cam[ack - 1].page | !newer(ack - 1, v) | state[v] = Acked)
                     end)
     -- the release logic sees the registered state
     & (free > 0 -> state[free - 1] = Acked & pins[free - 1] = 0)
@@ -269,27 +329,40 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
   var t         : tag_t;
   var released  : tag_t;
   var newest    : boolean;
+  var writing   : boolean;
   var in_flight : 0..3;
+  var end_link  : boolean;
+  var end_pred  : tag_t;
   begin
-    -- resolve: newest match, masked by the current state
+    -- resolve: newest match, masked by the current state. Frames being
+    -- written are the newest, the one bound last first; without one, the
+    -- newest match is the tail of the page.
     undefine resolved;
     resolved.valid := false;
     pin_now  := false;
     read_now := false;
     if match.valid then
-      found := false;
+      found   := false;
+      writing := false;
       for u : tag_t do
-        masked[u] := match.hit[u] & state[u] != Free;
+        masked[u] := match.hit[u] & cam[u].valid;
+        if masked[u] & state[u] = Filling then
+          writing := true;
+        end;
       end;
       for u : tag_t do
         if masked[u] then
-          newest := true;
-          for v : tag_t do
-            if v != u & masked[v] then
-              if younger[v][u] then
-                newest := false;
+          if writing then
+            newest := state[u] = Filling;
+            for v : tag_t do
+              if v != u & masked[v] & state[v] = Filling then
+                if younger[v][u] then
+                  newest := false;
+                end;
               end;
             end;
+          else
+            newest := cam[u].tail;
           end;
           if newest then
             assert !found "two newest matches";
@@ -300,13 +373,19 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
       end;
       resolved.valid := true;
       if !found then
+        for u : tag_t do
+          assert !masked[u] "refault miss while a frame of the page matches";
+        end;
         resolved.kind := Miss;
       else
         assert gen[best] = match.gen[best] "answer is a frame freed and bound again since the compare";
         assert cam[best].valid -> cam[best].page = 0 "answer is a frame of another page";
         for v : tag_t do
+          if masked[v] then
+            assert !newer(v, best) "answer is not the newest matching frame";
+          end;
           if v != best & cam[v].valid & state[v] = Acked then
-            assert !(cam[v].page = 0 & younger[v][best]) "answer is a frame superseded by a newer acknowledged frame";
+            assert !(cam[v].page = 0 & newer(v, best)) "answer is a frame superseded by a newer acknowledged frame";
           end;
         end;
         resolved.tag := best;
@@ -326,13 +405,28 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
       end;
     end;
 
+    -- frame end: the tail of the page as registered (a tail removed in this
+    -- cycle is found, and the relink of the next cycle moves the link)
+    end_link := false;
+    undefine end_pred;
+    if event > TAGS*PAGES & event <= TAGS*PAGES + TAGS then
+      t := (event - TAGS*PAGES - 1) % TAGS;
+      for v : tag_t do
+        if v != t & cam[v].valid & cam[v].enabled & cam[v].tail & cam[v].page = cam[t].page then
+          assert !end_link "two enabled tails of one page";
+          end_link := true;
+          end_pred := v;
+        end;
+      end;
+    end;
+
     -- compare: CAM as registered
     undefine compared;
     compared.valid := false;
     if query then
       compared.valid := true;
       for u : tag_t do
-        compared.hit[u] := cam[u].valid & cam[u].page = 0;
+        compared.hit[u] := cam[u].valid & cam[u].enabled & cam[u].page = 0;
         if compared.hit[u] then
           compared.gen[u] := gen[u];
         end;
@@ -368,18 +462,29 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
       pins[pin_tag] := pins[pin_tag] + 1;
     end;
 
-    -- last acknowledgment
+    -- relink: frames that linked to the frame removed in the cycle before
+    -- link to its predecessor
+    if relink.valid then
+      for v : tag_t do
+        if cam[v].valid & cam[v].link & cam[v].pred = relink.tag then
+          cam[v].link := relink.link;
+          if relink.link then
+            cam[v].pred := relink.pred;
+          else
+            undefine cam[v].pred;
+          end;
+        end;
+      end;
+    end;
+    clear_relink();
+
+    -- last acknowledgment: the frame disables its predecessor
     if ack > 0 then
       t := ack - 1;
       state[t] := Acked;
-      if SUPERSEDE & cam[t].valid then
-        for v : tag_t do
-          if v != t & cam[v].valid then
-            if cam[v].page = cam[t].page & younger[t][v] then
-              clear_cam(v);
-            end;
-          end;
-        end;
+      if SUPERSEDE & cam[t].valid & cam[t].link then
+        assert !cam[cam[t].pred].tail "superseded frame is the tail of its page";
+        cam[cam[t].pred].enabled := false;
       end;
     end;
 
@@ -390,7 +495,7 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
         state[t] := Free;
         pins[t]  := 0;
         hold[t]  := HOLD;
-        clear_cam(t);
+        remove_entry(t);
         clear_order(t);
       end;
     end;
@@ -411,8 +516,12 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
       state[t] := Filling;
       pins[t]  := 0;
       gen[t]   := 1 - gen[t];
-      cam[t].valid := true;
-      cam[t].page  := (event - 1) / TAGS;
+      cam[t].valid   := true;
+      cam[t].enabled := true;
+      cam[t].page    := (event - 1) / TAGS;
+      cam[t].tail    := false;
+      cam[t].link    := false;
+      undefine cam[t].pred;
       for v : tag_t do
         if v != t & state[v] != Free then
           younger[t][v] := true;
@@ -421,15 +530,32 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
       end;
       request_write(t, false);
     elsif event > TAGS*PAGES & event <= TAGS*PAGES + TAGS then
+      -- the frame takes its page's tail flag and links to the old tail; it
+      -- is complete from the same edge
       t := (event - TAGS*PAGES - 1) % TAGS;
       state[t] := Complete;
+      if end_link then
+        cam[end_pred].tail := false;
+      end;
+      cam[t].tail := true;
+      cam[t].link := end_link;
+      if end_link then
+        cam[t].pred := end_pred;
+      end;
+      for v : tag_t do
+        if v != t & (state[v] = Complete | state[v] = Acked) then
+          ended[v][t] := true;
+          ended[t][v] := false;
+        end;
+      end;
       request_write(t, true);
     elsif event > TAGS*PAGES + TAGS then
       t := (event - TAGS*PAGES - 1) % TAGS;
       state[t] := Free;
       pins[t]  := 0;
       hold[t]  := HOLD;
-      clear_cam(t);
+      remove_entry(t);
+      clear_order(t);
     end;
 
     -- record port: the refault read has priority
@@ -479,6 +605,24 @@ invariant "pins outstanding within the limit"
 invariant "idle tags hold no CAM entry"
   forall t : tag_t do
     state[t] = Free -> !cam[t].valid
+  end;
+
+invariant "the tail is the page's frame that reached frame end last"
+  forall t : tag_t do
+    (cam[t].valid & cam[t].tail) ->
+      ((state[t] = Complete | state[t] = Acked)
+       & forall v : tag_t do
+           (v != t & cam[v].valid & cam[v].page = cam[t].page & (state[v] = Complete | state[v] = Acked))
+             -> ended[v][t]
+         end)
+  end;
+
+invariant "an enabled frame that reached frame end has a tail in its page"
+  forall v : tag_t do
+    (cam[v].valid & cam[v].enabled & (state[v] = Complete | state[v] = Acked)) ->
+      exists t : tag_t do
+        cam[t].valid & cam[t].tail & cam[t].page = cam[v].page
+      end
   end;
 
 liveness "all tags free again"
