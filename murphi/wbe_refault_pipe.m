@@ -314,6 +314,10 @@ ruleset event : 0..TAGS*PAGES + 2*TAGS; ack : 0..TAGS; free : 0..TAGS;
                     end)
     -- the release logic sees the registered state
     & (free > 0 -> state[free - 1] = Acked & pins[free - 1] = 0)
+    -- releases and aborts share one removal port, at most one removal every
+    -- other cycle
+    & !(free > 0 & event > TAGS*PAGES + TAGS)
+    & ((free > 0 | event > TAGS*PAGES + TAGS) -> !relink.valid)
     & (release > 0 -> host[release - 1].valid)
     & (ask -> ready)
   ==>
