@@ -13,8 +13,22 @@
 # net and a strong cell drives the wire that the router has laid. The edits
 # are placed and routed as one trial, which is kept only if it leaves no
 # router violation and no new miss of setup, hold or the limits.
+#
+# A long routed wire breaks the limit by its own resistance and capacitance,
+# whatever drives it: on top A of the mended RTL a BUFx4f that this stage had
+# put beside the driver still gave 232 ps at sign-off (246 ps in the flow's
+# report) at the end of 150 um that the router had led round the pin rows of
+# lanes 2 and 3 for two pins 25 um apart, and a second buffer beside it
+# changed nothing. The first round therefore puts each buffer beside its
+# driver, and a later round gives a net that is still over the limit and
+# whose routed wire is longer than slew_eco_long_um its buffer at the point
+# of that wire that lies farthest from every pin of the net, outside the
+# partitions and macros, which splits the wire near its middle. (Placed at
+# the centre of the wire's bounding box in the first round, such buffers
+# raised top A's pins over the limits from 23 to 49.)
 
-set slew_eco_cell BUFx4f_ASAP7_75t_L
+set slew_eco_cell    BUFx4f_ASAP7_75t_L
+set slew_eco_long_um 60.0
 
 # Nets with a pin over its slew limit, with their drivers
 proc slew_eco_nets {} {
@@ -49,6 +63,63 @@ proc slew_eco_counts {} {
   return [regexp -all -line {VIOLATED} $text]
 }
 
+# The point of a net's routed wire farthest from every pin of the net,
+# outside block instances, in database units; empty when none qualifies.
+proc slew_eco_middle {net} {
+  set block [ord::get_db_block]
+  set wire  [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getLocation]
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set best {}
+  set best_score -1
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    set inside 0
+    foreach box $blocks {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set score -1
+    foreach pin $pins {
+      lassign $pin px py
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$score < 0 || $distance < $score} {
+        set score $distance
+      }
+    }
+    if {$score > $best_score} {
+      set best_score $score
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
 # One round: returns a dict of the nets buffered, the outcome and the figures.
 proc slew_eco_round {out round} {
   set block [ord::get_db_block]
@@ -74,12 +145,25 @@ proc slew_eco_round {out round} {
       puts "slew ECO: net $name has no cell driver, left alone"
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
+    set dbu    [$block getDefUnits]
+    set wire   [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+    set middle {}
+    if {$round > 1 && $length > $::slew_eco_long_um} {
+      set middle [slew_eco_middle $net]
+    }
+    if {[llength $middle] == 2} {
+      lassign $middle x y
+      set place "the middle of its $length um wire"
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+      set place "its driver"
+    }
     set buffer [insert_buffer -buffer_cell $::slew_eco_cell -net [get_nets $name] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name slew_eco_buffer -net_name slew_eco_net]
-    puts [format "slew ECO: buffer %s after %s/%s (%s) on net %s" [get_full_name $buffer] \
-      [[$driver getInst] getName] [[$driver getMTerm] getName] [[[$driver getInst] getMaster] getName] $name]
+    puts [format "slew ECO: buffer %s after %s/%s (%s) on net %s, at %s" [get_full_name $buffer] \
+      [[$driver getInst] getName] [[$driver getMTerm] getName] [[[$driver getInst] getMaster] getName] $name $place]
     lappend buffers [get_full_name $buffer]
   }
   set figures [follow_edits -detailed -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
