@@ -3336,6 +3336,81 @@ module wbe_tb;
   // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // ==========================================================================
+  // writing_order: frames of one page that are being written at once
+  // ==========================================================================
+  // Interface specification, section 7.2: of two frames of one page that are
+  // both being written, the one bound later is the newer. Sixty-four held
+  // frames take every tag in turn; frames k and k + 1 share a page when
+  // k has the parity of the offset. A query of such a page is accepted while
+  // both frames and the frame bound after them are being written, and must
+  // answer the newer frame with the tag that its packets carry later.
+  task automatic writing_order_pass(int offset);
+    wbe_page wave [$];
+    int      ids [$];
+    int      newer [$];
+    int      last_slot;
+    for (int k = 0; k < 64; k++) begin
+      bit shares;
+      shares = (k >= 1) && ((k - 1 - offset) % 2 == 0);
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE, shares ? int'(wave[k - 1].number) : -1));
+      hold_page[wave[$].id] = 1;
+    end
+    // frame k on TID k % 4 takes every fourth beat from beat 64 k on, so
+    // it binds 64 beats after frame k - 1 and four frames are written at once
+    last_slot = 64 * 63 + 3 + 4 * 63;
+    for (int slot = 0; slot <= last_slot; slot++) begin
+      int k;
+      int line;
+      k    = (slot - slot % 4) / 64;
+      line = (slot - 64 * k - slot % 4) / 4;
+      while (k >= 0 && k % 4 != slot % 4) begin
+        k--;
+        line = (slot - 64 * k - slot % 4) / 4;
+      end
+      if (k >= 0 && k < 64 && line >= 0 && line < 64) push_lines(wave[k], line, line);
+    end
+    // the query of each pair follows the first beats of the next frame
+    for (int k = 1; k < 64; k++) begin
+      if (wave[k].number != wave[k - 1].number) continue;
+      wait_pair(wave[(k + 1 < 64) ? k + 1 : k], 0);
+      cycles(BIND_BOUND + 2);
+      ids.push_back(refault_async(wave[k].number));
+      newer.push_back(k);
+    end
+    wait_ended(wave, 0);
+    foreach (wave[k]) free_page_acks(wave[k]);
+    drain();
+    foreach (ids[i]) begin
+      answer_t  a;
+      wbe_frame f;
+      f = frame_of(wave[newer[i]]);
+      if (!answers.exists(ids[i]) || f == null) begin
+        fail($sformatf("writing order: no answer or no frame for page %h", wave[newer[i]].number));
+        continue;
+      end
+      a = answers[ids[i]];
+      if (!(a.hit && a.rows == 0 && a.row == 0 && a.tag == f.tag)) begin
+        fail($sformatf("writing order: page %h, written at tags %0d and %0d, answered hit %0d rows %0d tag %0d; the frame bound later has tag %0d",
+                       wave[newer[i]].number, frame_of(wave[newer[i] - 1]).tag, f.tag, a.hit, a.rows, a.tag, f.tag));
+      end
+    end
+    note($sformatf("writing order, offset %0d: %0d queries of pages with two frames being written", offset, ids.size()));
+  endtask
+
+  task automatic test_writing_order();
+    configure();
+    gap_pct     = 0;
+    tready_pct  = 100;
+    drop_pct    = 0;
+    drop_first_copy_pct = 0;
+    rtt_ns      = 300.0;
+    auto_release_delay = 10;
+    writing_order_pass(0);
+    writing_order_pass(1);
+    check_all_released(64);
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload":   test_workload();
@@ -3354,6 +3429,7 @@ module wbe_tb;
       "status_boundary":  test_status_boundary();
       "full_ring_resend": test_full_ring_resend();
       "query_after_wait": test_query_after_wait();
+      "writing_order": test_writing_order();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
