@@ -3345,10 +3345,12 @@ module wbe_tb;
   // k has the parity of the offset. A query of such a page is accepted while
   // both frames and the frame bound after them are being written, and must
   // answer the newer frame with the tag that its packets carry later.
-  task automatic writing_order_pass(int offset);
+  task automatic writing_order_pass(int offset, ref bit [29:0] stale [$]);
     wbe_page wave [$];
     int      ids [$];
     int      newer [$];
+    int      stale_ids [$];
+    int      stale_index [$];
     int      last_slot;
     for (int k = 0; k < 64; k++) begin
       bit shares;
@@ -3370,13 +3372,30 @@ module wbe_tb;
       end
       if (k >= 0 && k < 64 && line >= 0 && line < 64) push_lines(wave[k], line, line);
     end
-    // the query of each pair follows the first beats of the next frame
-    for (int k = 1; k < 64; k++) begin
-      if (wave[k].number != wave[k - 1].number) continue;
-      wait_pair(wave[(k + 1 < 64) ? k + 1 : k], 0);
+    // Around the first beats of frame k, a query in every cycle of the
+    // page that frame k of the pass before wrote: that frame was released,
+    // and with tags taken in the same order frame k takes its tag. The
+    // query of each pair follows the first beats of the next frame.
+    for (int k = 0; k < 64; k++) begin
+      if (k < stale.size()) begin
+        if (k >= 1) wait_pair(wave[k - 1], 14);
+        for (int n = 0; n < 18; n++) begin
+          stale_ids.push_back(refault_async(stale[k]));
+          stale_index.push_back(k);
+        end
+      end
+      if (k >= 2 && wave[k - 1].number == wave[k - 2].number) begin
+        wait_pair(wave[k], 0);
+        cycles(BIND_BOUND + 2);
+        ids.push_back(refault_async(wave[k - 1].number));
+        newer.push_back(k - 1);
+      end
+    end
+    if (wave[63].number == wave[62].number) begin
+      wait_pair(wave[63], 0);
       cycles(BIND_BOUND + 2);
-      ids.push_back(refault_async(wave[k].number));
-      newer.push_back(k);
+      ids.push_back(refault_async(wave[63].number));
+      newer.push_back(63);
     end
     wait_ended(wave, 0);
     foreach (wave[k]) free_page_acks(wave[k]);
@@ -3395,10 +3414,19 @@ module wbe_tb;
                        wave[newer[i]].number, frame_of(wave[newer[i] - 1]).tag, f.tag, a.hit, a.rows, a.tag, f.tag));
       end
     end
+    foreach (stale_ids[i]) begin
+      if (!answers.exists(stale_ids[i]) || answers[stale_ids[i]].hit) begin
+        fail($sformatf("writing order: page %h, released in the pass before, answered a hit at the binding of a new frame",
+                       stale[stale_index[i]]));
+      end
+    end
+    stale = {};
+    foreach (wave[k]) stale.push_back(wave[k].number);
     note($sformatf("writing order, offset %0d: %0d queries of pages with two frames being written", offset, ids.size()));
   endtask
 
   task automatic test_writing_order();
+    bit [29:0] stale [$];
     configure();
     gap_pct     = 0;
     tready_pct  = 100;
@@ -3406,8 +3434,9 @@ module wbe_tb;
     drop_first_copy_pct = 0;
     rtt_ns      = 300.0;
     auto_release_delay = 10;
-    writing_order_pass(0);
-    writing_order_pass(1);
+    stale = {};
+    writing_order_pass(0, stale);
+    writing_order_pass(1, stale);
     check_all_released(64);
   endtask
 
