@@ -3344,7 +3344,10 @@ module wbe_tb;
   // frames take every tag in turn; frames k and k + 1 share a page when
   // k has the parity of the offset. A query of such a page is accepted while
   // both frames and the frame bound after them are being written, and must
-  // answer the newer frame with the tag that its packets carry later.
+  // answer the newer frame with the tag that its packets carry later. In
+  // the pass with offset 0, the last frame has a page of its own and is
+  // aborted at its sixth pair, behind the older frames of its lane; the
+  // next pass needs every frame of that lane released to have its tags.
   task automatic writing_order_pass(int offset, ref bit [29:0] stale [$]);
     wbe_page wave [$];
     int      ids [$];
@@ -3354,7 +3357,7 @@ module wbe_tb;
     int      last_slot;
     for (int k = 0; k < 64; k++) begin
       bit shares;
-      shares = (k >= 1) && ((k - 1 - offset) % 2 == 0);
+      shares = (k >= 1) && ((k - 1 - offset) % 2 == 0) && !(k == 63 && offset == 0);
       wave.push_back(make_page(k % 4, CHANGE_SPARSE, shares ? int'(wave[k - 1].number) : -1));
       hold_page[wave[$].id] = 1;
     end
@@ -3370,7 +3373,12 @@ module wbe_tb;
         k--;
         line = (slot - 64 * k - slot % 4) / 4;
       end
-      if (k >= 0 && k < 64 && line >= 0 && line < 64) push_lines(wave[k], line, line);
+      if (k == 63 && offset == 0 && line == 5) begin
+        evict_list.push_back(early_last(wave[k], line, 0));
+        shadow_list.push_back(early_last(wave[k], line, 1));
+      end else if (k >= 0 && k < 64 && line >= 0 && line < 64 && !(k == 63 && offset == 0 && line > 5)) begin
+        push_lines(wave[k], line, line);
+      end
     end
     // Around the first beats of frame k, a query in every cycle of the
     // page that frame k of the pass before wrote: that frame was released,
@@ -3437,6 +3445,7 @@ module wbe_tb;
     stale = {};
     writing_order_pass(0, stale);
     writing_order_pass(1, stale);
+
     check_all_released(64);
   endtask
 
