@@ -3344,6 +3344,119 @@ module wbe_tb;
   // ==========================================================================
   // Dispatch
   // ==========================================================================
+  // ==========================================================================
+  // writing_order: frames of one page that are being written at once
+  // ==========================================================================
+  // Interface specification, section 7.2: of two frames of one page that are
+  // both being written, the one bound later is the newer. Sixty-four held
+  // frames take every tag in turn; frames k and k + 1 share a page when
+  // k has the parity of the offset. A query of such a page is accepted while
+  // both frames and the frame bound after them are being written, and must
+  // answer the newer frame with the tag that its packets carry later. In
+  // the pass with offset 0, the last frame has a page of its own and is
+  // aborted at its sixth pair, behind the older frames of its lane; the
+  // next pass needs every frame of that lane released to have its tags.
+  task automatic writing_order_pass(int offset, ref bit [29:0] stale [$]);
+    wbe_page wave [$];
+    int      ids [$];
+    int      newer [$];
+    int      stale_ids [$];
+    int      stale_index [$];
+    int      last_slot;
+    for (int k = 0; k < 64; k++) begin
+      bit shares;
+      shares = (k >= 1) && ((k - 1 - offset) % 2 == 0) && !(k == 63 && offset == 0);
+      wave.push_back(make_page(k % 4, CHANGE_SPARSE, shares ? int'(wave[k - 1].number) : -1));
+      hold_page[wave[$].id] = 1;
+    end
+    // frame k on TID k % 4 takes every fourth beat from beat 64 k on, so
+    // it binds 64 beats after frame k - 1 and four frames are written at once
+    last_slot = 64 * 63 + 3 + 4 * 63;
+    for (int slot = 0; slot <= last_slot; slot++) begin
+      int k;
+      int line;
+      k    = (slot - slot % 4) / 64;
+      line = (slot - 64 * k - slot % 4) / 4;
+      while (k >= 0 && k % 4 != slot % 4) begin
+        k--;
+        line = (slot - 64 * k - slot % 4) / 4;
+      end
+      if (k == 63 && offset == 0 && line == 5) begin
+        evict_list.push_back(early_last(wave[k], line, 0));
+        shadow_list.push_back(early_last(wave[k], line, 1));
+      end else if (k >= 0 && k < 64 && line >= 0 && line < 64 && !(k == 63 && offset == 0 && line > 5)) begin
+        push_lines(wave[k], line, line);
+      end
+    end
+    // Around the first beats of frame k, a query in every cycle of the
+    // page that frame k of the pass before wrote: that frame was released,
+    // and with tags taken in the same order frame k takes its tag. The
+    // query of each pair follows the first beats of the next frame.
+    for (int k = 0; k < 64; k++) begin
+      if (k < stale.size()) begin
+        if (k >= 1) wait_pair(wave[k - 1], 14);
+        for (int n = 0; n < 18; n++) begin
+          stale_ids.push_back(refault_async(stale[k]));
+          stale_index.push_back(k);
+        end
+      end
+      if (k >= 2 && wave[k - 1].number == wave[k - 2].number) begin
+        wait_pair(wave[k], 0);
+        cycles(BIND_BOUND + 2);
+        ids.push_back(refault_async(wave[k - 1].number));
+        newer.push_back(k - 1);
+      end
+    end
+    if (wave[63].number == wave[62].number) begin
+      wait_pair(wave[63], 0);
+      cycles(BIND_BOUND + 2);
+      ids.push_back(refault_async(wave[63].number));
+      newer.push_back(63);
+    end
+    wait_ended(wave, 0);
+    foreach (wave[k]) free_page_acks(wave[k]);
+    drain();
+    foreach (ids[i]) begin
+      answer_t  a;
+      wbe_frame f;
+      f = frame_of(wave[newer[i]]);
+      if (!answers.exists(ids[i]) || f == null) begin
+        fail($sformatf("writing order: no answer or no frame for page %h", wave[newer[i]].number));
+        continue;
+      end
+      a = answers[ids[i]];
+      if (!(a.hit && a.rows == 0 && a.row == 0 && a.tag == f.tag)) begin
+        fail($sformatf("writing order: page %h, written at tags %0d and %0d, answered hit %0d rows %0d tag %0d; the frame bound later has tag %0d",
+                       wave[newer[i]].number, frame_of(wave[newer[i] - 1]).tag, f.tag, a.hit, a.rows, a.tag, f.tag));
+      end
+    end
+    foreach (stale_ids[i]) begin
+      if (!answers.exists(stale_ids[i]) || answers[stale_ids[i]].hit) begin
+        fail($sformatf("writing order: page %h, released in the pass before, answered a hit at the binding of a new frame",
+                       stale[stale_index[i]]));
+      end
+    end
+    stale = {};
+    foreach (wave[k]) stale.push_back(wave[k].number);
+    note($sformatf("writing order, offset %0d: %0d queries of pages with two frames being written", offset, ids.size()));
+  endtask
+
+  task automatic test_writing_order();
+    bit [29:0] stale [$];
+    configure();
+    gap_pct     = 0;
+    tready_pct  = 100;
+    drop_pct    = 0;
+    drop_first_copy_pct = 0;
+    rtt_ns      = 300.0;
+    auto_release_delay = 10;
+    stale = {};
+    writing_order_pass(0, stale);
+    writing_order_pass(1, stale);
+
+    check_all_released(64);
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload":   test_workload();
@@ -3362,6 +3475,7 @@ module wbe_tb;
       "status_boundary":  test_status_boundary();
       "full_ring_resend": test_full_ring_resend();
       "query_after_wait": test_query_after_wait();
+      "writing_order": test_writing_order();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
