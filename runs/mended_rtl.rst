@@ -126,3 +126,9 @@ Two ECO changes were tried (``flow/top/slew_eco.tcl``):
   of the net, outside the partitions (commit 7d4643b): top A route-42
   went from 23 to 8 to 6 pins in two rounds (the third round gave 26 and
   was taken back), top B route-13 from 46 to 6 to 5 to 1.
+
+The judge runs on those layouts (top A route-42, top B route-13) passed
+both groups: electrical 19 of 19 items, slack 36 of 36; top A setup
++25.7 ps and hold +2.7 ps, top B setup +14.1 ps and hold +9.3 ps. The
+flow's own report still has 6 pins of top A and 1 of top B over the limit;
+sign-off's extraction reads them under it.

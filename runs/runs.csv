@@ -133,3 +133,17 @@ signoff-7,wbe_lane,b,sign-off PASS (make signoff of commit 5cebd35),20.4,0.0,6.7
 signoff-6,wbe_tracker,b,sign-off PASS (make signoff of commit 5cebd35),26.6,0.0,8.8,0,0,8530.3,,,,runs/signoff/wbe_tracker_b_run6.txt
 signoff-7,wbe_top,a,sign-off PASS (route-39; make signoff of commit 5cebd35),61.0,0.0,5.5,0,0,9055.0,,62.64,2.14,runs/signoff/wbe_top_a_run7.txt
 signoff-4,wbe_top,b,sign-off PASS (route-11; make signoff of commit 5cebd35),21.5,0.0,9.0,0,0,9217.0,,63.44,2.27,runs/signoff/wbe_top_b_run4.txt
+route-5,wbe_tracker,a,global route (stopped: 1 M5 gcell edge over by one track; netlist with the frame-end order of a page's frames only),21.2,0.0,-7.3,1,,8590.2,59047,59.59,10.05,runs/mended_rtl.rst
+route-6,wbe_tracker,a,global route (trial on route-5's placement input: routability-driven timing-driven placement only; 1 edge over as before),21.2,0.0,-7.3,1,,,,59.59,,runs/mended_rtl.rst
+route-7,wbe_tracker,a,detailed route (trial: routability-driven placement at a density of 0.61; tightest bin 98%),21.8,0.0,8.8,0,0,8830.6,61938,61.15,14.55,runs/mended_rtl.rst
+route-8,wbe_tracker,a,detailed route (trial: M5 global-route adjustment 0.10; tightest bin 119%),17.0,0.0,10.2,0,,8842.4,62569,,13.04,runs/mended_rtl.rst
+route-5,wbe_tracker,b,finish (GDS; netlist with the frame-end order of a page's frames only),21.1,0.0,8.7,0,0,8799.8,60682,66.31,,runs/mended_rtl.rst
+route-9,wbe_tracker,a,finish (GDS; every mend; routability-driven placement at 0.61),16.0,0.0,10.1,0,0,8870.3,61641,61.41,9.84,runs/mended_rtl.rst
+route-6,wbe_tracker,b,finish (GDS; every mend; routability-driven placement at 0.61),35.3,0.0,10.5,0,0,8981.6,61940,67.59,13.59,runs/mended_rtl.rst
+route-10,wbe_lane,a,finish (GDS; mended RTL; figures of route-9),18.8,0.0,9.1,0,0,4238.2,22486,59.93,1.07,runs/mended_rtl.rst
+route-5,wbe_lane,b,finish (GDS; mended RTL; figures of route-4),20.3,0.0,6.7,0,0,4298.2,23553,65.58,2.13,runs/mended_rtl.rst
+route-40,wbe_top,a,finish (GDS; mended RTL; slew ECO beside the drivers: 23 to 8 pins in the flow's report; judge run: 5 pins over 150 ps at sign-off),9.5,0.0,8.6,0,0,,,,,runs/mended_rtl.rst
+route-41,wbe_top,a,ECO trial (buffer at the centre of each long wire's bounding box: 23 to 49 pins; taken back),9.5,0.0,8.6,0,0,,,,,runs/mended_rtl.rst
+route-42,wbe_top,a,finish (GDS; slew ECO beside the drivers then at the wire point farthest from the pins: 23 to 8 to 6 pins in the flow's report; judge run: slack and electrical pass),9.5,0.0,8.6,0,0,9303.0,61347,62.80,2.66,runs/mended_rtl.rst
+route-12,wbe_top,b,finish (GDS; mended RTL; slew ECO beside the drivers: 46 to 6 to 4 pins; judge run: 4 pins over 150 ps at sign-off),5.2,0.0,9.2,0,0,,,,,runs/mended_rtl.rst
+route-13,wbe_top,b,finish (GDS; slew ECO as route-42: 46 to 6 to 5 to 1 pins; judge run: slack and electrical pass),5.0,0.0,9.2,0,0,9313.6,60001,63.51,3.42,runs/mended_rtl.rst
