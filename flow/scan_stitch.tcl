@@ -111,6 +111,13 @@ foreach {port chain_bits} [dict get $scan_chains $level] {
     set old_net [$out_term getNet]
     $out_term disconnect
     $out_term connect $previous
+    # Synthesis may share the tie-off with other constant inputs (tracker
+    # A: a register whose input is constant 0); that net keeps its readers
+    # but gives up the port's name, which a netlist written from the DEF
+    # would otherwise join to the port.
+    if {$old_net ne "NULL" && [$old_net getName] eq [$out_term getName]} {
+      $old_net rename "[string map {\[ _ \] _} [$out_term getName]]source"
+    }
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set readers 0
       set drivers {}
