@@ -132,3 +132,19 @@ both groups: electrical 19 of 19 items, slack 36 of 36; top A setup
 +25.7 ps and hold +2.7 ps, top B setup +14.1 ps and hold +9.3 ps. The
 flow's own report still has 6 pins of top A and 1 of top B over the limit;
 sign-off's extraction reads them under it.
+
+6. Tracker A: a net named like its port
+=======================================
+
+The whole sign-off run of tracker A route-9 (stopped after its first
+groups) failed the structure check: ``scan_out[0]`` had drivers that can
+fight. Synthesis had shared the port's constant 0 with the input of the
+records unit's register ``above[0]``, whose input is constant 0; the scan
+stitch moved the port to the chain's last flop and left that net, with its
+tie cell and its reader, still named ``scan_out[0]``. The DEF keeps the
+name (``- scan_out[0] ( _094333_ L ) ( u_records.above\[0\]$_DFF_P_ D )``
+beside the pin on net ``_001695_``), and the netlist that sign-off writes
+from it joins the net to the port. The flow's own netlist had renamed it
+(``net_scan_out_0_``). Tracker B's netlist has no such net. The stitch now
+renames such a net (commit 0c91a72), and every level was laid out again
+from a clean checkout by ``make signoff``.
