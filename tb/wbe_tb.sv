@@ -2711,6 +2711,33 @@ module wbe_tb;
     tx_beats_allowed = (after < 0) ? -1 : tx_beats_taken + after;
   endtask
 
+  // Offers two segment packets of one stream with the transport stopped and
+  // lets the first go but its last beat, so that the header of the second
+  // waits in the skid entry behind the offered beat. The transport then
+  // takes that last beat and `taken` beats of the second packet, and a core
+  // reset is asserted while the next beat is offered.
+  task automatic cut_segment_behind(wbe_page first, wbe_page p, int taken, output wbe_frame f);
+    wbe_frame f_first;
+    tx_beats_allowed = tx_beats_taken;
+    schedule_one(first);
+    schedule_one(p);
+    while (!frame_ended(p)) @(posedge clk_core);
+    f_first = frame_of(first);
+    f = frame_of(p);
+    cycles(300);
+    tx_beats_allowed = tx_beats_taken + f_first.segment_rows[0];
+    while (!(tx_beats_taken == tx_beats_allowed && tx_tvalid === 1'b1)) @(posedge clk_tx);
+    repeat (3) @(posedge clk_tx);
+    if (tx_tlast !== 1'b1) fail("the beat offered after the rows of the first segment packet is not its last");
+    tx_beats_allowed = tx_beats_taken + 1 + taken;
+    while (!(tx_beats_taken == tx_beats_allowed && tx_tvalid === 1'b1)) @(posedge clk_tx);
+    repeat (3) @(posedge clk_tx);
+    note($sformatf("core reset with %0d beats of a segment packet taken whose header waited behind a last beat", taken));
+    assert_reset(1, 0);
+    repeat (16) @(posedge clk_tx);
+    tx_beats_allowed = -1;
+  endtask
+
   // The aborted packet last seen holds the k rows that reached the output,
   // zero beats up to the place of the last row, and the marker.
   function automatic void check_aborted(wbe_frame f, int k, int seen_before);
@@ -2779,6 +2806,18 @@ module wbe_tb;
       else if (aborted_seen != seen || packets_seen != complete + 1) fail("a segment packet offered in full before a core reset was not complete");
       drain();
     end
+
+    // The header of a 17-row segment packet loaded into the output register
+    // from the skid entry, behind the last beat of the packet before it; a
+    // core reset after 3 of its rows leaves it N + 2 beats long.
+    seen = aborted_seen;
+    complete = packets_seen;
+    cut_segment_behind(full_segment_page(2), full_segment_page(2), 3, f);
+    finish_reset(1, 0);
+    cycles(200);
+    if (packets_seen != complete + 1) fail("the segment packet before a cut one was not seen complete");
+    check_aborted(f, 3, seen);
+    drain();
 
     // A second core reset while the zero beats are sent: the packet ends as
     // the first reset made it.
