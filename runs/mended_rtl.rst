@@ -148,3 +148,21 @@ from it joins the net to the port. The flow's own netlist had renamed it
 (``net_scan_out_0_``). Tracker B's netlist has no such net. The stitch now
 renames such a net (commit 0c91a72), and every level was laid out again
 from a clean checkout by ``make signoff``.
+
+7. Make signoff from a clean checkout
+=====================================
+
+``make signoff`` ran on a clean clone of commit 0c91a72 with an empty
+build folder from 16:53 UTC on 2026-12-27; before its sign-off runs began
+(17:41 UTC) the clone was brought to commit 9c734a8, which adds bench tests
+only (the writing_order test and a case of abort_marker_place that kills
+the top's surviving mutant of the transport output's skid path), so that
+every sign-off run reads the testbench of 9c734a8. The layouts of that make
+are those of the runs above: the lanes' and tracker B's final DEF files are
+byte for byte those of lane A route-10, lane B route-5 and tracker B
+route-6; tracker A route-10 differs from route-9 only in the renamed net,
+and its LEF and Liberty views are byte for byte the same; the tops' runs of
+that make, top A route-43 and top B route-14, have the finishing figures of
+route-42 and B route-13, and their DEF files differ only in the name of one
+tie-off net that the stitch now renames (``scan_out_10_source``, before
+``former_port_net_37223``).

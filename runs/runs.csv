@@ -147,3 +147,6 @@ route-41,wbe_top,a,ECO trial (buffer at the centre of each long wire's bounding 
 route-42,wbe_top,a,finish (GDS; slew ECO beside the drivers then at the wire point farthest from the pins: 23 to 8 to 6 pins in the flow's report; judge run: slack and electrical pass),9.5,0.0,8.6,0,0,9303.0,61347,62.80,2.66,runs/mended_rtl.rst
 route-12,wbe_top,b,finish (GDS; mended RTL; slew ECO beside the drivers: 46 to 6 to 4 pins; judge run: 4 pins over 150 ps at sign-off),5.2,0.0,9.2,0,0,,,,,runs/mended_rtl.rst
 route-13,wbe_top,b,finish (GDS; slew ECO as route-42: 46 to 6 to 5 to 1 pins; judge run: slack and electrical pass),5.0,0.0,9.2,0,0,9313.6,60001,63.51,3.42,runs/mended_rtl.rst
+route-10,wbe_tracker,a,finish (GDS; make signoff from a clean checkout; as route-9 with the stitch's tie-off net renamed),16.0,0.0,10.1,0,0,8870.3,61641,61.41,9.84,runs/mended_rtl.rst
+route-43,wbe_top,a,finish (GDS; make signoff from a clean checkout; figures of route-42; one tie-off net renamed),9.5,0.0,8.6,0,0,9303.0,61347,62.80,2.66,runs/mended_rtl.rst
+route-14,wbe_top,b,finish (GDS; make signoff from a clean checkout; figures of route-13; one tie-off net renamed),5.0,0.0,9.2,0,0,9313.6,60001,63.51,3.42,runs/mended_rtl.rst
