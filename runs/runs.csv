@@ -150,3 +150,7 @@ route-13,wbe_top,b,finish (GDS; slew ECO as route-42: 46 to 6 to 5 to 1 pins; ju
 route-10,wbe_tracker,a,finish (GDS; make signoff from a clean checkout; as route-9 with the stitch's tie-off net renamed),16.0,0.0,10.1,0,0,8870.3,61641,61.41,9.84,runs/mended_rtl.rst
 route-43,wbe_top,a,finish (GDS; make signoff from a clean checkout; figures of route-42; one tie-off net renamed),9.5,0.0,8.6,0,0,9303.0,61347,62.80,2.66,runs/mended_rtl.rst
 route-14,wbe_top,b,finish (GDS; make signoff from a clean checkout; figures of route-13; one tie-off net renamed),5.0,0.0,9.2,0,0,9313.6,60001,63.51,3.42,runs/mended_rtl.rst
+signoff-11,wbe_lane,a,sign-off PASS (route-10; make signoff of commit 9c734a8 from a clean checkout),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run11.txt
+signoff-9,wbe_tracker,a,sign-off PASS (route-10; make signoff of commit 9c734a8 from a clean checkout),21.1,0.0,9.8,0,0,8870.3,,,,runs/signoff/wbe_tracker_a_run9.txt
+signoff-8,wbe_lane,b,sign-off PASS (route-5; make signoff of commit 9c734a8 from a clean checkout),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run8.txt
+signoff-7,wbe_tracker,b,sign-off PASS (route-6; make signoff of commit 9c734a8 from a clean checkout),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run7.txt

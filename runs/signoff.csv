@@ -9,7 +9,7 @@ wbe_lane-a,excepted_endpoints,0
 wbe_lane-a,exceptions,2
 wbe_lane-a,hold_slack_ns,0.006416
 wbe_lane-a,period_ns,0.74
-wbe_lane-a,power_mw,39.536
+wbe_lane-a,power_mw,39.5297
 wbe_lane-a,setup_slack_ns,0.032472
 wbe_lane-a,synth_cells,15932
 wbe_lane-a,timed_endpoints,33932
@@ -24,7 +24,7 @@ wbe_lane-b,excepted_endpoints,0
 wbe_lane-b,exceptions,2
 wbe_lane-b,hold_slack_ns,0.006654
 wbe_lane-b,period_ns,0.74
-wbe_lane-b,power_mw,39.8348
+wbe_lane-b,power_mw,39.8282
 wbe_lane-b,setup_slack_ns,0.020371
 wbe_lane-b,synth_cells,15932
 wbe_lane-b,timed_endpoints,33932
@@ -66,30 +66,30 @@ wbe_top-b,wire_length_um,1.33498e+06
 wbe_tracker-a,bench_lane_bits,128
 wbe_tracker-a,bench_page_cycles,64
 wbe_tracker-a,bench_refault_cycles,6
-wbe_tracker-a,cell_area_um2,8576.58
+wbe_tracker-a,cell_area_um2,8870.28
 wbe_tracker-a,core_area_um2,15419
 wbe_tracker-a,die_area_um2,16048.7
 wbe_tracker-a,excepted_endpoints,0
 wbe_tracker-a,exceptions,2
-wbe_tracker-a,hold_slack_ns,0.00813
+wbe_tracker-a,hold_slack_ns,0.009774
 wbe_tracker-a,period_ns,0.74
-wbe_tracker-a,power_mw,29.0159
-wbe_tracker-a,setup_slack_ns,0.029203
-wbe_tracker-a,synth_cells,50401
-wbe_tracker-a,timed_endpoints,43352
-wbe_tracker-a,wire_length_um,427701
+wbe_tracker-a,power_mw,29.2376
+wbe_tracker-a,setup_slack_ns,0.021099
+wbe_tracker-a,synth_cells,52684
+wbe_tracker-a,timed_endpoints,44042
+wbe_tracker-a,wire_length_um,427814
 wbe_tracker-b,bench_lane_bits,128
 wbe_tracker-b,bench_page_cycles,64
 wbe_tracker-b,bench_refault_cycles,6
-wbe_tracker-b,cell_area_um2,8530.29
+wbe_tracker-b,cell_area_um2,8981.64
 wbe_tracker-b,core_area_um2,14164.2
 wbe_tracker-b,die_area_um2,14755.4
 wbe_tracker-b,excepted_endpoints,0
 wbe_tracker-b,exceptions,2
-wbe_tracker-b,hold_slack_ns,0.008847
+wbe_tracker-b,hold_slack_ns,0.007386
 wbe_tracker-b,period_ns,0.74
-wbe_tracker-b,power_mw,28.7759
-wbe_tracker-b,setup_slack_ns,0.026623
-wbe_tracker-b,synth_cells,50401
-wbe_tracker-b,timed_endpoints,43352
-wbe_tracker-b,wire_length_um,401569
+wbe_tracker-b,power_mw,30.1065
+wbe_tracker-b,setup_slack_ns,0.039573
+wbe_tracker-b,synth_cells,52684
+wbe_tracker-b,timed_endpoints,44042
+wbe_tracker-b,wire_length_um,406041
