@@ -154,3 +154,4 @@ signoff-11,wbe_lane,a,sign-off PASS (route-10; make signoff of commit 9c734a8 fr
 signoff-9,wbe_tracker,a,sign-off PASS (route-10; make signoff of commit 9c734a8 from a clean checkout),21.1,0.0,9.8,0,0,8870.3,,,,runs/signoff/wbe_tracker_a_run9.txt
 signoff-8,wbe_lane,b,sign-off PASS (route-5; make signoff of commit 9c734a8 from a clean checkout),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run8.txt
 signoff-7,wbe_tracker,b,sign-off PASS (route-6; make signoff of commit 9c734a8 from a clean checkout),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run7.txt
+signoff-8,wbe_top,a,sign-off PASS (route-43; make signoff of commit 9c734a8 from a clean checkout),25.7,0.0,2.7,0,0,9303.0,,62.80,2.66,runs/signoff/wbe_top_a_run8.txt

@@ -15,7 +15,28 @@ neighbour).
 
 ![Floorplan of the top, revision A: west column, the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the north and south bands, the monitor keep-out at the north-west and the two register-file stacks at the east](runs/readme_top.png)
 
-## State of the RTL and the layouts
+## Sign-off of commit 9c734a8
+
+`make signoff` ran on a clean clone of the repository with an empty build
+folder from 16:53 UTC on 2026-12-27 (`runs/mended_rtl.rst`, section 7):
+every level of both revisions laid out from the RTL, then the sign-off
+runs, then the project's own checks. Commits after 9c734a8 change records
+and documents only.
+
+| Level | Revision A | Revision B |
+|---|---|---|
+| `wbe_lane` | SIGNOFF PASS (run 11), 27 checks | SIGNOFF PASS (run 8), 27 checks |
+| `wbe_tracker` | SIGNOFF PASS (run 9), 27 checks | SIGNOFF PASS (run 7), 27 checks |
+| `wbe_top` | SIGNOFF PASS (run 8, route-43), 28 checks | in progress (run 5, route-14) |
+| own checks (`make checks`, `make check-floorplan`) | to run after the tops | to run after the tops |
+
+The lock check is N/A in these runs, since the clone had no locked files
+beside it; `signoff lock` on the same commit passes (0 of 3 locked files
+changed). The pending list (`signoff/pending`) holds no row. Excerpts are
+under `runs/signoff/` (`wbe_top_a_run8.txt` and the partitions' runs named
+above), the figures in `runs/signoff.csv` and the rows in `runs/runs.csv`.
+
+## The mends in this RTL
 
 The RTL carries mends of six faults seen at the ports, each with a bench
 test that fails on the RTL before it and passes after it:
@@ -29,37 +50,38 @@ test that fails on the RTL before it and passes after it:
 | a stale acknowledgment just before a status request was not counted in its packet | every counter taken at one fixed delay after the request's decode (`rtl/wbe_top_framer.sv`, `wbe_top_ack_decoder.sv`; interface 6.3, 6.4) | `status_boundary` |
 | the lane's open-frame assertion fired on a legal read of a full ring | the assertion holds rows open only while a frame is written (`rtl/wbe_lane.sv`, `wbe_lane_packer.sv`) | `full_ring_resend` |
 
-Both revisions of every level are laid out again from the one new
-netlist of each level (`runs/mended_rtl.rst`, rows route-40 and later of
-`runs/runs.csv`). Sign-off of these layouts is in progress; until its
-results are recorded here, no level of the mended design is signed off.
-The judge runs `signoff run signoff/wbe_top.toml --only slack,electrical`
-on top A route-42 and top B route-13 passed both groups (top A setup
-+25.7 ps, hold +2.7 ps; top B setup +14.1 ps, hold +9.3 ps). The last
-sign-off of every level (SIGNOFF PASS at all six, commit 5cebd35) is of the
-RTL before the mends; its records stay under `runs/signoff/`.
+The constraints' reason for the 740 ps bound on the FIFO last-flag reads
+states the read's real timing (`constraints/wbe_top.sdc`). Every level of
+both revisions was laid out again from the one new netlist of each level
+(`runs/mended_rtl.rst`). The sign-off of the RTL before the mends (SIGNOFF
+PASS at all six, commit 5cebd35) is recorded under `runs/signoff/` and in
+`runs/top_closure.rst`; release 1.0 in `runs/release_1.0.rst`.
 
 ## Targets and results
 
-Figures of the mended design's layouts: flow figures from the finishing
-reports of the runs named (`runs/runs.csv`), the tops' slack and slew from
-the judge runs (`runs/mended_rtl.rst`, section 5), bench figures from the
-sign-off command's bench check of the merged RTL.
+Figures of the sign-off runs above where they exist (partitions, top A),
+else of the flow's finishing reports and the judge run
+`signoff run signoff/wbe_top.toml --only slack,electrical` of top B
+route-13, whose layout is that of route-14 (`runs/mended_rtl.rst`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Page rate at 128 bits a lane | 64 cycles a page | 64 cycles a page | bench check (`bench_page_cycles`) |
+| Page rate at 128 bits a lane | 64 cycles a page | 64 cycles a page | bench of every run above (`bench_page_cycles`) |
 | Lane datapath width | 64 to 128 bits | 128 | the same (`bench_lane_bits`) |
 | Refault answer | at most 7 cycles | 6 cycles | the same (`bench_refault_cycles`) |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +18.8 ps (A), +20.3 ps (B); tracker +16.0 ps (A), +35.3 ps (B) in the flow; top A +25.7 ps, top B +14.1 ps at sign-off | lane A route-10, lane B route-5, tracker A route-9, tracker B route-6; judge runs of top A route-42 and top B route-13 |
-| Hold (fast corner) | 0 ps | lane +9.1 ps (A), +6.7 ps (B); tracker +10.1 ps (A), +10.5 ps (B) in the flow; top A +2.7 ps, top B +9.3 ps at sign-off | the same |
-| Slew limit | 150 ps | met at sign-off at both tops (electrical 19 of 19 items) | judge runs of top A route-42 and top B route-13 |
-| Partition utilization, revision A | 60% | lane 58.09% placed, 59.93% final; tracker 60.19% placed, 61.41% final | lane A route-10, tracker A route-9 |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.7 ps; top B +14.1 ps (judge run) | lane A run 11, lane B run 8, tracker A run 9, tracker B run 7, top A run 8, top B route-13 judge run |
+| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +9.8 ps (A), +7.4 ps (B); top A +2.7 ps; top B +9.3 ps (judge run) | the same |
+| Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
+| Port registers' clock skew | 37 ps from the mean | top A 16.9 ps | top A run 8 |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.74% (A and B); top A 1.77% | the runs above |
+| Slew limit | 150 ps | met at every level; worst at top A 149.8 ps (`rebuffer13262/A`, slow corner); top B met in its judge run | the runs above |
+| Partition utilization, revision A | 60% | lane 58.09% placed, 59.93% final; tracker 60.19% placed, 61.41% final | lane A route-10, tracker A route-10 |
 | Partition utilization, revision B | at most 66% | lane 63.11% placed, 65.58% final; tracker 65.33% placed, 67.59% final (over) | lane B route-5, tracker B route-6 |
-| SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 9.84% (A), 13.59% (B); top 2.66% (A), 3.42% (B) | the runs above, top A route-42, top B route-13 |
+| SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 9.84% (A), 13.59% (B); top 2.66% (A), 3.42% (B) | the same and top A route-43, top B route-14 |
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl` |
-| Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | `flow/plan.tcl` |
-| Sign-off, every level, both revisions | SIGNOFF PASS | in progress | |
+| Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | goal check of top A run 8 |
+| Power, top A | (reported) | 311.7 mW | top A run 8 |
+| Sign-off, every level, both revisions | SIGNOFF PASS | five of six levels PASS; top B in progress | the runs above |
 
 ## State
 
@@ -70,27 +92,37 @@ Closed:
 - the RTL of every unit at full size, all 28 macros, with the six mends
   above;
 - the testbench and reference model: every run of `design.json` passes in
-  the simulator and in the sign-off command's bench check; the
-  protocol models (`murphi/`, `make model`) order a page's frames by frame
-  end and show by a counterexample that the binding order deadlocks;
-- the layouts of both revisions from the mended netlists.
+  the simulator and in the sign-off command's bench, coverage and mutant
+  checks; the protocol models (`murphi/`, `make model`) order a page's
+  frames by frame end and show by a counterexample that the binding order
+  deadlocks;
+- the layouts of both revisions from the mended netlists, from a clean
+  checkout;
+- SIGNOFF PASS of both lanes, both trackers and top A (above).
 
 Open:
-- sign-off of every level of both revisions on the new layouts, the
-  project's own checks and the hand-off views;
+- top B's sign-off run, the project's own checks of both revisions and the
+  hand-off views (`make handoff REV=a`, `REV=b`) of this make;
 - revision B's tracker: 65.33% utilization on the placed database (the
   floorplan check's measure, limit 66%), 67.59% after the clock tree and
-  the hold repair; the mends added 292.5 um2 of cells (3.9%) to an outline
-  that the plan's heights fix;
+  the hold repair, over the 66% that the requirements allow after the
+  strip; the mends added 292.5 um2 of cells (3.9%) to an outline that the
+  plan's heights fix;
 - revision A's tracker: 60.19% placed and 61.41% final against the
   specification's 60% (the limits' die-area goal fixes its outline);
 - the bench's runs take 44 to 77 s in all under the sign-off command
   (its guidance is 40 s), depending on the machine's load;
 - the tops' slew: the ECO stage's buffers bring every pin under 150 ps at
-  sign-off, but the flow's own report keeps 6 pins of top A and 1 of top B
-  over it, on nets that the router leads round the lanes' pin rows;
-- thin margins: top A's hold +2.7 ps (judge run); the lane's worst path
-  is its port `in_valid` into the arrival clock gate's enable.
+  sign-off (top A's worst 149.8 ps), but the flow's own report keeps 6 pins
+  of top A and 1 of top B over it, on nets that the router leads round the
+  lanes' pin rows;
+- thin margins: top A's hold +2.7 ps (`evict_tdata[329]` into the
+  eviction skid buffer, fast corner) and its worst slew 149.8 ps;
+- surviving mutants that the bench does not reach: order-matrix bits of
+  the tracker's page CAM for tag pairs bound in reverse order (tags are
+  handed out lowest first), the lane reset synchronizer's test mode, the
+  refault unit's reset of a data register, and one egress hop's segment
+  flag; the mutant checks pass with 27 of 30 (tracker) and 26 of 30 (top).
 
 No patch-style ECO or metal change is kept: the top's ECO stage
 (`flow/top/eco.tcl`, `flow/top/slew_eco.tcl`) runs in every build.
