@@ -27,7 +27,7 @@ and documents only.
 |---|---|---|
 | `wbe_lane` | SIGNOFF PASS (run 11), 27 checks | SIGNOFF PASS (run 8), 27 checks |
 | `wbe_tracker` | SIGNOFF PASS (run 9), 27 checks | SIGNOFF PASS (run 7), 27 checks |
-| `wbe_top` | SIGNOFF PASS (run 8, route-43), 28 checks | in progress (run 5, route-14) |
+| `wbe_top` | SIGNOFF PASS (run 8, route-43), 28 checks | run 5 (route-14) in progress: 26 checks passed, none failed, DRC still running at 21:05 UTC |
 | own checks (`make checks`, `make check-floorplan`) | to run after the tops | to run after the tops |
 
 The lock check is N/A in these runs, since the clone had no locked files
@@ -81,7 +81,7 @@ route-13, whose layout is that of route-14 (`runs/mended_rtl.rst`).
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl` |
 | Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | goal check of top A run 8 |
 | Power, top A | (reported) | 311.7 mW | top A run 8 |
-| Sign-off, every level, both revisions | SIGNOFF PASS | five of six levels PASS; top B in progress | the runs above |
+| Sign-off, every level, both revisions | SIGNOFF PASS | five of six levels PASS; top B run 5 in progress (26 checks passed, none failed, DRC running) | the runs above |
 
 ## State
 
@@ -101,8 +101,10 @@ Closed:
 - SIGNOFF PASS of both lanes, both trackers and top A (above).
 
 Open:
-- top B's sign-off run, the project's own checks of both revisions and the
-  hand-off views (`make handoff REV=a`, `REV=b`) of this make;
+- top B's sign-off run 5 (at 21:05 UTC: slack, electrical, clocks, LVS,
+  IR, mutants and 20 other checks passed, none failed; DRC still
+  running), the project's own checks of both revisions and the hand-off
+  views (`make handoff REV=a`, `REV=b`) of this make;
 - revision B's tracker: 65.33% utilization on the placed database (the
   floorplan check's measure, limit 66%), 67.59% after the clock tree and
   the hold repair, over the 66% that the requirements allow after the
