@@ -155,3 +155,4 @@ signoff-9,wbe_tracker,a,sign-off PASS (route-10; make signoff of commit 9c734a8 
 signoff-8,wbe_lane,b,sign-off PASS (route-5; make signoff of commit 9c734a8 from a clean checkout),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run8.txt
 signoff-7,wbe_tracker,b,sign-off PASS (route-6; make signoff of commit 9c734a8 from a clean checkout),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run7.txt
 signoff-8,wbe_top,a,sign-off PASS (route-43; make signoff of commit 9c734a8 from a clean checkout),25.7,0.0,2.7,0,0,9303.0,,62.80,2.66,runs/signoff/wbe_top_a_run8.txt
+signoff-5,wbe_top,b,sign-off PASS (route-14; make signoff of commit 9c734a8 from a clean checkout),14.1,0.0,9.3,0,0,9313.6,,63.51,3.42,runs/signoff/wbe_top_b_run5.txt

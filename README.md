@@ -27,13 +27,13 @@ and documents only.
 |---|---|---|
 | `wbe_lane` | SIGNOFF PASS (run 11), 27 checks | SIGNOFF PASS (run 8), 27 checks |
 | `wbe_tracker` | SIGNOFF PASS (run 9), 27 checks | SIGNOFF PASS (run 7), 27 checks |
-| `wbe_top` | SIGNOFF PASS (run 8, route-43), 28 checks | run 5 (route-14) in progress: 26 checks passed, none failed, DRC still running at 21:05 UTC |
-| own checks (`make checks`, `make check-floorplan`) | to run after the tops | to run after the tops |
+| `wbe_top` | SIGNOFF PASS (run 8, route-43), 28 checks | SIGNOFF PASS (run 5, route-14), 29 checks |
+| own checks (`make checks`, `make check-floorplan`) | running at 21:12 UTC | running at 21:12 UTC |
 
-The lock check is N/A in these runs, since the clone had no locked files
-beside it; `signoff lock` on the same commit passes (0 of 3 locked files
-changed). The pending list (`signoff/pending`) holds no row. Excerpts are
-under `runs/signoff/` (`wbe_top_a_run8.txt` and the partitions' runs named
+The lock check is N/A in the partitions' runs and top A's, since the clone
+had no locked files beside it until top B's run, whose lock check passes;
+`signoff lock` on the same commit passes (0 of 3 locked files changed). The pending list (`signoff/pending`) holds no row. Excerpts are
+under `runs/signoff/` (`wbe_top_a_run8.txt`, `wbe_top_b_run5.txt` and the partitions' runs named
 above), the figures in `runs/signoff.csv` and the rows in `runs/runs.csv`.
 
 ## The mends in this RTL
@@ -59,29 +59,27 @@ PASS at all six, commit 5cebd35) is recorded under `runs/signoff/` and in
 
 ## Targets and results
 
-Figures of the sign-off runs above where they exist (partitions, top A),
-else of the flow's finishing reports and the judge run
-`signoff run signoff/wbe_top.toml --only slack,electrical` of top B
-route-13, whose layout is that of route-14 (`runs/mended_rtl.rst`).
+Figures of the sign-off runs above, and of the flow's finishing reports
+for utilization and SLVT share (`runs/runs.csv`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Page rate at 128 bits a lane | 64 cycles a page | 64 cycles a page | bench of every run above (`bench_page_cycles`) |
 | Lane datapath width | 64 to 128 bits | 128 | the same (`bench_lane_bits`) |
 | Refault answer | at most 7 cycles | 6 cycles | the same (`bench_refault_cycles`) |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.7 ps; top B +14.1 ps (judge run) | lane A run 11, lane B run 8, tracker A run 9, tracker B run 7, top A run 8, top B route-13 judge run |
-| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +9.8 ps (A), +7.4 ps (B); top A +2.7 ps; top B +9.3 ps (judge run) | the same |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.7 ps; top B +14.1 ps | lane A run 11, lane B run 8, tracker A run 9, tracker B run 7, top A run 8, top B run 5 |
+| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +9.8 ps (A), +7.4 ps (B); top A +2.7 ps; top B +9.3 ps | the same |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port registers' clock skew | 37 ps from the mean | top A 16.9 ps | top A run 8 |
-| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.74% (A and B); top A 1.77% | the runs above |
-| Slew limit | 150 ps | met at every level; worst at top A 149.8 ps (`rebuffer13262/A`, slow corner); top B met in its judge run | the runs above |
+| Port registers' clock skew | 37 ps from the mean | top A 16.9 ps, top B 23.8 ps | top A run 8, top B run 5 |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.74% (A and B); top A 1.77%; top B 1.73% | the runs above |
+| Slew limit | 150 ps | met at every level; worst at top A 149.8 ps (`rebuffer13262/A`), top B 146.3 ps, slow corner | the runs above |
 | Partition utilization, revision A | 60% | lane 58.09% placed, 59.93% final; tracker 60.19% placed, 61.41% final | lane A route-10, tracker A route-10 |
 | Partition utilization, revision B | at most 66% | lane 63.11% placed, 65.58% final; tracker 65.33% placed, 67.59% final (over) | lane B route-5, tracker B route-6 |
 | SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 9.84% (A), 13.59% (B); top 2.66% (A), 3.42% (B) | the same and top A route-43, top B route-14 |
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl` |
 | Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | goal check of top A run 8 |
-| Power, top A | (reported) | 311.7 mW | top A run 8 |
-| Sign-off, every level, both revisions | SIGNOFF PASS | five of six levels PASS; top B run 5 in progress (26 checks passed, none failed, DRC running) | the runs above |
+| Power of the top | (reported) | 311.7 mW (A), 314.0 mW (B) | top A run 8, top B run 5 |
+| Sign-off, every level, both revisions | SIGNOFF PASS | SIGNOFF PASS at every level of both revisions | the runs above |
 
 ## State
 
@@ -98,13 +96,11 @@ Closed:
   deadlocks;
 - the layouts of both revisions from the mended netlists, from a clean
   checkout;
-- SIGNOFF PASS of both lanes, both trackers and top A (above).
+- SIGNOFF PASS of every level of both revisions (above).
 
 Open:
-- top B's sign-off run 5 (at 21:05 UTC: slack, electrical, clocks, LVS,
-  IR, mutants and 20 other checks passed, none failed; DRC still
-  running), the project's own checks of both revisions and the hand-off
-  views (`make handoff REV=a`, `REV=b`) of this make;
+- the project's own checks of this make (running at 21:12 UTC) and the
+  hand-off views (`make handoff REV=a`, `REV=b`) of its layouts;
 - revision B's tracker: 65.33% utilization on the placed database (the
   floorplan check's measure, limit 66%), 67.59% after the clock tree and
   the hold repair, over the 66% that the requirements allow after the
