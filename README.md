@@ -20,15 +20,20 @@ neighbour).
 `make signoff` ran on a clean clone of the repository with an empty build
 folder from 16:53 UTC on 2026-12-27 (`runs/mended_rtl.rst`, section 7):
 every level of both revisions laid out from the RTL, then the sign-off
-runs, then the project's own checks. Commits after 9c734a8 change records
-and documents only.
+runs, then the project's own checks; it ended at 21:12 UTC with no failed
+step. Commits after 9c734a8 change records and documents only. The own
+checks cover scan shift through every chain, the four-state reset check,
+flat timing across the hierarchy, the clock reports, the pin comparison,
+the static drop summed over the levels (A: 2.52% on VSS, 2.41% on VDD; B:
+2.47% and 2.33%, against 3%), equivalence of every level with its RTL, and
+the floorplan and scan targets of every placed level.
 
 | Level | Revision A | Revision B |
 |---|---|---|
 | `wbe_lane` | SIGNOFF PASS (run 11), 27 checks | SIGNOFF PASS (run 8), 27 checks |
 | `wbe_tracker` | SIGNOFF PASS (run 9), 27 checks | SIGNOFF PASS (run 7), 27 checks |
 | `wbe_top` | SIGNOFF PASS (run 8, route-43), 28 checks | SIGNOFF PASS (run 5, route-14), 29 checks |
-| own checks (`make checks`, `make check-floorplan`) | running at 21:12 UTC | running at 21:12 UTC |
+| own checks (`make checks`, `make check-floorplan`) | PASS | PASS |
 
 The lock check is N/A in the partitions' runs and top A's, since the clone
 had no locked files beside it until top B's run, whose lock check passes;
@@ -96,11 +101,13 @@ Closed:
   deadlocks;
 - the layouts of both revisions from the mended netlists, from a clean
   checkout;
-- SIGNOFF PASS of every level of both revisions (above).
+- SIGNOFF PASS of every level of both revisions and the project's own
+  checks (above);
+- the hand-off views of both revisions (`make handoff REV=a`, `REV=b`,
+  into `build/handoff/`, not committed), written after that make from its
+  layouts, with `SIGNOFF.txt` listing its verdicts.
 
 Open:
-- the project's own checks of this make (running at 21:12 UTC) and the
-  hand-off views (`make handoff REV=a`, `REV=b`) of its layouts;
 - revision B's tracker: 65.33% utilization on the placed database (the
   floorplan check's measure, limit 66%), 67.59% after the clock tree and
   the hold repair, over the 66% that the requirements allow after the
