@@ -166,3 +166,9 @@ that make, top A route-43 and top B route-14, have the finishing figures of
 route-42 and B route-13, and their DEF files differ only in the name of one
 tie-off net that the stitch now renames (``scan_out_10_source``, before
 ``former_port_net_37223``).
+
+The make ended at 21:12 UTC with no failed step: lane A run 11, tracker A
+run 9, lane B run 8, tracker B run 7 (27 checks each), top A run 8 (28
+checks) and top B run 5 (29 checks) SIGNOFF PASS, and the project's own
+checks PASS on both revisions (static drop summed over the levels: A
+2.52% on VSS and 2.41% on VDD, B 2.47% and 2.33%, against 3%).
