@@ -56,6 +56,8 @@ all_rtl         := rtl/wbe_pkg.sv $(filter-out rtl/wbe_pkg.sv,$(sort $(wildcard 
 level_files     = $(or $(RTL_FILES_$(1)),$(if $(call design_json,$(1)),$(wildcard $(call json_files,$(call design_json,$(1)))),$(all_rtl)))
 
 # Constraints: the project's, read in both modes; a stand-in until they exist.
+# what a sign-off run reads besides the layout and the constraints
+signoff_design_files := design.json $(sort $(wildcard designs/*.json rtl/*.sv rtl/lib/*.sv models/*.sv tb/*.sv doc/interface.rst doc/plan.rst))
 level_sdc       = $(or $(wildcard constraints/$(1).sdc),$(BUILD)/sdc/$(if $(filter wbe_top,$(1)),top,partition).sdc)
 
 # ===========================================================================
@@ -197,9 +199,12 @@ $$($(1)_rev_dir)/views.done: $$($(1)_rev_dir)/views.key
 
 # whole sign-off run of the level, one at a time for each level (the top's
 # run takes most of the memory, a partition's runs beside it); a failed
-# run's report is dated back, so that make runs it again
+# run's report is dated back, so that make runs it again. Its key holds
+# what the run reads besides the layout: every sign-off configuration, the
+# design description, and the RTL, models and bench, which a partition's
+# bench runs around its netlist too.
 $$($(1)_signoff_dir).key: $$($(1)_rev_dir)/final.odb FORCE
-	$$(call write_key,$$($(1)_rev_dir)/final.def $$($(1)_rev_dir)/final.gds $$($(1)_netlist) signoff/$($(1)_top).toml signoff/pending $$(call level_sdc,$($(1)_top)),signoff $(REV))
+	$$(call write_key,$$($(1)_rev_dir)/final.def $$($(1)_rev_dir)/final.gds $$($(1)_netlist) $$(wildcard signoff/*.toml) signoff/pending $$(call level_sdc,$($(1)_top)) $$(signoff_design_files),signoff $(REV))
 
 $$($(1)_signoff_dir)/report.json: $$($(1)_signoff_dir).key
 	@while pgrep -f "signoff[ ]run signoff/$($(1)_top).toml" > /dev/null; do echo "waiting for another sign-off run of $($(1)_top) to end"; sleep 60; done

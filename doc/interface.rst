@@ -136,9 +136,13 @@ waiting pair wait too.
 The lowest-numbered lane is chosen among those with free rows, whether or
 not its ingress FIFO has room. Every pair, bound first pairs included, goes
 to its lane from the head of both buffers, and waits there until the lane's
-ingress FIFO has room. A pairing error that aborts bound pages waits at the
-head until each lane concerned has room for its abort token, and a first
-pair behind it binds meanwhile unless its TID is one that the error aborts.
+ingress FIFO has room. A page whose last pair is at the head no longer has
+its lane: a first pair behind that pair may bind to the lane while the pair
+waits. A pairing error that aborts bound pages waits at the head until each
+lane concerned has room for its abort token, and a first pair behind it
+binds meanwhile, to those lanes too. A first pair of a TID that the error
+aborts binds meanwhile only when both heads are of that TID and carry
+``tlast``, so that the discard ends at the heads (section 3.2).
 The tag value is taken from a free list and is not otherwise specified. The
 frame's sequence number is the number of earlier frames of the same tag that
 reached frame end since reset, modulo 256. An aborted page does not advance

@@ -114,7 +114,9 @@ page's first pair binds its TID to a free tag and a free lane. A first pair
 binds at the heads before its lane's FIFO has room, or from the second
 entries of both buffers while the pair at the heads waits (interface 3.3),
 so that a page's frame reaches the CAM within the 8 cycles that interface
-7.2 allows whatever waits ahead of it. Ring rows are
+7.2 allows whatever waits ahead of it. The lane of a page whose last pair,
+or whose error pair, waits at the heads is free to that binding, since the
+lane's FIFO keeps the two pages' pairs in order. Ring rows are
 counted at the top for each lane: a binding takes 66 rows, the lane's frame
 end report returns 66 minus the frame's rows, an abort report returns 66, and
 the tracker's release returns the frame's rows. The 1,024-bit spine of page

@@ -382,7 +382,19 @@ module wbe_top_ingress
   logic [5:0]       second_tag;
   logic [7:0]       second_seq;
 
-  assign eligible = ~lane_busy & ring_room;
+  // The pair at the head gives up its lane as it goes: a page's last pair
+  // its page's lane, an error pair the lanes of the pages that it aborts.
+  // A first pair behind it may take that lane while it waits for FIFO room,
+  // since the lane's FIFO keeps the two pages' pairs in order.
+  logic [LANES-1:0] lane_ending;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_ending[lane] = pair_present & (pair_error ? abort_lanes[lane] : (evict_head_last & (pair_lane_bound == 2'(lane))));
+    end
+  end
+
+  assign eligible = (~lane_busy | lane_ending) & ring_room;
 
   // lowest-numbered eligible lane
   always_comb begin
@@ -407,15 +419,20 @@ module wbe_top_ingress
   // A first pair in the second place of both buffers binds while the pair
   // ahead of it waits, unless that pair is an unbound first pair: it binds
   // in this cycle, or no tag or lane is free for either. An error pair ahead
-  // aborts only the TIDs of the heads. The binding is written to the TID's
-  // state when the pair reaches the head, since a last pair of the same TID
-  // ahead still reads the TID's lane.
+  // aborts only the TIDs of the heads, and a first pair of an aborted TID
+  // binds behind it only when its discard ends there. The binding is
+  // written to the TID's state when the pair reaches the head, since a last
+  // pair of the same TID ahead still reads the TID's lane.
   assign second_pair = evict_second_valid & shadow_second_valid
                      & (evict_second_select == shadow_second_select)
                      & ~evict_second_last & ~shadow_second_last
                      & ~(|(evict_second_select & (discard_evict | discard_shadow)));
 
-  assign second_follows = ~pair_error & evict_head_last & (evict_head_select == evict_second_select);
+  // A first pair of the head's TID follows its last pair, or an error pair
+  // whose two heads both carry that TID's tlast: the discard of an aborted
+  // TID then ends at the heads, and its next beats start a new page.
+  assign second_follows = evict_head_last & (evict_head_select == evict_second_select)
+                        & (~pair_error | (shadow_head_last & (shadow_head_select == evict_head_select)));
   assign second_new_tid = ~(|(evict_second_select & (evict_head_select | shadow_head_select | page_open)));
 
   assign second_bind = pair_present & ~(first_pair & ~pair_error) & ~second_bound
@@ -476,6 +493,11 @@ module wbe_top_ingress
           last_beat[tid]      <= 1'b0;
           discard_evict[tid]  <= ~(evict_head_select[tid] && evict_head_last);
           discard_shadow[tid] <= ~(shadow_head_select[tid] && shadow_head_last);
+          // the TID's next page, bound behind the error pair
+          if (second_moves && evict_second_select[tid]) begin
+            lane_of[tid]   <= second_lane_next;
+            page_open[tid] <= 1'b1;
+          end
         end else begin
           if (pair_go && evict_head_select[tid]) begin
             if (evict_head_last) begin
@@ -537,12 +559,14 @@ module wbe_top_ingress
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        // page in progress
+        // page in progress; a lane that the head's pair gives up stays busy
+        // when a first pair behind it was bound there, earlier or now
+        if (((pair_go && evict_head_last && pair_lane == 2'(lane)) || (error_go && abort_lanes[lane]))
+            && !(second_bound && second_lane == 2'(lane))) begin
+          lane_busy[lane] <= 1'b0;
+        end
         if (bind_go && chosen_lane == 2'(lane)) begin
           lane_busy[lane] <= 1'b1;
-        end
-        if ((pair_go && evict_head_last && pair_lane == 2'(lane)) || (error_go && abort_lanes[lane])) begin
-          lane_busy[lane] <= 1'b0;
         end
 
         // ingress FIFO entries
@@ -627,8 +651,12 @@ module wbe_top_ingress
     logic [TIDS:0] holders;
 
     always_comb begin
+      // a page whose last or error pair waits at the head no longer holds
+      // the lane once a first pair behind it is bound there
       for (int tid = 0; tid < TIDS; tid++) begin
-        holders[tid] = page_open[tid] && lane_of[tid] == 2'(lane);
+        holders[tid] = page_open[tid] && lane_of[tid] == 2'(lane)
+                    && !(second_bound && second_lane == 2'(lane) && lane_ending[lane]
+                         && (pair_error ? aborted[tid] : evict_head_select[tid]));
       end
       holders[TIDS] = second_bound && second_lane == 2'(lane);
     end
@@ -650,7 +678,7 @@ module wbe_top_ingress
   head_bound_pair : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     head_bound |-> (pair_present && !pair_error && !first_pair));
   second_bound_pair : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
-    second_bound |-> (pair_present && second_pair && !(|(evict_second_select & aborted & {TIDS{pair_error}}))));
+    second_bound |-> (pair_present && second_pair && (second_follows || !(|(evict_second_select & aborted & {TIDS{pair_error}})))));
   tag_queue_overflow : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     tag_valid_q |-> (tag_count != 3'd4 || bind_go));
   tag_queue_range : assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)

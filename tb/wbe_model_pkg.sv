@@ -378,8 +378,10 @@ package wbe_model_pkg;
     endfunction
 
     // last acknowledgment accepted at the port, NEVER until every segment has one
+    // a frame that is still being written has no acknowledgment yet
     function longint acked_early();
       longint t;
+      if (!ended) return NEVER;
       t = 0;
       for (int s = 0; s < segments; s++) begin
         if (acked_at[s] == NEVER) return NEVER;
@@ -569,6 +571,33 @@ package wbe_model_pkg;
       return n;
     endfunction
 
+    // pages whose first pair was accepted by t and whose last or error pair
+    // was not
+    function int pages_in_progress(longint t);
+      int n;
+      n = 0;
+      foreach (frames[i]) begin
+        if (!frames[i].lost && frames[i].bind_early <= t && frames[i].end_early > t && frames[i].abort_at > t) n++;
+      end
+      return n;
+    endfunction
+
+    // Whether a tag and a lane are surely free for a page whose first beats
+    // are accepted at t (interface specification, section 7.2). Either at
+    // most three frames are held, so that a lane holds none; or, counting
+    // every frame not surely released 32 cycles before t as held with 66
+    // rows, the lanes without a page in progress hold fewer than three
+    // frames each on average, so that one of them holds at most two and has
+    // 124 of its 256 rows free, and tags are left.
+    function bit room_for_binding(longint t);
+      int held;
+      int open;
+      if (frames_held(t) <= 3) return 1;
+      held = frames_held(t - 32);
+      open = pages_in_progress(t);
+      return open <= 3 && held - open < 3 * (4 - open) && held <= 56;
+    endfunction
+
     function void abort_tid(int tid, longint now);
       if (line_count[tid] != 0 && current[tid] != null) begin
         current[tid].aborted  = 1;
@@ -623,7 +652,7 @@ package wbe_model_pkg;
           f.page_number       = e.page_number;
           f.bind_early        = max2(e.accepted, s.accepted);
           f.tx_resets_at_bind = tx_resets;
-          if (frames_held(f.bind_early) <= 3) f.bind_late = f.bind_early + BIND_BOUND;
+          if (room_for_binding(f.bind_early)) f.bind_late = f.bind_early + BIND_BOUND;
           frames.push_back(f);
           by_page[f.page_number].push_back(f);
           current[e.tid] = f;

@@ -3381,6 +3381,114 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // query_behind_last: a page's frame is seen 8 cycles after its first beats
+  // when the only lane left for it is the lane of a page whose last pair, or
+  // whose error pair, waits at the head for that lane's FIFO room
+  // (specification sections 3.3 and 7.2)
+  // ==========================================================================
+  // Pages of TIDs in progress hold the lower lanes: in arrangement 0 TIDs 1
+  // to 3 hold lanes 0 to 2; in 1 to 3, TIDs 1 and 2 hold lanes 0 and 1 and
+  // three held, fully changed frames of TID 3 leave lane 2 58 free rows.
+  // Page A of TID 0 binds lane 3 and stops for 200 cycles, so that lane 3's
+  // FIFO is empty; then four pairs fill it, and A's next pair waits at the
+  // head: its last pair in 0 and 1, an early tlast on both streams (an error
+  // pair) in 2 and 3. Page B's first pair comes behind it: of TID 0 in 0,
+  // of TID 3 in 1 and 2. In 3, B is of TID 0, which the error aborts: both
+  // heads carry TID 0's tlast, so the discard ends there and B's first pair
+  // starts a new page (section 3.2).
+  task automatic behind_last_round(int arrangement, int offsets [$]);
+    wbe_page a;
+    wbe_page b;
+    wbe_page held [$];
+    wbe_page open [$];
+    string   name;
+    int      stop;
+    int      first_hit;
+    int      open_tids;
+
+    case (arrangement)
+      0: name = "last pair ahead, B of A's TID";
+      1: name = "last pair ahead, B of another TID";
+      2: name = "error pair ahead, B of another TID";
+      default: name = "error pair ahead, B of the aborted TID";
+    endcase
+    open_tids = (arrangement == 0) ? 3 : 2;
+    for (int tid = 1; tid <= open_tids; tid++) begin
+      open.push_back(make_page(tid, CHANGE_HALF));
+      offer_lines(open[$], 0, 1, 1, 1);
+    end
+    foreach (open[i]) wait_pair(open[i], 1);
+    // each held page binds lane 2 once the one before has left it
+    if (arrangement != 0) begin
+      for (int n = 0; n < 3; n++) begin
+        held.push_back(make_page(3, CHANGE_FULL));
+        hold_page[held[$].id] = 1;
+        offer_lines(held[$], 0, 63, 1, 1);
+        wait_pair(held[$], 63);
+        cycles(20);
+      end
+      wait_ended(held, 0);
+      foreach (held[i]) begin
+        answer_t h;
+        refault(held[i].number, h);
+        if (h.hit && h.rows != 0) release_async(h.tag);
+        if (!(h.hit && h.lane == 2)) fail($sformatf("%s: held frame %0d of TID 3 answered hit %0d lane %0d, not lane 2", name, i, h.hit, h.lane));
+      end
+    end
+
+    a = make_page(0, CHANGE_HALF);
+    b = make_page((arrangement == 1 || arrangement == 2) ? 3 : 0, CHANGE_HALF);
+    hold_page[b.id] = 1;
+
+    // A's pair at stop waits: lines stop - 4 to stop - 1 fill the FIFO
+    stop = (arrangement <= 1) ? 63 : 62;
+    offer_lines(a, 0, stop - 5, 1, 1);
+    wait_pair(a, stop - 5);
+    cycles(200);
+    offer_lines(a, stop - 4, stop - 1, 1, 1);
+    if (arrangement <= 1) begin
+      offer_lines(a, stop, stop, 1, 1);
+    end else begin
+      evict_list.push_back(early_last(a, stop, 0));
+      shadow_list.push_back(early_last(a, stop, 1));
+    end
+    timed_offsets = offsets;
+    timed_page    = b;
+    offer_lines(b, 0, 63, 1, 1);
+    foreach (open[i]) offer_lines(open[i], 2, 63, 1, 1);
+
+    check_timed(name, b, offsets, 3, first_hit);
+    // B's first beats come while A's pair at stop waits at the head
+    if (pair_taken(a, stop) && pair_taken(b, 0)) begin
+      note($sformatf("%s: A's pair at line %0d taken %0d cycles after its line %0d, B's first pair %0d cycles after",
+                     name, stop, evict_taken[line_key(a, stop)] - evict_taken[line_key(a, stop - 4)], stop - 4,
+                     evict_taken[line_key(b, 0)] - evict_taken[line_key(a, stop - 4)]));
+    end
+
+    free_page_acks(b);
+    foreach (held[i]) free_page_acks(held[i]);
+    drain();
+  endtask
+
+  task automatic test_query_behind_last();
+    int  train [$];
+    real rtt_kept;
+
+    configure();
+    auto_release_delay = -1;
+    rtt_kept = rtt_ns;
+    rtt_ns   = 100.0;
+    train  = {};
+    for (int n = 1; n <= BIND_BOUND + 8; n++) train.push_back(n);
+    train.push_back(BIND_BOUND + 24);
+
+    for (int arrangement = 0; arrangement <= 3; arrangement++) behind_last_round(arrangement, train);
+    rtt_ns = rtt_kept;
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
   // ==========================================================================
@@ -3514,6 +3622,7 @@ module wbe_tb;
       "status_boundary":  test_status_boundary();
       "full_ring_resend": test_full_ring_resend();
       "query_after_wait": test_query_after_wait();
+      "query_behind_last": test_query_behind_last();
       "writing_order": test_writing_order();
       default:      fail($sformatf("unknown test %s", name));
     endcase
