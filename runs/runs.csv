@@ -156,3 +156,10 @@ signoff-8,wbe_lane,b,sign-off PASS (route-5; make signoff of commit 9c734a8 from
 signoff-7,wbe_tracker,b,sign-off PASS (route-6; make signoff of commit 9c734a8 from a clean checkout),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run7.txt
 signoff-8,wbe_top,a,sign-off PASS (route-43; make signoff of commit 9c734a8 from a clean checkout),25.7,0.0,2.7,0,0,9303.0,,62.80,2.66,runs/signoff/wbe_top_a_run8.txt
 signoff-5,wbe_top,b,sign-off PASS (route-14; make signoff of commit 9c734a8 from a clean checkout),14.1,0.0,9.3,0,0,9313.6,,63.51,3.42,runs/signoff/wbe_top_b_run5.txt
+route-44,wbe_top,a,finish (GDS; ingress binding behind a waiting last or error pair),9.3,0.0,9.0,0,0,9128.0,57934,62.69,3.26,runs/binding_behind_last.rst
+route-15,wbe_top,b,finish (GDS; ingress binding behind a waiting last or error pair),18.8,0.0,7.4,0,0,9171.8,58441,63.41,2.30,runs/binding_behind_last.rst
+signoff-12,wbe_lane,a,sign-off PASS (route-10; commit 587cf98 in the clean clone),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run12.txt
+signoff-10,wbe_tracker,a,sign-off PASS (route-10; commit 587cf98 in the clean clone),21.1,0.0,9.8,0,0,8870.3,,,,runs/signoff/wbe_tracker_a_run10.txt
+signoff-9,wbe_lane,b,sign-off PASS (route-5; commit 587cf98 in the clean clone),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run9.txt
+signoff-8,wbe_tracker,b,sign-off PASS (route-6; commit 587cf98 in the clean clone),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run8.txt
+signoff-9,wbe_top,a,sign-off PASS (route-44; commit 587cf98 in the clean clone),25.2,0.0,6.1,0,0,9128.0,,62.69,3.26,runs/signoff/wbe_top_a_run9.txt

@@ -32,20 +32,20 @@ wbe_lane-b,wire_length_um,238242
 wbe_top-a,bench_lane_bits,128
 wbe_top-a,bench_page_cycles,64
 wbe_top-a,bench_refault_cycles,6
-wbe_top-a,cell_area_um2,9302.96
+wbe_top-a,cell_area_um2,9127.95
 wbe_top-a,core_area_um2,153984
 wbe_top-a,die_area_um2,155733
 wbe_top-a,excepted_endpoints,140
 wbe_top-a,exceptions,12
-wbe_top-a,hold_slack_ns,0.002708
+wbe_top-a,hold_slack_ns,0.006082
 wbe_top-a,max_delays_ns,1.34
 wbe_top-a,page_bit_cycles,8192
 wbe_top-a,period_ns,0.74
-wbe_top-a,power_mw,311.691
-wbe_top-a,setup_slack_ns,0.025747
-wbe_top-a,synth_cells,34920
+wbe_top-a,power_mw,310.774
+wbe_top-a,setup_slack_ns,0.025203
+wbe_top-a,synth_cells,34980
 wbe_top-a,timed_endpoints,68316
-wbe_top-a,wire_length_um,1.34923e+06
+wbe_top-a,wire_length_um,1.34288e+06
 wbe_top-b,bench_lane_bits,128
 wbe_top-b,bench_page_cycles,64
 wbe_top-b,bench_refault_cycles,6
