@@ -148,6 +148,7 @@ tracker A run 10 28      +21.1    +9.8     0.74%   SIGNOFF PASS
 lane B run 9     28      +20.4    +6.7     0.39%   SIGNOFF PASS
 tracker B run 8  28      +39.6    +7.4     0.74%   SIGNOFF PASS
 top A run 9      29      +25.2    +6.1     1.88%   SIGNOFF PASS
+top B run 6      29      +25.6    +7.6     1.80%   SIGNOFF PASS
 ===============  ======  =======  =======  ======  ======================
 
 (setup at the slow corner and hold at the fast one, in ps; IR the larger
@@ -159,6 +160,30 @@ capacitance or fanout limit (nearest ``u_lane2/in_last``, 133.0 ps of its
 138.8 ps), drop 1.88% on VSS and 1.83% on VDD, power 310.8 mW; its worst
 setup path is ``shadow_tid[1]`` into the shadow skid buffer's second
 select (+25.2 ps), its worst hold path ``evict_tdata[502]`` into the
-eviction skid buffer (+6.1 ps, fast corner). The bench's runs took 42 to
-48 s in all; the mutant checks keep the survivors listed in the README
-(top 26 of 30, tracker 27 of 30, lane 29 of 30).
+eviction skid buffer (+6.1 ps, fast corner). Top B run 6: port registers'
+clock skew 21.4 ps, no pin over a limit (worst slew ``_38709_/A``, 145.5 ps
+of 150 ps), drop 1.80% on VSS and 1.63% on VDD, power 312.5 mW; worst
+setup path ``scan_in[7]`` into lane 3 (+25.6 ps), worst hold path
+``ack_tlast`` into the acknowledgment skid buffer (+7.6 ps, fast corner).
+The bench's runs took 42 to 48 s in all; the mutant checks keep the
+survivors listed in the README (top 26 of 30, tracker 27 of 30, lane 29
+of 30).
+
+The project's own checks (``make checks``, ``make check-floorplan``) then
+passed on both revisions: scan shift through every chain, reset, flat
+timing across the hierarchy, clock reports, pins, equivalence of every
+level with its RTL, and the static drop summed over the levels (A: 2.62%
+on VSS and 2.57% on VDD; B: 2.54% and 2.36%, against 3%). The hand-off
+views of both revisions (``make handoff``, 49 files each) were written
+from these layouts at 01:15 (A) and 02:38 UTC (B); top B's run ended at
+02:34 UTC.
+
+6. Continuous integration
+=========================
+
+``.ci/run`` ran on a clean clone of commit 587cf98 with an empty HOME
+folder, at low priority beside the sign-off runs, from 00:47 to 01:34 UTC
+on 2026-12-28: 20 passed, 0 failed. The final DEF and GDS files of the
+lane, the tracker and the top of revision A that it built are byte for
+byte those of the runs above (lane A route-10, tracker A route-10, top A
+route-44).

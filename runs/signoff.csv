@@ -49,20 +49,20 @@ wbe_top-a,wire_length_um,1.34288e+06
 wbe_top-b,bench_lane_bits,128
 wbe_top-b,bench_page_cycles,64
 wbe_top-b,bench_refault_cycles,6
-wbe_top-b,cell_area_um2,9313.65
+wbe_top-b,cell_area_um2,9171.78
 wbe_top-b,core_area_um2,141455
 wbe_top-b,die_area_um2,143150
 wbe_top-b,excepted_endpoints,140
 wbe_top-b,exceptions,12
-wbe_top-b,hold_slack_ns,0.009286
+wbe_top-b,hold_slack_ns,0.007581
 wbe_top-b,max_delays_ns,1.34
 wbe_top-b,page_bit_cycles,8192
 wbe_top-b,period_ns,0.74
-wbe_top-b,power_mw,313.984
-wbe_top-b,setup_slack_ns,0.014131
-wbe_top-b,synth_cells,34920
+wbe_top-b,power_mw,312.484
+wbe_top-b,setup_slack_ns,0.025623
+wbe_top-b,synth_cells,34980
 wbe_top-b,timed_endpoints,68316
-wbe_top-b,wire_length_um,1.34488e+06
+wbe_top-b,wire_length_um,1.33217e+06
 wbe_tracker-a,bench_lane_bits,128
 wbe_tracker-a,bench_page_cycles,64
 wbe_tracker-a,bench_refault_cycles,6

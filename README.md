@@ -26,18 +26,25 @@ revisions was synthesized and laid out again from the mended RTL (top A
 route-44, top B route-15); the lanes' and the tracker's netlists did not
 change, so their layouts and views were reused; every level of both
 revisions then went through sign-off again, the partitions' runs beside
-the tops' layout and sign-off.
+the tops' layout and sign-off, and the project's own checks and the
+hand-off views of both revisions followed (to 02:39 UTC on 2026-12-28).
+The own checks cover scan shift through every chain, the four-state reset
+check, flat timing across the hierarchy, the clock reports, the pin
+comparison, the static drop summed over the levels (A: 2.62% on VSS, 2.57%
+on VDD; B: 2.54% and 2.36%, against 3%), equivalence of every level with
+its RTL, and the floorplan and scan targets of every placed level.
+Commits after 587cf98 change records and documents only.
 
 | Level | Revision A | Revision B |
 |---|---|---|
 | `wbe_lane` | SIGNOFF PASS (run 12), 28 checks | SIGNOFF PASS (run 9), 28 checks |
 | `wbe_tracker` | SIGNOFF PASS (run 10), 28 checks | SIGNOFF PASS (run 8), 28 checks |
-| `wbe_top` | SIGNOFF PASS (run 9, route-44), 29 checks | run 6 (route-15) in progress |
-| own checks (`make checks`, `make check-floorplan`) | not yet run on these layouts | not yet run on these layouts |
+| `wbe_top` | SIGNOFF PASS (run 9, route-44), 29 checks | SIGNOFF PASS (run 6, route-15), 29 checks |
+| own checks (`make checks`, `make check-floorplan`) | PASS | PASS |
 
 The lock check passes in every run above. The pending list
 (`signoff/pending`) holds no row. Excerpts are under `runs/signoff/`
-(`wbe_top_a_run9.txt` and the partitions' runs named above), the figures
+(`wbe_top_a_run9.txt`, `wbe_top_b_run6.txt` and the partitions' runs named above), the figures
 in `runs/signoff.csv` and the rows in `runs/runs.csv`.
 
 ## The mends in this RTL
@@ -74,19 +81,19 @@ for utilization and SLVT share (`runs/runs.csv`).
 | Page rate at 128 bits a lane | 64 cycles a page | 64 cycles a page | bench of every run above (`bench_page_cycles`) |
 | Lane datapath width | 64 to 128 bits | 128 | the same (`bench_lane_bits`) |
 | Refault answer | at most 7 cycles | 6 cycles | the same (`bench_refault_cycles`) |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.2 ps; top B: run 6 in progress | lane A run 12, lane B run 9, tracker A run 10, tracker B run 8, top A run 9 |
-| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +9.8 ps (A), +7.4 ps (B); top A +6.1 ps; top B: run 6 in progress | the same |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.2 ps; top B +25.6 ps | lane A run 12, lane B run 9, tracker A run 10, tracker B run 8, top A run 9, top B run 6 |
+| Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +9.8 ps (A), +7.4 ps (B); top A +6.1 ps; top B +7.6 ps | the same |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port registers' clock skew | 37 ps from the mean | top A 23.6 ps; top B: run 6 in progress | top A run 9 |
-| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.74% (A and B); top A 1.88% (VSS), 1.83% (VDD); top B: run 6 in progress | the runs above |
-| Slew limit | 150 ps | met at every level of the runs above; at top A no pin over its limit, the nearest `u_lane2/in_last` at 133.0 ps of its 138.8 ps (slow corner) | the runs above |
+| Port registers' clock skew | 37 ps from the mean | top A 23.6 ps, top B 21.4 ps | top A run 9, top B run 6 |
+| Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.74% (A and B); top A 1.88% (VSS), 1.83% (VDD); top B 1.80% (VSS), 1.63% (VDD) | the runs above |
+| Slew limit | 150 ps | met at every level of the runs above; top A's pin nearest its limit `u_lane2/in_last` at 133.0 ps of 138.8 ps, top B's worst `_38709_/A` at 145.5 ps of 150 ps (slow corner) | the runs above |
 | Partition utilization, revision A | 60% | lane 58.09% placed, 59.93% final; tracker 60.19% placed, 61.41% final | lane A route-10, tracker A route-10 |
 | Partition utilization, revision B | at most 66% | lane 63.11% placed, 65.58% final; tracker 65.33% placed, 67.59% final (over) | lane B route-5, tracker B route-6 |
 | SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 9.84% (A), 13.59% (B); top 3.26% (A), 2.30% (B) | the same and top A route-44, top B route-15 |
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl` |
 | Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | goal check of top A run 9 |
-| Power of the top | (reported) | 310.8 mW (A); B: run 6 in progress | top A run 9 |
-| Sign-off, every level, both revisions | SIGNOFF PASS | SIGNOFF PASS at both revisions' partitions and top A; top B run 6 in progress | the runs above |
+| Power of the top | (reported) | 310.8 mW (A), 312.5 mW (B) | top A run 9, top B run 6 |
+| Sign-off, every level, both revisions | SIGNOFF PASS | SIGNOFF PASS at every level of both revisions | the runs above |
 
 ## State
 
@@ -104,8 +111,14 @@ Closed:
 - the layouts of both revisions: the partitions' from the make of commit
   9c734a8, the tops' (route-44, route-15) from the netlist of commit
   587cf98;
-- SIGNOFF PASS of both revisions' partitions and of top A on those
-  layouts (above).
+- SIGNOFF PASS of every level of both revisions on those layouts and the
+  project's own checks (above);
+- the hand-off views of both revisions (`make handoff REV=a`, `REV=b`,
+  into `build/handoff/`, not committed), written from those layouts, with
+  `SIGNOFF.txt` listing the verdicts;
+- `.ci/run` on a clean clone of commit 587cf98 with an empty HOME folder:
+  20 passed, 0 failed; the lane, tracker and top of revision A that it
+  built are byte for byte those of the runs above.
 
 Open:
 - revision B's tracker: 65.33% utilization on the placed database (the
@@ -115,12 +128,10 @@ Open:
   plan's heights fix;
 - revision A's tracker: 60.19% placed and 61.41% final against the
   specification's 60% (the limits' die-area goal fixes its outline);
-- top B's sign-off run 6 (route-15), the project's own checks on the new
-  layouts and the hand-off views of both revisions from them;
 - the bench's runs take 42 to 48 s in all under the sign-off command in
   the runs above (its guidance is 40 s), depending on the machine's load;
 - thin margins: top A's hold +6.1 ps (`evict_tdata[502]` into the
-  eviction skid buffer, fast corner);
+  eviction skid buffer, fast corner), top B's worst slew 145.5 ps;
 - surviving mutants that the bench does not reach: order-matrix bits of
   the tracker's page CAM for tag pairs bound in reverse order (tags are
   handed out lowest first), the lane reset synchronizer's test mode, the
