@@ -132,6 +132,12 @@ Open:
   the runs above (its guidance is 40 s), depending on the machine's load;
 - thin margins: top A's hold +6.1 ps (`evict_tdata[502]` into the
   eviction skid buffer, fast corner), top B's worst slew 145.5 ps;
+- the random runs do not reach a first pair behind a waiting last or
+  error pair on the only lane left: at seeds 1, 3, 7 and 11 they pass on
+  the RTL before the seventh mend too; the directed test
+  `query_behind_last` covers that arrangement, and the reference model
+  checks the 8-cycle rule of interface 7.2 only where its count of held
+  frames shows a tag and a lane free;
 - surviving mutants that the bench does not reach: order-matrix bits of
   the tracker's page CAM for tag pairs bound in reverse order (tags are
   handed out lowest first), the lane reset synchronizer's test mode, the
