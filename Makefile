@@ -202,8 +202,10 @@ $$($(1)_rev_dir)/views.done: $$($(1)_rev_dir)/views.key
 # run's report is dated back, so that make runs it again. Its key holds
 # what the run reads besides the layout: every sign-off configuration, the
 # design description, and the RTL, models and bench, which a partition's
-# bench runs around its netlist too.
-$$($(1)_signoff_dir).key: $$($(1)_rev_dir)/final.odb FORCE
+# bench runs around its netlist too. The top's run reads its partitions'
+# runs of the same revision (the check levels), so those come first; they
+# order the run and are not part of its key.
+$$($(1)_signoff_dir).key: $$($(1)_rev_dir)/final.odb $(if $(filter top,$(1)),$$(lane_signoff_dir)/report.json $$(tracker_signoff_dir)/report.json) FORCE
 	$$(call write_key,$$($(1)_rev_dir)/final.def $$($(1)_rev_dir)/final.gds $$($(1)_netlist) $$(wildcard signoff/*.toml) signoff/pending $$(call level_sdc,$($(1)_top)) $$(signoff_design_files),signoff $(REV))
 
 $$($(1)_signoff_dir)/report.json: $$($(1)_signoff_dir).key

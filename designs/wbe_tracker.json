@@ -17,7 +17,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_tracker",
-    "plusargs": ["+test=workload", "+test=refault,same_page_interleave,query_after_wait,query_behind_last", "+test=errors,status_boundary,report_spacing", "+test=egress", "+test=ring_full,full_ring_resend", "+test=retransmit", "+test=reset_core", "+test=reset_tx", "+test=reset_both,abort_marker_place", "+test=random +seed=1", "+test=random +seed=7", "+test=random,writing_order +seed=3"]
+    "plusargs": ["+test=workload", "+test=refault,same_page_interleave,query_after_wait,query_behind_last", "+test=errors,status_boundary,report_spacing", "+test=egress", "+test=ring_full,full_ring_resend", "+test=retransmit,resend_behind_newer", "+test=reset_core", "+test=reset_tx", "+test=reset_both,abort_marker_place", "+test=random +seed=1", "+test=random +seed=7", "+test=random,writing_order +seed=3"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/wbe_model_pkg.sv",

@@ -2,14 +2,14 @@
 # ci.mk
 # Continuous integration: function, flow, checks and early runs
 # ---------------------------------------------------------------------------
-.PHONY: ci ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early
+.PHONY: ci ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early ci-order
 
 CI_OUT      := build/ci
 CI_LEVELS   := wbe_lane wbe_tracker wbe_top
 
 # The function checks run beside the flow (make -j 2 ci); the rest follow
 # the flow.
-ci: ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early
+ci: ci-function ci-flow ci-gate ci-gate-fails ci-checks ci-early ci-order
 
 # ===========================================================================
 # Function: lock, design, bench, coverage and mutants of every level
@@ -62,6 +62,13 @@ ci-gate-fails:
 	else \
 	  echo "FAIL flow gate failed without naming the unconstrained register"; exit 1; \
 	fi
+
+# ===========================================================================
+# Order of the sign-off runs, from make's plan
+# ===========================================================================
+ci-order:
+	@$(MAKE) --no-print-directory check-signoff-order
+	@$(MAKE) --no-print-directory check-signoff-order-fails
 
 # ===========================================================================
 # Own checks on the flow's results

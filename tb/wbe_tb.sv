@@ -2546,6 +2546,86 @@ module wbe_tb;
   endtask
 
   // ==========================================================================
+  // resend_behind_newer: an older frame's segment is sent again while newer
+  // frames of its page wait for it (specification sections 5.3 and 6.5)
+  // ==========================================================================
+  // Four one-segment frames, one in each TID, lose the acknowledgment of
+  // their first copy, and a newer frame of each of their pages follows at
+  // once; the newer frames wait until the older ones are acknowledged. The
+  // binding logic holds four tags taken ahead from the free list, lowest
+  // first. Eight held frames bind first and take every tag that it held and
+  // the four lowest after those, so that the four lowest tags are among
+  // theirs; they leave before the older frames bind, and the newer frames
+  // then hold those four lowest tags, below the older frames' tags. Each
+  // older segment must be sent again after the timeout, and then every
+  // frame drains.
+  task automatic test_resend_behind_newer();
+    wbe_page  first [$];
+    wbe_page  older [$];
+    wbe_page  newer [$];
+    wbe_page  both [$];
+    wbe_frame f;
+    wbe_frame g;
+    longint   newer_last;
+    int       reached;
+
+    drain();
+    configure(16'd64);
+    for (int k = 0; k < 8; k++) begin
+      first.push_back(make_page(k % 4, CHANGE_SPARSE));
+      hold_page[first[$].id] = 1;
+    end
+    schedule(first);
+    wait_ended(first, 1);
+    foreach (first[i]) free_page_acks(first[i]);
+    drain();
+    cycles(100);
+
+    for (int t = 0; t < 4; t++) begin
+      older.push_back(make_page(t, CHANGE_SPARSE));
+      drop_page[older[$].id] = 1;
+      both.push_back(older[$]);
+      newer.push_back(make_page(t, CHANGE_SPARSE, older[$].number));
+      both.push_back(newer[$]);
+    end
+    schedule(both);
+    drain(20.0);
+
+    // the arrangement: every newer frame below every older tag, with its
+    // last pair taken 200 cycles or more before the older frame's segment
+    // went again
+    reached = 1;
+    foreach (older[i]) begin
+      f = frame_of(older[i]);
+      g = frame_of(newer[i]);
+      if (f == null || g == null) begin
+        reached = 0;
+        continue;
+      end
+      if (f.copies[0] < 2) fail($sformatf("%s: its segment went %0d times, its first acknowledgment was dropped", f.name(), f.copies[0]));
+      foreach (older[k]) begin
+        wbe_frame o;
+        o = frame_of(older[k]);
+        if (o != null && g.tag >= o.tag) reached = 0;
+      end
+      if (!pair_taken(newer[i], 63)) begin
+        reached = 0;
+        continue;
+      end
+      newer_last = evict_taken[line_key(newer[i], 63)];
+      if (shadow_taken[line_key(newer[i], 63)] > newer_last) newer_last = shadow_taken[line_key(newer[i], 63)];
+      if (newer_last + 200 > f.last_copy_start[0]) reached = 0;
+      note($sformatf("older %s sent again at cycle %0d, newer %s last pair at cycle %0d",
+                     f.name(), f.last_copy_start[0], g.name(), newer_last));
+    end
+    if (!reached) fail("resend_behind_newer: the newer frames did not hold tags below the older ones while waiting for them");
+    foreach (older[i]) drop_page.delete(older[i].id);
+
+    check_status();
+    check_all_released();
+  endtask
+
+  // ==========================================================================
   // resets (DR-6, DR-8, R2-5, R2-6; specification section 8)
   // ==========================================================================
 
@@ -3623,6 +3703,7 @@ module wbe_tb;
       "full_ring_resend": test_full_ring_resend();
       "query_after_wait": test_query_after_wait();
       "query_behind_last": test_query_behind_last();
+      "resend_behind_newer": test_resend_behind_newer();
       "writing_order": test_writing_order();
       default:      fail($sformatf("unknown test %s", name));
     endcase

@@ -33,7 +33,10 @@ check, flat timing across the hierarchy, the clock reports, the pin
 comparison, the static drop summed over the levels (A: 2.62% on VSS, 2.57%
 on VDD; B: 2.54% and 2.36%, against 3%), equivalence of every level with
 its RTL, and the floorplan and scan targets of every placed level.
-Commits after 587cf98 change records and documents only.
+Commits after 587cf98 change no RTL, constraint or flow stage: they add
+the bench test `resend_behind_newer` and order the sign-off runs (a top's
+after its partitions'), and change records and documents. The runs in the
+table below judged the bench of 587cf98, without that test.
 
 | Level | Revision A | Revision B |
 |---|---|---|
@@ -118,7 +121,16 @@ Closed:
   `SIGNOFF.txt` listing the verdicts;
 - `.ci/run` on a clean clone of commit 587cf98 with an empty HOME folder:
   20 passed, 0 failed; the lane, tracker and top of revision A that it
-  built are byte for byte those of the runs above.
+  built are byte for byte those of the runs above;
+- the bench test `resend_behind_newer`: an older frame's segment is sent
+  again after the timeout while four newer frames of its pages, at lower
+  tags, wait for it; it fails on a send scheduler that has lost its
+  rotation over tags (`tests/cases/bench_faults/rotation_lost.sed`) and
+  passes on this RTL (`runs/resend_and_run_order.rst`);
+- the order of the sign-off runs: a top's run follows its partitions' runs
+  of the same revision, whose PASS its check `levels` reads (make's rules
+  and `make signoff`); `make check-signoff-order`, in CI, reads make's plan
+  and fails on `tests/cases/signoff_order_unchained.sed`.
 
 Open:
 - revision B's tracker: 65.33% utilization on the placed database (the
@@ -156,6 +168,11 @@ One command rebuilds every result from the committed files:
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of every level
     make model            # protocol models (outside CI)
     make checks           # the project's own checks; make checks-fail shows each fail on its bad input
+
+`make signoff` signs off the partitions of revision A, then top A beside
+the partitions of revision B, then top B: a top's run reads its
+partitions' runs of the same revision, and `make top-signoff` runs or
+reuses them first.
 
 Stages of one level: `make lane-synth`, `lane-floorplan`, `lane-place`,
 `lane-cts`, `lane-route`, `lane-finish`, `lane-views`, `lane-signoff`, and the
