@@ -128,3 +128,57 @@ fails for both revisions, whose plans hold the top's run alone::
 The check reads make's plan; it does not run ``make signoff``. The order
 inside the ``signoff`` target's own recipe (which make process starts which
 run) is not read by any check.
+
+3. make signoff on a clean clone
+================================
+
+On a new machine, a clean clone of commit 07766bd with an empty build
+folder: the layout steps of ``make signoff`` (synthesis and layout of
+every level of both revisions; ``lane-views``, ``tracker-views``,
+``top-finish``) ran from 16:37 to 17:35 UTC, and the partitions' runs of
+revision A (``make signoff-partitions REV=a``, the target's first sign-off
+step) from 17:03, beside the tops' layout. ``make signoff`` itself then
+started at 18:17 UTC and reused every stage by content: it found the
+partitions' runs of revision A done, started top A's run, and beside it the
+partitions' runs of revision B.
+
+The finishing reports of the tops equal those of route-44 (top A: setup
++9.3 ps, hold +9.0 ps, 62.69%, SLVT 3.26%) and route-15 (top B: +18.8 ps,
++7.4 ps, 63.41%, 2.30%). Every partition's run gives the same figures,
+worst paths and check lines as its earlier run (only the times differ):
+
+=================  ======  ================================================
+Level              Run     Verdict
+=================  ======  ================================================
+``wbe_lane-a``     13      SIGNOFF PASS, 28 checks (17:03 to 18:12 UTC)
+``wbe_tracker-a``  11      SIGNOFF PASS, 28 checks (17:03 to 18:17 UTC)
+``wbe_lane-b``     10      SIGNOFF PASS, 28 checks (from 18:18 UTC)
+``wbe_tracker-b``  9       SIGNOFF PASS, 28 checks (from 18:18 UTC)
+``wbe_top-a``      10      SIGNOFF PASS, 29 checks, ``levels`` among them
+                           (18:18 to 21:36 UTC)
+``wbe_top-b``      7       started at 21:36 UTC; not ended when this record
+                           was written
+=================  ======  ================================================
+
+Top A's run 10 gives the figures and worst paths of run 9 (setup +25.2 ps,
+hold +6.1 ps, 310.8 mW). Its check ``levels`` passed, with both
+partitions' runs of revision A ended before the top's run started. Top A's
+run took 3 h 18 min, against about 1 h 30 min for run 9 on the previous
+machine: its slack check ended at 6927 s (2966 s in run 9) and its DRC at
+11795 s (4673 s), with the partitions' runs of revision B and the CI dry
+run beside it for its first hour and a half.
+
+A CI dry run (``.ci/run`` with an empty HOME folder) on another clean
+clone of 07766bd, from 17:37 to 18:57 UTC beside the runs above: 20 passed,
+0 failed; ``ci-order`` passed and its check failed on the unchained
+Makefile, as it must; the mutant checks kept the survivors listed in the
+README (tracker 27 of 30, top 26 of 30); the revision-A GDS of all three
+levels that it built is byte for byte that of the make above.
+
+The own checks of revision A (``make checks REV=a``, started by hand once
+top A's run had ended, beside top B's run) passed: scan shift at every
+level, the reset check, flat timing, the clock reports, the pin comparison
+of A and B, the static drop summed over the levels (2.62% on VSS, 2.57% on
+VDD) and the equivalence of every level. ``make check-floorplan`` passed on
+both revisions. ``make signoff`` runs the own checks of both revisions
+again after top B's run; those had not run when this record was written.

@@ -164,3 +164,8 @@ signoff-9,wbe_lane,b,sign-off PASS (route-5; commit 587cf98 in the clean clone),
 signoff-8,wbe_tracker,b,sign-off PASS (route-6; commit 587cf98 in the clean clone),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run8.txt
 signoff-9,wbe_top,a,sign-off PASS (route-44; commit 587cf98 in the clean clone),25.2,0.0,6.1,0,0,9128.0,,62.69,3.26,runs/signoff/wbe_top_a_run9.txt
 signoff-6,wbe_top,b,sign-off PASS (route-15; commit 587cf98 in the clean clone),25.6,0.0,7.6,0,0,9171.8,,63.41,2.30,runs/signoff/wbe_top_b_run6.txt
+signoff-13,wbe_lane,a,sign-off PASS (route-10 made again on a new machine; commit 07766bd in a clean clone),32.5,0.0,6.4,0,0,4238.2,,,,runs/signoff/wbe_lane_a_run13.txt
+signoff-11,wbe_tracker,a,sign-off PASS (route-10 made again on a new machine; commit 07766bd in a clean clone),21.1,0.0,9.8,0,0,8870.3,,,,runs/signoff/wbe_tracker_a_run11.txt
+signoff-10,wbe_lane,b,sign-off PASS (route-5 made again on a new machine; commit 07766bd in a clean clone),20.4,0.0,6.7,0,0,4298.2,,,,runs/signoff/wbe_lane_b_run10.txt
+signoff-9,wbe_tracker,b,sign-off PASS (route-6 made again on a new machine; commit 07766bd in a clean clone),39.6,0.0,7.4,0,0,8981.6,,,,runs/signoff/wbe_tracker_b_run9.txt
+signoff-10,wbe_top,a,sign-off PASS (route-44 made again on a new machine; commit 07766bd in a clean clone),25.2,0.0,6.1,0,0,9128.0,,62.69,3.26,runs/signoff/wbe_top_a_run10.txt

@@ -15,40 +15,46 @@ neighbour).
 
 ![Floorplan of the top, revision A: west column, the lane row (lane 0, lane 1, tracker, lane 2, lane 3), the north and south bands, the monitor keep-out at the north-west and the two register-file stacks at the east](runs/readme_top.png)
 
-## Sign-off of commit 587cf98
+## Sign-off of commit 07766bd
 
-Commit 587cf98 mends the binding behind a page's last pair, or error pair,
-that waits at the heads for FIFO room (below; `runs/binding_behind_last.rst`).
-On a clean clone of the repository at that commit, in the build folder of
-the earlier make of commit 9c734a8, whose stages are keyed by content, the
-steps of `make signoff` ran from 22:55 UTC on 2026-12-27: the top of both
-revisions was synthesized and laid out again from the mended RTL (top A
-route-44, top B route-15); the lanes' and the tracker's netlists did not
-change, so their layouts and views were reused; every level of both
-revisions then went through sign-off again, the partitions' runs beside
-the tops' layout and sign-off, and the project's own checks and the
-hand-off views of both revisions followed (to 02:39 UTC on 2026-12-28).
-The own checks cover scan shift through every chain, the four-state reset
-check, flat timing across the hierarchy, the clock reports, the pin
-comparison, the static drop summed over the levels (A: 2.62% on VSS, 2.57%
-on VDD; B: 2.54% and 2.36%, against 3%), equivalence of every level with
-its RTL, and the floorplan and scan targets of every placed level.
-Commits after 587cf98 change no RTL, constraint or flow stage: they add
-the bench test `resend_behind_newer` and order the sign-off runs (a top's
-after its partitions'), and change records and documents. The runs in the
-table below judged the bench of 587cf98, without that test.
+Commit 07766bd adds the bench test `resend_behind_newer` (an older frame's
+segment is sent again while newer frames of its page, at lower tags, wait
+for it) and orders the sign-off runs so that a top's run follows its
+partitions' runs of the same revision, whose PASS its check `levels` reads
+(`runs/resend_and_run_order.rst`). RTL, constraints and flow are those of
+commit 587cf98.
+
+On a new machine, in a clean clone of 07766bd with an empty build folder,
+`make signoff` built every level of both revisions from synthesis (16:37 to
+17:35 UTC on 2026-12-28); the tops' finishing reports equal those of
+route-44 and route-15. The partitions' runs of revision A ran from 17:03
+(`make signoff-partitions REV=a`, the target's first sign-off step, started
+by hand beside the tops' layout); `make signoff`, started at 18:17, reused
+all of that by content, ran top A with the partitions of revision B beside
+it, and then started top B. `make check-floorplan` passed on both
+revisions of that build.
 
 | Level | Revision A | Revision B |
 |---|---|---|
-| `wbe_lane` | SIGNOFF PASS (run 12), 28 checks | SIGNOFF PASS (run 9), 28 checks |
-| `wbe_tracker` | SIGNOFF PASS (run 10), 28 checks | SIGNOFF PASS (run 8), 28 checks |
-| `wbe_top` | SIGNOFF PASS (run 9, route-44), 29 checks | SIGNOFF PASS (run 6, route-15), 29 checks |
-| own checks (`make checks`, `make check-floorplan`) | PASS | PASS |
+| `wbe_lane` | SIGNOFF PASS (run 13), 28 checks | SIGNOFF PASS (run 10), 28 checks |
+| `wbe_tracker` | SIGNOFF PASS (run 11), 28 checks | SIGNOFF PASS (run 9), 28 checks |
+| `wbe_top` | SIGNOFF PASS (run 10, route-44 made again), 29 checks, `levels` among them | run 7 (route-15 made again) started at 21:36 UTC and had not ended when this commit was written; last whole run: SIGNOFF PASS (run 6, commit 587cf98) |
+| own checks | `make checks` PASS (static drop summed over the levels 2.62% on VSS, 2.57% on VDD, against 3%; pin comparison of A and B PASS), `make check-floorplan` PASS | `make check-floorplan` PASS; `make checks` not ended at this writing (PASS at commit 587cf98) |
 
-The lock check passes in every run above. The pending list
-(`signoff/pending`) holds no row. Excerpts are under `runs/signoff/`
-(`wbe_top_a_run9.txt`, `wbe_top_b_run6.txt` and the partitions' runs named above), the figures
-in `runs/signoff.csv` and the rows in `runs/runs.csv`.
+Every partition run above gives the figures, worst paths and check lines of
+its run on commit 587cf98 (lane A 12, tracker A 10, lane B 9, tracker B 8);
+only the times differ. Top A's run 10 gives the figures and worst paths of its run 9. The lock check passes in every run above.
+The pending list (`signoff/pending`) holds no row. Excerpts are under
+`runs/signoff/`, the figures in `runs/signoff.csv` and the rows in
+`runs/runs.csv`.
+
+The earlier whole sign-off of commit 587cf98 (the same RTL, constraints and
+layouts, and the bench without `resend_behind_newer`), in the clean clone of
+the previous machine: SIGNOFF PASS at all six (lane A run 12, tracker A run
+10, lane B run 9, tracker B run 8, top A run 9 on route-44, top B run 6 on
+route-15), with `make checks` and `make check-floorplan` passing on both
+revisions (static drop summed over the levels: A 2.62% on VSS and 2.57% on
+VDD, B 2.54% and 2.36%, against 3%).
 
 ## The mends in this RTL
 
@@ -84,19 +90,19 @@ for utilization and SLVT share (`runs/runs.csv`).
 | Page rate at 128 bits a lane | 64 cycles a page | 64 cycles a page | bench of every run above (`bench_page_cycles`) |
 | Lane datapath width | 64 to 128 bits | 128 | the same (`bench_lane_bits`) |
 | Refault answer | at most 7 cycles | 6 cycles | the same (`bench_refault_cycles`) |
-| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.2 ps; top B +25.6 ps | lane A run 12, lane B run 9, tracker A run 10, tracker B run 8, top A run 9, top B run 6 |
+| Core clock 740 ps, setup (slow corner) | 0 ps | lane +32.5 ps (A), +20.4 ps (B); tracker +21.1 ps (A), +39.6 ps (B); top A +25.2 ps; top B +25.6 ps | lane A run 13, lane B run 10, tracker A run 11, tracker B run 9, top A run 10, top B run 6 (commit 587cf98) |
 | Hold (fast corner) | 0 ps | lane +6.4 ps (A), +6.7 ps (B); tracker +9.8 ps (A), +7.4 ps (B); top A +6.1 ps; top B +7.6 ps | the same |
 | Setup and hold uncertainty | 22 / 30 ps setup, 8 ps hold | in the constraints of every level | `constraints/` |
-| Port registers' clock skew | 37 ps from the mean | top A 23.6 ps, top B 21.4 ps | top A run 9, top B run 6 |
+| Port registers' clock skew | 37 ps from the mean | top A 23.6 ps, top B 21.4 ps | top A run 10, top B run 6 (commit 587cf98) |
 | Static IR drop | 3% a rail: top 2.0%, partitions 1.0% | lane 0.39% (A and B); tracker 0.74% (A and B); top A 1.88% (VSS), 1.83% (VDD); top B 1.80% (VSS), 1.63% (VDD) | the runs above |
 | Slew limit | 150 ps | met at every level of the runs above; top A's pin nearest its limit `u_lane2/in_last` at 133.0 ps of 138.8 ps, top B's worst `_38709_/A` at 145.5 ps of 150 ps (slow corner) | the runs above |
 | Partition utilization, revision A | 60% | lane 58.09% placed, 59.93% final; tracker 60.19% placed, 61.41% final | lane A route-10, tracker A route-10 |
 | Partition utilization, revision B | at most 66% | lane 63.11% placed, 65.58% final; tracker 65.33% placed, 67.59% final (over) | lane B route-5, tracker B route-6 |
 | SLVT share of cells | at most 25% | lane 1.07% (A), 2.13% (B); tracker 9.84% (A), 13.59% (B); top 3.26% (A), 2.30% (B) | the same and top A route-44, top B route-15 |
 | Channels between partitions | at most 12 um | 6.912 um | `flow/plan.tcl` |
-| Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | goal check of top A run 9 |
-| Power of the top | (reported) | 310.8 mW (A), 312.5 mW (B) | top A run 9, top B run 6 |
-| Sign-off, every level, both revisions | SIGNOFF PASS | SIGNOFF PASS at every level of both revisions | the runs above |
+| Outline | about 1.6:1, at most 155,734 um2 | 501.12 x 310.77 um (155,733 um2); B 501.12 x 285.66 um | goal check of top A run 10 |
+| Power of the top | (reported) | 310.8 mW (A), 312.5 mW (B) | top A run 10, top B run 6 (commit 587cf98) |
+| Sign-off, every level, both revisions | SIGNOFF PASS | at commit 07766bd: SIGNOFF PASS of both revisions' partitions and of top A; top B's run 7 not ended at this writing (its run 6 on commit 587cf98: SIGNOFF PASS) | the runs above |
 
 ## State
 
@@ -111,17 +117,20 @@ Closed:
   checks; the protocol models (`murphi/`, `make model`) order a page's
   frames by frame end and show by a counterexample that the binding order
   deadlocks;
-- the layouts of both revisions: the partitions' from the make of commit
-  9c734a8, the tops' (route-44, route-15) from the netlist of commit
-  587cf98;
-- SIGNOFF PASS of every level of both revisions on those layouts and the
-  project's own checks (above);
+- the layouts of both revisions (partitions route-10, route-5 and route-6,
+  tops route-44 and route-15), made again from an empty build folder at
+  commit 07766bd with the same finishing figures;
+- SIGNOFF PASS at commit 07766bd of both revisions' partitions and of top
+  A (above), and at commit 587cf98 of every level of both revisions, with
+  the project's own checks on both revisions;
 - the hand-off views of both revisions (`make handoff REV=a`, `REV=b`,
-  into `build/handoff/`, not committed), written from those layouts, with
-  `SIGNOFF.txt` listing the verdicts;
-- `.ci/run` on a clean clone of commit 587cf98 with an empty HOME folder:
-  20 passed, 0 failed; the lane, tracker and top of revision A that it
-  built are byte for byte those of the runs above;
+  into `build/handoff/`, not committed), written at commit 587cf98 on the
+  previous machine, with `SIGNOFF.txt` listing the verdicts; not written
+  again at 07766bd;
+- `.ci/run` with an empty HOME folder on a clean clone of commit 07766bd:
+  20 passed, 0 failed (17:37 to 18:57 UTC on 2026-12-28, beside the
+  sign-off runs); the lane, tracker and top of revision A that it built are
+  byte for byte those of the runs above;
 - the bench test `resend_behind_newer`: an older frame's segment is sent
   again after the timeout while four newer frames of its pages, at lower
   tags, wait for it; it fails on a send scheduler that has lost its
@@ -133,6 +142,10 @@ Closed:
   and fails on `tests/cases/signoff_order_unchained.sed`.
 
 Open:
+- at commit 07766bd, top B's whole sign-off run (run 7, started at 21:36
+  UTC), and `make checks` on revision B, had not ended when this commit was
+  written; `make signoff` goes on to them in the build folder of this
+  machine, and its results are not in this commit;
 - revision B's tracker: 65.33% utilization on the placed database (the
   floorplan check's measure, limit 66%), 67.59% after the clock tree and
   the hold repair, over the 66% that the requirements allow after the
@@ -140,8 +153,10 @@ Open:
   plan's heights fix;
 - revision A's tracker: 60.19% placed and 61.41% final against the
   specification's 60% (the limits' die-area goal fixes its outline);
-- the bench's runs take 42 to 48 s in all under the sign-off command in
-  the runs above (its guidance is 40 s), depending on the machine's load;
+- the bench's runs take 65 to 73 s in all under the sign-off command in
+  the runs of commit 07766bd on this machine, beside other runs (42 to 48 s
+  at commit 587cf98 on the previous machine, without `resend_behind_newer`);
+  the command's guidance is 40 s;
 - thin margins: top A's hold +6.1 ps (`evict_tdata[502]` into the
   eviction skid buffer, fast corner), top B's worst slew 145.5 ps;
 - the random runs do not reach a first pair behind a waiting last or
