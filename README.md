@@ -22,7 +22,7 @@ segment is sent again while newer frames of its page, at lower tags, wait
 for it) and orders the sign-off runs so that a top's run follows its
 partitions' runs of the same revision, whose PASS its check `levels` reads
 (`runs/resend_and_run_order.rst`). RTL, constraints and flow are those of
-commit 587cf98.
+commit 587cf98. Commits after 07766bd change records and documents only.
 
 On a new machine, in a clean clone of 07766bd with an empty build folder,
 `make signoff` built every level of both revisions from synthesis (16:37 to
